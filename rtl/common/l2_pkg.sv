@@ -61,4 +61,72 @@ package l2_pkg;
     return pattern;
   endfunction
 
+  // SEC-DED codes
+  localparam int TAG_CHECK_W  = 7;
+  localparam int DATA_W       = 64;
+  localparam int DATA_CHECK_W = 8;
+
+  // A poisoned word is stored with two check bits inverted, which decodes as a double error.
+  localparam logic [7:0] POISON_FLIP = 8'h03;
+
+  // The columns of both parity-check matrices are rotations of a few odd-weight seeds. Whole
+  // rotation classes keep the check bits' XOR trees nearly equal.
+  function automatic logic [6:0] tag_ecc_column(input int index);
+    logic [6:0] seed;
+    int         shift;
+    case (index / 7)
+      0:       seed = 7'b0000111;
+      1:       seed = 7'b0001011;
+      2:       seed = 7'b0001101;
+      default: seed = 7'b0010101;
+    endcase
+    shift = index % 7;
+    return (seed << shift) | (seed >> (7 - shift));
+  endfunction
+
+  function automatic logic [7:0] data_ecc_column(input int index);
+    logic [7:0] seed;
+    int         shift;
+    case (index / 8)
+      0:       seed = 8'b00000111;
+      1:       seed = 8'b00001011;
+      2:       seed = 8'b00001101;
+      3:       seed = 8'b00010011;
+      4:       seed = 8'b00010101;
+      5:       seed = 8'b00011001;
+      6:       seed = 8'b00100101;
+      default: seed = 8'b00011111;
+    endcase
+    shift = index % 8;
+    return (seed << shift) | (seed >> (8 - shift));
+  endfunction
+
+  // tag bits covered by one check bit
+  function automatic logic [24:0] tag_ecc_row(input int check_index);
+    logic [24:0] row;
+    logic [6:0]  column;
+    for (int j = 0; j < 25; j++) begin
+      column = tag_ecc_column(j);
+      row[j] = column[check_index];
+    end
+    return row;
+  endfunction
+
+  // data bits covered by one check bit
+  function automatic logic [63:0] data_ecc_row(input int check_index);
+    logic [63:0] row;
+    logic [7:0]  column;
+    for (int j = 0; j < 64; j++) begin
+      column = data_ecc_column(j);
+      row[j] = column[check_index];
+    end
+    return row;
+  endfunction
+
+  // state row: {parity, state} of way w at bits [3w+2:3w], then the pseudo-LRU bits and their parity
+  localparam int STATE_FIELD_W = 3;
+  localparam int LRU_LSB       = 24;
+  localparam int LRU_W         = 7;
+  localparam int LRU_PARITY    = 31;
+
 endpackage

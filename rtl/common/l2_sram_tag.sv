@@ -1,0 +1,26 @@
+// 64x256 single-port SRAM macro, held off during scan shift
+
+module l2_sram_tag (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         en,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  logic enable;
+
+  assign enable = en & ~scan_en;
+
+  fakeram7_64x256 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

@@ -1,0 +1,33 @@
+// Model of the 256x128 data macro with plain whole-row writes
+
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic read_enable;
+  logic write_enable;
+
+  assign read_enable  = ce_in & ~we_in;
+  assign write_enable = ce_in & we_in;
+
+  l2_macro_array #(
+    .ROWS (256),
+    .BITS (128)
+  ) u_array (
+    .rclk  (clk),
+    .ren   (read_enable),
+    .raddr (addr_in),
+    .rdata (rd_out),
+    .wclk  (clk),
+    .wen   (write_enable),
+    .waddr (addr_in),
+    .wmask ('1),
+    .wdata (wd_in)
+  );
+
+endmodule
