@@ -1,0 +1,283 @@
+Slice pipeline
+==============
+
+Every access to a slice's macros goes through one pipeline that issues at most one
+operation a cycle. An operation reads the tag and state rows of its set on the edge
+that issues it, compares on the next edge, and touches the data and check macros on
+the edge after that. Everything that changes a line buffer's identity or state is
+registered on the compare edge, so operations see each other's effects in issue order.
+This document is the specification of that pipeline, and the stalls and bypasses it
+lists are the only ones in the RTL.
+
+Placement
+---------
+
+============================== ======= ==============================================
+Unit                           Place   Contents
+============================== ======= ==============================================
+request pipeline               north   accept registers, arbiter, compare, wait queue
+tag and state macros           north   ``u_tag``, ``u_state``
+response and correction        north   read registers, 8 SEC-DED decoders, response
+                                       queue, snoop response queue, error events
+data and check macros          column  ``u_check_h0/h1`` north, banks 0 and 1, then 2
+                                       and 3 toward the south
+line buffers                   south   line data, byte masks, poison, check encoders
+memory interface               south   read and write-back credits, fill, write-back
+============================== ======= ==============================================
+
+The 512-bit read bus runs from the banks to the north end as registered wires. Corrected
+beats return south to the line buffers on a second registered bus, one beat a cycle in
+each half of the line.
+
+Stages
+------
+
+Edges are counted from the issue edge E. For a cluster read, the accept edge is E-1, so
+E is edge 1 of the hit table in the plan.
+
+====== ========= ======= =================================================================
+Edge   Stage     Place   Work
+====== ========= ======= =================================================================
+E-1    accept    north   request into its accept register, ``cl_req_ready`` falls
+E      issue     north   arbiter picks the operation, tag and state macros read (or
+                         written, for March and the init walk), request tag encoded
+E+1    compare   north   tag compare and ECC, state parity, victim, line-buffer match,
+                         new state row and tag row, buffer changes registered
+E+2    data      column  data and check macros read or written, state row written
+E+3    return    north   beat 0 (banks 0 and 1) registered at the north end, beat 1
+                         (banks 2 and 3) registered in the middle of the column, tag row
+                         written
+E+4    correct 0 north   beat 0 corrected into the response queue or the return
+                         register, beat 1 registered at the north end
+E+5    correct 1 north   beat 1 corrected, beat 0 transferred at the port
+E+6              port    beat 1 transferred
+====== ========= ======= =================================================================
+
+A line from a data read reaches its line buffer at E+5 (beat 0) and E+6 (beat 1).
+
+Operations
+----------
+
+================== ====================== ========================= ======================
+Operation          E+1 compare            E+2 data                  Later
+================== ====================== ========================= ======================
+read, hit          hit way, LRU update    data read, state written  beats at E+5, E+6
+read, miss         claimed buffer to      none                      read request, fill,
+                   FETCH with the read                              then install
+posted write       merge into the line's  bytes and mask into the   commit
+                   buffer or take the     buffer
+                   claimed one (GATHER);
+                   no macro is read
+commit, full       hit way, pinned way    line and check written,   buffer free at E+1,
+                   or clean victim        state written             tag at E+3
+commit, partial,   hit way pinned         data read                 merged into the buffer
+read slot                                                           at E+5 and E+6
+commit, partial,   pinned way             as commit, full
+write slot
+install, clean     victim, Clean or       as commit, full, and the  owner read's beats at
+victim             Dirty by byte mask     buffer onto the read bus  E+5, E+6
+install, dirty     victim pinned, WB      victim read, victim       victim line in the
+victim             buffer loading         state Invalid             WB buffer at E+6, then
+                                                                    the install again
+victim write-back  (no slot)                                        credit, two beats,
+                                                                    acknowledgement
+snoop              hit and state          Dirty: data read, state   response at E+1 or
+                                          Clean or Invalid          after the ack
+drain step         way's line, state      Dirty: data read, state   as a victim
+                                          Invalid
+evacuation step    as a drain step        as a drain step           as a victim
+March step         tag and state checked  data and check read or    result at E+3
+                   (reads)                written
+init walk, reinit  none                   none                      written at E
+corrected tag      corrected row          none                      tag row at E+3
+================== ====================== ========================= ======================
+
+A posted write uses a slot although it reads no macro, so that its buffer change is
+ordered against every other operation on the compare edge. Its bytes and byte mask land
+one edge later, which is still before any operation issued after it reads the buffer,
+and they win over fill and array bytes arriving on the same edge.
+
+An operation whose set is under test reads nothing at E. It is a forced miss with no
+check, no event, no tag write and no allocation.
+
+Arbitration
+-----------
+
+Slots go to the first operation in this list that can issue:
+
+1. the init walk, which alone runs until it has written all 64 sets, one a cycle
+2. the March step, in a March slot (below)
+3. the request in the accept register
+4. a line buffer that asks for its commit or install, lowest index first
+5. the oldest eligible entry of the wait queue
+6. the request in the snoop accept register
+7. the drain or evacuation step
+8. the corrected-tag write-back
+
+While a MARCH command runs, the slots alternate between March slots and other slots. In
+a March slot only the March step may issue, and the slot stays empty when the engine
+offers nothing. During PRODTEST every slot is a March slot. A March step that uses the
+tag and state macros, and a reinit write, wait while another operation writes the tag row
+or the state row on their issue edge.
+
+An operation issues only when it has the resources it might use:
+
+================================ ================================================================
+Operation                        Needs at issue
+================================ ================================================================
+read (new or from the queue)     no read and no install with a reader issued in the slot before;
+                                 response queue space for two beats beyond all beats already
+                                 reserved; a wait queue entry
+posted write                     a free buffer other than the reserved one; no older read or
+                                 snoop to its line in the wait queue, at the compare stage, as
+                                 a buffer's owner read, or in the snoop accept register
+snoop                            a wait queue entry (the fifth, which reads never take, included);
+                                 a snoop response entry; no older request to its line in the
+                                 request accept register
+install or commit                a free buffer (any), for the victim; no install or corrected-tag
+                                 write-back issued in the slot before; with an owner read, the
+                                 response rules of a read
+corrected-tag write-back         no install or corrected-tag write-back in the slot before
+drain or evacuation step         a free buffer (any); the previous step has passed its compare
+any operation that reads the     no tag row written on its issue edge
+tag macro
+================================ ================================================================
+
+The free buffer is claimed at issue and released at the compare edge unless the operation
+uses it. A read claims a free buffer other than the reserved one when there is one, and a
+snoop claims any free buffer. A read that misses, or a snoop that hits a Dirty line,
+without a claimed buffer goes into the wait queue until one is free.
+Write-back operations claim the reserved buffer first. A posted write with no strobe set is
+dropped at compare. The response queue holds seven beats, the most that can be in flight
+when ``cl_rsp_ready`` falls. The wait queue holds five entries, of which reads use at most
+four, so that a snoop can always enter and the reads behind it cannot lock it out. The
+snoop response queue holds four.
+
+The tag macro has one port, and a tag row is written at E+3. That edge is the issue edge of
+a later slot, which then only takes a posted write or stays empty. Because two installs
+never issue back to back, a read waits at most one slot for this. While a range is under
+test the write falls on a March slot, so the other slots are never blocked, and a March
+step that needs the tag macro waits instead.
+
+The request in the accept register holds ``cl_req_ready`` low until it issues, so
+requests are accepted at most every second cycle and a read issues on the edge after
+its acceptance unless a March slot, a tag write or a missing resource is in the way.
+``cl_req_ready``, ``cl_snp_req_ready`` and ``ctl_cmd_ready`` are low during reset and the
+init walk, and ``cl_req_ready`` is low during PRODTEST.
+
+Bypasses
+--------
+
+The state macro is read at E and written at E+2, and a read and a write of one row on
+the same edge return the old row. The tag macro is read at E and written at E+3. An
+operation at the compare stage therefore takes the rows of the two operations ahead of it
+instead of the macro output:
+
+========= ================================== =========================================
+Row       Source                             Used when
+========= ================================== =========================================
+state     new row of the op one slot ahead   it writes the state and has the same set
+state     new row of the op two slots ahead  as above, and the nearer op does not
+tag       new row of the op one slot ahead   it writes the tag and has the same set
+tag       new row of the op two slots ahead  as above, and the nearer op does not
+========= ================================== =========================================
+
+March and the init walk write their own rows at E and need no bypass, because no other
+operation reads a set under test or runs during the walk.
+
+Line buffers
+------------
+
+Each buffer holds a line number, 512 data bits, a 64-bit byte mask of cluster-written
+bytes, a Dirty flag, eight poison bits, an owner read ID, a snoop ID and a pinned way.
+The last buffer is reserved for write-backs and is never taken by a read, posted write
+or fill.
+
+========= ================================================================================
+State     Meaning and exit
+========= ================================================================================
+FREE      unused
+GATHER    posted writes gathering; commit when the mask is full, 4 cycles after the last
+          write, or when a read or snoop waits for it
+FETCH     read request sent when a read credit is there; each fill beat is merged under
+          the byte mask; READY when both beats are in
+READY     complete line waiting for its install (or for its write slot, with a pin)
+MERGE     partial commit after its read slot; the corrected line merges under the byte
+          mask at E+5 and E+6, then READY with the way pinned
+WB_LOAD   victim, snoop, drain or evacuation line arriving at E+5 and E+6
+WB_SEND   waiting for a write-back credit, then beats 0 and 1 on consecutive cycles
+WB_ACK    waiting for ``mem_wb_ack`` with this buffer's ID, then FREE
+========= ================================================================================
+
+An install (commit, full line, or READY) picks its way at compare in this order: the hit
+way, the pinned way while the set can still allocate, a victim. The victim is chosen by pseudo-LRU among the allowed ways,
+Invalid ones first. A way is allowed unless it is quarantined, pinned by another buffer,
+has a double tag error or a state parity error. A set that is locked or under test, or
+has no allowed way, is not allocatable. Then the buffer answers its owner read from its
+own data, goes to WB_SEND if it is Dirty, and is FREE otherwise. A Dirty victim turns the
+install into the victim's read slot: the victim is pinned in the installing buffer,
+its line goes to the claimed buffer, and the install issues again into the pinned way.
+
+A partial commit's read slot pins the hit way. From the read slot to the write slot the
+pinned way is no victim, and snoops, drain steps and evacuation steps to the line wait,
+because the line still matches the buffer.
+
+The compare stage matches the operation's line against every busy buffer. Because
+every buffer change of an earlier operation is registered by then, the match covers
+misses and victims still in the pipeline. A read or snoop that matches goes into the wait
+queue with the buffer's index, and a GATHER buffer it waits for commits at once. A new
+snoop that matches no buffer but finds an older read or snoop of its line in the wait
+queue goes in behind it. A read that misses goes in behind as well when the queue holds a
+read or snoop of its line, or when a snoop of its line sits in the snoop accept register,
+so that a later read never allocates a line ahead of an older snoop. A read that hits goes
+ahead, since it changes nothing that the snoop sees. A read that misses with no claimed buffer waits for any free buffer. A
+drain or evacuation step that matches is issued again. A posted write merges into a
+matching buffer in GATHER, FETCH, READY or MERGE, and otherwise takes its claimed buffer,
+so a line has at most one buffer that takes writes. A commit or install whose line
+matches another buffer in a write-back state is issued again later, which keeps a
+fetch behind the write-back of the same line.
+
+A wait-queue entry becomes eligible when its buffer is FREE or holds another line (or,
+for a read that waits for any buffer, when one is free), and no older entry for the same
+line waits. Both conditions are registered, so an entry becomes eligible one cycle after
+they hold. It then issues again as a new operation, and if it has to wait once more it
+goes back to the front of the queue, because it was older than every entry of its line
+still there.
+
+A buffer in WB_ACK is freed by ``mem_wb_ack``. A snoop's response is queued on that
+edge, with hit and dirty set.
+
+Poison
+------
+
+The return bus carries a double-error flag for each 64-bit word. A word whose flag is set
+and whose bytes the cluster has not all written is poisoned. Poisoned words leave on
+``mem_wb_poison``, set ``cl_rsp_error`` on a response from the buffer, and are written to
+the array with check bits ``enc(data) ^ POISON_FLIP``.
+
+Set lock and test
+-----------------
+
+One range at a time is locked. LOCK sets it, DRAIN walks its 64 (set, way) pairs one step
+at a time and marks a set under test after its eighth way, MARCH runs the engine, and
+RELEASE clears the lock and the under-test bits. EVACUATE walks the 64 sets of one way
+and skips sets under test. PRODTEST starts once no response beat is reserved and the
+pipeline is empty, and treats every set as under test until its reinit ends. Each
+command ends with ``ctl_done``.
+
+March steps issue with the engine's ``op_grant``. Tag and state reads are checked at E+1
+and data and check reads at E+3. The tag and state result is delayed two cycles, so both
+reach the engine in the same ``res_valid`` cycle. During PRODTEST each March read puts
+beat 0 of data half 0 into the response queue at E+4 with ``cl_rsp_test`` set, and the
+queue then ignores ``cl_rsp_ready``.
+
+Error events
+------------
+
+At most four events are offered each cycle: one tag event at compare (the lowest way
+with a double error, else the lowest with a single error), one state event (the lowest
+way with a parity error, else the LRU parity), one data event at E+6 for the line
+(uncorrectable over corrected), and one dropped fill. They enter a queue of four in that
+order, events that find it full are lost, and the queue presents one event a cycle on
+``ctl_err_*``. A lookup with a single tag error records its set for the corrected-tag
+write-back unless one is already waiting.
