@@ -1,0 +1,2223 @@
+// Slice testbench: every port of l2_slice driven and checked against the reference model
+
+module l2_slice_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import l2_pkg::*;
+  import l2_ref_pkg::*;
+
+  // Run settings
+
+  string       test_name;
+  int          seed;
+  real         period_ns;
+  int          max_cycles;
+  bit          started;
+  logic [30:0] trace_line;
+  bit          tracing;
+
+  // Clock, reset and ports
+
+  logic         clk;
+  logic         rst_n;
+
+  logic         cl_req_valid;
+  logic         cl_req_ready;
+  logic [5:0]   cl_req_id;
+  logic         cl_req_write;
+  logic [30:0]  cl_req_line;
+  logic         cl_req_beat;
+  logic [255:0] cl_req_wdata;
+  logic [31:0]  cl_req_wstrb;
+
+  logic         cl_rsp_valid;
+  logic         cl_rsp_ready;
+  logic [5:0]   cl_rsp_id;
+  logic         cl_rsp_beat;
+  logic [255:0] cl_rsp_data;
+  logic         cl_rsp_error;
+  logic         cl_rsp_test;
+
+  logic         cl_snp_req_valid;
+  logic         cl_snp_req_ready;
+  logic [3:0]   cl_snp_req_id;
+  logic [30:0]  cl_snp_req_line;
+  logic         cl_snp_req_inv;
+  logic         cl_snp_rsp_valid;
+  logic         cl_snp_rsp_ready;
+  logic [3:0]   cl_snp_rsp_id;
+  logic         cl_snp_rsp_hit;
+  logic         cl_snp_rsp_dirty;
+
+  logic         mem_rd_valid;
+  logic [2:0]   mem_rd_id;
+  logic [30:0]  mem_rd_line;
+  logic         mem_rd_credit;
+  logic         mem_fill_valid;
+  logic [2:0]   mem_fill_id;
+  logic         mem_fill_beat;
+  logic [255:0] mem_fill_data;
+  logic         mem_wb_valid;
+  logic [2:0]   mem_wb_id;
+  logic         mem_wb_beat;
+  logic [30:0]  mem_wb_line;
+  logic [255:0] mem_wb_data;
+  logic [3:0]   mem_wb_poison;
+  logic         mem_wb_credit;
+  logic         mem_wb_ack;
+  logic [2:0]   mem_wb_ack_id;
+
+  logic         ctl_cmd_valid;
+  logic         ctl_cmd_ready;
+  logic [2:0]   ctl_cmd_op;
+  logic [2:0]   ctl_cmd_range;
+  logic [2:0]   ctl_cmd_way;
+  logic         ctl_done;
+  logic [7:0]   ctl_march_fail;
+  logic [7:0]   ctl_qmask;
+  logic         ctl_err_valid;
+  logic [2:0]   ctl_err_kind;
+  logic [2:0]   ctl_err_way;
+  logic [5:0]   ctl_err_set;
+
+  logic         scan_en;
+  logic         test_mode;
+  logic [19:0]  scan_in;
+  logic [19:0]  scan_out;
+
+  l2_slice dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .cl_req_valid     (cl_req_valid),
+    .cl_req_ready     (cl_req_ready),
+    .cl_req_id        (cl_req_id),
+    .cl_req_write     (cl_req_write),
+    .cl_req_line      (cl_req_line),
+    .cl_req_beat      (cl_req_beat),
+    .cl_req_wdata     (cl_req_wdata),
+    .cl_req_wstrb     (cl_req_wstrb),
+    .cl_rsp_valid     (cl_rsp_valid),
+    .cl_rsp_ready     (cl_rsp_ready),
+    .cl_rsp_id        (cl_rsp_id),
+    .cl_rsp_beat      (cl_rsp_beat),
+    .cl_rsp_data      (cl_rsp_data),
+    .cl_rsp_error     (cl_rsp_error),
+    .cl_rsp_test      (cl_rsp_test),
+    .cl_snp_req_valid (cl_snp_req_valid),
+    .cl_snp_req_ready (cl_snp_req_ready),
+    .cl_snp_req_id    (cl_snp_req_id),
+    .cl_snp_req_line  (cl_snp_req_line),
+    .cl_snp_req_inv   (cl_snp_req_inv),
+    .cl_snp_rsp_valid (cl_snp_rsp_valid),
+    .cl_snp_rsp_ready (cl_snp_rsp_ready),
+    .cl_snp_rsp_id    (cl_snp_rsp_id),
+    .cl_snp_rsp_hit   (cl_snp_rsp_hit),
+    .cl_snp_rsp_dirty (cl_snp_rsp_dirty),
+    .mem_rd_valid     (mem_rd_valid),
+    .mem_rd_id        (mem_rd_id),
+    .mem_rd_line      (mem_rd_line),
+    .mem_rd_credit    (mem_rd_credit),
+    .mem_fill_valid   (mem_fill_valid),
+    .mem_fill_id      (mem_fill_id),
+    .mem_fill_beat    (mem_fill_beat),
+    .mem_fill_data    (mem_fill_data),
+    .mem_wb_valid     (mem_wb_valid),
+    .mem_wb_id        (mem_wb_id),
+    .mem_wb_beat      (mem_wb_beat),
+    .mem_wb_line      (mem_wb_line),
+    .mem_wb_data      (mem_wb_data),
+    .mem_wb_poison    (mem_wb_poison),
+    .mem_wb_credit    (mem_wb_credit),
+    .mem_wb_ack       (mem_wb_ack),
+    .mem_wb_ack_id    (mem_wb_ack_id),
+    .ctl_cmd_valid    (ctl_cmd_valid),
+    .ctl_cmd_ready    (ctl_cmd_ready),
+    .ctl_cmd_op       (ctl_cmd_op),
+    .ctl_cmd_range    (ctl_cmd_range),
+    .ctl_cmd_way      (ctl_cmd_way),
+    .ctl_done         (ctl_done),
+    .ctl_march_fail   (ctl_march_fail),
+    .ctl_qmask        (ctl_qmask),
+    .ctl_err_valid    (ctl_err_valid),
+    .ctl_err_kind     (ctl_err_kind),
+    .ctl_err_way      (ctl_err_way),
+    .ctl_err_set      (ctl_err_set),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // Bench state
+
+  l2_ref_model  ref_model;
+  int           cycle;
+  int           bench_errors;
+  int           last_progress;
+
+  // own generator, so that every simulator draws the same traffic
+  logic [31:0]  random_state;
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic logic [255:0] random256();
+    logic [255:0] value;
+    for (int index = 0; index < 8; index++) begin
+      value[32*index +: 32] = random32();
+    end
+    return value;
+  endfunction
+
+  function automatic void error(string text);
+    bench_errors++;
+    if (bench_errors <= 40) begin
+      $display("BENCH ERROR @%0t cycle %0d: %s", $time, cycle, text);
+    end
+  endfunction
+
+  function automatic void trace(logic [30:0] line, string text);
+    if (tracing && line == trace_line) begin
+      $display("TRACE cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  function automatic logic [30:0] make_line(int tag, int set);
+    logic [24:0] tag_bits;
+    logic [5:0]  set_bits;
+    tag_bits = tag[24:0];
+    set_bits = set[5:0];
+    return {tag_bits, set_bits};
+  endfunction
+
+  function automatic line_t full_line(logic [30:0] line);
+    return {line, 3'b000};
+  endfunction
+
+  // Cluster requests
+
+  typedef struct {
+    bit           write;
+    logic [30:0]  line;
+    bit           beat;
+    logic [255:0] data;
+    logic [31:0]  strobes;
+    bit           expect_hit;
+    bit           stream;
+  } request_t;
+
+  request_t     request_queue[$];
+  request_t     request_now;
+  bit           request_busy;
+  bit           hold_requests;
+  int           request_gap;
+  int           gap_left;
+  int           next_id;
+  int           requests_accepted;
+
+  bit           read_busy[64];
+  int           read_accept_cycle[64];
+  bit           read_expect_hit[64];
+  bit           read_stream[64];
+  int           read_ready_mark[64];
+  int           id_returned[64];
+
+  // Snoops
+
+  typedef struct {
+    logic [30:0]  line;
+    bit           invalidate;
+  } snoop_request_t;
+
+  snoop_request_t snoop_queue[$];
+  snoop_request_t snoop_now;
+  bit           snoop_busy;
+  bit           snoop_id_busy[16];
+  int           next_snoop_id;
+  int           snoops_accepted;
+  int           snoop_hits;
+  int           snoop_dirty;
+
+  // Responses
+
+  int           rsp_ready_percent;
+  int           snp_rsp_ready_percent;
+  int           ready_low_cycles;
+  int           worst_hit_latency;
+  int           hits_measured;
+  int           test_beats;
+  bit           beat_open;
+  logic [5:0]   beat_open_id;
+  int           beat_open_cycle;
+  bit           rsp_waiting;
+  logic [5:0]   rsp_saved_id;
+  logic         rsp_saved_beat;
+  logic [255:0] rsp_saved_data;
+  logic         rsp_saved_error;
+  bit           snp_rsp_waiting;
+  logic [3:0]   snp_saved_id;
+  logic [1:0]   snp_saved_flags;
+
+  // streaming measurement
+  int           stream_beats;
+  int           stream_first;
+  int           stream_last;
+  real          worst_stream_rate;
+  int           streams_measured;
+
+  // Memory controller model
+
+  typedef struct {
+    int           id;
+    logic [30:0]  line;
+    logic [511:0] data;
+    int           due;
+    bit [1:0]     sent;
+    bit           stale;
+    int           serial;
+  } fill_t;
+
+  typedef struct {
+    int           id;
+    logic [30:0]  line;
+    int           due;
+    bit           stale;
+  } ack_t;
+
+  typedef struct {
+    logic [30:0]  line;
+    bit           beat;
+  } fill_step_t;
+
+  localparam int FILL_ORDERED = 0;
+  localparam int FILL_RANDOM  = 1;
+  localparam int FILL_SCRIPT  = 2;
+
+  fill_t        fills[$];
+  int           fill_serial;
+  int           fill_driven;
+  ack_t         acks[$];
+  fill_step_t   fill_script[$];
+  int           fill_mode;
+  int           fill_latency_low;
+  int           fill_latency_high;
+  int           ack_latency_low;
+  int           ack_latency_high;
+  int           read_slots;
+  int           write_back_slots;
+  int           read_credits_held;
+  int           write_back_credits_held;
+  int           read_credits_owed;
+  int           write_back_credits_owed;
+  bit           credits_enabled;
+  bit           fill_waiting[8];
+  bit           write_back_waiting[8];
+  bit           write_back_open;
+  int           write_back_open_id;
+  logic [30:0]  write_back_open_line;
+  logic [255:0] write_back_beat0;
+  logic [3:0]   write_back_poison0;
+  int           write_back_open_cycle;
+  int           memory_reads;
+  int           memory_write_backs;
+  int           reads_of_line[logic [30:0]];
+  int           stale_fill_beats_after_reset;
+  bit           drop_fill_request;
+  int           dropped_fills_sent;
+  int           write_back_poison_words;
+
+  // Commands and events
+
+  bit           command_outstanding;
+  bit           command_aborted;
+  bit           command_accepted;
+  bit           command_done;
+  logic [7:0]   command_fail;
+  int           command_accept_cycle;
+  int           command_done_cycle;
+  logic [2:0]   command_op;
+  logic [2:0]   command_range;
+  bit           prodtest_active;
+  int           drain_done_cycle;
+  int           worst_march_cycles;
+  int           worst_range_cycles;
+  int           event_count[8];
+
+  typedef struct {
+    int           cycle;
+    logic [2:0]   kind;
+    logic [2:0]   way;
+    logic [5:0]   set;
+  } event_t;
+
+  event_t       events[$];
+
+  // Reset tracking
+
+  int           reset_edges;
+  int           release_cycle;
+  bit           req_ready_seen;
+  bit           snp_ready_seen;
+  bit           cmd_ready_seen;
+  bit           in_reset_window;
+  int           resets_applied;
+
+  // Clock
+
+  initial begin
+    clk = 1'b0;
+    wait (started);
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Drivers, on the falling edge
+
+  function automatic int free_read_id();
+    for (int step = 0; step < 64; step++) begin
+      int id;
+      id = (next_id + step) % 64;
+      if (!read_busy[id]) begin
+        next_id = (id + 1) % 64;
+        return id;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int free_snoop_id();
+    for (int step = 0; step < 16; step++) begin
+      int id;
+      id = (next_snoop_id + step) % 16;
+      if (!snoop_id_busy[id]) begin
+        next_snoop_id = (id + 1) % 16;
+        return id;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void drive_requests();
+    int id;
+    if (request_busy) begin
+      return;
+    end
+    cl_req_valid = 1'b0;
+    if (gap_left > 0) begin
+      gap_left--;
+      return;
+    end
+    if (hold_requests || request_queue.size() == 0) begin
+      return;
+    end
+    id = 0;
+    if (!request_queue[0].write) begin
+      id = free_read_id();
+      if (id < 0) begin
+        return;
+      end
+      read_busy[id] = 1'b1;
+    end
+    request_now = request_queue.pop_front();
+    request_busy = 1'b1;
+    cl_req_valid = 1'b1;
+    cl_req_id = id[5:0];
+    cl_req_write = request_now.write;
+    cl_req_line = request_now.line;
+    cl_req_beat = request_now.beat;
+    cl_req_wdata = request_now.data;
+    cl_req_wstrb = request_now.strobes;
+  endfunction
+
+  function automatic void drive_snoops();
+    int id;
+    if (snoop_busy) begin
+      return;
+    end
+    cl_snp_req_valid = 1'b0;
+    if (snoop_queue.size() == 0) begin
+      return;
+    end
+    id = free_snoop_id();
+    if (id < 0) begin
+      return;
+    end
+    snoop_id_busy[id] = 1'b1;
+    snoop_now = snoop_queue.pop_front();
+    snoop_busy = 1'b1;
+    cl_snp_req_valid = 1'b1;
+    cl_snp_req_id = id[3:0];
+    cl_snp_req_line = snoop_now.line;
+    cl_snp_req_inv = snoop_now.invalidate;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  function automatic int pick_fill();
+    int eligible[$];
+    foreach (fills[index]) begin
+      if (fills[index].due <= cycle && fills[index].sent != 2'b11) begin
+        eligible.push_back(index);
+      end
+    end
+    if (eligible.size() == 0) begin
+      return -1;
+    end
+    if (fill_mode == FILL_RANDOM) begin
+      return eligible[random_range(0, eligible.size() - 1)];
+    end
+    return eligible[0];
+  endfunction
+
+  function automatic void drive_memory();
+    int index;
+    bit beat;
+    mem_rd_credit = 1'b0;
+    mem_wb_credit = 1'b0;
+    mem_fill_valid = 1'b0;
+    mem_wb_ack = 1'b0;
+    if (credits_enabled && rst_n) begin
+      if (read_credits_owed > 0) begin
+        mem_rd_credit = 1'b1;
+        read_credits_owed--;
+      end
+      if (write_back_credits_owed > 0) begin
+        mem_wb_credit = 1'b1;
+        write_back_credits_owed--;
+      end
+    end
+
+    // fill beats
+    index = -1;
+    if (drop_fill_request) begin
+      drop_fill_request = 1'b0;
+      for (int id = 0; id < 8; id++) begin
+        if (!fill_waiting[id]) begin
+          mem_fill_valid = 1'b1;
+          mem_fill_id = id[2:0];
+          mem_fill_beat = 1'b0;
+          mem_fill_data = random256();
+          dropped_fills_sent++;
+          break;
+        end
+      end
+    end else if (fill_mode == FILL_SCRIPT) begin
+      if (fill_script.size() > 0) begin
+        foreach (fills[candidate]) begin
+          if (fills[candidate].line == fill_script[0].line && !fills[candidate].sent[fill_script[0].beat]) begin
+            index = candidate;
+          end
+        end
+        if (index >= 0) begin
+          beat = fill_script[0].beat;
+          void'(fill_script.pop_front());
+        end
+      end
+    end else begin
+      index = pick_fill();
+      if (index >= 0) begin
+        if (fills[index].sent[0]) begin
+          beat = 1'b1;
+        end else if (fills[index].sent[1]) begin
+          beat = 1'b0;
+        end else if (fill_mode == FILL_RANDOM) begin
+          beat = random32() % 2 == 1;
+        end else begin
+          beat = 1'b0;
+        end
+      end
+    end
+    fill_driven = -1;
+    if (index >= 0) begin
+      fill_driven = fills[index].serial;
+      mem_fill_valid = 1'b1;
+      mem_fill_id = fills[index].id[2:0];
+      mem_fill_beat = beat;
+      mem_fill_data = fills[index].data[256*beat +: 256];
+    end
+
+    // one acknowledgement a cycle
+    foreach (acks[candidate]) begin
+      if (acks[candidate].due <= cycle) begin
+        mem_wb_ack = 1'b1;
+        mem_wb_ack_id = acks[candidate].id[2:0];
+        break;
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (started) begin
+      drive_requests();
+      drive_snoops();
+      drive_memory();
+      cl_rsp_ready = chance(rsp_ready_percent);
+      cl_snp_rsp_ready = chance(snp_rsp_ready_percent);
+    end
+  end
+
+  // Monitors, on the rising edge
+
+  function automatic void monitor_reset_rules();
+    if (!rst_n) begin
+      reset_edges++;
+      if (reset_edges >= 2) begin
+        if (cl_req_ready !== 1'b0 || cl_snp_req_ready !== 1'b0 || ctl_cmd_ready !== 1'b0) begin
+          error($sformatf("a ready is not low in reset (request %b, snoop %b, command %b)",
+                          cl_req_ready, cl_snp_req_ready, ctl_cmd_ready));
+        end
+        if (cl_rsp_valid !== 1'b0 || cl_snp_rsp_valid !== 1'b0 || mem_rd_valid !== 1'b0 || mem_wb_valid !== 1'b0
+            || ctl_done !== 1'b0 || ctl_err_valid !== 1'b0) begin
+          error("a valid output is not low in reset");
+        end
+      end else if (cl_req_valid && cl_req_ready === 1'b1 || cl_snp_req_valid && cl_snp_req_ready === 1'b1) begin
+        $display("NOTE cycle %0d: a ready is high at the first edge of reset; the transfer is not counted", cycle);
+      end
+      return;
+    end
+
+    reset_edges = 0;
+    if (in_reset_window) begin
+      if (cl_req_ready === 1'b1 && !req_ready_seen) begin
+        req_ready_seen = 1'b1;
+        $display("cycle %0d: cl_req_ready rises %0d cycles after reset release", cycle, cycle - release_cycle);
+      end
+      if (cl_snp_req_ready === 1'b1) begin
+        snp_ready_seen = 1'b1;
+      end
+      if (ctl_cmd_ready === 1'b1) begin
+        cmd_ready_seen = 1'b1;
+      end
+      if (req_ready_seen && snp_ready_seen && cmd_ready_seen) begin
+        in_reset_window = 1'b0;
+      end else if (cycle - release_cycle > 80) begin
+        error($sformatf("init walk not over 80 cycles after reset (ready: request %b, snoop %b, command %b)",
+                        req_ready_seen, snp_ready_seen, cmd_ready_seen));
+        in_reset_window = 1'b0;
+      end
+    end
+
+    // no unknown control output once reset has acted
+    if ($isunknown({cl_req_ready, cl_rsp_valid, cl_snp_req_ready, cl_snp_rsp_valid, mem_rd_valid, mem_wb_valid,
+                    ctl_cmd_ready, ctl_done, ctl_err_valid})) begin
+      error("unknown value on a control output");
+    end
+    if (cl_rsp_valid === 1'b1 && $isunknown({cl_rsp_id, cl_rsp_beat, cl_rsp_error, cl_rsp_test})) begin
+      error("unknown response ID, beat or flag");
+    end
+    if (mem_rd_valid === 1'b1 && $isunknown({mem_rd_id, mem_rd_line})) begin
+      error("unknown memory read ID or line");
+    end
+    if (mem_wb_valid === 1'b1 && $isunknown({mem_wb_id, mem_wb_beat, mem_wb_line, mem_wb_poison})) begin
+      error("unknown write-back ID, beat, line or poison");
+    end
+  endfunction
+
+  function automatic void monitor_requests();
+    int id;
+    if (prodtest_active && command_outstanding && ctl_done !== 1'b1 && cycle > command_accept_cycle + 1
+        && cl_req_ready === 1'b1) begin
+      error("cl_req_ready high during PRODTEST");
+    end
+    if (!(cl_req_valid && cl_req_ready === 1'b1)) begin
+      return;
+    end
+    trace(request_now.line, $sformatf("%s accepted, ID %0d beat %0d strobes %08h", request_now.write ? "write" : "read",
+                                      cl_req_id, request_now.beat, request_now.strobes));
+    if (request_now.write) begin
+      ref_model.request_write(full_line(request_now.line), request_now.beat, request_now.data, request_now.strobes);
+    end else begin
+      id = int'(cl_req_id);
+      ref_model.request_read(full_line(request_now.line), cl_req_id);
+      read_accept_cycle[id] = cycle;
+      read_expect_hit[id] = request_now.expect_hit;
+      read_stream[id] = request_now.stream;
+      read_ready_mark[id] = ready_low_cycles;
+    end
+    request_busy = 1'b0;
+    gap_left = request_gap;
+    requests_accepted++;
+    last_progress = cycle;
+  endfunction
+
+  function automatic void monitor_responses();
+    int id;
+    int latency;
+    if (cl_rsp_ready !== 1'b1) begin
+      ready_low_cycles++;
+    end
+
+    // a beat held for ready keeps its payload
+    if (rsp_waiting && cl_rsp_test !== 1'b1) begin
+      if (cl_rsp_valid !== 1'b1 || cl_rsp_id !== rsp_saved_id || cl_rsp_beat !== rsp_saved_beat
+          || cl_rsp_data !== rsp_saved_data || cl_rsp_error !== rsp_saved_error) begin
+        error("response beat changed or dropped before it was taken");
+      end
+    end
+    rsp_waiting = cl_rsp_valid === 1'b1 && cl_rsp_ready !== 1'b1 && cl_rsp_test !== 1'b1;
+    rsp_saved_id = cl_rsp_id;
+    rsp_saved_beat = cl_rsp_beat;
+    rsp_saved_data = cl_rsp_data;
+    rsp_saved_error = cl_rsp_error;
+
+    if (beat_open && cycle == beat_open_cycle + 1 && ready_low_cycles == read_ready_mark[beat_open_id]
+        && !(cl_rsp_valid === 1'b1 && cl_rsp_test !== 1'b1)) begin
+      error($sformatf("beat 1 of ID %0d is not on the cycle after beat 0", beat_open_id));
+    end
+
+    if (!(cl_rsp_valid === 1'b1 && cl_rsp_ready === 1'b1)) begin
+      return;
+    end
+    last_progress = cycle;
+    if (cl_rsp_test === 1'b1) begin
+      test_beats++;
+      if (!prodtest_active) begin
+        error("cl_rsp_test beat outside production test");
+      end
+      return;
+    end
+
+    id = int'(cl_rsp_id);
+    if (beat_open && (cl_rsp_id != beat_open_id || cl_rsp_beat != 1'b1)) begin
+      error($sformatf("beat %0d of ID %0d interleaves the line of ID %0d", cl_rsp_beat, id, beat_open_id));
+    end
+    ref_model.response_beat(cl_rsp_id, cl_rsp_beat, cl_rsp_data, cl_rsp_error);
+    if (tracing) begin
+      $display("TRACE cycle %0d: response ID %0d beat %0d error %0b", cycle, id, cl_rsp_beat, cl_rsp_error);
+    end
+
+    if (read_stream[id] && read_busy[id]) begin
+      if (stream_beats == 0) begin
+        stream_first = cycle;
+      end
+      stream_beats++;
+      stream_last = cycle;
+    end
+
+    if (cl_rsp_beat == 1'b0) begin
+      beat_open = 1'b1;
+      beat_open_id = cl_rsp_id;
+      beat_open_cycle = cycle;
+      return;
+    end
+    beat_open = 1'b0;
+    if (!read_busy[id]) begin
+      return;
+    end
+    latency = cycle - read_accept_cycle[id];
+    if (read_expect_hit[id] && ready_low_cycles == read_ready_mark[id]) begin
+      hits_measured++;
+      if (latency > worst_hit_latency) begin
+        worst_hit_latency = latency;
+      end
+      if (latency > 8) begin
+        error($sformatf("hit of ID %0d took %0d edges, more than 8", id, latency));
+      end
+    end
+    read_busy[id] = 1'b0;
+    read_stream[id] = 1'b0;
+    id_returned[id]++;
+  endfunction
+
+  function automatic void monitor_snoops();
+    int id;
+    if (cl_snp_req_valid && cl_snp_req_ready === 1'b1) begin
+      trace(snoop_now.line, $sformatf("snoop accepted, ID %0d invalidate %0b", cl_snp_req_id, snoop_now.invalidate));
+      ref_model.snoop_request(full_line(snoop_now.line), cl_snp_req_id, snoop_now.invalidate);
+      snoop_busy = 1'b0;
+      snoops_accepted++;
+      last_progress = cycle;
+    end
+
+    if (snp_rsp_waiting && (cl_snp_rsp_valid !== 1'b1 || cl_snp_rsp_id !== snp_saved_id
+                            || {cl_snp_rsp_hit, cl_snp_rsp_dirty} !== snp_saved_flags)) begin
+      error("snoop response changed or dropped before it was taken");
+    end
+    snp_rsp_waiting = cl_snp_rsp_valid === 1'b1 && cl_snp_rsp_ready !== 1'b1;
+    snp_saved_id = cl_snp_rsp_id;
+    snp_saved_flags = {cl_snp_rsp_hit, cl_snp_rsp_dirty};
+
+    if (cl_snp_rsp_valid === 1'b1 && cl_snp_rsp_ready === 1'b1) begin
+      id = int'(cl_snp_rsp_id);
+      if (!snoop_id_busy[id]) begin
+        error($sformatf("snoop response with ID %0d, which is not outstanding", id));
+      end
+      if (tracing) begin
+        $display("TRACE cycle %0d: snoop response ID %0d hit %0b dirty %0b", cycle, id, cl_snp_rsp_hit, cl_snp_rsp_dirty);
+      end
+      ref_model.snoop_response(cl_snp_rsp_id, cl_snp_rsp_hit, cl_snp_rsp_dirty);
+      snoop_id_busy[id] = 1'b0;
+      snoop_hits += int'(cl_snp_rsp_hit);
+      snoop_dirty += int'(cl_snp_rsp_dirty);
+      last_progress = cycle;
+    end
+  endfunction
+
+  // the controller's own side, whatever the slice's reset
+  function automatic void monitor_controller();
+    int index;
+    if (mem_fill_valid) begin
+      index = -1;
+      foreach (fills[candidate]) begin
+        if (fills[candidate].serial == fill_driven) begin
+          index = candidate;
+          break;
+        end
+      end
+      if (index >= 0) begin
+        fills[index].sent[mem_fill_beat] = 1'b1;
+        if (fills[index].stale && rst_n) begin
+          stale_fill_beats_after_reset++;
+        end
+        if (fills[index].sent == 2'b11) begin
+          if (!fills[index].stale) begin
+            fill_waiting[fills[index].id] = 1'b0;
+            read_credits_owed++;
+          end
+          fills.delete(index);
+        end
+        last_progress = cycle;
+      end
+    end
+    if (mem_wb_ack) begin
+      foreach (acks[candidate]) begin
+        if (acks[candidate].id == int'(mem_wb_ack_id) && acks[candidate].due <= cycle) begin
+          trace(acks[candidate].line, $sformatf("write-back acknowledged, buffer %0d", acks[candidate].id));
+          if (!acks[candidate].stale) begin
+            ref_model.write_back_ack(full_line(acks[candidate].line));
+            write_back_waiting[acks[candidate].id] = 1'b0;
+            write_back_credits_owed++;
+          end
+          acks.delete(candidate);
+          break;
+        end
+      end
+      last_progress = cycle;
+    end
+    if (!credits_enabled && rst_n && fills.size() == 0 && acks.size() == 0) begin
+      credits_enabled = 1'b1;
+      read_credits_owed = read_slots;
+      write_back_credits_owed = write_back_slots;
+    end
+  endfunction
+
+  function automatic void monitor_memory();
+    int id;
+    logic [511:0] data;
+    fill_t fill;
+    ack_t ack;
+    if (mem_rd_credit) begin
+      read_credits_held++;
+    end
+    if (mem_wb_credit) begin
+      write_back_credits_held++;
+    end
+
+    if (mem_rd_valid === 1'b1) begin
+      id = int'(mem_rd_id);
+      memory_reads++;
+      last_progress = cycle;
+      if (read_credits_held == 0) begin
+        error($sformatf("memory read of %s with no read credit", ref_model.line_text(full_line(mem_rd_line))));
+      end else begin
+        read_credits_held--;
+      end
+      if (fill_waiting[id]) begin
+        error($sformatf("memory read with ID %0d, which already waits for a fill", id));
+      end
+      if (reads_of_line.exists(mem_rd_line)) begin
+        reads_of_line[mem_rd_line]++;
+      end else begin
+        reads_of_line[mem_rd_line] = 1;
+      end
+      trace(mem_rd_line, $sformatf("memory read, buffer %0d", id));
+      fill_waiting[id] = 1'b1;
+      fill.id = id;
+      fill.line = mem_rd_line;
+      fill.data = ref_model.memory_line(full_line(mem_rd_line));
+      fill.due = cycle + random_range(fill_latency_low, fill_latency_high);
+      fill.sent = 2'b00;
+      fill.stale = 1'b0;
+      fill.serial = fill_serial;
+      fill_serial++;
+      fills.push_back(fill);
+    end
+
+    if (write_back_open && cycle == write_back_open_cycle + 1 && mem_wb_valid !== 1'b1) begin
+      error("write-back beat 1 does not follow beat 0");
+      write_back_open = 1'b0;
+    end
+    if (mem_wb_valid === 1'b1) begin
+      id = int'(mem_wb_id);
+      last_progress = cycle;
+      if (mem_wb_beat == 1'b0) begin
+        if (write_back_open) begin
+          error("write-back beat 0 before the previous line's beat 1");
+        end
+        if (write_back_credits_held == 0) begin
+          error($sformatf("write-back of %s with no write-back credit", ref_model.line_text(full_line(mem_wb_line))));
+        end else begin
+          write_back_credits_held--;
+        end
+        if (write_back_waiting[id]) begin
+          error($sformatf("write-back from buffer %0d, whose previous write-back is not acknowledged", id));
+        end
+        write_back_open = 1'b1;
+        write_back_open_id = id;
+        write_back_open_line = mem_wb_line;
+        write_back_beat0 = mem_wb_data;
+        write_back_poison0 = mem_wb_poison;
+        write_back_open_cycle = cycle;
+      end else begin
+        if (!write_back_open || id != write_back_open_id || mem_wb_line != write_back_open_line
+            || cycle != write_back_open_cycle + 1) begin
+          error("write-back beat 1 without its beat 0 on the cycle before");
+        end else begin
+          trace(mem_wb_line, $sformatf("write-back, buffer %0d, poison %02h", id, {mem_wb_poison, write_back_poison0}));
+          data = {mem_wb_data, write_back_beat0};
+          ref_model.write_back(full_line(mem_wb_line), data, {mem_wb_poison, write_back_poison0});
+          write_back_poison_words += $countones({mem_wb_poison, write_back_poison0});
+          memory_write_backs++;
+          write_back_waiting[id] = 1'b1;
+          ack.id = id;
+          ack.line = mem_wb_line;
+          ack.due = cycle + random_range(ack_latency_low, ack_latency_high);
+          ack.stale = 1'b0;
+          acks.push_back(ack);
+        end
+        write_back_open = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void monitor_control();
+    if (ctl_cmd_valid && ctl_cmd_ready === 1'b1) begin
+      command_accepted = 1'b1;
+      command_outstanding = 1'b1;
+      command_accept_cycle = cycle;
+      last_progress = cycle;
+      if (command_op == CMD_DRAIN || command_op == CMD_RELEASE) begin
+        ref_model.range_state(3'd0, command_range, RANGE_DRAINING);
+      end
+    end
+    if (ctl_done === 1'b1) begin
+      if (!command_outstanding) begin
+        error("ctl_done with no command outstanding");
+      end
+      command_outstanding = 1'b0;
+      command_done = 1'b1;
+      command_fail = ctl_march_fail;
+      command_done_cycle = cycle;
+      last_progress = cycle;
+      case (command_op)
+        CMD_DRAIN: begin
+          ref_model.range_state(3'd0, command_range, RANGE_TESTED);
+          drain_done_cycle = cycle;
+        end
+        CMD_RELEASE: begin
+          ref_model.range_state(3'd0, command_range, RANGE_FREE);
+          if (drain_done_cycle >= 0 && cycle - drain_done_cycle > worst_range_cycles) begin
+            worst_range_cycles = cycle - drain_done_cycle;
+          end
+          drain_done_cycle = -1;
+        end
+        CMD_EVACUATE: begin
+          ref_model.evacuate(3'd0);
+        end
+        CMD_PRODTEST: begin
+          ref_model.lose_slice(3'd0);
+        end
+        default: begin
+        end
+      endcase
+    end
+    if (ctl_err_valid === 1'b1) begin
+      event_t entry;
+      entry.cycle = cycle;
+      entry.kind = ctl_err_kind;
+      entry.way = ctl_err_way;
+      entry.set = ctl_err_set;
+      events.push_back(entry);
+      event_count[ctl_err_kind]++;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (started) begin
+      monitor_reset_rules();
+      monitor_controller();
+      if (rst_n) begin
+        monitor_requests();
+        monitor_responses();
+        monitor_snoops();
+        monitor_memory();
+        monitor_control();
+      end
+      if (cycle - last_progress > 5000 && (request_busy || snoop_busy || ref_model.reads_outstanding() > 0
+          || ref_model.snoops_outstanding() > 0 || command_outstanding || fills.size() > 0)) begin
+        error("no progress for 5,000 cycles");
+        print_state();
+        finish_run();
+      end
+      if (cycle >= max_cycles) begin
+        error($sformatf("watchdog: %0d cycles", max_cycles));
+        print_state();
+        finish_run();
+      end
+      cycle++;
+    end
+  end
+
+  // Sequencing helpers
+
+  task automatic read(logic [30:0] line, bit expect_hit = 1'b0, bit stream = 1'b0);
+    request_t request;
+    request.write = 1'b0;
+    request.line = line;
+    request.beat = 1'b0;
+    request.data = random256();
+    request.strobes = '0;
+    request.expect_hit = expect_hit;
+    request.stream = stream;
+    request_queue.push_back(request);
+  endtask
+
+  task automatic write(logic [30:0] line, bit beat, logic [255:0] data, logic [31:0] strobes);
+    request_t request;
+    request.write = 1'b1;
+    request.line = line;
+    request.beat = beat;
+    request.data = data;
+    request.strobes = strobes;
+    request.expect_hit = 1'b0;
+    request.stream = 1'b0;
+    request_queue.push_back(request);
+  endtask
+
+  task automatic write_line(logic [30:0] line);
+    write(line, 1'b0, random256(), '1);
+    write(line, 1'b1, random256(), '1);
+  endtask
+
+  task automatic snoop(logic [30:0] line, bit invalidate);
+    snoop_request_t request;
+    request.line = line;
+    request.invalidate = invalidate;
+    snoop_queue.push_back(request);
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic bit busy();
+    return request_queue.size() > 0 || request_busy || snoop_queue.size() > 0 || snoop_busy
+           || ref_model.reads_outstanding() > 0 || ref_model.snoops_outstanding() > 0
+           || fills.size() > 0 || acks.size() > 0 || write_back_open;
+  endfunction
+
+  // Quiet means no traffic for a while, so that posted writes have committed.
+  task automatic wait_quiet(int settle = 24);
+    int quiet;
+    quiet = 0;
+    while (quiet < settle) begin
+      @(negedge clk);
+      if (busy() || mem_rd_valid === 1'b1 || mem_wb_valid === 1'b1) begin
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+  endtask
+
+  task automatic command(logic [2:0] op, logic [2:0] range, logic [2:0] way, output logic [7:0] fail);
+    int start;
+    @(negedge clk);
+    command_op = op;
+    command_range = range;
+    command_accepted = 1'b0;
+    command_done = 1'b0;
+    ctl_cmd_valid = 1'b1;
+    ctl_cmd_op = op;
+    ctl_cmd_range = range;
+    ctl_cmd_way = way;
+    command_aborted = 1'b0;
+    while (!command_accepted && !command_aborted) begin
+      @(negedge clk);
+    end
+    ctl_cmd_valid = 1'b0;
+    start = cycle;
+    while (!command_done && !command_aborted) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        error($sformatf("command %0d on range %0d not done after 20,000 cycles", op, range));
+        fail = '1;
+        return;
+      end
+    end
+    if (command_aborted) begin
+      fail = '0;
+      return;
+    end
+    fail = command_fail;
+    if (op == CMD_MARCH) begin
+      if (command_done_cycle - command_accept_cycle > worst_march_cycles) begin
+        worst_march_cycles = command_done_cycle - command_accept_cycle;
+      end
+      if (command_done_cycle - command_accept_cycle > 1000) begin
+        error($sformatf("MARCH on range %0d took %0d cycles", range, command_done_cycle - command_accept_cycle));
+      end
+    end
+  endtask
+
+  task automatic test_range(logic [2:0] range, logic [7:0] expect_fail, string label);
+    logic [7:0] fail;
+    command(CMD_LOCK, range, 3'd0, fail);
+    if (!command_aborted) begin
+      command(CMD_DRAIN, range, 3'd0, fail);
+    end
+    if (!command_aborted) begin
+      command(CMD_MARCH, range, 3'd0, fail);
+    end
+    if (command_aborted) begin
+      $display("cycle %0d: %s: range %0d stopped by a reset", cycle, label, range);
+      return;
+    end
+    if (fail !== expect_fail) begin
+      error($sformatf("%s: March on range %0d reports ways %08b, expected %08b", label, range, fail, expect_fail));
+    end else begin
+      $display("cycle %0d: %s: March on range %0d reports ways %08b", cycle, label, range, fail);
+    end
+    command(CMD_RELEASE, range, 3'd0, fail);
+  endtask
+
+  function automatic int events_of(int kind);
+    return event_count[kind];
+  endfunction
+
+  function automatic int ecc_events();
+    return event_count[0] + event_count[1] + event_count[2] + event_count[3] + event_count[4];
+  endfunction
+
+  function automatic bit event_seen(int from_cycle, int kind, int way, int set);
+    foreach (events[index]) begin
+      if (events[index].cycle >= from_cycle && events[index].kind == kind[2:0]
+          && (way < 0 || events[index].way == way[2:0]) && events[index].set == set[5:0]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Reset: the controller keeps its traffic from before the reset and grants credits again after it.
+  task automatic core_reset(int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    resets_applied++;
+    ref_model.core_reset();
+    for (int id = 0; id < 64; id++) begin
+      read_busy[id] = 1'b0;
+      read_stream[id] = 1'b0;
+    end
+    if (request_busy && !request_now.write) begin
+      read_busy[int'(cl_req_id)] = 1'b1;
+    end
+    for (int id = 0; id < 16; id++) begin
+      snoop_id_busy[id] = 1'b0;
+    end
+    if (snoop_busy) begin
+      snoop_id_busy[int'(cl_snp_req_id)] = 1'b1;
+    end
+    foreach (fills[index]) begin
+      fills[index].stale = 1'b1;
+    end
+    foreach (acks[index]) begin
+      acks[index].stale = 1'b1;
+    end
+    for (int id = 0; id < 8; id++) begin
+      fill_waiting[id] = 1'b0;
+      write_back_waiting[id] = 1'b0;
+    end
+    write_back_open = 1'b0;
+    credits_enabled = 1'b0;
+    read_credits_held = 0;
+    write_back_credits_held = 0;
+    read_credits_owed = 0;
+    write_back_credits_owed = 0;
+    beat_open = 1'b0;
+    rsp_waiting = 1'b0;
+    snp_rsp_waiting = 1'b0;
+    command_outstanding = 1'b0;
+    command_aborted = 1'b1;
+    ctl_cmd_valid = 1'b0;
+    prodtest_active = 1'b0;
+    drain_done_cycle = -1;
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    req_ready_seen = 1'b0;
+    snp_ready_seen = 1'b0;
+    cmd_ready_seen = 1'b0;
+    in_reset_window = 1'b1;
+  endtask
+
+  // A read and a snoop wait at the ports before ready rises, and must be taken on its first edge.
+  task automatic first_access(logic [30:0] line);
+    int accepted_before;
+    int snoops_before;
+    accepted_before = requests_accepted;
+    snoops_before = snoops_accepted;
+    read(line);
+    snoop(make_line(25'h1F0_0000, 63), 1'b0);
+    while (cl_req_ready !== 1'b1) begin
+      @(posedge clk);
+    end
+    #(period_ns / 4.0);
+    if (requests_accepted != accepted_before + 1) begin
+      error("the request waiting at the port is not taken on the first edge with ready high");
+    end
+    while (cl_snp_req_ready !== 1'b1) begin
+      @(posedge clk);
+    end
+    #(period_ns / 4.0);
+    if (snoops_accepted != snoops_before + 1) begin
+      error("the snoop waiting at the port is not taken on the first edge with ready high");
+    end
+  endtask
+
+  // streaming read hits, one beat a cycle
+  task automatic stream_reads(logic [30:0] lines[$], int count);
+    real rate;
+    int start;
+    stream_beats = 0;
+    for (int index = 0; index < count; index++) begin
+      read(lines[index % lines.size()], 1'b1, 1'b1);
+    end
+    start = cycle;
+    while (stream_beats < 2 * count && cycle - start < 40 * count + 1000) begin
+      @(negedge clk);
+    end
+    if (stream_beats != 2 * count) begin
+      error($sformatf("stream of %0d reads returned %0d beats", count, stream_beats));
+      return;
+    end
+    rate = real'(stream_beats) * 1000.0 / real'(stream_last - stream_first + 1);
+    $display("cycle %0d: %0d streamed beats over %0d cycles", cycle, stream_beats, stream_last - stream_first + 1);
+    if (streams_measured == 0 || rate < worst_stream_rate) begin
+      worst_stream_rate = rate;
+    end
+    streams_measured++;
+  endtask
+
+  // Fill one set with lines, optionally dirty.
+  task automatic fill_set(int set, int first_tag, int count, bit dirty);
+    for (int index = 0; index < count; index++) begin
+      if (dirty) begin
+        write_line(make_line(first_tag + index, set));
+      end else begin
+        read(make_line(first_tag + index, set));
+      end
+    end
+    wait_quiet();
+  endtask
+
+  task automatic read_back_set(int set, int first_tag, int count);
+    for (int index = 0; index < count; index++) begin
+      read(make_line(first_tag + index, set));
+    end
+    wait_quiet();
+  endtask
+
+  // Directed runs
+
+  // Background traffic over a pool of lines
+
+  logic [30:0]  pool[$];
+  bit           traffic_stop;
+  bit           commands_running;
+
+  task automatic make_pool(int sets, int tags, int tag_base);
+    int set;
+    pool.delete();
+    for (int index = 0; index < sets; index++) begin
+      set = random_range(0, 63);
+      for (int tag = 0; tag < tags; tag++) begin
+        pool.push_back(make_line(tag_base + tag, set));
+      end
+    end
+  endtask
+
+  task automatic random_write(logic [30:0] line);
+    logic [31:0] strobes;
+    int word;
+    case (random_range(0, 9))
+      0, 1: strobes = '1;
+      2, 3: begin
+        word = random_range(0, 3);
+        strobes = 32'hFF << (8 * word);
+      end
+      4: strobes = 32'h0;
+      5: strobes = random32() & random32();
+      6: strobes = 32'h0000_FFFF;
+      default: strobes = random32();
+    endcase
+    write(line, random32() % 2 == 1, random256(), strobes);
+  endtask
+
+  task automatic traffic(int operations, int write_percent, int snoop_percent);
+    logic [30:0] line;
+    for (int step = 0; step < operations && !traffic_stop; step++) begin
+      while (request_queue.size() > 3) begin
+        @(negedge clk);
+      end
+      line = pool[random_range(0, pool.size() - 1)];
+      if (chance(write_percent)) begin
+        random_write(line);
+      end else begin
+        read(line);
+      end
+      if (chance(snoop_percent) && snoop_queue.size() < 3) begin
+        snoop(pool[random_range(0, pool.size() - 1)], random32() % 2 == 1);
+      end
+      if (chance(10)) begin
+        cycles(random_range(1, 6));
+      end else begin
+        @(negedge clk);
+      end
+    end
+  endtask
+
+  // the scheduler's work, beside the traffic
+  task automatic scheduler_traffic();
+    logic [7:0] fail;
+    int way;
+    commands_running = 1'b1;
+    while (!traffic_stop) begin
+      cycles(random_range(100, 600));
+      if (traffic_stop) begin
+        break;
+      end
+      if (chance(20) && $countones(ctl_qmask) < 2) begin
+        way = random_range(0, 7);
+        ctl_qmask[way] = 1'b1;
+        command(CMD_EVACUATE, 3'd0, way[2:0], fail);
+      end else begin
+        test_range(random_range(0, 7), 8'h00, "scheduler");
+      end
+    end
+    commands_running = 1'b0;
+  endtask
+
+  // Every line is cleaned by a snoop, which shows that memory holds all written data.
+  task automatic flush_and_read_back();
+    line_t touched[$];
+    ref_model.touched_lines(touched);
+    foreach (touched[index]) begin
+      while (snoop_queue.size() > 8) begin
+        @(negedge clk);
+      end
+      snoop(touched[index][33:3], random32() % 4 == 0);
+    end
+    wait_quiet();
+    foreach (touched[index]) begin
+      while (request_queue.size() > 8) begin
+        @(negedge clk);
+      end
+      read(touched[index][33:3]);
+    end
+    wait_quiet();
+  endtask
+
+  // Install two lines in every set, for streaming hits.
+  task automatic install_lines(ref logic [30:0] lines[$], input int skip_first, input int skip_last);
+    lines.delete();
+    for (int set = 0; set < 64; set++) begin
+      if (set >= skip_first && set <= skip_last) begin
+        continue;
+      end
+      lines.push_back(make_line(25'h0100 + set, set));
+      lines.push_back(make_line(25'h1200 + set, set));
+    end
+    foreach (lines[index]) begin
+      read(lines[index]);
+    end
+    wait_quiet();
+  endtask
+
+  // Power virus: PRODTEST between two spells of traffic
+
+  task automatic run_workload();
+    logic [30:0] lines[$];
+    logic [7:0] fail;
+    install_lines(lines, -1, -1);
+    stream_reads(lines, 1000);
+    make_pool(8, 12, 25'h2000);
+    traffic(1500, 40, 20);
+    wait_quiet();
+
+    hold_requests = 1'b1;
+    prodtest_active = 1'b1;
+    $display("FIGURE prodtest_start_ns %0d", int'($realtime));
+    command(CMD_PRODTEST, 3'd0, 3'd0, fail);
+    $display("FIGURE prodtest_end_ns %0d", int'($realtime));
+    prodtest_active = 1'b0;
+    hold_requests = 1'b0;
+    $display("cycle %0d: PRODTEST took %0d cycles, %0d test beats, failing ways %08b", cycle,
+             command_done_cycle - command_accept_cycle, test_beats, fail);
+    if (fail !== 8'h00) begin
+      error($sformatf("fault-free PRODTEST reports ways %08b", fail));
+    end
+    if (test_beats == 0) begin
+      error("PRODTEST presented no test beats");
+    end
+
+    install_lines(lines, -1, -1);
+    stream_reads(lines, 1000);
+    traffic(1500, 40, 20);
+  endtask
+
+  // Back-to-back hits
+
+  task automatic run_hits();
+    logic [30:0] lines[$];
+    logic [30:0] three[$];
+    install_lines(lines, -1, -1);
+
+    for (int index = 0; index < 3; index++) begin
+      three.push_back(lines[5 * index]);
+    end
+    stream_reads(three, 3);
+
+    // an idle cycle after each read: macro outputs must hold
+    request_gap = 1;
+    for (int index = 0; index < 64; index++) begin
+      read(lines[index], 1'b1);
+    end
+    wait_quiet();
+    request_gap = 3;
+    for (int index = 64; index < 96; index++) begin
+      read(lines[index], 1'b1);
+    end
+    wait_quiet();
+    request_gap = 0;
+
+    stream_reads(lines, 1000);
+
+    // hits beside writes to other lines
+    for (int index = 0; index < 64; index++) begin
+      write(lines[2 * index + 1], 1'b0, random256(), 32'h00FF_00FF);
+      read(lines[2 * index], 1'b1);
+    end
+    wait_quiet();
+    stream_reads(lines, 1000);
+  endtask
+
+  // Fills to two ways of one set, and partial writes beside reads
+
+  task automatic fill_pair(int set, bit a_first);
+    logic [30:0] line_a;
+    logic [30:0] line_b;
+    int events_before;
+    line_a = make_line(25'h0400, set);
+    line_b = make_line(25'h0401, set);
+    events_before = ecc_events();
+    fill_set(set, 25'h0300, 8, 1'b1);
+
+    // both fills complete on consecutive cycles
+    fill_mode = FILL_SCRIPT;
+    if (a_first) begin
+      fill_script.push_back('{line_a, 1'b0});
+      fill_script.push_back('{line_b, 1'b0});
+      fill_script.push_back('{line_a, 1'b1});
+      fill_script.push_back('{line_b, 1'b1});
+    end else begin
+      fill_script.push_back('{line_b, 1'b0});
+      fill_script.push_back('{line_a, 1'b0});
+      fill_script.push_back('{line_b, 1'b1});
+      fill_script.push_back('{line_a, 1'b1});
+    end
+    read(line_a);
+    read(line_b);
+    wait_quiet();
+    fill_mode = FILL_ORDERED;
+
+    read(line_a);
+    read(line_b);
+    read_back_set(set, 25'h0300, 8);
+    read(line_a);
+    read(line_b);
+    wait_quiet();
+    if (ecc_events() != events_before) begin
+      error($sformatf("fills to two ways of set %0d raised %0d ECC events", set, ecc_events() - events_before));
+    end
+  endtask
+
+  task automatic run_ways();
+    logic [30:0] line;
+    logic [255:0] data;
+    int events_before;
+    fill_pair(9, 1'b1);
+    fill_pair(10, 1'b0);
+    fill_pair(12, 1'b0);
+    fill_pair(13, 1'b1);
+
+    // a beat written and the other read
+    events_before = ecc_events();
+    line = make_line(25'h0500, 11);
+    read(line);
+    wait_quiet();
+    write(line, 1'b0, random256(), '1);
+    read(line);
+    wait_quiet();
+    write(line, 1'b1, random256(), '1);
+    read(line);
+    read(line);
+    wait_quiet();
+
+    // a word written and its neighbour read
+    line = make_line(25'h0501, 11);
+    read(line);
+    wait_quiet();
+    for (int word = 0; word < 8; word++) begin
+      write(line, word >= 4, random256(), 32'hFF << (8 * (word % 4)));
+      read(line);
+      wait_quiet();
+    end
+
+    // single bytes, and both beats of a word pair in back-to-back writes
+    line = make_line(25'h0502, 11);
+    read(line);
+    wait_quiet();
+    write(line, 1'b0, random256(), 32'h0000_0001);
+    write(line, 1'b1, random256(), 32'h8000_0000);
+    read(line);
+    wait_quiet();
+
+    // write misses: partial merges over the fill, full lines need none
+    line = make_line(25'h0503, 11);
+    write(line, 1'b0, random256(), 32'h0000_000F);
+    read(line);
+    line = make_line(25'h0504, 11);
+    write(line, 1'b1, random256(), '1);
+    read(line);
+    line = make_line(25'h0505, 11);
+    data = random256();
+    write(line, 1'b0, data, '1);
+    write(line, 1'b1, ~data, '1);
+    read(line);
+    wait_quiet();
+    if (ecc_events() != events_before) begin
+      error($sformatf("partial writes beside reads raised %0d ECC events", ecc_events() - events_before));
+    end
+  endtask
+
+  // March over ranges, with traffic
+
+  task automatic range_traffic(int range, int tags);
+    logic [30:0] line;
+    int set;
+    int step;
+    step = 0;
+    while (!traffic_stop) begin
+      set = 8 * range + step % 8;
+      line = make_line(25'h0700 + (step / 8) % tags, set);
+      while (request_queue.size() > 2) begin
+        @(negedge clk);
+      end
+      case (step % 3)
+        0: read(line);
+        1: random_write(line);
+        default: begin
+          if (snoop_queue.size() < 2) begin
+            snoop(line, (step / 3) % 2 == 1);
+          end
+        end
+      endcase
+      step++;
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic snoop_every_slot(logic [30:0] lines[$]);
+    int index;
+    index = 0;
+    while (!traffic_stop) begin
+      if (snoop_queue.size() < 2) begin
+        snoop(lines[index % lines.size()], 1'b0);
+        index += 7;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic march_with_stream(logic [2:0] range, logic [30:0] lines[$], bit with_snoops);
+    logic [7:0] fail;
+    bit march_finished;
+    command(CMD_LOCK, range, 3'd0, fail);
+    command(CMD_DRAIN, range, 3'd0, fail);
+    traffic_stop = 1'b0;
+    march_finished = 1'b0;
+    if (with_snoops) begin
+      fork
+        snoop_every_slot(lines);
+      join_none
+    end
+    fork
+      begin
+        command(CMD_MARCH, range, 3'd0, fail);
+        if (fail !== 8'h00) begin
+          error($sformatf("March on range %0d under hits reports ways %08b", range, fail));
+        end
+        command(CMD_RELEASE, range, 3'd0, fail);
+        march_finished = 1'b1;
+      end
+    join_none
+    stream_reads(lines, 1000);
+    wait (march_finished);
+    traffic_stop = 1'b1;
+    wait_quiet();
+  endtask
+
+  task automatic run_march();
+    logic [30:0] lines[$];
+    logic [7:0] fail;
+    int events_before;
+    int accepted_before;
+    for (int set = 0; set < 64; set++) begin
+      write_line(make_line(25'h0600, set));
+    end
+    wait_quiet();
+    events_before = ecc_events();
+    for (int range = 0; range < 8; range++) begin
+      test_range(range[2:0], 8'h00, "fault-free");
+    end
+    for (int set = 0; set < 64; set++) begin
+      read(make_line(25'h0600, set));
+    end
+    wait_quiet();
+
+    // a range under test during 1,000 hits, then again with snoops in every free slot
+    install_lines(lines, 8, 15);
+    march_with_stream(3'd1, lines, 1'b0);
+    march_with_stream(3'd1, lines, 1'b1);
+
+    // reads, writes and snoops on every set of the range through every March element
+    for (int set = 16; set < 24; set++) begin
+      write_line(make_line(25'h0700, set));
+      read(make_line(25'h0701, set));
+    end
+    wait_quiet();
+    fill_latency_low = 4;
+    fill_latency_high = 8;
+    ack_latency_low = 4;
+    ack_latency_high = 8;
+    command(CMD_LOCK, 3'd2, 3'd0, fail);
+    command(CMD_DRAIN, 3'd2, 3'd0, fail);
+    accepted_before = requests_accepted;
+    traffic_stop = 1'b0;
+    fork
+      range_traffic(2, 3);
+    join_none
+    command(CMD_MARCH, 3'd2, 3'd0, fail);
+    traffic_stop = 1'b1;
+    if (fail !== 8'h00) begin
+      error($sformatf("March on range 2 under traffic to the range reports ways %08b", fail));
+    end
+    $display("cycle %0d: %0d requests to range 2 accepted during its March", cycle, requests_accepted - accepted_before);
+    command(CMD_RELEASE, 3'd2, 3'd0, fail);
+    wait_quiet();
+    fill_latency_low = 20;
+    fill_latency_high = 40;
+    ack_latency_low = 10;
+    ack_latency_high = 30;
+    for (int set = 16; set < 24; set++) begin
+      for (int tag = 0; tag < 3; tag++) begin
+        read(make_line(25'h0700 + tag, set));
+      end
+    end
+    wait_quiet();
+    if (ecc_events() != events_before) begin
+      error($sformatf("March with traffic raised %0d ECC events", ecc_events() - events_before));
+    end
+
+    // whole arrays
+    hold_requests = 1'b1;
+    prodtest_active = 1'b1;
+    command(CMD_PRODTEST, 3'd0, 3'd0, fail);
+    prodtest_active = 1'b0;
+    hold_requests = 1'b0;
+    if (fail !== 8'h00) begin
+      error($sformatf("fault-free PRODTEST reports ways %08b", fail));
+    end
+    read_back_set(20, 25'h0700, 3);
+  endtask
+
+  // Stuck tag bits, and March failures per macro kind
+
+  task automatic stuck_case(string where, int row, int bit_index, bit value, logic [7:0] expect_fail, string label);
+    l2_fault_pkg::clear_faults();
+    l2_fault_pkg::add_stuck(where, row, bit_index, value);
+    test_range(3'd2, expect_fail, label);
+  endtask
+
+  task automatic run_faults();
+    logic [30:0] lines[$];
+    int from_cycle;
+    logic [7:0] fail;
+    int set;
+    set = 40;
+
+    // tags with bits 3:0 clear, so the stuck-at-1 bits differ from every stored tag
+    for (int index = 0; index < 8; index++) begin
+      lines.push_back(make_line((index + 1) << 4, set));
+    end
+    from_cycle = cycle;
+    l2_fault_pkg::add_stuck("u_tag.u_macro", set, 32 * 3 + 1, 1'b1);
+    l2_fault_pkg::add_stuck("u_tag.u_macro", set, 32 * 5 + 2, 1'b1);
+    l2_fault_pkg::add_stuck("u_tag.u_macro", set, 32 * 5 + 3, 1'b1);
+
+    foreach (lines[index]) begin
+      write_line(lines[index]);
+      wait_quiet();
+      read(lines[index]);
+      wait_quiet();
+      read(lines[index], 1'b1);
+      wait_quiet();
+    end
+    for (int round = 0; round < 4; round++) begin
+      foreach (lines[index]) begin
+        read(lines[index]);
+        if (index % 2 == 0) begin
+          snoop(lines[index], round == 3);
+        end
+        random_write(lines[(index + 3) % 8]);
+      end
+    end
+    wait_quiet();
+    $display("cycle %0d: tag corrected events for way 3: %0b, uncorrectable for way 5: %0b", cycle,
+             event_seen(from_cycle, 0, 3, set), event_seen(from_cycle, 1, 5, set));
+    if (!event_seen(from_cycle, 1, 5, set)) begin
+      $display("NOTE: no uncorrectable tag event for way 5 of set %0d", set);
+    end
+
+    test_range(3'd5, 8'b0010_1000, "stuck tag bit in way 3, stuck pair in way 5");
+
+    // quarantined and evacuated as the top does, faults still present
+    ctl_qmask = 8'b0010_1000;
+    command(CMD_EVACUATE, 3'd0, 3'd3, fail);
+    command(CMD_EVACUATE, 3'd0, 3'd5, fail);
+    foreach (lines[index]) begin
+      write_line(lines[index]);
+      read(lines[index]);
+      wait_quiet();
+      read(lines[index], 1'b1);
+    end
+    wait_quiet();
+    l2_fault_pkg::clear_faults();
+    ctl_qmask = 8'h00;
+    test_range(3'd5, 8'h00, "faults cleared");
+    foreach (lines[index]) begin
+      read(lines[index]);
+    end
+    wait_quiet();
+
+    // one stuck cell in each kind of macro, range 2 (sets 16 to 23)
+    stuck_case("u_data_b2_h1.u_macro", 17 * 4 + 2, 77, 1'b1, 8'b0100_0000, "data b2h1 row 70");
+    stuck_case("u_data_b0_h0.u_macro", 18 * 4 + 1, 3, 1'b0, 8'b0000_0010, "data b0h0 row 73");
+    stuck_case("u_data_b3_h0.u_macro", 16 * 4 + 0, 127, 1'b1, 8'b0000_0001, "data b3h0 row 64");
+    stuck_case("u_data_b1_h1.u_macro", 23 * 4 + 3, 64, 1'b0, 8'b1000_0000, "data b1h1 row 95");
+    stuck_case("u_check_h0.u_macro", 19 * 4 + 3, 20, 1'b1, 8'b0000_1000, "check h0 row 79");
+    stuck_case("u_check_h1.u_macro", 20 * 4 + 0, 63, 1'b0, 8'b0001_0000, "check h1 row 80");
+    stuck_case("u_tag.u_macro", 21, 32 * 7 + 30, 1'b1, 8'b1000_0000, "tag row 21 way 7");
+    stuck_case("u_tag.u_macro", 16, 0, 1'b0, 8'b0000_0001, "tag row 16 way 0");
+    stuck_case("u_state.u_macro", 22, 3 * 2 + 2, 1'b0, 8'b0000_0100, "state row 22 way 2 parity");
+    stuck_case("u_state.u_macro", 17, 3 * 6 + 0, 1'b1, 8'b0100_0000, "state row 17 way 6 state");
+    stuck_case("u_state.u_macro", 23, 27, 1'b1, 8'h00, "state row 23 pseudo-LRU bit");
+    l2_fault_pkg::clear_faults();
+    test_range(3'd2, 8'h00, "faults cleared");
+
+    // traffic over the tested range afterwards
+    for (int index = 16; index < 24; index++) begin
+      write_line(make_line(25'h0900, index));
+      read(make_line(25'h0901, index));
+    end
+    wait_quiet();
+    read_back_set(17, 25'h0900, 2);
+  endtask
+
+  // Races from the pipeline's second review
+
+  task automatic wait_accepts(int count);
+    int target;
+    target = requests_accepted + count;
+    while (requests_accepted < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic run_races();
+    logic [30:0] line;
+    logic [30:0] dirty_line;
+    int accepted;
+
+    // a read of a dirty line that a fill to its set is just evicting
+    for (int latency = 8; latency <= 32; latency += 8) begin
+      fill_latency_low = latency;
+      fill_latency_high = latency;
+      fill_set(30, 25'h0800 + 16 * latency, 8, 1'b1);
+      read(make_line(25'h0900 + latency, 30));
+      for (int round = 0; round < 6; round++) begin
+        for (int index = 0; index < 8; index++) begin
+          read(make_line(25'h0800 + 16 * latency + index, 30));
+        end
+      end
+      wait_quiet();
+    end
+
+    // two close read misses to one line share one fill
+    for (int gap = 0; gap < 4; gap++) begin
+      line = make_line(25'h0A00 + gap, 31);
+      request_gap = gap;
+      read(line);
+      read(line);
+      wait_quiet();
+      request_gap = 0;
+      if (reads_of_line[line] != 1) begin
+        error($sformatf("two reads %0d cycles apart to one line made %0d memory reads", gap, reads_of_line[line]));
+      end
+    end
+    line = make_line(25'h0A10, 31);
+    read(line);
+    write(line, 1'b1, random256(), 32'h0F0F_0F0F);
+    read(line);
+    wait_quiet();
+    if (reads_of_line[line] != 1) begin
+      error($sformatf("read, write and read to one line made %0d memory reads", reads_of_line[line]));
+    end
+
+    // a partial-write commit racing a fill to the same set
+    fill_latency_low = 20;
+    fill_latency_high = 20;
+    dirty_line = make_line(25'h0B00, 32);
+    for (int offset = 0; offset < 16; offset++) begin
+      fill_set(32, 25'h0B00, 8, 1'b0);
+      read(make_line(25'h0C00 + offset, 32));
+      wait_accepts(1);
+      cycles(12 + offset);
+      write(make_line(25'h0B00 + offset % 8, 32), offset % 2 == 1, random256(), 32'h00FF_FF00);
+      wait_quiet();
+      read_back_set(32, 25'h0B00, 8);
+      read(make_line(25'h0C00 + offset, 32));
+      wait_quiet();
+    end
+    fill_latency_low = 20;
+    fill_latency_high = 40;
+
+    // reads of a line whose write-back is not acknowledged wait and see the written data
+    ack_latency_low = 150;
+    ack_latency_high = 150;
+    dirty_line = make_line(25'h0D00, 33);
+    write_line(dirty_line);
+    wait_quiet();
+    snoop(dirty_line, 1'b0);
+    while (memory_write_backs == 0 || acks.size() == 0) begin
+      @(negedge clk);
+    end
+    read(dirty_line);
+    write(dirty_line, 1'b0, random256(), 32'hF000_000F);
+    read(dirty_line);
+    wait_quiet();
+    fill_set(33, 25'h0D10, 8, 1'b1);
+    for (int index = 0; index < 8; index++) begin
+      read(make_line(25'h0D20 + index, 33));
+    end
+    cycles(60);
+    read_back_set(33, 25'h0D10, 8);
+    ack_latency_low = 10;
+    ack_latency_high = 30;
+
+    // four misses to four sets full of dirty ways
+    for (int set = 34; set < 38; set++) begin
+      fill_set(set, 25'h0E00, 8, 1'b1);
+    end
+    ack_latency_low = 60;
+    ack_latency_high = 90;
+    for (int set = 34; set < 38; set++) begin
+      read(make_line(25'h0F00, set));
+    end
+    for (int set = 34; set < 38; set++) begin
+      write(make_line(25'h0F01, set), 1'b0, random256(), 32'h0000_00FF);
+    end
+    wait_quiet();
+    ack_latency_low = 10;
+    ack_latency_high = 30;
+    for (int set = 34; set < 38; set++) begin
+      read_back_set(set, 25'h0E00, 8);
+      read(make_line(25'h0F00, set));
+      read(make_line(25'h0F01, set));
+    end
+    wait_quiet();
+
+    // responses and IDs under back-pressure
+    rsp_ready_percent = 40;
+    snp_rsp_ready_percent = 50;
+    make_pool(4, 10, 25'h1000);
+    traffic(1500, 35, 25);
+    wait_quiet();
+    rsp_ready_percent = 100;
+    snp_rsp_ready_percent = 100;
+  endtask
+
+  // ECC, poison and parity
+
+  task automatic flip_word(int set, int word, int bit_a, int bit_b);
+    string where;
+    for (int half = 0; half < 2; half++) begin
+      where = $sformatf("u_data_b%0d_h%0d.u_macro", word / 2, half);
+      for (int way = 0; way < 4; way++) begin
+        l2_fault_pkg::flip(where, 4 * set + way, 64 * (word % 2) + bit_a);
+        if (bit_b >= 0) begin
+          l2_fault_pkg::flip(where, 4 * set + way, 64 * (word % 2) + bit_b);
+        end
+      end
+    end
+    cycles(2);
+  endtask
+
+  task automatic run_errors();
+    logic [30:0] line;
+    int from_cycle;
+    int poison_before;
+
+    // single-bit data error: corrected, reported
+    line = make_line(25'h1100, 50);
+    read(line);
+    wait_quiet();
+    from_cycle = cycle;
+    flip_word(50, 3, 10, -1);
+    read(line, 1'b1);
+    wait_quiet();
+    if (!event_seen(from_cycle, 2, -1, 50)) begin
+      error("no data corrected event for a single-bit error in set 50");
+    end
+
+    // double error kept poisoned through partial writes and eviction
+    from_cycle = cycle;
+    flip_word(50, 2, 5, 40);
+    ref_model.poison_word(full_line(line), 2);
+    read(line);
+    wait_quiet();
+    if (!event_seen(from_cycle, 3, -1, 50)) begin
+      error("no data uncorrectable event for a double error in set 50");
+    end
+    write(line, 1'b0, random256(), 32'h0000_FF00);
+    wait_quiet();
+    read(line);
+    write(line, 1'b0, random256(), 32'h000F_0000);
+    wait_quiet();
+    read(line);
+    wait_quiet();
+    poison_before = write_back_poison_words;
+    for (int index = 0; index < 8; index++) begin
+      read(make_line(25'h1110 + index, 50));
+    end
+    wait_quiet();
+    if (write_back_poison_words == poison_before) begin
+      error("the poisoned word left the slice with no mem_wb_poison bit");
+    end
+    read(line);
+    wait_quiet();
+
+    // a poisoned word wholly overwritten is good again
+    line = make_line(25'h1200, 51);
+    read(line);
+    wait_quiet();
+    flip_word(51, 5, 0, 63);
+    ref_model.poison_word(full_line(line), 5);
+    read(line);
+    wait_quiet();
+    write(line, 1'b1, random256(), 32'h0000_FF00);
+    read(line);
+    wait_quiet();
+    snoop(line, 1'b0);
+    wait_quiet();
+
+    // single-bit tag error: still a hit within the bound
+    line = make_line(25'h1300, 52);
+    read(line);
+    wait_quiet();
+    from_cycle = cycle;
+    for (int way = 0; way < 8; way++) begin
+      l2_fault_pkg::flip("u_tag.u_macro", 52, 32 * way + 4);
+    end
+    cycles(2);
+    read(line, 1'b1);
+    wait_quiet();
+    read(line, 1'b1);
+    wait_quiet();
+    if (!event_seen(from_cycle, 0, -1, 52)) begin
+      error("no tag corrected event for a single-bit tag error in set 52");
+    end
+
+    // state parity in every way of set 53: misses, no allocation, correct data
+    line = make_line(25'h1400, 53);
+    write_line(line);
+    wait_quiet();
+    snoop(line, 1'b0);
+    wait_quiet();
+    from_cycle = cycle;
+    for (int way = 0; way < 8; way++) begin
+      l2_fault_pkg::flip("u_state.u_macro", 53, 3 * way + 2);
+    end
+    cycles(2);
+    read(line);
+    wait_quiet();
+    read(line);
+    write(line, 1'b0, random256(), 32'h0000_0F00);
+    read(line);
+    wait_quiet();
+    if (!event_seen(from_cycle, 4, -1, 53)) begin
+      error("no state parity event for set 53");
+    end
+
+    // pseudo-LRU parity
+    line = make_line(25'h1500, 54);
+    read(line);
+    wait_quiet();
+    from_cycle = cycle;
+    l2_fault_pkg::flip("u_state.u_macro", 54, 31);
+    cycles(2);
+    read(make_line(25'h1501, 54));
+    read(line);
+    wait_quiet();
+    if (!event_seen(from_cycle, 6, -1, 54)) begin
+      error("no pseudo-LRU parity event for set 54");
+    end
+
+    // range 6 is tested and reinitialized, then works again
+    test_range(3'd6, 8'h00, "after planted errors");
+    for (int set = 48; set < 56; set++) begin
+      read(make_line(25'h1600, set));
+      write(make_line(25'h1601, set), 1'b1, random256(), 32'hFFFF_0000);
+    end
+    wait_quiet();
+    read_back_set(53, 25'h1600, 2);
+
+    // a fill for no waiting buffer
+    from_cycle = cycle;
+    drop_fill_request = 1'b1;
+    cycles(20);
+    if (!event_seen(from_cycle, 5, 0, 0)) begin
+      error("no dropped fill event for a fill to no waiting buffer");
+    end
+  endtask
+
+  // Core reset alone in mid-traffic
+
+  task automatic run_reset();
+    make_pool(6, 12, 25'h1700);
+    for (int round = 0; round < 5; round++) begin
+      traffic_stop = 1'b0;
+      fork
+        traffic(100000, 45, 20);
+      join_none
+      if (round >= 3) begin
+        fork
+          test_range(round == 3 ? 3'd2 : 3'd5, 8'h00, "cut by reset");
+        join_none
+      end
+      cycles(random_range(150, 700));
+      core_reset(random_range(2, 20));
+      while (cl_req_ready !== 1'b1) begin
+        @(negedge clk);
+      end
+      cycles(random_range(100, 400));
+      traffic_stop = 1'b1;
+      wait_quiet();
+      $display("cycle %0d: reset %0d done, %0d stale fill beats came after it, %0d dropped fill events", cycle,
+               round + 1, stale_fill_beats_after_reset, event_count[5]);
+    end
+    flush_and_read_back();
+    if (stale_fill_beats_after_reset > 0 && event_count[5] == 0) begin
+      error("stale fills after reset raised no dropped fill event");
+    end
+  endtask
+
+  // Random traffic with the scheduler beside it
+
+  task automatic run_random();
+    fill_mode = FILL_RANDOM;
+    fill_latency_low = random_range(2, 20);
+    fill_latency_high = fill_latency_low + random_range(0, 60);
+    ack_latency_low = random_range(2, 20);
+    ack_latency_high = ack_latency_low + random_range(0, 60);
+    rsp_ready_percent = random_range(50, 100);
+    snp_rsp_ready_percent = random_range(50, 100);
+    $display("random: fills %0d to %0d, acknowledgements %0d to %0d, ready %0d%% and %0d%%, credits %0d and %0d",
+             fill_latency_low, fill_latency_high, ack_latency_low, ack_latency_high, rsp_ready_percent,
+             snp_rsp_ready_percent, read_slots, write_back_slots);
+    make_pool(6, 12, 25'h1800 + seed);
+    traffic_stop = 1'b0;
+    fork
+      scheduler_traffic();
+    join_none
+    traffic(5000, 40, 20);
+    traffic_stop = 1'b1;
+    wait (!commands_running);
+    wait_quiet();
+    rsp_ready_percent = 100;
+    snp_rsp_ready_percent = 100;
+    flush_and_read_back();
+  endtask
+
+  // Reporting
+
+  function automatic void print_state();
+    $display("state: %0d requests queued, request busy %b, %0d snoops queued, snoop busy %b, reads out %0d, snoops out %0d",
+             request_queue.size(), request_busy, snoop_queue.size(), snoop_busy, ref_model.reads_outstanding(),
+             ref_model.snoops_outstanding());
+    $display("state: %0d fills pending, %0d acknowledgements pending, credits held read %0d write-back %0d, command out %b",
+             fills.size(), acks.size(), read_credits_held, write_back_credits_held, command_outstanding);
+  endfunction
+
+  function automatic void finish_run();
+    int used_ids;
+    used_ids = 0;
+    for (int id = 0; id < 64; id++) begin
+      used_ids += int'(id_returned[id] > 0);
+    end
+    ref_model.report();
+    $display("requests %0d, snoops %0d (hit %0d, dirty %0d), memory reads %0d, write-backs %0d, IDs used %0d, test beats %0d",
+             requests_accepted, snoops_accepted, snoop_hits, snoop_dirty, memory_reads, memory_write_backs, used_ids,
+             test_beats);
+    $display("events: tag corrected %0d, tag uncorrectable %0d, data corrected %0d, data uncorrectable %0d, state parity %0d, dropped fill %0d, LRU parity %0d",
+             event_count[0], event_count[1], event_count[2], event_count[3], event_count[4], event_count[5],
+             event_count[6]);
+    if (hits_measured > 0) begin
+      $display("FIGURE hit_latency_cycles %0d", worst_hit_latency);
+    end
+    if (streams_measured > 0) begin
+      $display("FIGURE hit_beats_per_kcycle %0.1f", worst_stream_rate);
+    end
+    if (worst_range_cycles > 0) begin
+      $display("FIGURE march_range_cycles %0d", worst_range_cycles);
+    end
+    $display("test %s, seed %0d, %0d cycles, %0d bench errors, %0d reference mismatches", test_name, seed, cycle,
+             bench_errors, ref_model.errors());
+    if (bench_errors == 0 && ref_model.errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // Main
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "hits";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.938;
+    end
+    tracing = $value$plusargs("trace_line=%h", trace_line);
+    if (!$value$plusargs("max_cycles=%d", max_cycles)) begin
+      max_cycles = 400000;
+    end
+    random_state = 32'h2545_F491 ^ seed;
+    void'(random32());
+    read_slots = 4;
+    write_back_slots = 2;
+    if (test_name == "random") begin
+      read_slots = random_range(1, 6);
+      write_back_slots = random_range(1, 3);
+    end
+    ref_model = new(longint'(seed) * 64'h1_0000_0001);
+
+    rst_n = 1'b0;
+    cl_req_valid = 1'b0;
+    cl_req_id = '0;
+    cl_req_write = 1'b0;
+    cl_req_line = '0;
+    cl_req_beat = 1'b0;
+    cl_req_wdata = '0;
+    cl_req_wstrb = '0;
+    cl_rsp_ready = 1'b1;
+    cl_snp_req_valid = 1'b0;
+    cl_snp_req_id = '0;
+    cl_snp_req_line = '0;
+    cl_snp_req_inv = 1'b0;
+    cl_snp_rsp_ready = 1'b1;
+    mem_rd_credit = 1'b0;
+    mem_fill_valid = 1'b0;
+    mem_fill_id = '0;
+    mem_fill_beat = 1'b0;
+    mem_fill_data = '0;
+    mem_wb_credit = 1'b0;
+    mem_wb_ack = 1'b0;
+    mem_wb_ack_id = '0;
+    ctl_cmd_valid = 1'b0;
+    ctl_cmd_op = '0;
+    ctl_cmd_range = '0;
+    ctl_cmd_way = '0;
+    ctl_qmask = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    cycle = 0;
+    bench_errors = 0;
+    last_progress = 0;
+    rsp_ready_percent = 100;
+    snp_rsp_ready_percent = 100;
+    fill_mode = FILL_ORDERED;
+    fill_latency_low = 20;
+    fill_latency_high = 40;
+    ack_latency_low = 10;
+    ack_latency_high = 30;
+    credits_enabled = 1'b0;
+    worst_hit_latency = 0;
+    drain_done_cycle = -1;
+    fill_serial = 0;
+    fill_driven = -1;
+    started = 1'b1;
+
+    core_reset(8);
+    first_access(make_line(25'h0AB_CDEF, 5));
+    wait_quiet();
+
+    case (test_name)
+      "workload": run_workload();
+      "hits":     run_hits();
+      "ways":     run_ways();
+      "march":    run_march();
+      "faults":   run_faults();
+      "races":    run_races();
+      "errors":   run_errors();
+      "reset":    run_reset();
+      "random":   run_random();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_quiet();
+    finish_run();
+  end
+
+endmodule
