@@ -1,0 +1,1820 @@
+// Self-checking testbench of l2_top
+
+// The bench drives the cluster, snoop and AHB ports, answers the memory side
+// with l2_top_tb_memory, and checks every response, snoop response and
+// write-back against l2_ref_pkg. One run is chosen with +test=NAME; each run
+// starts from a reset of both domains and ends with BENCH PASS or BENCH FAIL.
+`timescale 1ns/1ps
+
+module l2_top_tb;
+
+  import l2_top_tb_pkg::*;
+
+  // registers
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_CTRL        = 12'h004;
+  localparam logic [11:0] REG_STATUS      = 12'h008;
+  localparam logic [11:0] REG_SCHED_GAP   = 12'h00C;
+  localparam logic [11:0] REG_THRESHOLD   = 12'h010;
+  localparam logic [11:0] REG_QUAR_LO     = 12'h014;
+  localparam logic [11:0] REG_QUAR_HI     = 12'h018;
+  localparam logic [11:0] REG_FAIL_LO     = 12'h01C;
+  localparam logic [11:0] REG_FAIL_HI     = 12'h020;
+  localparam logic [11:0] REG_ERR_EVENT   = 12'h024;
+  localparam logic [11:0] REG_DROPPED     = 12'h028;
+  localparam logic [11:0] REG_ERR_COUNT   = 12'h100;
+  localparam logic [31:0] ID_VALUE        = 32'h4C32_0001;
+
+  localparam logic [1:0] HTRANS_IDLE   = 2'b00;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+
+  // clocks and resets
+  real  clk_period_ns  = 0.938;
+  real  hclk_period_ns = 2.5;
+  logic clk     = 1'b0;
+  logic hclk    = 1'b0;
+  logic rst_n   = 1'b0;
+  logic hresetn = 1'b0;
+
+  // cluster side
+  logic         cl_req_valid;
+  logic         cl_req_ready;
+  logic [5:0]   cl_req_id;
+  logic         cl_req_write;
+  logic [39:0]  cl_req_addr;
+  logic [255:0] cl_req_wdata;
+  logic [31:0]  cl_req_wstrb;
+  logic         cl_rsp_valid;
+  logic         cl_rsp_ready;
+  logic [5:0]   cl_rsp_id;
+  logic         cl_rsp_beat;
+  logic [255:0] cl_rsp_data;
+  logic         cl_rsp_error;
+  logic         cl_rsp_test;
+  logic         cl_snp_req_valid;
+  logic         cl_snp_req_ready;
+  logic [3:0]   cl_snp_req_id;
+  logic [33:0]  cl_snp_req_addr;
+  logic         cl_snp_req_inv;
+  logic         cl_snp_rsp_valid;
+  logic         cl_snp_rsp_ready;
+  logic [3:0]   cl_snp_rsp_id;
+  logic         cl_snp_rsp_hit;
+  logic         cl_snp_rsp_dirty;
+
+  // memory side
+  logic         mem_rd_valid;
+  logic [5:0]   mem_rd_id;
+  logic [33:0]  mem_rd_addr;
+  logic         mem_rd_credit;
+  logic         mem_fill_valid;
+  logic [5:0]   mem_fill_id;
+  logic         mem_fill_beat;
+  logic [255:0] mem_fill_data;
+  logic         mem_wb_valid;
+  logic [5:0]   mem_wb_id;
+  logic         mem_wb_beat;
+  logic [33:0]  mem_wb_addr;
+  logic [255:0] mem_wb_data;
+  logic [3:0]   mem_wb_poison;
+  logic         mem_wb_credit;
+  logic         mem_wb_ack;
+  logic [5:0]   mem_wb_ack_id;
+
+  // AHB
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+
+  // scan, held off
+  logic         scan_en   = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [171:0] scan_in   = '0;
+  logic [171:0] scan_out;
+
+  // one slave on the bus, so it sees its own ready
+  assign ahb_hready = ahb_hreadyout;
+
+  l2_top dut (.*);
+
+  l2_top_tb_memory u_memory (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .mem_rd_valid   (mem_rd_valid),
+    .mem_rd_id      (mem_rd_id),
+    .mem_rd_addr    (mem_rd_addr),
+    .mem_rd_credit  (mem_rd_credit),
+    .mem_fill_valid (mem_fill_valid),
+    .mem_fill_id    (mem_fill_id),
+    .mem_fill_beat  (mem_fill_beat),
+    .mem_fill_data  (mem_fill_data),
+    .mem_wb_valid   (mem_wb_valid),
+    .mem_wb_id      (mem_wb_id),
+    .mem_wb_beat    (mem_wb_beat),
+    .mem_wb_addr    (mem_wb_addr),
+    .mem_wb_data    (mem_wb_data),
+    .mem_wb_poison  (mem_wb_poison),
+    .mem_wb_credit  (mem_wb_credit),
+    .mem_wb_ack     (mem_wb_ack),
+    .mem_wb_ack_id  (mem_wb_ack_id)
+  );
+
+  // ---------------------------------------------------------------------------
+  // clocks
+
+  initial begin
+    real hclk_phase_ns;
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    void'($value$plusargs("hclk_ns=%f", hclk_period_ns));
+    hclk_phase_ns = 0.311;
+    fork
+      forever begin
+        #(clk_period_ns / 2.0);
+        clk = ~clk;
+      end
+      begin
+        #(hclk_phase_ns);
+        forever begin
+          #(hclk_period_ns / 2.0);
+          hclk = ~hclk;
+        end
+      end
+    join_none
+  end
+
+  int unsigned cycle;
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // request and snoop queues
+
+  typedef struct packed {
+    logic         write;
+    logic [5:0]   id;
+    logic [39:0]  addr;
+    logic [255:0] wdata;
+    logic [31:0]  wstrb;
+  } request_t;
+
+  typedef struct packed {
+    logic [3:0]  id;
+    logic [33:0] line;
+    logic        inv;
+  } snoop_t;
+
+  request_t request_queue[$];
+  snoop_t   snoop_queue[$];
+  request_t request_shown;
+  snoop_t   snoop_shown;
+  bit       request_up;
+  bit       snoop_up;
+  bit       requests_paused;
+  int unsigned rsp_ready_percent = 100;
+  int unsigned snp_rsp_ready_percent = 100;
+
+  // reads by ID
+  bit          id_taken    [64];
+  bit          read_open   [64];
+  line_t       read_line   [64];
+  int unsigned read_accept [64];
+  int unsigned read_first  [64];
+  int unsigned read_done   [64];
+  bit          read_stream [64];
+  int          next_core;
+  logic [5:0]  last_read_id;
+
+  // snoops by ID
+  bit          snoop_taken  [16];
+  bit          snoop_open   [16];
+  bit          snoop_done   [16];
+  bit          snoop_hit    [16];
+  bit          snoop_dirty  [16];
+  int unsigned snoop_accept [16];
+
+  // counts read by the sequences
+  int unsigned beats_total;
+  int unsigned test_beats;
+  int unsigned first_test_beat;
+  int unsigned last_test_beat;
+  int unsigned worst_hit_edges;
+  bit          stream_on;
+  bit          stream_tag;
+  int unsigned stream_beats;
+  int unsigned stream_first;
+  int unsigned stream_last;
+  bit          prodtest_window;
+  int unsigned last_request_accept;
+  int unsigned last_snoop_accept;
+
+  // ---------------------------------------------------------------------------
+  // address helpers
+
+  function automatic line_t line_of(int slice, int set, int tag);
+    return {tag[24:0], set[5:0], slice[2:0]};
+  endfunction
+
+  function automatic logic [39:0] address_of(line_t line, bit beat);
+    logic [4:0] junk;
+    junk = random32();
+    return {line, beat, junk};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // cluster port: drivers and monitors, in one block so that their order on an edge is fixed
+
+  int unsigned reset_low_edges;
+  int unsigned reset_high_edges;
+  int unsigned ready_rise_edges;
+  int unsigned snoop_ready_rise_edges;
+  bit          ready_seen;
+  bit          snoop_ready_seen;
+  int          open_id = -1;
+  bit          beat1_due;
+  bit          rsp_held;
+  logic [262:0] rsp_held_payload;
+  bit          snp_rsp_held;
+  logic [5:0]  snp_rsp_held_payload;
+
+  function automatic void accept_request(request_t request);
+    line_t line;
+    line = request.addr[39:6];
+    last_request_accept = cycle;
+    if (request.write) begin
+      model.request_write(line, request.addr[5], request.wdata, request.wstrb);
+      return;
+    end
+    model.request_read(line, request.id);
+    read_open[request.id]   = 1'b1;
+    read_line[request.id]   = line;
+    read_accept[request.id] = cycle;
+  endfunction
+
+  function automatic void response_beat();
+    int id;
+    id = cl_rsp_id;
+    beats_total++;
+    if (cl_rsp_test !== 1'b0) begin
+      fail($sformatf("cl_rsp_test is %b on a response beat with ID %02h outside production test", cl_rsp_test, cl_rsp_id));
+    end
+    if (open_id >= 0 && (id != open_id || cl_rsp_beat !== 1'b1)) begin
+      fail($sformatf("response beat %0d of ID %02h interleaved with the line of ID %02h", cl_rsp_beat, id, open_id));
+    end
+    model.response_beat(cl_rsp_id, cl_rsp_beat, cl_rsp_data, cl_rsp_error);
+    if (!read_open[id]) begin
+      return;
+    end
+    if (stream_on && read_stream[id]) begin
+      if (stream_beats == 0) begin
+        stream_first = cycle;
+      end
+      stream_beats++;
+      stream_last = cycle;
+    end
+    if (cl_rsp_beat == 1'b0) begin
+      open_id = id;
+      read_first[id] = cycle;
+      return;
+    end
+    open_id = -1;
+    read_open[id] = 1'b0;
+    id_taken[id] = 1'b0;
+    read_done[id] = cycle;
+    if (cycle - read_accept[id] > worst_hit_edges && read_stream[id]) begin
+      worst_hit_edges = cycle - read_accept[id];
+    end
+  endfunction
+
+  function automatic void forget_outstanding();
+    for (int id = 0; id < 64; id++) begin
+      if (read_open[id]) begin
+        read_open[id] = 1'b0;
+        id_taken[id] = 1'b0;
+      end
+    end
+    for (int id = 0; id < 16; id++) begin
+      if (snoop_open[id]) begin
+        snoop_open[id] = 1'b0;
+        snoop_taken[id] = 1'b0;
+      end
+    end
+    open_id = -1;
+    beat1_due = 1'b0;
+  endfunction
+
+  always @(posedge clk) begin
+    request_t next_request;
+    snoop_t   next_snoop;
+
+    // reset of the core domain
+    if (!rst_n) begin
+      reset_low_edges++;
+      reset_high_edges = 0;
+      ready_seen = 1'b0;
+      snoop_ready_seen = 1'b0;
+    end
+    else begin
+      reset_low_edges = 0;
+      reset_high_edges++;
+    end
+    if (reset_low_edges >= 2) begin
+      if (cl_req_ready !== 1'b0 || cl_snp_req_ready !== 1'b0) begin
+        fail($sformatf("ready high in core reset: cl_req_ready %b cl_snp_req_ready %b", cl_req_ready, cl_snp_req_ready));
+      end
+      if (cl_rsp_valid !== 1'b0 || cl_snp_rsp_valid !== 1'b0 || mem_rd_valid !== 1'b0 || mem_wb_valid !== 1'b0) begin
+        fail($sformatf("valid high in core reset: cl_rsp %b cl_snp_rsp %b mem_rd %b mem_wb %b", cl_rsp_valid,
+                       cl_snp_rsp_valid, mem_rd_valid, mem_wb_valid));
+      end
+    end
+    if (rst_n && !ready_seen && cl_req_ready === 1'b1) begin
+      ready_seen = 1'b1;
+      ready_rise_edges = reset_high_edges;
+    end
+    if (rst_n && !snoop_ready_seen && cl_snp_req_ready === 1'b1) begin
+      snoop_ready_seen = 1'b1;
+      snoop_ready_rise_edges = reset_high_edges;
+    end
+
+    if (reset_low_edges < 2) begin
+      // requests take effect before snoops accepted on the same edge
+      if (request_up && cl_req_ready === 1'b1) begin
+        accept_request(request_shown);
+        request_up = 1'b0;
+      end
+      if (snoop_up && cl_snp_req_ready === 1'b1) begin
+        model.snoop_request(snoop_shown.line, snoop_shown.id, snoop_shown.inv);
+        snoop_open[snoop_shown.id] = 1'b1;
+        snoop_done[snoop_shown.id] = 1'b0;
+        snoop_accept[snoop_shown.id] = cycle;
+        last_snoop_accept = cycle;
+        snoop_up = 1'b0;
+      end
+
+      // response beats
+      if (cl_rsp_valid === 1'b1 && cl_rsp_test === 1'b1) begin
+        if (!prodtest_window) begin
+          fail($sformatf("test beat on the response port outside production test (ID %02h)", cl_rsp_id));
+        end
+        if (test_beats == 0) begin
+          first_test_beat = cycle;
+        end
+        test_beats++;
+        last_test_beat = cycle;
+        rsp_held = 1'b0;
+      end
+      else begin
+        if (rsp_held && (cl_rsp_valid !== 1'b1 || {cl_rsp_id, cl_rsp_beat, cl_rsp_data} !== rsp_held_payload)) begin
+          fail("response beat changed or withdrawn before it was taken");
+        end
+        if (beat1_due && cl_rsp_ready && cl_rsp_valid !== 1'b1 && !prodtest_window) begin
+          fail($sformatf("beat 1 of ID %02h not on the cycle after beat 0 with cl_rsp_ready high", open_id));
+          beat1_due = 1'b0;
+        end
+        if (cl_rsp_valid === 1'b1 && cl_rsp_ready) begin
+          response_beat();
+          beat1_due = open_id >= 0;
+        end
+        else if (cl_rsp_valid !== 1'b0 && rst_n) begin
+          if (cl_rsp_valid !== 1'b1) begin
+            fail("cl_rsp_valid unknown");
+          end
+        end
+        rsp_held = cl_rsp_valid === 1'b1 && !cl_rsp_ready;
+        rsp_held_payload = {cl_rsp_id, cl_rsp_beat, cl_rsp_data};
+      end
+
+      // snoop responses
+      if (snp_rsp_held && (cl_snp_rsp_valid !== 1'b1 || {cl_snp_rsp_id, cl_snp_rsp_hit, cl_snp_rsp_dirty} !== snp_rsp_held_payload)) begin
+        fail("snoop response changed or withdrawn before it was taken");
+      end
+      if (cl_snp_rsp_valid === 1'b1 && cl_snp_rsp_ready) begin
+        model.snoop_response(cl_snp_rsp_id, cl_snp_rsp_hit, cl_snp_rsp_dirty);
+        if (snoop_open[cl_snp_rsp_id]) begin
+          snoop_open[cl_snp_rsp_id] = 1'b0;
+          snoop_taken[cl_snp_rsp_id] = 1'b0;
+          snoop_done[cl_snp_rsp_id] = 1'b1;
+          snoop_hit[cl_snp_rsp_id] = cl_snp_rsp_hit;
+          snoop_dirty[cl_snp_rsp_id] = cl_snp_rsp_dirty;
+        end
+      end
+      snp_rsp_held = cl_snp_rsp_valid === 1'b1 && !cl_snp_rsp_ready;
+      snp_rsp_held_payload = {cl_snp_rsp_id, cl_snp_rsp_hit, cl_snp_rsp_dirty};
+    end
+    else begin
+      rsp_held = 1'b0;
+      snp_rsp_held = 1'b0;
+    end
+
+    // The model forgets the core domain once it can no longer answer.
+    if (reset_low_edges == 2) begin
+      model.core_reset();
+      forget_outstanding();
+    end
+
+    // next request
+    if (!request_up && !requests_paused && request_queue.size() > 0) begin
+      request_shown = request_queue.pop_front();
+      request_up = 1'b1;
+    end
+    if (request_up) begin
+      cl_req_valid <= 1'b1;
+      cl_req_id    <= request_shown.id;
+      cl_req_write <= request_shown.write;
+      cl_req_addr  <= request_shown.addr;
+      cl_req_wdata <= request_shown.wdata;
+      cl_req_wstrb <= request_shown.wstrb;
+    end
+    else begin
+      cl_req_valid <= 1'b0;
+      cl_req_id    <= random32();
+      cl_req_write <= random32();
+      cl_req_addr  <= {random32(), random32()};
+      cl_req_wdata <= random256();
+      cl_req_wstrb <= random32();
+    end
+
+    // next snoop
+    if (!snoop_up && snoop_queue.size() > 0) begin
+      snoop_shown = snoop_queue.pop_front();
+      snoop_up = 1'b1;
+    end
+    if (snoop_up) begin
+      cl_snp_req_valid <= 1'b1;
+      cl_snp_req_id    <= snoop_shown.id;
+      cl_snp_req_addr  <= snoop_shown.line;
+      cl_snp_req_inv   <= snoop_shown.inv;
+    end
+    else begin
+      cl_snp_req_valid <= 1'b0;
+      cl_snp_req_id    <= random32();
+      cl_snp_req_addr  <= {random32(), random32()};
+      cl_snp_req_inv   <= random32();
+    end
+
+    cl_rsp_ready     <= random_percent(rsp_ready_percent);
+    cl_snp_rsp_ready <= random_percent(snp_rsp_ready_percent);
+  end
+
+  initial begin
+    cl_req_valid     = 1'b0;
+    cl_req_id        = '0;
+    cl_req_write     = 1'b0;
+    cl_req_addr      = '0;
+    cl_req_wdata     = '0;
+    cl_req_wstrb     = '0;
+    cl_rsp_ready     = 1'b1;
+    cl_snp_req_valid = 1'b0;
+    cl_snp_req_id    = '0;
+    cl_snp_req_addr  = '0;
+    cl_snp_req_inv   = 1'b0;
+    cl_snp_rsp_ready = 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // cluster sequences
+
+  task automatic take_read_id(input int core, output logic [5:0] id);
+    int waited;
+    waited = 0;
+    forever begin
+      for (int step = 0; step < 64; step++) begin
+        int candidate;
+        if (core >= 0) begin
+          candidate = 16 * core + (step % 16);
+        end
+        else begin
+          candidate = (16 * next_core + step) % 64;
+        end
+        if (!id_taken[candidate]) begin
+          id_taken[candidate] = 1'b1;
+          id = candidate[5:0];
+          next_core = (next_core + 1) % 4;
+          return;
+        end
+      end
+      @(posedge clk);
+      waited++;
+      if (waited == 20000) begin
+        fail("no read ID came free for 20,000 cycles");
+      end
+    end
+  endtask
+
+  task automatic read_request(input line_t line, input int core = -1, input bit streamed = 1'b0);
+    request_t request;
+    logic [5:0] id;
+    take_read_id(core, id);
+    last_read_id = id;
+    read_stream[id] = streamed;
+    request.write = 1'b0;
+    request.id    = id;
+    request.addr  = address_of(line, random32());
+    request.wdata = random256();
+    request.wstrb = random32();
+    request_queue.push_back(request);
+  endtask
+
+  function automatic void write_request(line_t line, bit beat, logic [255:0] data, logic [31:0] strobes);
+    request_t request;
+    request.write = 1'b1;
+    request.id    = random32();
+    request.addr  = address_of(line, beat);
+    request.wdata = data;
+    request.wstrb = strobes;
+    request_queue.push_back(request);
+  endfunction
+
+  function automatic void write_full_line(line_t line, logic [511:0] data);
+    write_request(line, 1'b0, data[255:0], '1);
+    write_request(line, 1'b1, data[511:256], '1);
+  endfunction
+
+  task automatic snoop_request(input line_t line, input bit inv, output logic [3:0] id);
+    snoop_t snoop;
+    int waited;
+    waited = 0;
+    forever begin
+      for (int candidate = 0; candidate < 16; candidate++) begin
+        if (!snoop_taken[candidate]) begin
+          snoop_taken[candidate] = 1'b1;
+          snoop_done[candidate] = 1'b0;
+          id = candidate[3:0];
+          snoop.id   = id;
+          snoop.line = line;
+          snoop.inv  = inv;
+          snoop_queue.push_back(snoop);
+          return;
+        end
+      end
+      @(posedge clk);
+      waited++;
+      if (waited == 20000) begin
+        fail("no snoop ID came free for 20,000 cycles");
+      end
+    end
+  endtask
+
+  task automatic snoop_and_wait(input line_t line, input bit inv, output bit hit, output bit dirty);
+    logic [3:0] id;
+    int waited;
+    snoop_request(line, inv, id);
+    waited = 0;
+    while (!snoop_done[id] && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!snoop_done[id]) begin
+      fail($sformatf("snoop ID %0d of line %09h not answered in 5,000 cycles", id, line));
+    end
+    hit = snoop_hit[id];
+    dirty = snoop_dirty[id];
+  endtask
+
+  function automatic bit port_quiet();
+    for (int id = 0; id < 64; id++) begin
+      if (read_open[id]) begin
+        return 1'b0;
+      end
+    end
+    for (int id = 0; id < 16; id++) begin
+      if (snoop_open[id]) begin
+        return 1'b0;
+      end
+    end
+    return request_queue.size() == 0 && snoop_queue.size() == 0 && !request_up && !snoop_up && controller_busy == 0;
+  endfunction
+
+  // Waits until nothing is outstanding at any port, then a few cycles more for posted writes.
+  task automatic wait_quiet(input int limit = 20000);
+    int waited;
+    int calm;
+    waited = 0;
+    calm = 0;
+    while (calm < 24 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      calm = port_quiet() ? calm + 1 : 0;
+    end
+    if (calm < 24) begin
+      fail($sformatf("ports not quiet after %0d cycles: %0d requests and %0d snoops queued, controller busy %0d",
+                     limit, request_queue.size(), snoop_queue.size(), controller_busy));
+      $display("  DEBUG reads %0d acks %0d fill %0d ack %0d wb %0d", u_memory.reads.size(), u_memory.acks.size(), u_memory.fill_shown, u_memory.ack_shown, u_memory.wb_open);
+      foreach (u_memory.reads[i]) $display("  DEBUG read id %h line %h due %0d left %b stale %b now %0d", u_memory.reads[i].id, u_memory.reads[i].line, u_memory.reads[i].due, u_memory.reads[i].left, u_memory.reads[i].stale, u_memory.cycle);
+      for (int id = 0; id < 64; id++) begin
+        if (read_open[id]) begin
+          $display("  read ID %02h of line %09h accepted at cycle %0d is unanswered", id, read_line[id], read_accept[id]);
+        end
+      end
+      for (int id = 0; id < 16; id++) begin
+        if (snoop_open[id]) begin
+          $display("  snoop ID %0d accepted at cycle %0d is unanswered", id, snoop_accept[id]);
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // AHB-Lite master
+
+  int unsigned ahb_low_edges;
+  bit          ahb_error_first;
+
+  initial begin
+    ahb_hsel   = 1'b0;
+    ahb_haddr  = '0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hsize  = 3'd2;
+    ahb_hwdata = '0;
+  end
+
+  // reset state and the two-cycle ERROR response
+  always @(posedge hclk) begin
+    ahb_low_edges = hresetn ? 0 : ahb_low_edges + 1;
+    if (ahb_low_edges >= 2 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      fail($sformatf("AHB port in reset with hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+    end
+    if (hresetn && ahb_low_edges == 0) begin
+      if (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1 && !ahb_error_first) begin
+        fail("ERROR response without its first cycle");
+      end
+      if (ahb_hresp === 1'b0 && ahb_error_first) begin
+        fail("ERROR response cut after its first cycle");
+      end
+      ahb_error_first = ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
+    end
+    else begin
+      ahb_error_first = 1'b0;
+    end
+  end
+
+  // One single transfer. The master drives on the falling edge of hclk and samples
+  // 100 ps before the rising one, so that no result depends on the order in which
+  // the simulator runs processes at an edge. It stops at once if hresetn falls.
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
+                              input logic [31:0] write_data, output logic [31:0] read_data,
+                              output bit error, output bit cut);
+    int waited;
+    bit ready;
+    cut = 1'b0;
+    error = 1'b0;
+    read_data = '0;
+    @(negedge hclk);
+    ahb_hsel   = 1'b1;
+    ahb_htrans = HTRANS_NONSEQ;
+    ahb_haddr  = address;
+    ahb_hwrite = write;
+    ahb_hsize  = size;
+    ahb_hwdata = random32();
+
+    // address phase
+    waited = 0;
+    do begin
+      #(hclk_period_ns / 2.0 - 0.1);
+      ready = ahb_hready === 1'b1;
+      cut = !hresetn;
+      @(negedge hclk);
+      waited++;
+    end while (!cut && !ready && waited < 2000);
+    ahb_hsel   = 1'b0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_haddr  = random32();
+    ahb_hwrite = random32();
+    ahb_hwdata = write_data;
+    if (cut) begin
+      return;
+    end
+
+    // data phase
+    waited = 0;
+    do begin
+      #(hclk_period_ns / 2.0 - 0.1);
+      ready = ahb_hready === 1'b1;
+      read_data = ahb_hrdata;
+      error = ahb_hresp;
+      cut = !hresetn;
+      @(negedge hclk);
+      waited++;
+    end while (!cut && !ready && waited < 2000);
+    ahb_hwdata = random32();
+    if (cut) begin
+      error = 1'b0;
+      return;
+    end
+    if (waited >= 2000) begin
+      fail($sformatf("AHB transfer to %03h not ended in 2,000 hclk cycles", address));
+    end
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    bit cut;
+    ahb_transfer(1'b0, address, 3'd2, '0, data, error, cut);
+    if (error || cut) begin
+      fail($sformatf("AHB read of %03h ended with error %0b, cut %0b", address, error, cut));
+    end
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit error;
+    bit cut;
+    ahb_transfer(1'b1, address, 3'd2, data, ignored, error, cut);
+    if (error || cut) begin
+      fail($sformatf("AHB write of %03h ended with error %0b, cut %0b", address, error, cut));
+    end
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", address, data, value, mask));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // scheduler watch
+
+  // Polls STATUS and times every range from the last poll before it was seen to the
+  // first poll after it was gone, so each figure is an upper bound that includes
+  // the lock and the drain. A range followed by the next one with no idle poll in
+  // between is charged the whole interval less the configured gap.
+  int unsigned worst_range_cycles;
+  int unsigned ranges_seen;
+  int          tested_slice [$];
+  int          tested_range [$];
+  int unsigned sched_gap = 256;
+
+  task automatic watch_ranges(input int wanted, input int limit_cycles);
+    logic [31:0] status;
+    int          current;
+    int          key;
+    int unsigned before_poll;
+    int unsigned range_start;
+    int unsigned poll_start;
+    int unsigned length;
+    bit          idle_between;
+    current = -1;
+    before_poll = cycle;
+    idle_between = 1'b1;
+    while (ranges_seen < wanted && cycle < limit_cycles) begin
+      poll_start = cycle;
+      ahb_read(REG_STATUS, status);
+      key = status[0] ? int'(status[6:1]) : -1;
+      if (key != current) begin
+        if (current >= 0) begin
+          length = cycle - range_start;
+          if (key >= 0 && !idle_between && length > sched_gap) begin
+            length = length - sched_gap;
+          end
+          if (length > worst_range_cycles) begin
+            worst_range_cycles = length;
+          end
+          ranges_seen++;
+          tested_slice.push_back(current / 8);
+          tested_range.push_back(current % 8);
+          $display("[%0t] range %0d of slice %0d tested, at most %0d cycles", $time, current % 8, current / 8, length);
+        end
+        idle_between = key < 0;
+        if (key >= 0) begin
+          range_start = before_poll;
+        end
+        current = key;
+      end
+      before_poll = poll_start;
+    end
+    if (ranges_seen < wanted) begin
+      fail($sformatf("only %0d of %0d ranges seen through STATUS by cycle %0d", ranges_seen, wanted, limit_cycles));
+    end
+  endtask
+
+  task automatic wait_scheduler_idle(input int limit_cycles);
+    logic [31:0] status;
+    int unsigned start;
+    start = cycle;
+    status = 32'h1;
+    while (status[0] && cycle - start < limit_cycles) begin
+      ahb_read(REG_STATUS, status);
+    end
+    if (status[0]) begin
+      fail("scheduler still busy after it was disabled");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resets
+
+  // Both domains from power-up, with a read and a snoop waiting at the ports, so
+  // that both are taken in the first cycle that the cache accepts anything.
+  task automatic power_up();
+    logic [3:0] snoop_id;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait_cycles(12);
+    read_request(line_of(7, 63, 25'h1FF_FFFF));
+    snoop_request(line_of(6, 1, 25'h0_0001), 1'b1, snoop_id);
+    #(clk_period_ns * 0.3);
+    rst_n = 1'b1;
+    @(posedge hclk);
+    #(hclk_period_ns * 0.4);
+    hresetn = 1'b1;
+    check_first_accept();
+  endtask
+
+  task automatic check_first_accept();
+    int waited;
+    waited = 0;
+    while ((!ready_seen || !snoop_ready_seen) && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(1);
+    if (!ready_seen || !snoop_ready_seen) begin
+      fail("cl_req_ready or cl_snp_req_ready never rose after reset");
+      return;
+    end
+    $display("[%0t] ready %0d and snoop ready %0d cycles after rst_n rose", $time, ready_rise_edges, snoop_ready_rise_edges);
+    if (ready_rise_edges > 90 || snoop_ready_rise_edges > 90) begin
+      fail($sformatf("ready rose %0d and %0d cycles after reset, beyond 2 + 80 + the spine", ready_rise_edges,
+                     snoop_ready_rise_edges));
+    end
+    if (request_up || snoop_up) begin
+      fail("the request or snoop waiting at reset was not taken on the first ready cycle");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // case bookkeeping
+
+  string       case_name;
+  int unsigned case_errors;
+  int unsigned cases_passed;
+  int unsigned cases_failed;
+
+  function automatic int unsigned all_errors();
+    return errors + model.errors();
+  endfunction
+
+  function automatic void case_begin(string name);
+    case_name = name;
+    case_errors = all_errors();
+    $display("[%0t] CASE %s", $time, name);
+  endfunction
+
+  function automatic void case_end(string note = "");
+    if (all_errors() == case_errors) begin
+      cases_passed++;
+      $display("[%0t] CASE %s PASS %s", $time, case_name, note);
+    end
+    else begin
+      cases_failed++;
+      $display("[%0t] CASE %s FAIL (%0d errors) %s", $time, case_name, all_errors() - case_errors, note);
+    end
+  endfunction
+
+  function automatic void finish_bench();
+    model.report();
+    $display("controller: %0d reads, %0d write-backs, %0d stale fill beats, %0d credit grants",
+             mem_reads, mem_write_backs, stale_fill_beats, credit_grants);
+    $display("cases: %0d passed, %0d failed; errors %0d (bench %0d, model %0d)", cases_passed, cases_failed,
+             all_errors(), errors, model.errors());
+    if (all_errors() == 0 && cases_failed == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // watchdog
+  initial begin
+    int limit_cycles;
+    limit_cycles = 60000;
+    void'($value$plusargs("limit=%d", limit_cycles));
+    #(limit_cycles * clk_period_ns);
+    fail($sformatf("watchdog: the run passed %0d cycles in case %s", limit_cycles, case_name));
+    finish_bench();
+  end
+
+  // ---------------------------------------------------------------------------
+  // production test, the power virus
+
+  task automatic run_workload();
+    logic [31:0] status;
+    logic [31:0] value;
+    int unsigned start;
+    int unsigned span;
+    int unsigned rate;
+    int unsigned reads_before;
+    int unsigned waiting_read;
+    line_t       after[$];
+
+    case_begin("production test in all slices at once, the power virus");
+    prodtest_window = 1'b1;
+    test_beats = 0;
+    $display("FIGURE virus_start_ns %0d", longint'($time));
+    ahb_write(REG_CTRL, 32'h2);
+    for (int slice = 0; slice < 8; slice++) begin
+      model.lose_slice(slice[2:0]);
+    end
+    start = cycle;
+
+    // a read waits at the port until every slice has finished
+    read_request(line_of(4, 17, 25'h123));
+    waiting_read = last_read_id;
+    status = '0;
+    while (!status[8] && cycle - start < 12000) begin
+      ahb_read(REG_STATUS, status);
+      if (status[8] == 1'b0 && status[7] == 1'b0 && cycle - start > 200) begin
+        fail($sformatf("STATUS %08h: production test neither busy nor done", status));
+        break;
+      end
+    end
+    $display("FIGURE virus_end_ns %0d", longint'($time));
+    if (!status[8] || status[7]) begin
+      fail($sformatf("production test not done after %0d cycles, STATUS %08h", cycle - start, status));
+    end
+    wait_quiet();
+    prodtest_window = 1'b0;
+
+    span = last_test_beat - first_test_beat + 1;
+    rate = test_beats == 0 ? 0 : (test_beats * 1000) / span;
+    $display("production test: %0d test beats over %0d cycles, %0d cycles from CTRL to the end", test_beats, span,
+             cycle - start);
+    $display("FIGURE test_beats_per_kcycle %0d", rate);
+    if (rate < 900) begin
+      fail($sformatf("the response spine carried %0d test beats per 1,000 cycles", rate));
+    end
+    if (read_accept[waiting_read] <= last_test_beat) begin
+      fail($sformatf("a read was accepted at cycle %0d, during production test (last test beat at %0d)",
+                     read_accept[waiting_read], last_test_beat));
+    end
+    expect_register(REG_FAIL_LO, '0);
+    expect_register(REG_FAIL_HI, '0);
+    expect_register(REG_QUAR_LO, '0);
+    expect_register(REG_QUAR_HI, '0);
+    expect_register(REG_CTRL, '0, 32'h6);
+    case_end();
+
+    // every line is Invalid afterwards, tag 0 included
+    case_begin("every line misses after production test");
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int index = 0; index < 6; index++) begin
+        after.push_back(line_of(slice, 11 * index + slice, index == 0 ? 0 : 25'h2000 + index));
+      end
+    end
+    reads_before = mem_reads;
+    foreach (after[index]) begin
+      read_request(after[index]);
+    end
+    wait_quiet();
+    if (mem_reads - reads_before != after.size()) begin
+      fail($sformatf("%0d reads after production test went to memory, expected %0d", mem_reads - reads_before,
+                     after.size()));
+    end
+    case_end();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // streaming read hits
+
+  task automatic stream_reads(ref line_t lines[$], input int count, output int unsigned misses);
+    int unsigned reads_before;
+    reads_before = mem_reads;
+    stream_beats = 0;
+    stream_on = 1'b1;
+    for (int index = 0; index < count; index++) begin
+      read_request(lines[index % lines.size()], -1, 1'b1);
+    end
+    wait_quiet();
+    stream_on = 1'b0;
+    misses = mem_reads - reads_before;
+  endtask
+
+  task automatic run_stream();
+    line_t       one[$];
+    line_t       two[$];
+    int unsigned misses;
+    int unsigned rate;
+
+    case_begin("1,000 back-to-back read hits to one slice");
+    for (int set = 0; set < 32; set++) begin
+      one.push_back(line_of(3, 2 * set, 25'h0A00 + set));
+    end
+    foreach (one[index]) begin
+      read_request(one[index]);
+    end
+    wait_quiet();
+    worst_hit_edges = 0;
+    stream_reads(one, 1000, misses);
+    rate = stream_last > stream_first ? (stream_beats * 1000) / (stream_last - stream_first) : 0;
+    $display("%0d beats from cycle %0d to %0d, worst read at the top ports %0d cycles", stream_beats, stream_first,
+             stream_last, worst_hit_edges);
+    $display("FIGURE hit_beats_per_kcycle %0d", rate);
+    if (stream_beats != 2000) begin
+      fail($sformatf("%0d beats counted for 1,000 reads", stream_beats));
+    end
+    if (misses != 0) begin
+      fail($sformatf("%0d of the streamed reads went to memory", misses));
+    end
+    if (rate < 1000) begin
+      fail($sformatf("one slice streamed %0d beats per 1,000 cycles, below one a cycle", rate));
+    end
+    case_end();
+
+    case_begin("read hits streaming from two slices at once");
+    for (int set = 0; set < 32; set++) begin
+      two.push_back(line_of(5, 2 * set + 1, 25'h0B00 + set));
+    end
+    foreach (two[index]) begin
+      read_request(two[index]);
+    end
+    wait_quiet();
+    for (int set = 0; set < 32; set++) begin
+      two.insert(2 * set, one[set]);
+    end
+    stream_reads(two, 1000, misses);
+    rate = stream_last > stream_first ? (stream_beats * 1000) / (stream_last - stream_first) : 0;
+    $display("two slices: %0d beats per 1,000 cycles at the port", rate);
+    if (misses != 0) begin
+      fail($sformatf("%0d of the streamed reads went to memory", misses));
+    end
+    case_end();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // scheduler ranges under streaming traffic
+
+  task automatic run_schedule();
+    line_t       lines[$];
+    int          sets[6] = '{1, 6, 10, 13, 30, 52};
+    bit          watching;
+    int unsigned beats_before;
+    int unsigned start;
+
+    case_begin("ranges under test while reads stream to every slice");
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int index = 0; index < 6; index++) begin
+        lines.push_back(line_of(slice, sets[index], 25'h0B10 + index));
+      end
+      write_full_line(line_of(slice, 3, 25'h0C00), {random256(), random256()});
+      write_request(line_of(slice, 11, 25'h0C01), slice[0], random256(), random32());
+    end
+    foreach (lines[index]) begin
+      read_request(lines[index]);
+    end
+    wait_quiet();
+
+    sched_gap = 100;
+    ahb_write(REG_SCHED_GAP, sched_gap);
+    ahb_write(REG_CTRL, 32'h1);
+    watching = 1'b1;
+    beats_before = beats_total;
+    start = cycle;
+    fork
+      begin
+        watch_ranges(2, cycle + 8000);
+        watching = 1'b0;
+      end
+      begin
+        int index;
+        index = 0;
+        while (watching) begin
+          read_request(lines[index % lines.size()], -1, 1'b1);
+          index++;
+        end
+      end
+    join
+    ahb_write(REG_CTRL, 32'h0);
+    wait_scheduler_idle(4000);
+    wait_quiet();
+    $display("%0d beats per 1,000 cycles at the port while ranges were tested",
+             ((beats_total - beats_before) * 1000) / (cycle - start));
+    $display("FIGURE march_range_cycles %0d", worst_range_cycles);
+    if (worst_range_cycles > 1000) begin
+      fail($sformatf("a range took up to %0d cycles", worst_range_cycles));
+    end
+    expect_register(REG_FAIL_LO, '0);
+    expect_register(REG_FAIL_HI, '0);
+    expect_register(REG_QUAR_LO, '0);
+    expect_register(REG_QUAR_HI, '0);
+    case_end();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // quarantine by March and by the error threshold
+
+  // Reads the lines twice and returns how many reads of the second pass missed.
+  task automatic two_passes(ref line_t lines[$], output int unsigned misses);
+    int unsigned reads_before;
+    foreach (lines[index]) begin
+      read_request(lines[index]);
+    end
+    wait_quiet();
+    reads_before = mem_reads;
+    foreach (lines[index]) begin
+      read_request(lines[index]);
+    end
+    wait_quiet();
+    misses = mem_reads - reads_before;
+  endtask
+
+  function automatic int unsigned acks_of_lines(ref line_t lines[$]);
+    int unsigned total;
+    total = 0;
+    foreach (lines[index]) begin
+      total += acks_of_line(lines[index]);
+    end
+    return total;
+  endfunction
+
+  task automatic run_quarantine();
+    line_t       probe[$];
+    line_t       set_lines[$];
+    bit          resident[8];
+    int unsigned misses;
+    int unsigned acks_before;
+    int unsigned evacuated;
+    int          slice;
+    logic [63:0] expected;
+    logic [31:0] low;
+    logic [31:0] high;
+
+    case_begin("March failure quarantines its way through the scheduler");
+
+    // eight dirty lines in set 40 of every slice, all resident if no second-pass read misses
+    for (int index = 0; index < 8; index++) begin
+      set_lines.delete();
+      for (int line = 0; line < 8; line++) begin
+        set_lines.push_back(line_of(index, 40, 25'h0300 + line));
+      end
+      two_passes(set_lines, misses);
+      resident[index] = misses == 0;
+      foreach (set_lines[line]) begin
+        write_request(set_lines[line], line[0], random256(), 32'h00FF_F00F);
+      end
+    end
+    wait_quiet();
+
+    // a stuck cell of way 5 in set 2 of every slice, inside range 0
+    for (int index = 0; index < 8; index++) begin
+      l2_fault_pkg::add_stuck($sformatf("u_slice%0d.u_data_b2_h1.u_macro", index), 4 * 2 + 1, 7 + index, 1'b1);
+    end
+    acks_before = 0;
+    sched_gap = 100;
+    ahb_write(REG_SCHED_GAP, sched_gap);
+    ahb_write(REG_CTRL, 32'h1);
+    watch_ranges(1, cycle + 6000);
+    ahb_write(REG_CTRL, 32'h0);
+    wait_scheduler_idle(4000);
+    if (tested_slice.size() == 0) begin
+      case_end();
+      return;
+    end
+
+    slice = tested_slice[0];
+    for (int line = 0; line < 8; line++) begin
+      probe.push_back(line_of(slice, 40, 25'h0300 + line));
+    end
+    expected = '0;
+    if (tested_range[0] == 0) begin
+      expected[8 * slice + 5] = 1'b1;
+    end
+    else begin
+      $display("the first range tested was range %0d of slice %0d, which holds no fault", tested_range[0], slice);
+    end
+    acks_before = acks_of_lines(probe);
+    wait_cycles(600);
+    evacuated = acks_of_lines(probe) - acks_before;
+    ahb_read(REG_FAIL_LO, low);
+    ahb_read(REG_FAIL_HI, high);
+    $display("MARCH_FAIL %08h_%08h, expected %016h", high, low, expected);
+    if ({high, low} !== expected) begin
+      fail("MARCH_FAIL differs from the planted fault");
+    end
+    ahb_read(REG_QUAR_LO, low);
+    ahb_read(REG_QUAR_HI, high);
+    $display("QUARANTINE %08h_%08h", high, low);
+    if ({high, low} !== expected) begin
+      fail("QUARANTINE differs from the planted fault");
+    end
+    l2_fault_pkg::clear_faults();
+
+    // the evacuation writes back the dirty line of way 5, and set 40 keeps only 7 ways
+    if (expected != '0) begin
+      $display("slice %0d: %0d lines of set 40 written back by the evacuation", slice, evacuated);
+      if (resident[slice] && evacuated != 1) begin
+        fail($sformatf("evacuation wrote back %0d dirty lines of set 40, expected the one in way 5", evacuated));
+      end
+      two_passes(probe, misses);
+      if (misses == 0) begin
+        fail("eight lines of one set stayed resident with a way quarantined");
+      end
+    end
+    case_end();
+  endtask
+
+  task automatic run_threshold();
+    line_t        lines[$];
+    logic [511:0] data;
+    int unsigned  misses;
+    int unsigned  acks_before;
+    int unsigned  evacuated;
+    int unsigned  events;
+    logic [31:0]  value;
+    logic [31:0]  count;
+
+    case_begin("corrected errors reach the threshold and quarantine their way");
+    ahb_write(REG_THRESHOLD, 32'd3);
+    expect_register(REG_THRESHOLD, 32'd3);
+
+    // eight dirty lines of set 30 in slice 2, each with bit 0 clear
+    for (int line = 0; line < 8; line++) begin
+      lines.push_back(line_of(2, 30, 25'h0400 + line));
+      data = {random256(), random256()};
+      data[0] = 1'b0;
+      write_full_line(lines[line], data);
+    end
+    wait_quiet();
+    two_passes(lines, misses);
+    acks_before = acks_of_lines(lines);
+
+    // bit 0 of way 2 (row {set, 2'b10} of the half-0 bank-0 macro) reads 1
+    l2_fault_pkg::add_stuck("u_slice2.u_data_b0_h0.u_macro", 4 * 30 + 2, 0, 1'b1);
+    for (int pass = 0; pass < 4; pass++) begin
+      foreach (lines[line]) begin
+        read_request(lines[line]);
+      end
+      wait_quiet();
+    end
+    wait_cycles(600);
+    evacuated = acks_of_lines(lines) - acks_before;
+
+    ahb_read(REG_ERR_COUNT + 4 * 18, count);
+    $display("ERR_COUNT of slice 2 way 2: %0d; %0d lines of set 30 written back", count[7:0], evacuated);
+    if (count[7:0] < 3) begin
+      fail($sformatf("ERR_COUNT of slice 2 way 2 is %0d, below the threshold of 3", count[7:0]));
+    end
+    for (int way = 0; way < 8; way++) begin
+      if (way != 2) begin
+        expect_register(REG_ERR_COUNT + 4 * (16 + way), '0, 32'hFF);
+      end
+    end
+    expect_register(REG_QUAR_LO, 32'h1 << 18);
+    expect_register(REG_QUAR_HI, '0);
+    expect_register(REG_FAIL_LO, '0);
+
+    // the event queue holds data-corrected events of that way and set
+    events = 0;
+    value = 32'h8000_0000;
+    while (value[31] && events < 40) begin
+      ahb_read(REG_ERR_EVENT, value);
+      if (value[31]) begin
+        events++;
+        if (value[18:16] != 3'd2 || value[14:12] != 3'd2 || value[10:8] != 3'd2 || value[5:0] != 6'd30) begin
+          fail($sformatf("ERR_EVENT %08h, expected kind 2, slice 2, way 2, set 30", value));
+        end
+      end
+    end
+    $display("%0d events read from ERR_EVENT", events);
+    if (events < 3) begin
+      fail($sformatf("only %0d events logged", events));
+    end
+    if (misses == 0 && evacuated != 1) begin
+      fail($sformatf("evacuation wrote back %0d dirty lines of set 30, expected the one in way 2", evacuated));
+    end
+    l2_fault_pkg::clear_faults();
+    two_passes(lines, misses);
+    if (misses == 0) begin
+      fail("eight lines of one set stayed resident with a way quarantined");
+    end
+    case_end();
+
+    case_begin("clearing the error log and setting quarantine bits by hand");
+    ahb_write(REG_CTRL, 32'h4);
+    expect_register(REG_ERR_COUNT + 4 * 18, '0, 32'hFF);
+    expect_register(REG_ERR_EVENT, '0, 32'h8000_0000);
+    expect_register(REG_CTRL, '0, 32'h6);
+    ahb_write(REG_QUAR_HI, 32'h1 << 19);
+    ahb_write(REG_QUAR_LO, 32'h0);
+    expect_register(REG_QUAR_HI, 32'h1 << 19);
+    expect_register(REG_QUAR_LO, 32'h1 << 18);
+    lines.delete();
+    for (int line = 0; line < 8; line++) begin
+      lines.push_back(line_of(6, 45, 25'h0480 + line));
+    end
+    two_passes(lines, misses);
+    if (misses == 0) begin
+      fail("eight lines of one set stayed resident in slice 6 with way 3 quarantined by hand");
+    end
+    case_end();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resets of one domain alone
+
+  task automatic run_core_reset();
+    line_t        kept;
+    line_t        first;
+    line_t        second;
+    line_t        after;
+    line_t        lost;
+    logic [3:0]   snoop_id;
+    logic [31:0]  value;
+    bit           error;
+    bit           cut;
+    int unsigned  reads_before;
+    int unsigned  write_backs_before;
+    int unsigned  reset_start;
+    int unsigned  events;
+    int unsigned  waited;
+
+    case_begin("core reset alone with reads outstanding at the controller");
+    kept = line_of(5, 9, 25'h0050);
+    write_full_line(kept, {random256(), random256()});
+    wait_quiet();
+
+    // traffic that crosses the reset: two fills, a write-back, a posted write
+    fill_latency_min = 300;
+    fill_latency_max = 310;
+    ack_latency_min = 250;
+    ack_latency_max = 260;
+    reads_before = mem_reads;
+    write_backs_before = mem_write_backs;
+    first = line_of(2, 3, 25'h0011);
+    second = line_of(2, 4, 25'h0012);
+    read_request(first, 0);
+    read_request(second, 0);
+    snoop_request(kept, 1'b0, snoop_id);
+    lost = line_of(1, 7, 25'h0013);
+    write_request(lost, 1'b0, random256(), '1);
+    waited = 0;
+    while ((mem_reads - reads_before < 2 || mem_write_backs == write_backs_before || request_up || snoop_up
+            || request_queue.size() > 0) && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 400) begin
+      fail("the reads, the write and the write-back were not all taken before the reset");
+    end
+    wait_cycles(4);
+    fill_latency_min = 10;
+    fill_latency_max = 40;
+    ack_latency_min = 6;
+    ack_latency_max = 30;
+
+    #(clk_period_ns * 0.37);
+    rst_n = 1'b0;
+    reset_start = cycle;
+    wait_cycles(3);
+
+    // registers answer ERROR while the core domain is in reset
+    ahb_transfer(1'b1, REG_SCHED_GAP, 3'd2, 32'd5, value, error, cut);
+    if (!error) begin
+      fail("AHB write during core reset ended OKAY");
+    end
+    ahb_transfer(1'b0, REG_ID, 3'd2, '0, value, error, cut);
+    if (!error || value !== '0) begin
+      fail($sformatf("AHB read during core reset ended with error %0b and data %08h", error, value));
+    end
+    while (cycle - reset_start < 40) begin
+      @(posedge clk);
+    end
+
+    // a miss to the same slice waits at the port for the first cycle after reset
+    after = line_of(2, 3, 25'h0021);
+    read_request(after, 0);
+    #(clk_period_ns * 0.41);
+    rst_n = 1'b1;
+    check_first_accept();
+
+    // the first AHB transfer may still meet the reset, a later one may not
+    ahb_transfer(1'b0, REG_ID, 3'd2, '0, value, error, cut);
+    if (error ? value !== '0 : value !== ID_VALUE) begin
+      fail($sformatf("first AHB read after core reset: error %0b data %08h", error, value));
+    end
+    wait_quiet(5000);
+    expect_register(REG_SCHED_GAP, 32'd256);
+    $display("stale fill beats %0d, after the reset had ended %0d", stale_fill_beats, stale_beats_after_release);
+    if (stale_beats_after_release != 4) begin
+      fail($sformatf("%0d stale fill beats came after the reset, the test needs 4", stale_beats_after_release));
+    end
+    ahb_read(REG_DROPPED, value);
+    $display("DROPPED_FILLS %0d", value);
+    if (value != stale_beats_after_release) begin
+      fail($sformatf("DROPPED_FILLS is %0d, expected %0d", value, stale_beats_after_release));
+    end
+    events = 0;
+    value = 32'h8000_0000;
+    while (value[31] && events < 20) begin
+      ahb_read(REG_ERR_EVENT, value);
+      if (value[31]) begin
+        events++;
+        if (value[18:16] != 3'd5 || value[14:12] != 3'd2) begin
+          fail($sformatf("ERR_EVENT %08h, expected a dropped fill of slice 2", value));
+        end
+      end
+    end
+    if (events != stale_beats_after_release) begin
+      fail($sformatf("%0d dropped-fill events logged for %0d stale beats", events, stale_beats_after_release));
+    end
+
+    // lines written back before the reset survive it, posted writes do not
+    read_request(kept);
+    read_request(first);
+    read_request(lost);
+    wait_quiet();
+    case_end();
+  endtask
+
+  task automatic run_ahb_reset();
+    logic [31:0] value;
+    bit          error;
+    bit          cut;
+    bit          streaming;
+    bit          write_cut;
+    line_t       lines[$];
+    int unsigned beats_before;
+    int unsigned beats_in_reset;
+
+    case_begin("register reset values, errors and read-only registers");
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_CTRL, '0, 32'h7);
+    expect_register(REG_STATUS, 32'h200, 32'h381);
+    expect_register(REG_SCHED_GAP, 32'd256);
+    expect_register(REG_THRESHOLD, 32'd16, 32'hFF);
+    expect_register(REG_QUAR_LO, '0);
+    expect_register(REG_QUAR_HI, '0);
+    expect_register(REG_FAIL_LO, '0);
+    expect_register(REG_FAIL_HI, '0);
+    expect_register(REG_ERR_EVENT, '0, 32'h8000_0000);
+    expect_register(REG_DROPPED, '0);
+    expect_register(REG_ERR_COUNT + 4 * 63, '0, 32'hFF);
+    for (int index = 0; index < 4; index++) begin
+      logic [11:0] address;
+      address = index == 0 ? 12'h02C : index == 1 ? 12'h0FC : index == 2 ? 12'h200 : 12'hFFC;
+      ahb_transfer(1'b0, address, 3'd2, '0, value, error, cut);
+      if (!error) begin
+        fail($sformatf("read of unmapped offset %03h ended OKAY", address));
+      end
+    end
+    ahb_transfer(1'b0, REG_ID, 3'd1, '0, value, error, cut);
+    if (!error) begin
+      fail("16-bit read ended OKAY");
+    end
+    ahb_transfer(1'b1, REG_SCHED_GAP, 3'd0, 32'd7, value, error, cut);
+    if (!error) begin
+      fail("8-bit write ended OKAY");
+    end
+    expect_register(REG_SCHED_GAP, 32'd256);
+    ahb_write(REG_ID, 32'h0);
+    ahb_write(REG_FAIL_LO, 32'hFFFF_FFFF);
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_FAIL_LO, '0);
+    ahb_write(REG_SCHED_GAP, 32'h1234);
+    expect_register(REG_SCHED_GAP, 32'h1234);
+    case_end();
+
+    case_begin("AHB reset alone in mid-transfer while the cache runs");
+    for (int slice = 0; slice < 8; slice++) begin
+      lines.push_back(line_of(slice, 21, 25'h0500));
+      lines.push_back(line_of(slice, 42, 25'h0501));
+    end
+    foreach (lines[index]) begin
+      read_request(lines[index]);
+    end
+    wait_quiet();
+    streaming = 1'b1;
+    write_cut = 1'b0;
+    fork
+      begin
+        int index;
+        index = 0;
+        while (streaming) begin
+          read_request(lines[index % lines.size()], -1, 1'b1);
+          index++;
+        end
+      end
+      begin
+        wait_cycles(50);
+        @(posedge hclk);
+        fork
+          begin
+            ahb_transfer(1'b1, REG_THRESHOLD, 3'd2, 32'd7, value, error, write_cut);
+          end
+          begin
+            @(posedge hclk);
+            @(posedge hclk);
+            #(hclk_period_ns * 0.3);
+            hresetn = 1'b0;
+          end
+        join
+        beats_before = beats_total;
+        repeat (5) @(posedge hclk);
+        #(hclk_period_ns * 0.45);
+        hresetn = 1'b1;
+        beats_in_reset = beats_total - beats_before;
+
+        // first cycle after the reset
+        ahb_transfer(1'b0, REG_SCHED_GAP, 3'd2, '0, value, error, cut);
+        if (error || cut || value !== 32'h1234) begin
+          fail($sformatf("first AHB read after the AHB reset: error %0b, data %08h, expected 00001234", error, value));
+        end
+        ahb_read(REG_THRESHOLD, value);
+        $display("write cut by the reset %0b; ERR_THRESHOLD afterwards %0d", write_cut, value);
+        if (value[7:0] != 8'd7 && value[7:0] != 8'd16) begin
+          fail($sformatf("ERR_THRESHOLD is %0d after a cut write of 7 over 16", value[7:0]));
+        end
+        if (!write_cut && value[7:0] != 8'd7) begin
+          fail("a write that ended OKAY before the reset was lost");
+        end
+        expect_register(REG_ID, ID_VALUE);
+        wait_cycles(100);
+        streaming = 1'b0;
+      end
+    join
+    wait_quiet();
+    $display("%0d response beats while hresetn was low", beats_in_reset);
+    if (beats_in_reset == 0) begin
+      fail("no responses while the AHB domain was in reset");
+    end
+    case_end();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ordering
+
+  task automatic run_order();
+    line_t       hit_line;
+    line_t       miss_line;
+    line_t       snooped;
+    line_t       lines[$];
+    logic [5:0]  hit_id;
+    logic [5:0]  miss_id;
+    logic [3:0]  snoop_id;
+    int unsigned reads_before;
+
+    case_begin("out-of-order responses: core 0 misses in slice 0, core 1 hits in slice 1");
+    hit_line = line_of(1, 20, 25'h0600);
+    read_request(hit_line);
+    wait_quiet();
+    fill_latency_min = 150;
+    fill_latency_max = 150;
+    miss_line = line_of(0, 20, 25'h0601);
+    read_request(miss_line, 0);
+    miss_id = last_read_id;
+    read_request(hit_line, 1);
+    hit_id = last_read_id;
+    wait_quiet();
+    fill_latency_min = 10;
+    fill_latency_max = 40;
+    $display("miss ID %02h done at cycle %0d, hit ID %02h done at cycle %0d", miss_id, read_done[miss_id], hit_id,
+             read_done[hit_id]);
+    if (read_done[hit_id] >= read_first[miss_id]) begin
+      fail("the hit in slice 1 waited for the miss in slice 0");
+    end
+    case_end();
+
+    case_begin("a read of a line behind its snoop write-back");
+    snooped = line_of(4, 33, 25'h0700);
+    write_full_line(snooped, {random256(), random256()});
+    wait_quiet();
+    ack_latency_min = 150;
+    ack_latency_max = 150;
+    reads_before = reads_of_line(snooped);
+    snoop_request(snooped, 1'b1, snoop_id);
+    wait_cycles(2);
+    read_request(snooped);
+    wait_quiet();
+    if (read_accept[last_read_id] > snoop_accept[snoop_id] && reads_of_line(snooped) != reads_before + 1) begin
+      fail("the read after the invalidating snoop did not go to memory once");
+    end
+    case_end();
+
+    case_begin("reads behind write-backs of evicted lines, with write-back credits used up");
+    for (int line = 0; line < 14; line++) begin
+      lines.push_back(line_of(4, 12, 25'h0710 + line));
+    end
+    for (int line = 0; line < 8; line++) begin
+      write_full_line(lines[line], {random256(), random256()});
+    end
+    wait_quiet();
+    for (int line = 8; line < 14; line++) begin
+      write_full_line(lines[line], {random256(), random256()});
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (lines[line]) begin
+        read_request(lines[line]);
+      end
+    end
+    wait_quiet(10000);
+    ack_latency_min = 6;
+    ack_latency_max = 30;
+    case_end();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // snoops
+
+  task automatic expect_snoop(input line_t line, input bit inv, input bit hit, input bit dirty, input string what);
+    bit got_hit;
+    bit got_dirty;
+    snoop_and_wait(line, inv, got_hit, got_dirty);
+    wait_quiet();
+    if (got_hit !== hit || got_dirty !== dirty) begin
+      fail($sformatf("snoop (%s): hit %0b dirty %0b, expected %0b %0b", what, got_hit, got_dirty, hit, dirty));
+    end
+  endtask
+
+  task automatic run_snoop();
+    line_t       line;
+    line_t       pending;
+    logic [3:0]  snoop_id;
+    int unsigned reads_before;
+    int unsigned request_cycle;
+
+    line = line_of(6, 50, 25'h0077);
+    case_begin("snoop outcomes for every line state");
+    expect_snoop(line, 1'b0, 1'b0, 1'b0, "Invalid, clean");
+    read_request(line);
+    wait_quiet();
+    expect_snoop(line, 1'b0, 1'b1, 1'b0, "Clean, clean");
+    expect_snoop(line, 1'b1, 1'b1, 1'b0, "Clean, invalidate");
+    reads_before = reads_of_line(line);
+    read_request(line);
+    wait_quiet();
+    if (reads_of_line(line) != reads_before + 1) begin
+      fail("a read after an invalidating snoop did not go to memory");
+    end
+    write_request(line, 1'b0, random256(), 32'h0000_FF0F);
+    wait_quiet();
+    expect_snoop(line, 1'b0, 1'b1, 1'b1, "Dirty, clean");
+    expect_snoop(line, 1'b0, 1'b1, 1'b0, "cleaned line, clean");
+    reads_before = reads_of_line(line);
+    read_request(line);
+    wait_quiet();
+    if (reads_of_line(line) != reads_before) begin
+      fail("a read after a cleaning snoop went to memory");
+    end
+    write_full_line(line, {random256(), random256()});
+    wait_quiet();
+    expect_snoop(line, 1'b1, 1'b1, 1'b1, "Dirty, invalidate");
+    expect_snoop(line, 1'b1, 1'b0, 1'b0, "invalidated line");
+    case_end();
+
+    case_begin("a write and a snoop of one line presented together");
+    read_request(line);
+    wait_quiet();
+    requests_paused = 1'b1;
+    write_request(line, 1'b1, random256(), '1);
+    snoop_request(line, 1'b1, snoop_id);
+    requests_paused = 1'b0;
+    wait_quiet();
+    request_cycle = last_request_accept;
+    $display("write accepted at cycle %0d, snoop at %0d: hit %0b dirty %0b", request_cycle, snoop_accept[snoop_id],
+             snoop_hit[snoop_id], snoop_dirty[snoop_id]);
+    if (request_cycle <= snoop_accept[snoop_id] && !(snoop_hit[snoop_id] && snoop_dirty[snoop_id])) begin
+      fail("a write accepted no later than the snoop was not seen by it");
+    end
+    case_end();
+
+    case_begin("a snoop of a line whose fill is outstanding");
+    pending = line_of(6, 51, 25'h0078);
+    fill_latency_min = 120;
+    fill_latency_max = 120;
+    reads_before = mem_reads;
+    read_request(pending);
+    while (mem_reads == reads_before) begin
+      @(posedge clk);
+    end
+    fill_latency_min = 10;
+    fill_latency_max = 40;
+    expect_snoop(pending, 1'b1, 1'b1, 1'b0, "line being filled, invalidate");
+    case_end();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // random traffic
+
+  task automatic run_random(input int seed);
+    line_t       pool[$];
+    line_t       line;
+    logic [3:0]  snoop_id;
+    logic [31:0] strobes;
+    int          choice;
+    int          operations;
+    bit          scheduling;
+
+    scheduling = seed % 2 == 0;
+    case_begin($sformatf("random traffic and snoops, seed %0d%s", seed, scheduling ? ", scheduler on" : ""));
+    rsp_ready_percent = 75;
+    snp_rsp_ready_percent = 70;
+    fill_latency_min = 4;
+    fill_latency_max = 60;
+    ack_latency_min = 2;
+    ack_latency_max = 40;
+    for (int slice = 0; slice < 8; slice++) begin
+      int set;
+      set = scheduling ? (slice % 2) * 4 + 2 : (seed * 7 + slice * 5) % 63;
+      for (int tag = 0; tag < 11; tag++) begin
+        pool.push_back(line_of(slice, set, tag));
+        pool.push_back(line_of(slice, set + 1, 25'h1000 + tag));
+      end
+    end
+    if (scheduling) begin
+      sched_gap = 40;
+      ahb_write(REG_SCHED_GAP, sched_gap);
+      ahb_write(REG_CTRL, 32'h1);
+    end
+
+    operations = 1500;
+    void'($value$plusargs("operations=%d", operations));
+    for (int operation = 0; operation < operations; operation++) begin
+      line = pool[random_range(0, pool.size() - 1)];
+      choice = random_range(0, 99);
+      if (choice < 50) begin
+        read_request(line);
+      end
+      else if (choice < 82) begin
+        strobes = random32();
+        if (choice < 60) begin
+          strobes = '1;
+        end
+        else if (choice < 63) begin
+          strobes = '0;
+        end
+        write_request(line, random32(), random256(), strobes);
+      end
+      else begin
+        snoop_request(line, random32(), snoop_id);
+      end
+      if (random_percent(30)) begin
+        wait_cycles(random_range(1, 3));
+      end
+      while (request_queue.size() > 6) begin
+        @(posedge clk);
+      end
+    end
+    wait_quiet(30000);
+    if (scheduling) begin
+      ahb_write(REG_CTRL, 32'h0);
+      wait_scheduler_idle(4000);
+      expect_register(REG_FAIL_LO, '0);
+      expect_register(REG_FAIL_HI, '0);
+      expect_register(REG_QUAR_LO, '0);
+      expect_register(REG_QUAR_HI, '0);
+    end
+    rsp_ready_percent = 100;
+    snp_rsp_ready_percent = 100;
+    case_end();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // run selection
+
+  initial begin
+    string test;
+    int seed;
+    model = new(64'h0000_4C32_0001);
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
+    test = "workload";
+    void'($value$plusargs("test=%s", test));
+    $display("l2_top_tb: test %s seed %0d clk %0.3f ns hclk %0.3f ns", test, seed, clk_period_ns, hclk_period_ns);
+
+    power_up();
+    wait_quiet();
+
+    case (test)
+      "workload":   run_workload();
+      "stream":     run_stream();
+      "schedule":   run_schedule();
+      "quarantine": run_quarantine();
+      "threshold":  run_threshold();
+      "core_reset": run_core_reset();
+      "ahb_reset":  run_ahb_reset();
+      "order":      run_order();
+      "snoop":      run_snoop();
+      "random":     run_random(seed);
+      default:      fail($sformatf("unknown test %s", test));
+    endcase
+
+    finish_bench();
+  end
+
+endmodule
