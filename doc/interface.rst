@@ -43,6 +43,7 @@ rst_n       both       core reset, active low. At the top it is asynchronous and
                        Each slice receives the synchronized reset as a synchronous input.
 hclk        top        AHB clock, 400 MHz, asynchronous to ``clk``
 hresetn     top        AHB reset, active low, asynchronous, synchronized to ``hclk``
+                       (asserted at once, released two edges later)
 =========== ========== =====================================================================
 
 The cache's function is the same in both resets' absence. A reset of one domain alone
@@ -59,7 +60,10 @@ behaves as follows.
   the crossing when the core reset arrives, ends with an ERROR response; a write has no
   effect and a read returns zero.
 * AHB reset alone (``hresetn`` low, ``rst_n`` high). The AHB port returns to idle with
-  ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY. Core-domain registers keep their values
+  ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY. The reset ends inside the top on the
+  second rising edge of ``hclk`` after ``hresetn`` rises, and the master must start no
+  transfer before that edge, as for any slave behind a reset synchronizer. The first
+  transfer can start in the cycle that follows it. Core-domain registers keep their values
   and the cache keeps running. A write that had already crossed into the core domain
   takes effect; one that had not is dropped.
 
@@ -205,8 +209,8 @@ mem_rd_id          out   6       ``{slice, buffer}``
 mem_fill_id        in    6       ``{slice, buffer}``
 mem_wb_id          out   6       ``{slice, buffer}``
 mem_wb_ack_id      in    6       ``{slice, buffer}``
-scan_in, scan_out  in/out 172    20 chains of each slice (slice s on bits
-                                 [20s+19:20s]) and 12 chains of the top on [171:160]
+scan_in, scan_out  in/out 192    20 chains of each slice (slice s on bits
+                                 [20s+19:20s]) and 32 chains of the top on [191:160]
 ================== ===== ======= ======================================================
 
 The top has no ``ctl_`` ports. It has the AHB-Lite slave port on ``hclk``.

@@ -20,7 +20,7 @@ package l2_pkg;
   localparam int SLICE_W     = 3;
   localparam int SLICES      = 8;
   localparam int SLICE_SCAN  = 20;
-  localparam int TOP_SCAN    = 12;
+  localparam int TOP_SCAN    = 32;
 
   // encoded tag entry: 25-bit tag with 7 SEC-DED bits
   localparam int TAG_CODE_W  = 32;
