@@ -1,0 +1,85 @@
+# l2_top, functional mode (ps, fF)
+
+# core clock
+create_clock -name clk -period 938 [get_ports clk]
+set_clock_uncertainty -setup 28.2 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# AHB clock, asynchronous to clk
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# Functional mode by definition: no scan shift.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode by definition: resets pass through their synchronizers.
+set_case_analysis 0 [get_ports test_mode]
+
+# boundary cells
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 5 [all_outputs]
+set_max_transition 320 [current_design]
+
+# on-chip variation
+set_timing_derate -cell_delay -net_delay -early 0.95
+set_timing_derate -cell_delay -net_delay -late 1.05
+
+# port budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# cluster side
+set cluster_in [get_ports {cl_req_valid cl_req_id* cl_req_write cl_req_addr* cl_req_wdata* cl_req_wstrb* cl_rsp_ready
+  cl_snp_req_valid cl_snp_req_id* cl_snp_req_addr* cl_snp_req_inv cl_snp_rsp_ready}]
+set cluster_out [get_ports {cl_req_ready cl_rsp_valid cl_rsp_id* cl_rsp_beat cl_rsp_data* cl_rsp_error cl_rsp_test
+  cl_snp_req_ready cl_snp_rsp_valid cl_snp_rsp_id* cl_snp_rsp_hit cl_snp_rsp_dirty}]
+set_input_delay {*}$core -max 420 $cluster_in
+set_input_delay {*}$core -min 0 $cluster_in
+set_output_delay {*}$core -max 420 $cluster_out
+set_output_delay {*}$core -min 0 $cluster_out
+
+# memory side
+set memory_in [get_ports {mem_rd_credit mem_fill_valid mem_fill_id* mem_fill_beat mem_fill_data* mem_wb_credit mem_wb_ack mem_wb_ack_id*}]
+set memory_out [get_ports {mem_rd_valid mem_rd_id* mem_rd_addr* mem_wb_valid mem_wb_id* mem_wb_beat mem_wb_addr* mem_wb_data* mem_wb_poison*}]
+set_input_delay {*}$core -max 375 $memory_in
+set_input_delay {*}$core -min 0 $memory_in
+set_output_delay {*}$core -max 375 $memory_out
+set_output_delay {*}$core -min 0 $memory_out
+
+# Scan data ports are timed in functional mode too, so the idle chains need no exception. The slice chains pass
+# straight through to the slices, whose budgets leave 300 ps of the top's wire after these 300 ps. Bits 0 to 190
+# are core-domain chains (the slices' and the top's own), and bit 191 is the top's AHB-domain chain.
+set scan_data_in [get_ports {scan_in[0:190]}]
+set scan_data_out [get_ports {scan_out[0:190]}]
+set_input_delay {*}$core -max 300 $scan_data_in
+set_input_delay {*}$core -min 0 $scan_data_in
+set_output_delay {*}$core -max 300 $scan_data_out
+set_output_delay {*}$core -min 0 $scan_data_out
+set_input_delay {*}$fabric -max 300 [get_ports {scan_in[191]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[191]}]
+set_output_delay {*}$fabric -max 300 [get_ports {scan_out[191]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[191]}]
+
+# AHB-Lite port
+set fabric_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set fabric_out [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+set_input_delay {*}$fabric -max 1250 $fabric_in
+set_input_delay {*}$fabric -min 0 $fabric_in
+set_output_delay {*}$fabric -max 1250 $fabric_out
+set_output_delay {*}$fabric -min 0 $fabric_out
+
+# Asynchronous resets. Assertion may come at any time and release is retimed by a two-flop synchronizer, so
+# the raw pin only needs to reach that synchronizer within one period of its clock, and has no hold check.
+set_max_delay -ignore_clock_latency 938 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 2500 -from [get_ports hresetn]
+set_false_path -hold -from [get_ports hresetn]
+
+# AHB request and acknowledge handshake, and the core reset into the AHB side. Request, acknowledge and reset each
+# pass a two-flop synchronizer and the data they qualify are held meanwhile, so the data need to settle within one
+# core period (the shorter clock) and have no hold check.
+set_max_delay -ignore_clock_latency 938 -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 938 -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

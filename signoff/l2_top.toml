@@ -1,0 +1,134 @@
+# Monchiquite-L2 top: sign-off configuration
+
+include = "signoff/l2_top.limits.toml"
+design = "designs/l2_top.json"
+
+[files]
+synth = "build/l2_top/synth.v"
+def = "build/l2_top/place.def"
+gds = "build/l2_top/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/l2_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l2_top.shift.sdc"]
+
+# Ports that the specification's budgets leave open: scan data, resets and clocks, and every port in shift. Scan
+# data pass to the slices without a register and get 300 ps in functional mode, which is the floor here.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 5.0
+
+# the hardened slice, placed eight times
+[[macro]]
+name = "l2_slice"
+lef = "build/l2_slice/l2_slice.lef"
+gds = "build/l2_slice/final.gds"
+lib = { slow = "build/l2_slice/l2_slice.SS.lib", typical = "build/l2_slice/l2_slice.TT.lib", fast = "build/l2_slice/l2_slice.FF.lib" }
+
+# kit macros inside the slice, simulated by the project's models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/l2_fault_pkg.sv", "tb/macros/l2_macro_array.sv", "tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/l2_fault_pkg.sv", "tb/macros/l2_macro_array.sv", "tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/l2_fault_pkg.sv", "tb/macros/l2_macro_array.sv", "tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/l2_fault_pkg.sv", "tb/macros/l2_macro_array.sv", "tb/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by placement after global placement, while the RTL declares the scan ports and ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave takes NONSEQ and SEQ alike and ignores IDLE and BUSY, so bit 1 of the transfer type alone decides"
+
+[[allow]]
+what = "unread_input"
+names = ["cl_req_addr[0]", "cl_req_addr[1]", "cl_req_addr[2]", "cl_req_addr[3]", "cl_req_addr[4]"]
+reason = "a request carries a whole 32-byte beat whose bytes the strobes select, so the byte address within the beat is not used"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "both resets are asynchronous pins, asserted at once and released through a two-flop synchronizer in their own clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset*second"]
+modes = ["func"]
+reason = "the synchronized core reset enters the AHB domain only through the reset synchronizer u_core_up, so the AHB side sees the core in reset at once"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode passes the core reset pin around its synchronizers to every domain, so the tester controls reset directly and holds it inactive while shifting"
+
+# AHB request and acknowledge handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave*access_request"]
+reason = "the request is a level held until the acknowledge returns, synchronized by two flops in the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file*access_ack"]
+reason = "the acknowledge is a level held until the request falls, synchronized by two flops in the AHB domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave*access_index", "u_ahb_slave*access_write", "u_ahb_slave*access_wdata"]
+reason = "address, direction and write data are loaded before the request rises and held until the acknowledge, and the core side uses them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file*access_rdata"]
+reason = "read data are loaded before the acknowledge rises and held until the request falls, and the AHB side takes them only once the synchronized acknowledge is seen"
+
+# Power on the power virus, which is the production test window of the workload run, with the slices simulated
+# as RTL. macro_mw is the specification's estimate per macro at one access per cycle less what the macro's Liberty
+# already gives at 1.066 GHz, and zero where Liberty gives more. The bump feed points (power.sources, VDD and VSS
+# alternating at a 50 um pitch) come with the top's grid in the second milestone, so until then the drop is judged
+# with the default feed over the top straps.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
+macro_mw.fakeram_256x128 = 2.0
+macro_mw.fakeram_256x64 = 0.0
+macro_mw.fakeram7_64x256 = 1.0
+macro_mw.fakeregfile_64x64 = 0.0
