@@ -22,6 +22,22 @@ module l2_reset_sync (
   end
 
   // In test mode the reset comes straight from the pin, so that scan can control it.
-  assign rst_n_sync = test_mode ? rst_n_async : second;
+  // The select is built from kit cells because a mapped multiplexer can gain the
+  // consensus term (pin AND second), which a constant test_mode does not cut, and
+  // the raw pin would then reach the reset tree in functional mode.
+  logic functional;
+
+  INVx1_ASAP7_75t_R u_select_inv (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_select (
+    .A1 (test_mode),
+    .A2 (rst_n_async),
+    .B1 (functional),
+    .B2 (second),
+    .Y  (rst_n_sync)
+  );
 
 endmodule
