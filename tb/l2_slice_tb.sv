@@ -255,6 +255,7 @@ module l2_slice_tb;
   int           worst_hit_latency;
   int           hits_measured;
   int           test_beats;
+  int           test_beats_bad;
   bit           beat_open;
   logic [5:0]   beat_open_id;
   int           beat_open_cycle;
@@ -431,6 +432,10 @@ module l2_slice_tb;
     end
     request_now = request_queue.pop_front();
     request_busy = 1'b1;
+    request_present_cycle = cycle;
+    if (!request_now.write) begin
+      read_accept_cycle[id] = -1;
+    end
     cl_req_valid = 1'b1;
     cl_req_id = id[5:0];
     cl_req_write = request_now.write;
@@ -454,6 +459,7 @@ module l2_slice_tb;
       return;
     end
     snoop_id_busy[id] = 1'b1;
+    snoop_accept_cycle[id] = -1;
     snoop_now = snoop_queue.pop_front();
     snoop_busy = 1'b1;
     cl_snp_req_valid = 1'b1;
@@ -678,17 +684,23 @@ module l2_slice_tb;
       error($sformatf("beat 1 of ID %0d is not on the cycle after beat 0", beat_open_id));
     end
 
+    // test beats do not wait for ready
+    if (cl_rsp_valid === 1'b1 && cl_rsp_test === 1'b1) begin
+      test_beats++;
+      last_progress = cycle;
+      if (!prodtest_active) begin
+        error("cl_rsp_test beat outside production test");
+      end
+      if (cl_rsp_data !== {128{2'b01}} && cl_rsp_data !== {128{2'b10}}) begin
+        test_beats_bad++;
+      end
+      return;
+    end
+
     if (!(cl_rsp_valid === 1'b1 && cl_rsp_ready === 1'b1)) begin
       return;
     end
     last_progress = cycle;
-    if (cl_rsp_test === 1'b1) begin
-      test_beats++;
-      if (!prodtest_active) begin
-        error("cl_rsp_test beat outside production test");
-      end
-      return;
-    end
 
     id = int'(cl_rsp_id);
     if (beat_open && (cl_rsp_id != beat_open_id || cl_rsp_beat != 1'b1)) begin
@@ -737,6 +749,7 @@ module l2_slice_tb;
     if (cl_snp_req_valid && cl_snp_req_ready === 1'b1) begin
       trace(snoop_now.line, $sformatf("snoop accepted, ID %0d invalidate %0b", cl_snp_req_id, snoop_now.invalidate));
       ref_model.snoop_request(full_line(snoop_now.line), cl_snp_req_id, snoop_now.invalidate);
+      snoop_accept_cycle[int'(cl_snp_req_id)] = cycle;
       snoop_busy = 1'b0;
       snoops_accepted++;
       last_progress = cycle;
@@ -966,6 +979,10 @@ module l2_slice_tb;
         monitor_memory();
         monitor_control();
       end
+      if (cycle % 1024 == 0 && hang_check()) begin
+        print_state();
+        finish_run();
+      end
       if (cycle - last_progress > 5000 && (request_busy || snoop_busy || ref_model.reads_outstanding() > 0
           || ref_model.snoops_outstanding() > 0 || command_outstanding || fills.size() > 0)) begin
         error("no progress for 5,000 cycles");
@@ -981,7 +998,33 @@ module l2_slice_tb;
     end
   end
 
-  // Sequencing helpers
+  // Every operation must finish within a bound, whatever else makes progress.
+  int           request_present_cycle;
+  int           snoop_accept_cycle[16];
+
+  function automatic bit hang_check();
+    int limit;
+    limit = 20000;
+    for (int id = 0; id < 64; id++) begin
+      if (read_busy[id] && read_accept_cycle[id] >= 0 && cycle - read_accept_cycle[id] > limit) begin
+        error($sformatf("read ID %0d accepted at cycle %0d has no response", id, read_accept_cycle[id]));
+        return 1'b1;
+      end
+    end
+    for (int id = 0; id < 16; id++) begin
+      if (snoop_id_busy[id] && snoop_accept_cycle[id] >= 0 && cycle - snoop_accept_cycle[id] > limit) begin
+        error($sformatf("snoop ID %0d accepted at cycle %0d has no response", id, snoop_accept_cycle[id]));
+        return 1'b1;
+      end
+    end
+    if (request_busy && cycle - request_present_cycle > limit) begin
+      error($sformatf("request presented at cycle %0d is not accepted", request_present_cycle));
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Sequencing tasks
 
   task automatic read(logic [30:0] line, bit expect_hit = 1'b0, bit stream = 1'b0);
     request_t request;
@@ -1103,10 +1146,6 @@ module l2_slice_tb;
     end
     command(CMD_RELEASE, range, 3'd0, fail);
   endtask
-
-  function automatic int events_of(int kind);
-    return event_count[kind];
-  endfunction
 
   function automatic int ecc_events();
     return event_count[0] + event_count[1] + event_count[2] + event_count[3] + event_count[4];
@@ -1357,32 +1396,49 @@ module l2_slice_tb;
     wait_quiet();
   endtask
 
+  // Production test over the whole arrays: one test beat for each March read (five a row)
+  task automatic production_test(int ready_percent);
+    logic [7:0] fail;
+    int beats_before;
+    int bad_before;
+    wait_quiet();
+    beats_before = test_beats;
+    bad_before = test_beats_bad;
+    hold_requests = 1'b1;
+    prodtest_active = 1'b1;
+    rsp_ready_percent = ready_percent;
+    $display("FIGURE prodtest_start_ns %0d", int'($realtime));
+    command(CMD_PRODTEST, 3'd0, 3'd0, fail);
+    $display("FIGURE prodtest_end_ns %0d", int'($realtime));
+    cycles(2);
+    prodtest_active = 1'b0;
+    hold_requests = 1'b0;
+    rsp_ready_percent = 100;
+    $display("cycle %0d: PRODTEST took %0d cycles, %0d test beats, failing ways %08b", cycle,
+             command_done_cycle - command_accept_cycle, test_beats - beats_before, fail);
+    if (fail !== 8'h00) begin
+      error($sformatf("fault-free PRODTEST reports ways %08b", fail));
+    end
+    if (test_beats - beats_before != 5 * 256) begin
+      error($sformatf("PRODTEST presented %0d test beats, not one for each of the %0d March reads",
+                      test_beats - beats_before, 5 * 256));
+    end
+    if (test_beats_bad != bad_before) begin
+      error($sformatf("%0d test beats are no checkerboard", test_beats_bad - bad_before));
+    end
+  endtask
+
   // Power virus: PRODTEST between two spells of traffic
 
   task automatic run_workload();
     logic [30:0] lines[$];
-    logic [7:0] fail;
     install_lines(lines, -1, -1);
     stream_reads(lines, 1000);
     make_pool(8, 12, 25'h2000);
     traffic(1500, 40, 20);
     wait_quiet();
 
-    hold_requests = 1'b1;
-    prodtest_active = 1'b1;
-    $display("FIGURE prodtest_start_ns %0d", int'($realtime));
-    command(CMD_PRODTEST, 3'd0, 3'd0, fail);
-    $display("FIGURE prodtest_end_ns %0d", int'($realtime));
-    prodtest_active = 1'b0;
-    hold_requests = 1'b0;
-    $display("cycle %0d: PRODTEST took %0d cycles, %0d test beats, failing ways %08b", cycle,
-             command_done_cycle - command_accept_cycle, test_beats, fail);
-    if (fail !== 8'h00) begin
-      error($sformatf("fault-free PRODTEST reports ways %08b", fail));
-    end
-    if (test_beats == 0) begin
-      error("PRODTEST presented no test beats");
-    end
+    production_test(100);
 
     install_lines(lines, -1, -1);
     stream_reads(lines, 1000);
@@ -1653,15 +1709,8 @@ module l2_slice_tb;
       error($sformatf("March with traffic raised %0d ECC events", ecc_events() - events_before));
     end
 
-    // whole arrays
-    hold_requests = 1'b1;
-    prodtest_active = 1'b1;
-    command(CMD_PRODTEST, 3'd0, 3'd0, fail);
-    prodtest_active = 1'b0;
-    hold_requests = 1'b0;
-    if (fail !== 8'h00) begin
-      error($sformatf("fault-free PRODTEST reports ways %08b", fail));
-    end
+    // whole arrays, with ready low half the time
+    production_test(50);
     read_back_set(20, 25'h0700, 3);
   endtask
 
@@ -1710,7 +1759,7 @@ module l2_slice_tb;
     $display("cycle %0d: tag corrected events for way 3: %0b, uncorrectable for way 5: %0b", cycle,
              event_seen(from_cycle, 0, 3, set), event_seen(from_cycle, 1, 5, set));
     if (!event_seen(from_cycle, 1, 5, set)) begin
-      $display("NOTE: no uncorrectable tag event for way 5 of set %0d", set);
+      error($sformatf("no uncorrectable tag event for way 5 of set %0d", set));
     end
 
     test_range(3'd5, 8'b0010_1000, "stuck tag bit in way 3, stuck pair in way 5");
@@ -1733,6 +1782,26 @@ module l2_slice_tb;
       read(lines[index]);
     end
     wait_quiet();
+
+    // A quarantined way is never allocated: its data rows in set 44 hold a bad word.
+    ctl_qmask = 8'b0000_0100;
+    for (int index = 0; index < 8; index++) begin
+      l2_fault_pkg::add_stuck("u_data_b0_h0.u_macro", 44 * 4 + 2, 8 * index, index % 2 == 0);
+    end
+    from_cycle = cycle;
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 12; index++) begin
+        write_line(make_line(25'h0A80 + index, 44));
+        read(make_line(25'h0A80 + (index + 5) % 12, 44));
+      end
+      wait_quiet();
+    end
+    read_back_set(44, 25'h0A80, 12);
+    if (event_seen(from_cycle, 2, -1, 44) || event_seen(from_cycle, 3, -1, 44)) begin
+      error("a line of set 44 was placed in quarantined way 2");
+    end
+    l2_fault_pkg::clear_faults();
+    ctl_qmask = 8'h00;
 
     // one stuck cell in each kind of macro, range 2 (sets 16 to 23)
     stuck_case("u_data_b2_h1.u_macro", 17 * 4 + 2, 77, 1'b1, 8'b0100_0000, "data b2h1 row 70");
@@ -1758,7 +1827,7 @@ module l2_slice_tb;
     read_back_set(17, 25'h0900, 2);
   endtask
 
-  // Races from the pipeline's second review
+  // Races on one line or one set
 
   task automatic wait_accepts(int count);
     int target;
@@ -1870,6 +1939,44 @@ module l2_slice_tb;
       read(make_line(25'h0F01, set));
     end
     wait_quiet();
+
+    // A snoop takes effect before a read of its line accepted after it, alone and
+    // while earlier snoops still wait for their write-back acknowledgements.
+    for (int gap = 1; gap < 5; gap++) begin
+      int snoops_before;
+      line = make_line(25'h0F70 + gap, 39);
+      snoops_before = snoops_accepted;
+      snoop(line, gap % 2 == 1);
+      while (snoops_accepted == snoops_before) begin
+        @(negedge clk);
+      end
+      cycles(gap - 1);
+      read(line);
+      wait_quiet();
+    end
+    for (int gap = 1; gap < 5; gap++) begin
+      int snoops_before;
+      snoops_before = snoops_accepted;
+      for (int index = 0; index < 4; index++) begin
+        write_line(make_line(25'h0F90 + 8 * gap + index, 40 + index));
+      end
+      wait_quiet();
+      ack_latency_low = 80;
+      ack_latency_high = 80;
+      for (int index = 0; index < 4; index++) begin
+        snoop(make_line(25'h0F90 + 8 * gap + index, 40 + index), 1'b0);
+      end
+      line = make_line(25'h0F80 + gap, 39);
+      snoop(line, gap % 2 == 0);
+      while (snoops_accepted < snoops_before + 5) begin
+        @(negedge clk);
+      end
+      cycles(gap - 1);
+      read(line);
+      wait_quiet();
+      ack_latency_low = 10;
+      ack_latency_high = 30;
+    end
 
     // responses and IDs under back-pressure
     rsp_ready_percent = 40;
@@ -2106,6 +2213,10 @@ module l2_slice_tb;
     $display("events: tag corrected %0d, tag uncorrectable %0d, data corrected %0d, data uncorrectable %0d, state parity %0d, dropped fill %0d, LRU parity %0d",
              event_count[0], event_count[1], event_count[2], event_count[3], event_count[4], event_count[5],
              event_count[6]);
+    // runs that plant no fault must raise no ECC or parity event
+    if (test_name != "faults" && test_name != "errors" && ecc_events() + event_count[6] > 0) begin
+      error($sformatf("%0d ECC or parity events in a run without planted faults", ecc_events() + event_count[6]));
+    end
     if (hits_measured > 0) begin
       $display("FIGURE hit_latency_cycles %0d", worst_hit_latency);
     end
@@ -2113,6 +2224,7 @@ module l2_slice_tb;
       $display("FIGURE hit_beats_per_kcycle %0.1f", worst_stream_rate);
     end
     if (worst_range_cycles > 0) begin
+      $display("longest MARCH command %0d cycles", worst_march_cycles);
       $display("FIGURE march_range_cycles %0d", worst_range_cycles);
     end
     $display("test %s, seed %0d, %0d cycles, %0d bench errors, %0d reference mismatches", test_name, seed, cycle,
@@ -2149,6 +2261,8 @@ module l2_slice_tb;
       read_slots = random_range(1, 6);
       write_back_slots = random_range(1, 3);
     end
+    void'($value$plusargs("read_credits=%d", read_slots));
+    void'($value$plusargs("write_back_credits=%d", write_back_slots));
     ref_model = new(longint'(seed) * 64'h1_0000_0001);
 
     rst_n = 1'b0;
@@ -2197,6 +2311,8 @@ module l2_slice_tb;
     drain_done_cycle = -1;
     fill_serial = 0;
     fill_driven = -1;
+    test_beats = 0;
+    test_beats_bad = 0;
     started = 1'b1;
 
     core_reset(8);

@@ -12,6 +12,7 @@ module l2_data_ecc_dec
 
   logic [7:0]  syndrome;
   logic [63:0] flip;
+  logic [7:0]  check_flip;
   logic        check_error;
 
   // syndrome
@@ -24,7 +25,12 @@ module l2_data_ecc_dec
     assign flip[j] = syndrome == data_ecc_column(j);
   end
 
-  assign check_error = $onehot(syndrome);
+  // error in a check bit
+  for (genvar k = 0; k < DATA_CHECK_W; k++) begin : g_check_flip
+    assign check_flip[k] = syndrome == (8'd1 << k);
+  end
+
+  assign check_error = |check_flip;
 
   // An odd syndrome that matches no column is three or more flips, so it is
   // reported as uncorrectable together with the even ones. A poisoned word

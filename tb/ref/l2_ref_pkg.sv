@@ -155,20 +155,7 @@ package l2_ref_pkg;
       return entry.memory_data;
     endfunction
 
-    // Cluster-visible image now, for a bench that wants to print or compare.
-    function logic [511:0] visible_line(line_t line);
-      l2_ref_line entry;
-      entry = find(line);
-      return entry.current.data;
-    endfunction
-
-    function logic [7:0] visible_poison(line_t line);
-      l2_ref_line entry;
-      entry = find(line);
-      return entry.current.poison;
-    endfunction
-
-    // Compare a word-level image against one version; loose words are skipped.
+    // a line against one version, loose words skipped
     local function bit image_matches(image_t image, logic [511:0] data, logic [7:0] poison);
       for (int word = 0; word < 8; word++) begin
         if (image.loose[word]) begin
@@ -190,8 +177,8 @@ package l2_ref_pkg;
       return 1;
     endfunction
 
-    // Both beats of a write-back have been transferred. The data must be some version
-    // of the line at or after the one that memory holds, and newer than it.
+    // Both beats of a write-back have been transferred. The data must match a version
+    // of the line newer than the one that memory holds.
     function void write_back(line_t line, logic [511:0] data, logic [7:0] poison);
       l2_ref_line entry;
       int low;
@@ -284,7 +271,7 @@ package l2_ref_pkg;
         end
       end
 
-      // A word wholly overwritten is good again; a partly written one keeps its poison.
+      // A word wholly overwritten is good again, and a partly written one keeps its poison.
       for (int quarter = 0; quarter < 4; quarter++) begin
         word = 4 * beat + quarter;
         if (strobes[8*quarter +: 8] == 8'hFF) begin
@@ -480,15 +467,6 @@ package l2_ref_pkg;
       entry.history[entry.history.size() - 1] = entry.current;
     endfunction
 
-    // The same, where the bench cannot tell whether the line is in the array.
-    function void disturb_word(line_t line, int word);
-      l2_ref_line entry;
-      entry = find(line);
-      entry.current.loose[word] = 1;
-      entry.current.poison[word] = 0;
-      entry.history[entry.history.size() - 1] = entry.current;
-    endfunction
-
     // Resets and test
 
     // Core reset alone: every line reverts to what memory holds, and nothing is outstanding.
@@ -581,15 +559,6 @@ package l2_ref_pkg;
 
     function int unsigned snoops_outstanding();
       return snoops.size();
-    endfunction
-
-    function bit line_dirty(line_t line);
-      l2_ref_line entry;
-      if (!lines.exists(line)) begin
-        return 0;
-      end
-      entry = lines[line];
-      return entry.current.version != entry.memory_version;
     endfunction
 
     function bit write_back_outstanding(line_t line);
