@@ -1,0 +1,1 @@
+check_run -last {power_grid clocked}
