@@ -1,0 +1,176 @@
+# Monchiquite-L2 build: synthesis, floorplan, power grid and placement of both levels
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_DIR ?= /opt/signoff
+SIGNOFF ?= signoff
+BUILD := build
+
+include tools/tools.mk
+
+EQUIV_CLOCKS := 'clk'
+
+MACRO_NAMES := fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_64x64
+MACRO_LIBS := $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+COMMON_RTL := rtl/common/l2_pkg.sv $(filter-out rtl/common/l2_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+SLICE_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+SLICE_SDC ?= constraints/l2_slice.func.sdc
+TOP_SDC ?= constraints/l2_top.func.sdc
+
+SLICE := $(BUILD)/l2_slice
+TOP := $(BUILD)/l2_top
+
+.PHONY: all slice top pictures ci ci-signoff ci-flow early check-floorplan clean-layout FORCE
+
+all: slice top
+
+slice: $(SLICE)/place.odb
+top: $(TOP)/place.odb
+
+# $(call snapshot,BLOCK_DIR,FILES): a copy of the sources and their list, in order
+define snapshot
+	rm -rf $(1)/rtl && mkdir -p $(1)/rtl
+	cp $(2) $(1)/rtl/
+	printf "%s\n" $(foreach file,$(2),$(abspath $(1)/rtl/$(notdir $(file)))) > $(1)/files.f
+endef
+
+# Stage keys. A stage reruns when the content of its inputs changes, not their
+# dates: its key is rewritten only when the sums of its inputs and settings differ.
+define key
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# l2_slice
+$(SLICE)/synth.key: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl FORCE
+	$(call key,$(SYNTH_VT))
+
+# Synthesis and the equivalence reference read one copy of the RTL, taken as
+# synthesis starts, so that edits during a run cannot set them apart.
+$(SLICE)/synth.v: $(SLICE)/synth.key
+	$(call snapshot,$(SLICE),$(SLICE_RTL))
+	$(call synthesize,l2_slice,$(SLICE)/files.f,$(SLICE_SDC),$(SLICE),,rst_n)
+
+$(SLICE)/floorplan.key: $(SLICE)/synth.v $(SLICE_SDC) flow/common.tcl flow/scan_swap.tcl \
+		flow/l2_slice/setup.tcl flow/l2_slice/floorplan.tcl FORCE
+	$(call key)
+
+$(SLICE)/floorplan.odb: $(SLICE)/floorplan.key
+	$(call layout,$(SLICE),flow/l2_slice/floorplan.tcl,$(SLICE_SDC),floorplan)
+
+$(SLICE)/pdn.key: $(SLICE)/floorplan.odb flow/common.tcl flow/l2_slice/setup.tcl flow/l2_slice/pdn.tcl FORCE
+	$(call key)
+
+$(SLICE)/pdn.odb: $(SLICE)/pdn.key
+	$(call layout,$(SLICE),flow/l2_slice/pdn.tcl,$(SLICE_SDC),pdn)
+
+$(SLICE)/place.key: $(SLICE)/pdn.odb $(SLICE_SDC) flow/common.tcl flow/scan_stitch.tcl \
+		flow/l2_slice/setup.tcl flow/l2_slice/place.tcl $(wildcard tools/hooks/*.tcl) FORCE
+	$(call key)
+
+$(SLICE)/place.odb: $(SLICE)/place.key
+	$(call layout,$(SLICE),flow/l2_slice/place.tcl,$(SLICE_SDC),place)
+
+# abstract and one timing view a corner, each corner in a session of its own
+$(SLICE)/l2_slice.lef $(SLICE)/l2_slice.SS.lib &: $(SLICE)/place.odb $(SLICE_SDC) flow/l2_slice/views.tcl
+	$(call layout,$(SLICE),flow/l2_slice/views.tcl,$(SLICE_SDC),views_SS,CORNER=SS)
+
+$(SLICE)/l2_slice.FF.lib $(SLICE)/l2_slice.TT.lib: $(SLICE)/l2_slice.%.lib: $(SLICE)/place.odb $(SLICE_SDC) \
+		flow/l2_slice/views.tcl
+	$(call layout,$(SLICE),flow/l2_slice/views.tcl,$(SLICE_SDC),views_$*,CORNER=$*)
+
+# checks on the placed slice
+$(SLICE)/equivalence.ok: $(SLICE)/place.odb
+	$(call equivalence,l2_slice,$(SLICE)/files.f,$(SLICE)/place.v,$(SLICE)/stages,$(SLICE)/equivalence)
+	touch $@
+
+$(SLICE)/check_floorplan.ok: $(SLICE)/place.odb scripts/check_floorplan.tcl
+	BLOCK=l2_slice DEF=$(SLICE)/place.def PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow BUILD_DIR=$(SLICE) \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(SLICE)/check_floorplan.log 2>&1 \
+	  || { grep -E "FAIL|Error" $(SLICE)/check_floorplan.log; exit 1; }
+	grep -E "outline|scan:|pass" $(SLICE)/check_floorplan.log
+	touch $@
+
+$(SLICE)/early.ok: $(SLICE)/place.odb
+	$(SIGNOFF) run signoff/l2_slice.toml --early $(SLICE)/place.def > $(SLICE)/early.log 2>&1 \
+	  || { tail -30 $(SLICE)/early.log; exit 1; }
+	tail -1 $(SLICE)/early.log
+	touch $@
+
+ci-flow: $(SLICE)/place.odb $(SLICE)/equivalence.ok $(SLICE)/check_floorplan.ok
+
+# Continuous integration: sign-off's RTL checks of both levels, the slice's flow
+# through placement with its checks, and sign-off's early checks of both levels
+ci: ci-signoff ci-flow early
+
+ci-signoff:
+	$(SIGNOFF) run signoff/l2_slice.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/l2_top.toml --only lock,design,bench
+
+# signoff's early checks: the slice on its placement, the top on its netlist
+early: $(SLICE)/early.ok $(TOP)/early.ok
+
+# Layout pictures, drawn at 0.25 um a pixel (coarser drops the cells) and cut
+# to 32 colors to keep them small.
+runs/l2_slice_place.png: $(SLICE)/place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="" PICTURE_DEF=$(SLICE)/place.def \
+	  PICTURE_RESOLUTION=0.25 PICTURE_PNG=$@ openroad -no_init -no_splash -exit flow/picture.tcl > $(SLICE)/picture.log 2>&1
+	convert $@ -colors 32 $@
+
+# l2_top, with the placed slice as a block
+$(TOP)/synth.key: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SLICE)/l2_slice.SS.lib FORCE
+	$(call key,$(SYNTH_VT))
+
+$(TOP)/synth.v: $(TOP)/synth.key
+	$(call snapshot,$(TOP),$(TOP_RTL))
+	$(call synthesize,l2_top,$(TOP)/files.f,$(TOP_SDC),$(TOP),l2_slice,rst_n hresetn,$(abspath $(SLICE)/l2_slice.SS.lib))
+
+$(TOP)/floorplan.key: $(TOP)/synth.v $(TOP_SDC) $(SLICE)/l2_slice.lef flow/common.tcl flow/scan_swap.tcl \
+		flow/l2_top/setup.tcl flow/l2_top/floorplan.tcl FORCE
+	$(call key)
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.key
+	$(call layout,$(TOP),flow/l2_top/floorplan.tcl,$(TOP_SDC),floorplan)
+
+$(TOP)/pdn.key: $(TOP)/floorplan.odb flow/common.tcl flow/l2_top/setup.tcl flow/l2_top/pdn.tcl FORCE
+	$(call key)
+
+$(TOP)/pdn.odb: $(TOP)/pdn.key
+	$(call layout,$(TOP),flow/l2_top/pdn.tcl,$(TOP_SDC),pdn)
+
+$(TOP)/place.key: $(TOP)/pdn.odb $(TOP_SDC) flow/common.tcl flow/scan_stitch.tcl \
+		flow/l2_top/setup.tcl flow/l2_top/place.tcl $(wildcard tools/hooks/*.tcl) FORCE
+	$(call key)
+
+$(TOP)/place.odb: $(TOP)/place.key
+	$(call layout,$(TOP),flow/l2_top/place.tcl,$(TOP_SDC),place)
+
+runs/l2_top_place.png: $(TOP)/place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(abspath $(SLICE)/l2_slice.lef)" \
+	  PICTURE_DEF=$(TOP)/place.def PICTURE_RESOLUTION=0.25 PICTURE_PNG=$@ \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(TOP)/picture.log 2>&1
+	convert $@ -colors 32 $@
+
+$(TOP)/check_floorplan.ok: $(TOP)/place.odb scripts/check_floorplan.tcl
+	BLOCK=l2_top DEF=$(TOP)/place.def PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow BUILD_DIR=$(TOP) \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(TOP)/check_floorplan.log 2>&1 \
+	  || { grep -E "FAIL|Error" $(TOP)/check_floorplan.log; exit 1; }
+	grep -E "outline|scan:|pass" $(TOP)/check_floorplan.log
+	touch $@
+
+$(TOP)/early.ok: $(TOP)/synth.v $(SLICE)/l2_slice.TT.lib $(SLICE)/l2_slice.FF.lib
+	$(SIGNOFF) run signoff/l2_top.toml --early $(TOP)/synth.v > $(TOP)/early.log 2>&1 \
+	  || { tail -30 $(TOP)/early.log; exit 1; }
+	tail -1 $(TOP)/early.log
+	touch $@
+
+check-floorplan: $(SLICE)/check_floorplan.ok $(TOP)/check_floorplan.ok
+
+pictures: runs/l2_slice_place.png runs/l2_top_place.png
+
+clean-layout:
+	rm -f $(SLICE)/*.key $(TOP)/*.key
+
+FORCE:

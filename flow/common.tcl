@@ -1,0 +1,157 @@
+# Procedures common to the layout steps
+
+set platform $::env(PLATFORM_DIR)
+set build    $::env(BUILD_DIR)
+set flow     $::env(FLOW_DIR)
+
+proc read_physical {macros} {
+  global platform
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $macros {
+    read_lef $lef
+  }
+}
+
+# One corner a session: signoff reads each corner alone, and mixing them
+# hands the slow clock-to-output to the fast views.
+proc read_corner {corner macro_libs} {
+  global platform
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      # FF has a later SIMPLE RVT release beside the one the other corners match
+      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+    }
+  }
+  foreach lib $macro_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_timing {sdc} {
+  global platform
+  read_sdc $sdc
+  source $platform/setRC.tcl
+}
+
+proc hook {name} {
+  set file [file join $::env(HOOKS_DIR) $name.tcl]
+  if {[file exists $file]} {
+    source $file
+  }
+}
+
+proc save_stage {stage} {
+  global build
+  write_db $build/$stage.odb
+}
+
+# one line of figures a stage: stage, WNS, TNS, hold, overflow, DRC count, area
+proc record_stage {stage {overflow -} {drc -}} {
+  global build
+  set wns [format %.1f [sta::worst_slack -max]]
+  set tns [format %.1f [sta::total_negative_slack -max]]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set area [format %.1f [expr {$area / $dbu / $dbu}]]
+  set out [open $build/$stage.figures.csv w]
+  puts $out "$stage,$wns,$tns,-,$overflow,$drc,$area"
+  close $out
+  puts "figures $stage: WNS $wns ps, TNS $tns ps, area $area um2"
+}
+
+proc ordered_pins {names} {
+  set pins {}
+  foreach name $names {
+    set bits {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set port [$bterm getName]
+      if {$port eq $name} {
+        lappend bits [list 0 $port]
+      } elseif {[string first "$name\[" $port] == 0 && [regexp {\[(\d+)\]$} $port -> index]} {
+        lappend bits [list $index $port]
+      }
+    }
+    if {$bits eq {}} {
+      fail "no port matches $name"
+    }
+    foreach bit [lsort -integer -index 0 $bits] {
+      lappend pins [lindex $bit 1]
+    }
+  }
+  return $pins
+}
+
+proc require_edges {pins} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[lsearch -exact $pins [$bterm getName]] < 0 && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
+      fail "port [$bterm getName] has no edge"
+    }
+  }
+}
+
+# Pins alternate between the layers and are snapped to each layer's tracks.
+proc place_edge_pins {pins edge x0 x1 layers} {
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count [llength $pins]
+  set step [expr {($x1 - $x0) / $count}]
+  set y [expr {double($edge eq "north" ? [$die yMax] : [$die yMin]) / $dbu}]
+  set tracks [dict create M3 {0.009 0.036} M5 {0.012 0.048} M7 {0.016 0.064}]
+  set index 0
+  foreach pin $pins {
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    lassign [dict get $tracks $layer] offset pitch
+    set x [expr {$x0 + ($index + 0.5) * $step}]
+    set x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
+    place_pin -pin_name $pin -layer $layer -location [list $x $y] -force_to_die_boundary
+    incr index
+  }
+}
+
+# A row that tapcell left without a tap (rows shorter than about 14 um beside a
+# macro) gets one in its middle.
+proc tap_short_rows {tap_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tap_master [[ord::get_db] findMaster $tap_cell]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tap_master} {
+      set box [$inst getBBox]
+      dict lappend taps [$box yMin] [$box xMin]
+    }
+  }
+  set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
+  set taps_added 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set tapped 0
+    if {[dict exists $taps [$box yMin]]} {
+      foreach x [dict get $taps [$box yMin]] {
+        if {$x >= [$box xMin] && $x < [$box xMax]} {
+          set tapped 1
+        }
+      }
+    }
+    if {!$tapped} {
+      set x [expr {[$box xMin] + (([$box xMax] - [$box xMin]) / 2 / $site_dbu) * $site_dbu}]
+      set tap [odb::dbInst_create $block $tap_master "TAP_ROW_[incr taps_added]"]
+      $tap setOrient [$row getOrient]
+      $tap setLocation $x [$box yMin]
+      $tap setPlacementStatus LOCKED
+    }
+  }
+  puts "taps added in short rows: $taps_added"
+}
+
+proc fail {message} {
+  puts "ERROR: $message"
+  exit 1
+}

@@ -1,0 +1,60 @@
+# l2_slice settings
+
+set top l2_slice
+set site asap7sc7p5t
+
+set macro_names {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_64x64}
+set macro_lefs {}
+set macro_libs {}
+foreach name $macro_names {
+  lappend macro_lefs $platform/lef/$name.lef
+  lappend macro_libs $platform/lib/NLDM/$name.lib
+}
+
+# floorplan
+set utilization 0.53
+set south_band 12.0
+set edge_margin 1.08
+set tag_north_gap 10.0
+set tag_east_gap 12.0
+set tag_west_gap 16.0
+set state_gap 4.0
+set halo 1.08
+set macro_gap 0.48
+set hold_strip_data 2.16
+set hold_strip_tag 4.32
+set tap_distance 25
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# ports, west to east along each short edge, in the order of the spine's buses
+set north_ports {
+  cl_req_valid cl_req_ready cl_req_id cl_req_write cl_req_line cl_req_beat cl_req_wstrb cl_req_wdata
+  cl_snp_req_valid cl_snp_req_ready cl_snp_req_id cl_snp_req_line cl_snp_req_inv
+  ctl_cmd_valid ctl_cmd_ready ctl_cmd_op ctl_cmd_range ctl_cmd_way ctl_qmask
+  ctl_done ctl_march_fail ctl_err_valid ctl_err_kind ctl_err_way ctl_err_set
+  scan_en test_mode scan_in scan_out rst_n clk
+  cl_snp_rsp_valid cl_snp_rsp_ready cl_snp_rsp_id cl_snp_rsp_hit cl_snp_rsp_dirty
+  cl_rsp_valid cl_rsp_ready cl_rsp_id cl_rsp_beat cl_rsp_error cl_rsp_test cl_rsp_data
+}
+set south_ports {
+  mem_rd_valid mem_rd_id mem_rd_line mem_rd_credit
+  mem_wb_valid mem_wb_id mem_wb_beat mem_wb_line mem_wb_poison mem_wb_credit mem_wb_ack mem_wb_ack_id mem_wb_data
+  mem_fill_valid mem_fill_id mem_fill_beat mem_fill_data
+}
+set pin_layers {M3 M5}
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# scan: clock port, first scan port and number of chains
+set scan_domains {clk {0 20}}
+set scan_max_length 500
+
+# placement
+set place_density 0.60
+set max_wire_length 180
+
+# power grid
+set channel_strap_pitch 5.4
+set macro_strap_pitch 2.16
