@@ -8,7 +8,6 @@
 // the request is withdrawn and the transfer ends with ERROR and zero read data.
 module l2_ahb_slave (
   input  logic         hclk,
-  input  logic         hresetn,
   input  logic         hrst_n,
   input  logic         core_up,
 
@@ -62,11 +61,10 @@ module l2_ahb_slave (
   assign transfer      = ahb_hsel && ahb_hready && ahb_htrans[1];
   assign transfer_bad  = !address_known || ahb_hsize != 3'd2 || !core_up;
 
-  // Between the rise of hresetn and the release of its synchronized copy the port
-  // holds hreadyout low, so that a transfer started in the first cycle after the
-  // reset waits instead of passing unseen. While hresetn is low, hreadyout is high.
-  assign ahb_hreadyout = hrst_n ? (state == STATE_IDLE || state == STATE_ERROR_LAST) : !hresetn;
-  assign ahb_hresp     = state == STATE_ERROR_FIRST || state == STATE_ERROR_LAST;
+  // The master starts no transfer before the synchronized reset ends, so hreadyout
+  // is simply high while it lasts and no path runs from the hresetn pin.
+  assign ahb_hreadyout = !hrst_n || state == STATE_IDLE || state == STATE_ERROR_LAST;
+  assign ahb_hresp     = hrst_n && (state == STATE_ERROR_FIRST || state == STATE_ERROR_LAST);
 
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin

@@ -23,7 +23,12 @@ module l2_err_log (
 
   import l2_pkg::*;
 
-  // events, registered beside the log
+  // Events pass two registers, one on the way from the slice and one beside the log,
+  // because the outer slices lie four slices from the middle.
+  logic [7:0]  staged_valid;
+  logic [23:0] staged_kind;
+  logic [23:0] staged_way;
+  logic [47:0] staged_set;
   logic [7:0]  event_valid;
   logic [23:0] event_kind;
   logic [23:0] event_way;
@@ -31,17 +36,22 @@ module l2_err_log (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      event_valid <= 8'd0;
+      staged_valid <= 8'd0;
+      event_valid  <= 8'd0;
     end
     else begin
-      event_valid <= slice_event_valid;
+      staged_valid <= slice_event_valid;
+      event_valid  <= staged_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    event_kind <= slice_event_kind;
-    event_way  <= slice_event_way;
-    event_set  <= slice_event_set;
+    staged_kind <= slice_event_kind;
+    staged_way  <= slice_event_way;
+    staged_set  <= slice_event_set;
+    event_kind  <= staged_kind;
+    event_way   <= staged_way;
+    event_set   <= staged_set;
   end
 
   // ---------------------------------------------------------------------------
@@ -148,7 +158,7 @@ module l2_err_log (
     seen = 4'd0;
     for (int slice = 0; slice < 8; slice++) begin
       offset_next[slice] = seen[2:0];
-      seen               = seen + {3'd0, slice_event_valid[slice]};
+      seen               = seen + {3'd0, staged_valid[slice]};
     end
     arrivals_next = seen;
   end

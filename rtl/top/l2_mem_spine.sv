@@ -2,10 +2,12 @@
 
 // Fills and write-back acknowledgements enter a register in the middle of the band and
 // are steered by the slice bits of their ID, through one more register for the outer
-// slices. Read requests and write-backs wait in two-slot queues beside each slice,
-// whose free slots the slice receives as credits, and merge toward the middle under
-// the controller's credits. Queue credits start only with the controller's first credit
-// after reset, so that no fill from before a core reset can meet a new read.
+// slices. Read requests wait in a two-slot queue and write-backs in a line register of
+// each slice, placed within two slices of both the slice and the port, and the slice
+// gets their free room as credits. The port picks a slice round robin under the
+// controller's credits and sends from a register of its own. Slice credits start only
+// with the controller's first credit after reset, so that no fill from before a core
+// reset can meet a new read.
 module l2_mem_spine (
   input  logic             clk,
   input  logic             rst_n,
@@ -50,8 +52,9 @@ module l2_mem_spine (
   input  logic [5:0]       mem_wb_ack_id
 );
 
-  localparam int RD_W = 3 + 31;
-  localparam int WB_W = 3 + 1 + 31 + 4 + 256;
+  localparam int RD_W      = 3 + 31;
+  localparam int WB_W      = 4 + 256;
+  localparam int WB_LINE_W = 3 + 31;
 
   // ---------------------------------------------------------------------------
   // fills and acknowledgements toward the slices
@@ -206,58 +209,77 @@ module l2_mem_spine (
   end
 
   // ---------------------------------------------------------------------------
-  // queues beside the slices
+  // queues
 
-  logic [7:0]        rd_queue_valid;
-  logic [8*RD_W-1:0] rd_queue_data;
-  logic [7:0]        rd_queue_ready;
-  logic [7:0]        wb_queue_valid;
-  logic [8*WB_W-1:0] wb_queue_data;
-  logic [7:0]        wb_queue_ready;
-  logic [7:0]        wb_queue_last;
-  logic [8*(3+RD_W)-1:0] rd_spine_data;
-  logic [8*(3+WB_W)-1:0] wb_spine_data;
+  logic [15:0]            rd_count;
+  logic [7:0]             rd_head;
+  logic [16*RD_W-1:0]     rd_slots;
+  logic [7:0]             rd_pop;
+  logic [8*WB_LINE_W-1:0] wb_line_slots;
+  logic [16*WB_W-1:0]     wb_slots;
+  logic [15:0]            wb_beat_valid;
+  logic [7:0]             wb_line_done;
 
   for (genvar slice = 0; slice < 8; slice++) begin : g_queue
     logic [1:0] rd_owed;
     logic       wb_owed;
-    logic       rd_pop;
-    logic       wb_pop_last;
 
     l2_slot_fifo #(
       .WIDTH (RD_W)
     ) u_rd_queue (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .in_valid  (slice_rd_valid[slice]),
-      .in_data   ({slice_rd_id[3*slice +: 3], slice_rd_line[31*slice +: 31]}),
-      .out_valid (rd_queue_valid[slice]),
-      .out_data  (rd_queue_data[RD_W*slice +: RD_W]),
-      .out_ready (rd_queue_ready[slice])
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .scan_en  (scan_en),
+      .in_valid (slice_rd_valid[slice]),
+      .in_data  ({slice_rd_id[3*slice +: 3], slice_rd_line[31*slice +: 31]}),
+      .count    (rd_count[2*slice +: 2]),
+      .head     (rd_head[slice]),
+      .slots    (rd_slots[2*RD_W*slice +: 2*RD_W]),
+      .pop      (rd_pop[slice])
     );
 
-    l2_slot_fifo #(
-      .WIDTH (WB_W)
-    ) u_wb_queue (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .in_valid  (slice_wb_valid[slice]),
-      .in_data   ({slice_wb_id[3*slice +: 3], slice_wb_beat[slice], slice_wb_line[31*slice +: 31],
-                   slice_wb_poison[4*slice +: 4], slice_wb_data[256*slice +: 256]}),
-      .out_valid (wb_queue_valid[slice]),
-      .out_data  (wb_queue_data[WB_W*slice +: WB_W]),
-      .out_ready (wb_queue_ready[slice])
-    );
+    // Beat 0 brings the buffer and line, which beat 1 repeats.
+    logic [1:0]           wb_load;
+    logic [1:0]           wb_clk;
+    logic [WB_LINE_W-1:0] wb_line_q;
 
-    assign rd_spine_data[(3+RD_W)*slice +: 3+RD_W] = {3'(slice), rd_queue_data[RD_W*slice +: RD_W]};
-    assign wb_spine_data[(3+WB_W)*slice +: 3+WB_W] = {3'(slice), wb_queue_data[WB_W*slice +: WB_W]};
+    assign wb_load[0] = slice_wb_valid[slice] && !slice_wb_beat[slice];
+    assign wb_load[1] = slice_wb_valid[slice] && slice_wb_beat[slice];
 
-    // beat bit of the queued write-back beat
-    assign wb_queue_last[slice] = wb_queue_data[WB_W*slice + 291];
-    assign rd_pop               = rd_queue_valid[slice] && rd_queue_ready[slice];
-    assign wb_pop_last          = wb_queue_valid[slice] && wb_queue_ready[slice] && wb_queue_last[slice];
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        wb_beat_valid[2*slice +: 2] <= 2'b00;
+      end
+      else if (wb_line_done[slice]) begin
+        wb_beat_valid[2*slice +: 2] <= 2'b00;
+      end
+      else begin
+        wb_beat_valid[2*slice +: 2] <= wb_beat_valid[2*slice +: 2] | wb_load;
+      end
+    end
+
+    for (genvar beat = 0; beat < 2; beat++) begin : g_beat
+      logic [WB_W-1:0] beat_q;
+
+      l2_clock_gate u_beat_gate (
+        .clk     (clk),
+        .en      (wb_load[beat]),
+        .scan_en (scan_en),
+        .gclk    (wb_clk[beat])
+      );
+
+      always_ff @(posedge wb_clk[beat]) begin
+        beat_q <= {slice_wb_poison[4*slice +: 4], slice_wb_data[256*slice +: 256]};
+      end
+
+      assign wb_slots[(2*slice+beat)*WB_W +: WB_W] = beat_q;
+    end
+
+    always_ff @(posedge wb_clk[0]) begin
+      wb_line_q <= {slice_wb_id[3*slice +: 3], slice_wb_line[31*slice +: 31]};
+    end
+
+    assign wb_line_slots[WB_LINE_W*slice +: WB_LINE_W] = wb_line_q;
 
     // One read credit a slot, and one write-back credit for the whole line of two slots.
     always_ff @(posedge clk) begin
@@ -270,86 +292,198 @@ module l2_mem_spine (
       else begin
         slice_rd_credit[slice] <= rd_alive && rd_owed != 2'd0;
         slice_wb_credit[slice] <= wb_alive && wb_owed;
-        rd_owed <= rd_owed + {1'b0, rd_pop} - {1'b0, rd_alive && rd_owed != 2'd0};
-        wb_owed <= wb_pop_last || (wb_owed && !wb_alive);
+        rd_owed <= rd_owed + {1'b0, rd_pop[slice]} - {1'b0, rd_alive && rd_owed != 2'd0};
+        wb_owed <= wb_line_done[slice] || (wb_owed && !wb_alive);
       end
     end
+
+    // A slice sends a line only with a credit, so a beat never lands on a full slot.
+    wb_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+      slice_wb_valid[slice] |-> !wb_beat_valid[2*slice + slice_wb_beat[slice]]);
   end
+
+  // next slice after the last one served that has a request, round robin
+  function automatic logic [2:0] next_slice(input logic [7:0] request, input logic [2:0] last);
+    logic [2:0] index;
+    logic       found;
+    index = last;
+    found = 1'b0;
+    for (int step = 1; step <= 8; step++) begin
+      logic [2:0] candidate;
+      candidate = last + 3'(step);
+      if (!found && request[candidate]) begin
+        index = candidate;
+        found = 1'b1;
+      end
+    end
+    return index;
+  endfunction
+
+  // one-hot slot select of a slice's slot
+  function automatic logic [15:0] slot_select(input logic [2:0] slice, input logic slot);
+    return 16'd1 << {slice, slot};
+  endfunction
 
   // ---------------------------------------------------------------------------
   // read requests toward the controller
 
-  logic              rd_head_valid;
-  logic [3+RD_W-1:0] rd_head;
-  // verilator lint_off UNUSEDSIGNAL
-  logic              rd_head_hold;
-  logic              rd_head_next;
-  // verilator lint_on UNUSEDSIGNAL
+  logic [7:0]      rd_waiting;
+  logic            rd_fire;
+  logic [2:0]      rd_pick;
+  logic            rd_out_valid;
+  logic [2:0]      rd_out_slice;
+  logic [15:0]     rd_select;
+  logic [2:0]      rd_last;
+  logic [RD_W-1:0] rd_out;
 
-  l2_merge_spine #(
-    .WIDTH      (3 + RD_W),
-    .PAIR_STAGE (1'b0)
-  ) u_rd_spine (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .in_valid       (rd_queue_valid),
-    .in_hold        (8'd0),
-    .in_data        (rd_spine_data),
-    .in_ready       (rd_queue_ready),
-    .out_valid      (rd_head_valid),
-    .out_hold       (rd_head_hold),
-    .out_data       (rd_head),
-    .out_next_valid (rd_head_next),
-    .out_ready      (rd_send)
-  );
+  // A slot that is on the port now is not offered again.
+  for (genvar slice = 0; slice < 8; slice++) begin : g_rd_waiting
+    logic on_port;
 
-  // Fields of rd_head: slice [36:34], buffer [33:31], line [30:0].
-  assign rd_send      = rd_head_valid && rd_credits != 8'd0;
-  assign mem_rd_valid = rd_send;
-  assign mem_rd_id    = rd_head[36:31];
-  assign mem_rd_addr  = {rd_head[30:0], rd_head[36:34]};
+    assign on_port           = rd_out_valid && rd_out_slice == 3'(slice);
+    assign rd_waiting[slice] = rd_count[2*slice +: 2] > {1'b0, on_port};
+    assign rd_pop[slice]     = on_port;
+  end
+
+  assign rd_fire = |rd_waiting && rd_credits != 8'd0;
+  assign rd_pick = next_slice(rd_waiting, rd_last);
+  assign rd_send = rd_fire;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_out_valid <= 1'b0;
+      rd_out_slice <= 3'd0;
+      rd_select    <= 16'd0;
+      rd_last      <= 3'd7;
+    end
+    else begin
+      rd_out_valid <= rd_fire;
+      if (rd_fire) begin
+        rd_out_slice <= rd_pick;
+        rd_select    <= slot_select(rd_pick, rd_head[rd_pick] ^ rd_pop[rd_pick]);
+        rd_last      <= rd_pick;
+      end
+    end
+  end
+
+  always_comb begin
+    rd_out = '0;
+    for (int slot = 0; slot < 16; slot++) begin
+      rd_out = rd_out | ({RD_W{rd_select[slot]}} & rd_slots[slot*RD_W +: RD_W]);
+    end
+  end
+
+  // Port register. Fields of a read slot: buffer [33:31], line [30:0].
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_rd_valid <= 1'b0;
+    end
+    else begin
+      mem_rd_valid <= rd_out_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_out_valid) begin
+      mem_rd_id   <= {rd_out_slice, rd_out[33:31]};
+      mem_rd_addr <= {rd_out[30:0], rd_out_slice};
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // write-backs toward the controller
 
-  logic              wb_head_valid;
-  logic [3+WB_W-1:0] wb_head;
-  logic              wb_head_first;
-  logic              wb_head_second;
-  logic [7:0]        wb_first_beat;
+  logic [7:0]           wb_full;
+  logic                 wb_fire;
+  logic [2:0]           wb_pick;
+  logic                 wb_out_valid;
+  logic                 wb_out_beat;
+  logic [2:0]           wb_out_slice;
+  logic [7:0]           wb_line_select;
+  logic [15:0]          wb_select;
+  logic [2:0]           wb_last;
+  logic [WB_LINE_W-1:0] wb_out_line;
+  logic [WB_W-1:0]      wb_out;
 
-  for (genvar slice = 0; slice < 8; slice++) begin : g_wb_hold
-    assign wb_first_beat[slice] = !wb_queue_last[slice];
+  // A line goes out only when both beats are in, so beat 1 follows beat 0 on the next
+  // cycle. The line being sent stays full until its beat 1 has left, so it is kept out
+  // of the next pick.
+  for (genvar slice = 0; slice < 8; slice++) begin : g_wb_full
+    logic on_port;
+
+    assign on_port             = wb_out_valid && wb_out_slice == 3'(slice);
+    assign wb_full[slice]      = &wb_beat_valid[2*slice +: 2] && !on_port;
+    assign wb_line_done[slice] = on_port && wb_out_beat;
   end
 
-  l2_merge_spine #(
-    .WIDTH      (3 + WB_W),
-    .PAIR_STAGE (1'b0)
-  ) u_wb_spine (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .in_valid       (wb_queue_valid),
-    .in_hold        (wb_first_beat),
-    .in_data        (wb_spine_data),
-    .in_ready       (wb_queue_ready),
-    .out_valid      (wb_head_valid),
-    .out_hold       (wb_head_first),
-    .out_data       (wb_head),
-    .out_next_valid (wb_head_second),
-    .out_ready      (mem_wb_valid)
+  assign wb_fire      = (!wb_out_valid || wb_out_beat) && |wb_full && wb_credits != 8'd0;
+  assign wb_pick      = next_slice(wb_full, wb_last);
+  assign wb_send_line = wb_fire;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_out_valid   <= 1'b0;
+      wb_out_beat    <= 1'b0;
+      wb_out_slice   <= 3'd0;
+      wb_line_select <= 8'd0;
+      wb_select      <= '0;
+      wb_last        <= 3'd7;
+    end
+    else if (wb_fire) begin
+      wb_out_valid   <= 1'b1;
+      wb_out_beat    <= 1'b0;
+      wb_out_slice   <= wb_pick;
+      wb_line_select <= 8'd1 << wb_pick;
+      wb_select      <= slot_select(wb_pick, 1'b0);
+      wb_last        <= wb_pick;
+    end
+    else if (wb_out_valid && !wb_out_beat) begin
+      wb_out_beat <= 1'b1;
+      wb_select   <= wb_select << 1;
+    end
+    else begin
+      wb_out_valid <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    wb_out      = '0;
+    wb_out_line = '0;
+    for (int slot = 0; slot < 16; slot++) begin
+      wb_out = wb_out | ({WB_W{wb_select[slot]}} & wb_slots[slot*WB_W +: WB_W]);
+    end
+    for (int slice = 0; slice < 8; slice++) begin
+      wb_out_line = wb_out_line
+                    | ({WB_LINE_W{wb_line_select[slice]}} & wb_line_slots[slice*WB_LINE_W +: WB_LINE_W]);
+    end
+  end
+
+  // Port register. Fields: buffer [33:31] and line [30:0] of the line, poison [259:256]
+  // and data [255:0] of a beat.
+  logic wb_port_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_wb_valid <= 1'b0;
+    end
+    else begin
+      mem_wb_valid <= wb_out_valid;
+    end
+  end
+
+  l2_clock_gate u_wb_port_gate (
+    .clk     (clk),
+    .en      (wb_out_valid),
+    .scan_en (scan_en),
+    .gclk    (wb_port_clk)
   );
 
-  // Beat 0 leaves only with beat 1 behind it and a credit in hand, so beat 1 follows
-  // on the next cycle. Fields of wb_head: slice [297:295], buffer [294:292],
-  // beat [291], line [290:260], poison [259:256], data [255:0].
-  assign wb_send_line  = wb_head_valid && wb_head_first && wb_head_second && wb_credits != 8'd0;
-  assign mem_wb_valid  = wb_send_line || (wb_head_valid && !wb_head_first);
-  assign mem_wb_id     = wb_head[297:292];
-  assign mem_wb_beat   = wb_head[291];
-  assign mem_wb_addr   = {wb_head[290:260], wb_head[297:295]};
-  assign mem_wb_poison = wb_head[259:256];
-  assign mem_wb_data   = wb_head[255:0];
+  always_ff @(posedge wb_port_clk) begin
+    mem_wb_id     <= {wb_out_slice, wb_out_line[33:31]};
+    mem_wb_beat   <= wb_out_beat;
+    mem_wb_addr   <= {wb_out_line[30:0], wb_out_slice};
+    mem_wb_poison <= wb_out[259:256];
+    mem_wb_data   <= wb_out[255:0];
+  end
 
 endmodule

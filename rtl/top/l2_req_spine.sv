@@ -1,11 +1,12 @@
 // Request spine: from the port in the middle of the north band to the slices
 
-// Each half of the row has a near register beside the middle, whose bus passes the two
-// inner slices, and a far register two slices out, whose bus passes the two outer ones.
-// A register offers its item to its slice and moves on in the same cycle, because a
-// slice that is not ready gets the item in its own park register, which holds valid
-// and payload until taken. The request and snoop spines keep each slice's items in
-// port order by comparing counts of accepted and delivered items.
+// Each half of the row has one delivery stage, a quarter of the row out from the
+// middle, with two entries that each offer their item to its own slice, so an item
+// whose slice is not ready waits in its entry while the other entry serves the rest.
+// The port keeps a count of free entries in each half, returned by the stages a cycle
+// after an entry empties, so that in_ready comes from flops beside the port. The request
+// and snoop spines keep each slice's items in port order by comparing counts of accepted
+// and delivered items.
 module l2_req_spine #(
   parameter int WIDTH           = 8,
   parameter bit AFTER_SAME_EDGE = 1'b0
@@ -29,43 +30,33 @@ module l2_req_spine #(
   // order against the other spine
   output logic [7:0]         accepting,
   output logic [23:0]        accepted,
+  output logic [7:0]         delivering,
   output logic [23:0]        delivered,
   input  logic [7:0]         other_accepting,
   input  logic [23:0]        other_accepted,
+  input  logic [7:0]         other_delivering,
   input  logic [23:0]        other_delivered
 );
 
-  // park registers, one a slice
-  logic [7:0]         park_valid;
-  logic [7:0]         park_next;
-  logic [7:0]         park_load;
-  logic [7:0]         taken;
+  logic [1:0] half_free;
+  logic [2:0] in_tag;
+  logic       enabled;
 
-  // near and far registers, index 0 west and 1 east
-  logic [1:0]         near_valid;
-  logic [5:0]         near_slice;
-  logic [2*WIDTH-1:0] near_data;
-  logic [1:0]         near_to_far;
-  logic [1:0]         near_blocked;
-  logic [1:0]         near_free;
-  logic [1:0]         far_valid;
-  logic [5:0]         far_slice;
-  logic [2*WIDTH-1:0] far_data;
-  logic [1:0]         far_blocked;
-  logic [2:0]         in_tag;
+  // The enable comes from the scheduler and is registered beside the port.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enabled <= 1'b0;
+    end
+    else begin
+      enabled <= enable;
+    end
+  end
 
-  // Slices 2 to 5 hang on the near buses, slices 0, 1, 6 and 7 on the far buses.
-  function automatic logic is_far(input logic [2:0] slice);
-    return slice == 3'd0 || slice == 3'd1 || slice == 3'd6 || slice == 3'd7;
-  endfunction
-
-  // The port takes an item only when both near registers can take one, so that
-  // in_ready comes from flops alone and never from the address at the port.
-  assign in_ready = enable && near_free[0] && near_free[1];
+  assign in_ready = enabled && half_free[0] && half_free[1];
 
   // An item may reach its slice once every item of the other spine that the port
   // accepted before it has been delivered. The tag is that count (modulo 8, against
-  // at most three items of a slice in flight on a spine). With AFTER_SAME_EDGE set,
+  // at most two items of a slice in flight on a spine). With AFTER_SAME_EDGE set,
   // an item of the other spine accepted on the same edge counts as earlier.
   assign in_tag = other_accepted[3*in_slice +: 3] + (AFTER_SAME_EDGE ? {2'd0, other_accepting[in_slice]} : 3'd0);
 
@@ -74,7 +65,7 @@ module l2_req_spine #(
     logic [2:0] delivered_q;
 
     assign accepting[slice]        = in_valid && in_ready && in_slice == 3'(slice);
-    assign taken[slice]            = slice_valid[slice] && slice_ready[slice];
+    assign delivering[slice]       = slice_valid[slice] && slice_ready[slice];
     assign accepted[3*slice +: 3]  = accepted_q;
     assign delivered[3*slice +: 3] = delivered_q;
 
@@ -85,153 +76,134 @@ module l2_req_spine #(
       end
       else begin
         accepted_q  <= accepted_q + {2'd0, accepting[slice]};
-        delivered_q <= delivered_q + {2'd0, taken[slice]};
+        delivered_q <= delivered_q + {2'd0, delivering[slice]};
       end
     end
   end
 
   for (genvar half = 0; half < 2; half++) begin : g_half
-    logic             near_load;
-    logic             near_leave;
-    logic             near_valid_next;
-    logic [2:0]       near_slice_next;
-    logic [2:0]       near_tag_next;
-    logic             far_load;
-    logic             far_leave;
-    logic             far_valid_next;
-    logic [2:0]       far_slice_next;
-    logic [2:0]       far_tag_next;
-    logic             near_clk;
-    logic             far_clk;
-    logic [2:0]       near_slice_q;
-    logic [2:0]       near_tag_q;
-    logic [WIDTH-1:0] near_data_q;
-    logic [2:0]       far_slice_q;
-    logic [2:0]       far_tag_q;
-    logic [WIDTH-1:0] far_data_q;
+    logic [1:0]         entry_valid;
+    logic [1:0]         entry_take;
+    logic [1:0]         entry_load;
+    logic [1:0][1:0]    entry_slice;
+    logic [2*WIDTH-1:0] entry_data;
+    logic [1:0][3:0]    entry_offer;
+    logic [3:0]         from_first;
+    logic               first_older;
+    logic               load;
 
-    // A register is blocked while the park of its slice is full or an earlier item of
-    // the other spine is still on its way. The flags are flops, computed from the next
-    // state, so that in_ready stays short. The other spine's count is taken a cycle
-    // late, which only delays the rare item that waits for it.
-    assign far_leave       = far_valid[half] && !far_blocked[half];
-    assign near_free[half] = !near_valid[half] || (near_to_far[half] ? !far_blocked[half] : !near_blocked[half]);
-    assign near_leave      = near_valid[half] && near_free[half];
-    assign near_load       = in_valid && in_ready && in_slice[2] == half[0];
-    assign far_load        = near_leave && near_to_far[half];
+    // The offers are registered from the next state, so a slice's valid comes from a flop.
+    logic [1:0]         valid_next;
+    logic [1:0][1:0]    slice_next;
+    logic [1:0][2:0]    tag_next;
+    logic               first_older_next;
+    logic [1:0]         waiting_next;
+    logic [1:0]         offer_next;
 
-    assign near_valid_next = near_load || (near_valid[half] && !near_leave);
-    assign near_slice_next = near_load ? in_slice : near_slice_q;
-    assign near_tag_next   = near_load ? in_tag : near_tag_q;
-    assign far_valid_next  = far_load || (far_valid[half] && !far_leave);
-    assign far_slice_next  = far_load ? near_slice_q : far_slice_q;
-    assign far_tag_next    = far_load ? near_tag_q : far_tag_q;
+    logic [1:0] free_count;
+    logic [1:0] released;
+
+    assign load            = in_valid && in_ready && in_slice[2] == half[0];
+    assign half_free[half] = free_count != 2'd0;
+
+    // Free entries, counted beside the port. An entry that empties is reported from
+    // the stage a cycle later, so a count never exceeds the entries really free.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        free_count <= 2'd2;
+        released   <= 2'd0;
+      end
+      else begin
+        free_count <= free_count - {1'b0, load} + released;
+        released   <= {1'b0, entry_take[0]} + {1'b0, entry_take[1]};
+      end
+    end
+
+    // A new item goes to entry 0 when it is free, else to entry 1.
+    assign entry_load[0] = load && !entry_valid[0];
+    assign entry_load[1] = load && entry_valid[0];
+
+    // Only the age of two valid entries matters.
+    assign first_older_next = load ? entry_valid[0] : first_older;
+
+    // An entry waits while the other one is older and for the same slice.
+    assign waiting_next[0] = valid_next[1] && slice_next[1] == slice_next[0] && !first_older_next;
+    assign waiting_next[1] = valid_next[0] && slice_next[0] == slice_next[1] && first_older_next;
+
+    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+      logic [2:0]       slice_index;
+      logic [2:0]       other_count;
+      logic             valid_q;
+      logic             entry_clk;
+      logic [1:0]       slice_q;
+      logic [2:0]       tag_q;
+      logic [WIDTH-1:0] data_q;
+
+      assign entry_valid[entry]               = valid_q;
+      assign entry_slice[entry]               = slice_q;
+      assign entry_data[entry*WIDTH +: WIDTH] = data_q;
+      assign entry_take[entry]                = |(entry_offer[entry] & slice_ready[4*half +: 4]);
+
+      assign valid_next[entry] = entry_load[entry] || (valid_q && !entry_take[entry]);
+      assign slice_next[entry] = entry_load[entry] ? in_slice[1:0] : slice_q;
+      assign tag_next[entry]   = entry_load[entry] ? in_tag : tag_q;
+
+      // The other spine's count as it will be after this edge.
+      assign slice_index       = {half[0], slice_next[entry]};
+      assign other_count       = other_delivered[3*slice_index +: 3] + {2'd0, other_delivering[slice_index]};
+      assign offer_next[entry] = valid_next[entry] && !waiting_next[entry] && other_count == tag_next[entry];
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          valid_q            <= 1'b0;
+          entry_offer[entry] <= 4'd0;
+        end
+        else begin
+          valid_q            <= valid_next[entry];
+          entry_offer[entry] <= {4{offer_next[entry]}} & (4'd1 << slice_next[entry]);
+        end
+      end
+
+      l2_clock_gate u_entry_gate (
+        .clk     (clk),
+        .en      (entry_load[entry]),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        slice_q <= in_slice[1:0];
+        tag_q   <= in_tag;
+        data_q  <= in_data;
+      end
+
+      // The registered offer equals the offer worked out from the entry itself.
+      offer_check: assert property (@(posedge clk) disable iff (!rst_n)
+        |entry_offer[entry] == (valid_q && !(entry_valid[1-entry] && entry_slice[1-entry] == slice_q
+                                              && (entry == 0 ? !first_older : first_older))
+                                 && other_delivered[3*{half[0], slice_q} +: 3] == tag_q));
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        near_valid[half]   <= 1'b0;
-        near_to_far[half]  <= 1'b0;
-        near_blocked[half] <= 1'b0;
-        far_valid[half]    <= 1'b0;
-        far_blocked[half]  <= 1'b0;
+        first_older <= 1'b0;
+        from_first  <= 4'd0;
       end
       else begin
-        near_valid[half]   <= near_valid_next;
-        near_to_far[half]  <= is_far(near_slice_next);
-        near_blocked[half] <= near_valid_next && !is_far(near_slice_next)
-                              && (park_next[near_slice_next]
-                                  || other_delivered[3*near_slice_next +: 3] != near_tag_next);
-        far_valid[half]    <= far_valid_next;
-        far_blocked[half]  <= far_valid_next
-                              && (park_next[far_slice_next]
-                                  || other_delivered[3*far_slice_next +: 3] != far_tag_next);
+        first_older <= first_older_next;
+        from_first  <= {4{valid_next[0] && !waiting_next[0]}} & (4'd1 << slice_next[0]);
       end
     end
 
-    l2_clock_gate u_near_gate (
-      .clk     (clk),
-      .en      (near_load),
-      .scan_en (scan_en),
-      .gclk    (near_clk)
-    );
-
-    l2_clock_gate u_far_gate (
-      .clk     (clk),
-      .en      (far_load),
-      .scan_en (scan_en),
-      .gclk    (far_clk)
-    );
-
-    always_ff @(posedge near_clk) begin
-      near_slice_q <= in_slice;
-      near_tag_q   <= in_tag;
-      near_data_q  <= in_data;
+    for (genvar index = 0; index < 4; index++) begin : g_slice
+      assign slice_valid[4*half+index]               = entry_offer[0][index] || entry_offer[1][index];
+      assign slice_data[(4*half+index)*WIDTH +: WIDTH] = from_first[index] ? entry_data[0 +: WIDTH]
+                                                                           : entry_data[WIDTH +: WIDTH];
     end
 
-    always_ff @(posedge far_clk) begin
-      far_slice_q <= near_slice_q;
-      far_tag_q   <= near_tag_q;
-      far_data_q  <= near_data_q;
-    end
-
-    assign near_slice[3*half +: 3]        = near_slice_q;
-    assign near_data[half*WIDTH +: WIDTH] = near_data_q;
-    assign far_slice[3*half +: 3]         = far_slice_q;
-    assign far_data[half*WIDTH +: WIDTH]  = far_data_q;
-
-    // An item is offered only when its park is free and the other spine is done with
-    // every earlier item for its slice.
-    far_order: assert property (@(posedge clk) disable iff (!rst_n)
-      far_valid[half] && !far_blocked[half]
-      |-> !park_valid[far_slice_q] && other_delivered[3*far_slice_q +: 3] == far_tag_q);
-    near_order: assert property (@(posedge clk) disable iff (!rst_n)
-      near_valid[half] && !near_to_far[half] && !near_blocked[half]
-      |-> !park_valid[near_slice_q] && other_delivered[3*near_slice_q +: 3] == near_tag_q);
-  end
-
-  for (genvar slice = 0; slice < 8; slice++) begin : g_slice
-    localparam int HALF = slice / 4;
-    localparam bit FAR  = (slice < 2) || (slice > 5);
-
-    logic             offer;
-    logic [WIDTH-1:0] bus_data;
-    logic             park_clk;
-    logic [WIDTH-1:0] park_data_q;
-
-    if (FAR) begin : g_far
-      assign offer    = far_valid[HALF] && !far_blocked[HALF] && far_slice[3*HALF +: 3] == 3'(slice);
-      assign bus_data = far_data[HALF*WIDTH +: WIDTH];
-    end
-    else begin : g_near
-      assign offer    = near_valid[HALF] && !near_to_far[HALF] && !near_blocked[HALF]
-                        && near_slice[3*HALF +: 3] == 3'(slice);
-      assign bus_data = near_data[HALF*WIDTH +: WIDTH];
-    end
-
-    assign park_load[slice]                 = offer && !slice_ready[slice];
-    assign park_next[slice]                 = park_valid[slice] ? !slice_ready[slice] : park_load[slice];
-    assign slice_valid[slice]               = park_valid[slice] || offer;
-    assign slice_data[slice*WIDTH +: WIDTH] = park_valid[slice] ? park_data_q : bus_data;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        park_valid[slice] <= 1'b0;
-      end
-      else begin
-        park_valid[slice] <= park_next[slice];
-      end
-    end
-
-    l2_clock_gate u_park_gate (
-      .clk     (clk),
-      .en      (park_load[slice]),
-      .scan_en (scan_en),
-      .gclk    (park_clk)
-    );
-
-    always_ff @(posedge park_clk) begin
-      park_data_q <= bus_data;
-    end
+    // two entries never offer to one slice, and a new item always finds a free entry
+    one_offer: assert property (@(posedge clk) disable iff (!rst_n) !(|(entry_offer[0] & entry_offer[1])));
+    no_overrun: assert property (@(posedge clk) disable iff (!rst_n) load |-> !(&entry_valid));
   end
 
 endmodule

@@ -4,7 +4,9 @@
 // all eight slices at once. When enabled, the scheduler walks the ranges of every slice
 // in turn with LOCK, DRAIN, MARCH and RELEASE and waits SCHED_GAP cycles after each,
 // and it starts evacuations and production test only between ranges. Every way that
-// enters the quarantine table outside production test is evacuated.
+// enters the quarantine table outside production test is evacuated. Commands and the
+// quarantine mask reach the slices through registers of their own, so that no path
+// runs from the scheduler to a slice in one cycle.
 module l2_sched (
   input  logic         clk,
   input  logic         rst_n,
@@ -24,12 +26,13 @@ module l2_sched (
   output logic         prod_done,
   output logic         init_done,
 
-  // slices
+  // slices, command fields once for each half of the row
   output logic [7:0]   cmd_valid,
   input  logic [7:0]   cmd_ready,
-  output logic [2:0]   cmd_op,
-  output logic [2:0]   cmd_range,
-  output logic [2:0]   cmd_way,
+  output logic [5:0]   cmd_op,
+  output logic [5:0]   cmd_range,
+  output logic [5:0]   cmd_way,
+  output logic [63:0]  slice_qmask,
   input  logic [7:0]   slice_done,
   input  logic [63:0]  slice_march_fail
 );
@@ -47,6 +50,10 @@ module l2_sched (
   } phase_t;
 
   phase_t      phase;
+  logic [2:0]  op;
+  logic [2:0]  range_index;
+  logic [2:0]  way;
+  logic [7:0]  launch;
   logic        cmd_active;
   logic [7:0]  cmd_target;
   logic [7:0]  cmd_sent;
@@ -54,7 +61,9 @@ module l2_sched (
   logic        cmd_complete;
   logic [7:0]  done_seen;
   logic [63:0] fail_seen;
-  logic [31:0] gap_count;
+  logic [15:0] gap_high;
+  logic [15:0] gap_low;
+  logic        gap_over;
   logic        prod_pending;
   logic [63:0] evacuate_pending;
   logic [5:0]  evacuate_search;
@@ -93,8 +102,29 @@ module l2_sched (
   // ---------------------------------------------------------------------------
   // command channel
 
-  assign cmd_valid    = {8{cmd_active}} & cmd_target & ~cmd_sent;
+  // A command goes into its slice's command register, which holds it until the slice
+  // takes it. The scheduler waits for done anyway, so it counts the command as sent.
+  assign launch       = {8{cmd_active}} & cmd_target & ~cmd_sent;
   assign cmd_complete = cmd_active && ((cmd_finished | (done_seen & cmd_sent)) & cmd_target) == cmd_target;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_valid <= 8'd0;
+    end
+    else begin
+      cmd_valid <= launch | (cmd_valid & ~cmd_ready);
+    end
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_fields
+    always_ff @(posedge clk) begin
+      if (|launch[4*half +: 4]) begin
+        cmd_op[3*half +: 3]    <= op;
+        cmd_range[3*half +: 3] <= range_index;
+        cmd_way[3*half +: 3]   <= way;
+      end
+    end
+  end
 
   // Lowest pending evacuation, registered because the search is long. The choice is
   // used only while its bit is still pending, so a stale one costs a cycle.
@@ -117,6 +147,7 @@ module l2_sched (
   end
 
   assign evacuate_any = evacuate_pending[evacuate_index];
+  assign gap_over     = gap_high == 16'd0 && gap_low == 16'd0;
 
   // A new command can start here without cutting into a range under test.
   assign between_ranges = !cmd_active && (phase == PHASE_IDLE || phase == PHASE_EVACUATE || phase == PHASE_PRODTEST);
@@ -128,17 +159,18 @@ module l2_sched (
       cmd_target       <= 8'd0;
       cmd_sent         <= 8'd0;
       cmd_finished     <= 8'd0;
-      cmd_op           <= CMD_LOCK;
-      cmd_range        <= 3'd0;
-      cmd_way          <= 3'd0;
+      op               <= CMD_LOCK;
+      range_index      <= 3'd0;
+      way              <= 3'd0;
       evacuate_current <= 6'd0;
       sched_slice      <= 3'd0;
       sched_range      <= 3'd0;
-      gap_count        <= 32'd0;
+      gap_high         <= 16'd0;
+      gap_low          <= 16'd0;
       prod_done        <= 1'b0;
     end
     else if (cmd_active) begin
-      cmd_sent     <= cmd_sent | (cmd_valid & cmd_ready);
+      cmd_sent     <= cmd_sent | launch;
       cmd_finished <= cmd_finished | (done_seen & cmd_sent);
       if (cmd_complete) begin
         cmd_active <= 1'b0;
@@ -148,8 +180,13 @@ module l2_sched (
       end
     end
     else begin
-      if (gap_count != 32'd0) begin
-        gap_count <= gap_count - 32'd1;
+      // The gap counts down in two halves, so that no borrow runs through 32 bits.
+      if (gap_low != 16'd0) begin
+        gap_low <= gap_low - 16'd1;
+      end
+      else if (gap_high != 16'd0) begin
+        gap_high <= gap_high - 16'd1;
+        gap_low  <= 16'hFFFF;
       end
       cmd_sent     <= 8'd0;
       cmd_finished <= 8'd0;
@@ -157,21 +194,22 @@ module l2_sched (
         PHASE_LOCK: begin
           phase      <= PHASE_DRAIN;
           cmd_active <= 1'b1;
-          cmd_op     <= CMD_DRAIN;
+          op         <= CMD_DRAIN;
         end
         PHASE_DRAIN: begin
           phase      <= PHASE_MARCH;
           cmd_active <= 1'b1;
-          cmd_op     <= CMD_MARCH;
+          op         <= CMD_MARCH;
         end
         PHASE_MARCH: begin
           phase      <= PHASE_RELEASE;
           cmd_active <= 1'b1;
-          cmd_op     <= CMD_RELEASE;
+          op         <= CMD_RELEASE;
         end
         PHASE_RELEASE: begin
           phase       <= PHASE_IDLE;
-          gap_count   <= sched_gap;
+          gap_high    <= sched_gap[31:16];
+          gap_low     <= sched_gap[15:0];
           sched_range <= sched_range + 3'd1;
           if (sched_range == 3'd7) begin
             sched_slice <= sched_slice + 3'd1;
@@ -183,23 +221,23 @@ module l2_sched (
             phase      <= PHASE_PRODTEST;
             cmd_active <= 1'b1;
             cmd_target <= 8'hFF;
-            cmd_op     <= CMD_PRODTEST;
+            op         <= CMD_PRODTEST;
             prod_done  <= 1'b0;
           end
           else if (evacuate_any) begin
             phase            <= PHASE_EVACUATE;
             cmd_active       <= 1'b1;
             cmd_target       <= 8'd1 << evacuate_index[5:3];
-            cmd_op           <= CMD_EVACUATE;
-            cmd_way          <= evacuate_index[2:0];
+            op               <= CMD_EVACUATE;
+            way              <= evacuate_index[2:0];
             evacuate_current <= evacuate_index;
           end
-          else if (sched_enable && gap_count == 32'd0) begin
-            phase      <= PHASE_LOCK;
-            cmd_active <= 1'b1;
-            cmd_target <= 8'd1 << sched_slice;
-            cmd_op     <= CMD_LOCK;
-            cmd_range  <= sched_range;
+          else if (sched_enable && gap_over) begin
+            phase       <= PHASE_LOCK;
+            cmd_active  <= 1'b1;
+            cmd_target  <= 8'd1 << sched_slice;
+            op          <= CMD_LOCK;
+            range_index <= sched_range;
           end
         end
       endcase
@@ -233,7 +271,7 @@ module l2_sched (
   logic [63:0] evacuate_done;
   logic        march_result;
 
-  assign march_result = cmd_active && (cmd_op == CMD_MARCH || cmd_op == CMD_PRODTEST);
+  assign march_result = cmd_active && (op == CMD_MARCH || op == CMD_PRODTEST);
 
   for (genvar slice = 0; slice < 8; slice++) begin : g_result
     assign march_new[8*slice +: 8] = (march_result && done_seen[slice] && cmd_sent[slice] && cmd_target[slice])
@@ -241,7 +279,7 @@ module l2_sched (
   end
 
   // Production test reinitializes every set, so the ways that fail it hold no line.
-  assign evacuate_new  = ((cmd_op == CMD_MARCH) ? march_new : 64'd0) | quarantine_write | threshold_hit;
+  assign evacuate_new  = ((op == CMD_MARCH) ? march_new : 64'd0) | quarantine_write | threshold_hit;
   assign evacuate_done = (cmd_complete && phase == PHASE_EVACUATE) ? (64'd1 << evacuate_current) : 64'd0;
 
   always_ff @(posedge clk) begin
@@ -254,6 +292,17 @@ module l2_sched (
       quarantine       <= quarantine | march_new | quarantine_write | threshold_hit;
       march_fail       <= march_fail | march_new;
       evacuate_pending <= (evacuate_pending & ~evacuate_done) | (evacuate_new & ~quarantine);
+    end
+  end
+
+  // The mask reaches a slice a cycle after the table, never later than an EVACUATE
+  // that the new bit starts.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_qmask <= 64'd0;
+    end
+    else begin
+      slice_qmask <= quarantine;
     end
   end
 

@@ -1,43 +1,37 @@
-// Two-slot queue behind a credit channel
+// Two-slot queue behind a credit channel, read by slot
 
 // The writer holds a credit for every free slot, so the queue has no ready toward it.
+// Both slots and the head index are shown, and the reader's multiplexer picks the slot,
+// so the queue itself holds no read multiplexer.
 module l2_slot_fifo #(
   parameter int WIDTH = 8
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  input  logic             in_valid,
-  input  logic [WIDTH-1:0] in_data,
-  output logic             out_valid,
-  output logic [WIDTH-1:0] out_data,
-  input  logic             out_ready
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               in_valid,
+  input  logic [WIDTH-1:0]   in_data,
+  output logic [1:0]         count,
+  output logic               head,
+  output logic [2*WIDTH-1:0] slots,
+  input  logic               pop
 );
 
-  logic [1:0]       count;
-  logic             read_index;
-  logic             write_index;
-  logic             push;
-  logic             pop;
-
-  assign push      = in_valid;
-  assign pop       = out_valid && out_ready;
-  assign out_valid = count != 2'd0;
-  assign out_data  = read_index ? g_slot[1].data : g_slot[0].data;
+  logic write_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count       <= 2'd0;
-      read_index  <= 1'b0;
+      head        <= 1'b0;
       write_index <= 1'b0;
     end
     else begin
-      count <= count + {1'b0, push} - {1'b0, pop};
-      if (push) begin
+      count <= count + {1'b0, in_valid} - {1'b0, pop};
+      if (in_valid) begin
         write_index <= !write_index;
       end
       if (pop) begin
-        read_index <= !read_index;
+        head <= !head;
       end
     end
   end
@@ -48,7 +42,7 @@ module l2_slot_fifo #(
 
     l2_clock_gate u_slot_gate (
       .clk     (clk),
-      .en      (push && write_index == slot[0]),
+      .en      (in_valid && write_index == slot[0]),
       .scan_en (scan_en),
       .gclk    (slot_clk)
     );
@@ -56,9 +50,13 @@ module l2_slot_fifo #(
     always_ff @(posedge slot_clk) begin
       data <= in_data;
     end
+
+    assign slots[slot*WIDTH +: WIDTH] = data;
   end
 
-  overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> (count != 2'd2 || pop))
+  overflow: assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> (count != 2'd2 || pop))
     else $error("slot queue written while full");
+  underflow: assert property (@(posedge clk) disable iff (!rst_n) pop |-> count != 2'd0)
+    else $error("slot queue read while empty");
 
 endmodule

@@ -1,8 +1,8 @@
-// Spine port stage: a merge with a two-entry skid buffer
+// Spine stage: a merge into a two-entry skid buffer
 
-// Works like l2_spine_merge, but ready toward the inputs depends only on flops, so the
-// ready chains of the stages behind it end here. The head entry drives the port, and
-// the second entry is shown, so that a caller can wait for both beats of a line.
+// The input granted by l2_spine_merge is loaded into the head entry, or into the skid
+// entry behind it when the head is not taken in the same cycle. Ready toward the inputs
+// depends only on flops, so no ready path runs through the stage.
 module l2_spine_port #(
   parameter int INPUTS = 2,
   parameter int WIDTH  = 8
@@ -17,58 +17,54 @@ module l2_spine_port #(
   output logic                    out_valid,
   output logic                    out_hold,
   output logic [WIDTH-1:0]        out_data,
-  output logic                    out_next_valid,
   input  logic                    out_ready
 );
 
-  logic [INPUTS-1:0] grant;
-  logic [INPUTS-1:0] select;
+  logic              offered;
   logic              take;
   logic              taken_hold;
   logic [WIDTH-1:0]  selected_data;
   logic              pop;
   logic              skid_valid;
+  logic              skid_full;
   logic              skid_hold;
   logic [WIDTH-1:0]  skid_data;
 
-  assign pop = out_valid && out_ready;
+  assign pop  = out_valid && out_ready;
+  assign take = offered && !skid_full;
 
-  l2_spine_arbiter #(
-    .INPUTS      (INPUTS),
-    .SHARE_FIRST (1'b0)
-  ) u_arbiter (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .in_valid (in_valid),
-    .in_hold  (in_hold),
-    .take     (take),
-    .grant    (grant),
-    .select   (select)
+  l2_spine_merge #(
+    .INPUTS (INPUTS),
+    .WIDTH  (WIDTH)
+  ) u_merge (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (in_valid),
+    .in_hold   (in_hold),
+    .in_data   (in_data),
+    .in_ready  (in_ready),
+    .out_valid (offered),
+    .out_hold  (taken_hold),
+    .out_data  (selected_data),
+    .out_ready (!skid_full)
   );
 
-  assign in_ready   = grant & {INPUTS{!skid_valid}};
-  assign take       = |(in_valid & in_ready);
-  assign taken_hold = |(in_hold & grant);
-
-  always_comb begin
-    selected_data = '0;
-    for (int i = 0; i < INPUTS; i++) begin
-      selected_data = selected_data | ({WIDTH{select[i]}} & in_data[i*WIDTH +: WIDTH]);
-    end
-  end
-
-  // head and skid valids
+  // Head and skid valids. The skid valid is kept twice, once for the ready toward the
+  // slices and once for the wide multiplexers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
+      skid_full  <= 1'b0;
     end
     else if (pop || !out_valid) begin
       out_valid  <= skid_valid || take;
       skid_valid <= 1'b0;
+      skid_full  <= 1'b0;
     end
     else if (take) begin
       skid_valid <= 1'b1;
+      skid_full  <= 1'b1;
     end
   end
 
@@ -104,7 +100,5 @@ module l2_spine_port #(
     skid_hold <= taken_hold;
     skid_data <= selected_data;
   end
-
-  assign out_next_valid = skid_valid;
 
 endmodule

@@ -5,7 +5,9 @@
 // at a time. Along the south band, read requests and write-backs merge toward the
 // controller under its credits, and fills and acknowledgements return by ID. The
 // scheduler lends one range of one slice at a time to March, and the AHB port reaches
-// the registers through a handshake into clk.
+// the registers through a handshake into clk. Every path between a port and a slice,
+// ready and control included, passes a register of the top, and the registers sit so
+// that no wire between two of them spans more than two slices.
 module l2_top (
   input  logic           clk,
   input  logic           rst_n,
@@ -79,9 +81,9 @@ module l2_top (
   input  logic           scan_en,
   input  logic           test_mode,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [171:0]   scan_in,
+  input  logic [191:0]   scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [171:0]   scan_out
+  output logic [191:0]   scan_out
 );
 
   // payload widths on the spines
@@ -154,12 +156,13 @@ module l2_top (
   logic [8*3-1:0]         wb_ack_id;
   logic [7:0]             cmd_valid;
   logic [7:0]             cmd_ready;
-  logic [2:0]             cmd_op;
-  logic [2:0]             cmd_range;
-  logic [2:0]             cmd_way;
+  logic [5:0]             cmd_op;
+  logic [5:0]             cmd_range;
+  logic [5:0]             cmd_way;
   logic [7:0]             ctl_done;
   logic [63:0]            ctl_march_fail;
   logic [63:0]            quarantine;
+  logic [63:0]            slice_qmask;
   logic [7:0]             err_valid;
   logic [8*3-1:0]         err_kind;
   logic [8*3-1:0]         err_way;
@@ -215,12 +218,12 @@ module l2_top (
     .mem_wb_ack_id    (wb_ack_id[0*3 +: 3]),
     .ctl_cmd_valid    (cmd_valid[0]),
     .ctl_cmd_ready    (cmd_ready[0]),
-    .ctl_cmd_op       (cmd_op),
-    .ctl_cmd_range    (cmd_range),
-    .ctl_cmd_way      (cmd_way),
+    .ctl_cmd_op       (cmd_op[2:0]),
+    .ctl_cmd_range    (cmd_range[2:0]),
+    .ctl_cmd_way      (cmd_way[2:0]),
     .ctl_done         (ctl_done[0]),
     .ctl_march_fail   (ctl_march_fail[0*8 +: 8]),
-    .ctl_qmask        (quarantine[0*8 +: 8]),
+    .ctl_qmask        (slice_qmask[0*8 +: 8]),
     .ctl_err_valid    (err_valid[0]),
     .ctl_err_kind     (err_kind[0*3 +: 3]),
     .ctl_err_way      (err_way[0*3 +: 3]),
@@ -278,12 +281,12 @@ module l2_top (
     .mem_wb_ack_id    (wb_ack_id[1*3 +: 3]),
     .ctl_cmd_valid    (cmd_valid[1]),
     .ctl_cmd_ready    (cmd_ready[1]),
-    .ctl_cmd_op       (cmd_op),
-    .ctl_cmd_range    (cmd_range),
-    .ctl_cmd_way      (cmd_way),
+    .ctl_cmd_op       (cmd_op[2:0]),
+    .ctl_cmd_range    (cmd_range[2:0]),
+    .ctl_cmd_way      (cmd_way[2:0]),
     .ctl_done         (ctl_done[1]),
     .ctl_march_fail   (ctl_march_fail[1*8 +: 8]),
-    .ctl_qmask        (quarantine[1*8 +: 8]),
+    .ctl_qmask        (slice_qmask[1*8 +: 8]),
     .ctl_err_valid    (err_valid[1]),
     .ctl_err_kind     (err_kind[1*3 +: 3]),
     .ctl_err_way      (err_way[1*3 +: 3]),
@@ -341,12 +344,12 @@ module l2_top (
     .mem_wb_ack_id    (wb_ack_id[2*3 +: 3]),
     .ctl_cmd_valid    (cmd_valid[2]),
     .ctl_cmd_ready    (cmd_ready[2]),
-    .ctl_cmd_op       (cmd_op),
-    .ctl_cmd_range    (cmd_range),
-    .ctl_cmd_way      (cmd_way),
+    .ctl_cmd_op       (cmd_op[2:0]),
+    .ctl_cmd_range    (cmd_range[2:0]),
+    .ctl_cmd_way      (cmd_way[2:0]),
     .ctl_done         (ctl_done[2]),
     .ctl_march_fail   (ctl_march_fail[2*8 +: 8]),
-    .ctl_qmask        (quarantine[2*8 +: 8]),
+    .ctl_qmask        (slice_qmask[2*8 +: 8]),
     .ctl_err_valid    (err_valid[2]),
     .ctl_err_kind     (err_kind[2*3 +: 3]),
     .ctl_err_way      (err_way[2*3 +: 3]),
@@ -404,12 +407,12 @@ module l2_top (
     .mem_wb_ack_id    (wb_ack_id[3*3 +: 3]),
     .ctl_cmd_valid    (cmd_valid[3]),
     .ctl_cmd_ready    (cmd_ready[3]),
-    .ctl_cmd_op       (cmd_op),
-    .ctl_cmd_range    (cmd_range),
-    .ctl_cmd_way      (cmd_way),
+    .ctl_cmd_op       (cmd_op[2:0]),
+    .ctl_cmd_range    (cmd_range[2:0]),
+    .ctl_cmd_way      (cmd_way[2:0]),
     .ctl_done         (ctl_done[3]),
     .ctl_march_fail   (ctl_march_fail[3*8 +: 8]),
-    .ctl_qmask        (quarantine[3*8 +: 8]),
+    .ctl_qmask        (slice_qmask[3*8 +: 8]),
     .ctl_err_valid    (err_valid[3]),
     .ctl_err_kind     (err_kind[3*3 +: 3]),
     .ctl_err_way      (err_way[3*3 +: 3]),
@@ -467,12 +470,12 @@ module l2_top (
     .mem_wb_ack_id    (wb_ack_id[4*3 +: 3]),
     .ctl_cmd_valid    (cmd_valid[4]),
     .ctl_cmd_ready    (cmd_ready[4]),
-    .ctl_cmd_op       (cmd_op),
-    .ctl_cmd_range    (cmd_range),
-    .ctl_cmd_way      (cmd_way),
+    .ctl_cmd_op       (cmd_op[5:3]),
+    .ctl_cmd_range    (cmd_range[5:3]),
+    .ctl_cmd_way      (cmd_way[5:3]),
     .ctl_done         (ctl_done[4]),
     .ctl_march_fail   (ctl_march_fail[4*8 +: 8]),
-    .ctl_qmask        (quarantine[4*8 +: 8]),
+    .ctl_qmask        (slice_qmask[4*8 +: 8]),
     .ctl_err_valid    (err_valid[4]),
     .ctl_err_kind     (err_kind[4*3 +: 3]),
     .ctl_err_way      (err_way[4*3 +: 3]),
@@ -530,12 +533,12 @@ module l2_top (
     .mem_wb_ack_id    (wb_ack_id[5*3 +: 3]),
     .ctl_cmd_valid    (cmd_valid[5]),
     .ctl_cmd_ready    (cmd_ready[5]),
-    .ctl_cmd_op       (cmd_op),
-    .ctl_cmd_range    (cmd_range),
-    .ctl_cmd_way      (cmd_way),
+    .ctl_cmd_op       (cmd_op[5:3]),
+    .ctl_cmd_range    (cmd_range[5:3]),
+    .ctl_cmd_way      (cmd_way[5:3]),
     .ctl_done         (ctl_done[5]),
     .ctl_march_fail   (ctl_march_fail[5*8 +: 8]),
-    .ctl_qmask        (quarantine[5*8 +: 8]),
+    .ctl_qmask        (slice_qmask[5*8 +: 8]),
     .ctl_err_valid    (err_valid[5]),
     .ctl_err_kind     (err_kind[5*3 +: 3]),
     .ctl_err_way      (err_way[5*3 +: 3]),
@@ -593,12 +596,12 @@ module l2_top (
     .mem_wb_ack_id    (wb_ack_id[6*3 +: 3]),
     .ctl_cmd_valid    (cmd_valid[6]),
     .ctl_cmd_ready    (cmd_ready[6]),
-    .ctl_cmd_op       (cmd_op),
-    .ctl_cmd_range    (cmd_range),
-    .ctl_cmd_way      (cmd_way),
+    .ctl_cmd_op       (cmd_op[5:3]),
+    .ctl_cmd_range    (cmd_range[5:3]),
+    .ctl_cmd_way      (cmd_way[5:3]),
     .ctl_done         (ctl_done[6]),
     .ctl_march_fail   (ctl_march_fail[6*8 +: 8]),
-    .ctl_qmask        (quarantine[6*8 +: 8]),
+    .ctl_qmask        (slice_qmask[6*8 +: 8]),
     .ctl_err_valid    (err_valid[6]),
     .ctl_err_kind     (err_kind[6*3 +: 3]),
     .ctl_err_way      (err_way[6*3 +: 3]),
@@ -656,12 +659,12 @@ module l2_top (
     .mem_wb_ack_id    (wb_ack_id[7*3 +: 3]),
     .ctl_cmd_valid    (cmd_valid[7]),
     .ctl_cmd_ready    (cmd_ready[7]),
-    .ctl_cmd_op       (cmd_op),
-    .ctl_cmd_range    (cmd_range),
-    .ctl_cmd_way      (cmd_way),
+    .ctl_cmd_op       (cmd_op[5:3]),
+    .ctl_cmd_range    (cmd_range[5:3]),
+    .ctl_cmd_way      (cmd_way[5:3]),
     .ctl_done         (ctl_done[7]),
     .ctl_march_fail   (ctl_march_fail[7*8 +: 8]),
-    .ctl_qmask        (quarantine[7*8 +: 8]),
+    .ctl_qmask        (slice_qmask[7*8 +: 8]),
     .ctl_err_valid    (err_valid[7]),
     .ctl_err_kind     (err_kind[7*3 +: 3]),
     .ctl_err_way      (err_way[7*3 +: 3]),
@@ -673,7 +676,7 @@ module l2_top (
   );
 
   // The top's own chains are stitched after the floorplan.
-  assign scan_out[171:160] = 12'd0;
+  assign scan_out[191:160] = 32'd0;
 
   // ---------------------------------------------------------------------------
   // request and snoop spines
@@ -686,9 +689,11 @@ module l2_top (
 
   logic [7:0]  req_accepting;
   logic [23:0] req_accepted;
+  logic [7:0]  req_delivering;
   logic [23:0] req_delivered;
   logic [7:0]  snp_accepting;
   logic [23:0] snp_accepted;
+  logic [7:0]  snp_delivering;
   logic [23:0] snp_delivered;
 
   // The two spines hold each slice's requests and snoops in the order of the ports,
@@ -697,24 +702,26 @@ module l2_top (
     .WIDTH           (REQ_W),
     .AFTER_SAME_EDGE (1'b0)
   ) u_req_spine (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
-    .enable          (req_enable),
-    .in_valid        (cl_req_valid),
-    .in_slice        (cl_req_addr[8:6]),
-    .in_data         ({cl_req_id, cl_req_write, cl_req_addr[39:15], cl_req_addr[14:9], cl_req_addr[5],
-                      cl_req_wdata, cl_req_wstrb}),
-    .in_ready        (cl_req_ready),
-    .slice_valid     (req_valid),
-    .slice_data      (req_data),
-    .slice_ready     (req_ready),
-    .accepting       (req_accepting),
-    .accepted        (req_accepted),
-    .delivered       (req_delivered),
-    .other_accepting (snp_accepting),
-    .other_accepted  (snp_accepted),
-    .other_delivered (snp_delivered)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .enable           (req_enable),
+    .in_valid         (cl_req_valid),
+    .in_slice         (cl_req_addr[8:6]),
+    .in_data          ({cl_req_id, cl_req_write, cl_req_addr[39:15], cl_req_addr[14:9], cl_req_addr[5],
+                       cl_req_wdata, cl_req_wstrb}),
+    .in_ready         (cl_req_ready),
+    .slice_valid      (req_valid),
+    .slice_data       (req_data),
+    .slice_ready      (req_ready),
+    .accepting        (req_accepting),
+    .accepted         (req_accepted),
+    .delivering       (req_delivering),
+    .delivered        (req_delivered),
+    .other_accepting  (snp_accepting),
+    .other_accepted   (snp_accepted),
+    .other_delivering (snp_delivering),
+    .other_delivered  (snp_delivered)
   );
 
   // The snoop address is the line address [39:6], so the slice bits are its lowest three.
@@ -722,23 +729,25 @@ module l2_top (
     .WIDTH           (SNP_W),
     .AFTER_SAME_EDGE (1'b1)
   ) u_snp_spine (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
-    .enable          (init_done),
-    .in_valid        (cl_snp_req_valid),
-    .in_slice        (cl_snp_req_addr[2:0]),
-    .in_data         ({cl_snp_req_id, cl_snp_req_addr[33:3], cl_snp_req_inv}),
-    .in_ready        (cl_snp_req_ready),
-    .slice_valid     (snp_valid),
-    .slice_data      (snp_data),
-    .slice_ready     (snp_ready),
-    .accepting       (snp_accepting),
-    .accepted        (snp_accepted),
-    .delivered       (snp_delivered),
-    .other_accepting (req_accepting),
-    .other_accepted  (req_accepted),
-    .other_delivered (req_delivered)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .enable           (init_done),
+    .in_valid         (cl_snp_req_valid),
+    .in_slice         (cl_snp_req_addr[2:0]),
+    .in_data          ({cl_snp_req_id, cl_snp_req_addr[33:3], cl_snp_req_inv}),
+    .in_ready         (cl_snp_req_ready),
+    .slice_valid      (snp_valid),
+    .slice_data       (snp_data),
+    .slice_ready      (snp_ready),
+    .accepting        (snp_accepting),
+    .accepted         (snp_accepted),
+    .delivering       (snp_delivering),
+    .delivered        (snp_delivered),
+    .other_accepting  (req_accepting),
+    .other_accepted   (req_accepted),
+    .other_delivering (req_delivering),
+    .other_delivered  (req_delivered)
   );
 
   // ---------------------------------------------------------------------------
@@ -751,48 +760,34 @@ module l2_top (
     assign rsp_hold[slice] = !rsp_data[slice*RSP_W+258] && !rsp_data[slice*RSP_W+256];
   end
 
-  // Only the write-back port needs the head's hold bit and the entry behind it.
-  // verilator lint_off UNUSEDSIGNAL
-  logic rsp_head_hold;
-  logic rsp_head_next;
-  logic snp_rsp_head_hold;
-  logic snp_rsp_head_next;
-  // verilator lint_on UNUSEDSIGNAL
-
   l2_merge_spine #(
-    .WIDTH      (RSP_W),
-    .PAIR_STAGE (1'b1)
+    .WIDTH (RSP_W)
   ) u_rsp_spine (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .in_valid       (rsp_valid),
-    .in_hold        (rsp_hold),
-    .in_data        (rsp_data),
-    .in_ready       (rsp_ready),
-    .out_valid      (cl_rsp_valid),
-    .out_hold       (rsp_head_hold),
-    .out_data       ({cl_rsp_id, cl_rsp_beat, cl_rsp_error, cl_rsp_test, cl_rsp_data}),
-    .out_next_valid (rsp_head_next),
-    .out_ready      (cl_rsp_ready)
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (rsp_valid),
+    .in_hold   (rsp_hold),
+    .in_data   (rsp_data),
+    .in_ready  (rsp_ready),
+    .out_valid (cl_rsp_valid),
+    .out_data  ({cl_rsp_id, cl_rsp_beat, cl_rsp_error, cl_rsp_test, cl_rsp_data}),
+    .out_ready (cl_rsp_ready)
   );
 
   l2_merge_spine #(
-    .WIDTH      (SNP_RSP_W),
-    .PAIR_STAGE (1'b1)
+    .WIDTH (SNP_RSP_W)
   ) u_snp_rsp_spine (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .in_valid       (snp_rsp_valid),
-    .in_hold        (8'd0),
-    .in_data        (snp_rsp_data),
-    .in_ready       (snp_rsp_ready),
-    .out_valid      (cl_snp_rsp_valid),
-    .out_hold       (snp_rsp_head_hold),
-    .out_data       ({cl_snp_rsp_id, cl_snp_rsp_hit, cl_snp_rsp_dirty}),
-    .out_next_valid (snp_rsp_head_next),
-    .out_ready      (cl_snp_rsp_ready)
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (snp_rsp_valid),
+    .in_hold   (8'd0),
+    .in_data   (snp_rsp_data),
+    .in_ready  (snp_rsp_ready),
+    .out_valid (cl_snp_rsp_valid),
+    .out_data  ({cl_snp_rsp_id, cl_snp_rsp_hit, cl_snp_rsp_dirty}),
+    .out_ready (cl_snp_rsp_ready)
   );
 
   // ---------------------------------------------------------------------------
@@ -880,6 +875,7 @@ module l2_top (
     .cmd_op           (cmd_op),
     .cmd_range        (cmd_range),
     .cmd_way          (cmd_way),
+    .slice_qmask      (slice_qmask),
     .slice_done       (ctl_done),
     .slice_march_fail (ctl_march_fail)
   );
@@ -940,7 +936,6 @@ module l2_top (
 
   l2_ahb_slave u_ahb_slave (
     .hclk           (hclk),
-    .hresetn        (hresetn),
     .hrst_n         (hrst_n),
     .core_up        (core_up),
     .ahb_hsel       (ahb_hsel),
