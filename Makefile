@@ -21,7 +21,7 @@ TOP_SDC ?= constraints/l2_top.func.sdc
 SLICE := $(BUILD)/l2_slice
 TOP := $(BUILD)/l2_top
 
-.PHONY: all slice top pictures ci ci-signoff ci-flow early check-floorplan clean-layout FORCE
+.PHONY: all slice top pictures ci ci-signoff ci-flow early check-floorplan clean-layout model FORCE
 
 all: slice top
 
@@ -174,3 +174,7 @@ clean-layout:
 	rm -f $(SLICE)/*.key $(TOP)/*.key
 
 FORCE:
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model

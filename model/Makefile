@@ -1,0 +1,85 @@
+# Murphi models of the line protocol and the slice pipeline (Debian package rumur)
+
+MODEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+OUT ?= $(MODEL_DIR)/../build/model
+
+RUMUR ?= rumur
+CC := gcc
+CFLAGS := -std=c11 -O2 -mcx16
+THREADS := 4
+LIMIT_S := 300
+
+MODELS := line_protocol slice_pipeline slice_pipeline_three
+
+# The pipeline once more with two buffers that take fills, so that an install
+# can run while another buffer holds a pinned way. Fewer operations and no test
+# range keep it small.
+THREE_BUFFERS := s/^  BUFFERS : 2;/  BUFFERS : 3;/; s/^  RESERVED_BUFFER : 1;/  RESERVED_BUFFER : 2;/; \
+  s/^  CLUSTER_OPS : 3;/  CLUSTER_OPS : 2;/; s/^  SNOOP_OPS : 1;/  SNOOP_OPS : 0;/; \
+  s/^  TEST_SET_ONE : true;/  TEST_SET_ONE : false;/
+
+# Fault switches of each model. Setting one false brings back a fault that the
+# model must report.
+line_protocol_FAULTS := MATCH_AT_COMPARE RESERVE_WB_BUFFER HOLD_UNTIL_ACK RESPONSE_IDS FOLLOW_IN_PIPELINE
+slice_pipeline_FAULTS := STATE_BYPASS TAG_BYPASS MATCH_AT_COMPARE SKIP_TEST_SETS WRITE_WAITS
+slice_pipeline_three_FAULTS := PIN_COMMIT_WAY
+
+.PHONY: all faults clean run-faults $(MODELS) $(foreach m,$(MODELS),$(m)-faults)
+
+all: $(MODELS)
+
+faults: $(foreach m,$(MODELS),$(m)-faults)
+
+$(OUT)/slice_pipeline_three.m: $(MODEL_DIR)/slice_pipeline.m
+	@mkdir -p $(OUT)
+	sed '$(THREE_BUFFERS)' $< > $@
+
+$(OUT)/slice_pipeline_three: $(OUT)/slice_pipeline_three.m
+	$(RUMUR) --threads $(THREADS) --deadlock-detection stuck --pack-state off --output $@.c $<
+	$(CC) $(CFLAGS) -o $@ $@.c -lpthread
+
+# Deadlock is a state with no enabled rule other than the final idle one.
+$(OUT)/%: $(MODEL_DIR)/%.m
+	@mkdir -p $(OUT)
+	$(RUMUR) --threads $(THREADS) --deadlock-detection stuck --pack-state off --output $@.c $<
+	$(CC) $(CFLAGS) -o $@ $@.c -lpthread
+
+# A run passes only when the verifier ends with no error within the limit.
+$(MODELS): %: $(OUT)/%
+	@echo "model $*: running, limit $(LIMIT_S) s"
+	@start=$$(date +%s); \
+	timeout $(LIMIT_S) $< > $(OUT)/$*.log 2>&1; status=$$?; \
+	end=$$(date +%s); \
+	grep -h "states, " $(OUT)/$*.log | tail -1 | sed 's/^[[:space:]]*/model $*: /'; \
+	echo "model $*: $$((end - start)) s, exit $$status"; \
+	if [ $$status -ne 0 ] || ! grep -q "No error found" $(OUT)/$*.log; then \
+	  grep -h -A3 "error trace for" $(OUT)/$*.log; \
+	  echo "model $*: FAIL"; exit 1; \
+	fi; \
+	echo "model $*: PASS"
+
+# Each fault switch turned off must give an error trace, not a time-out or a crash.
+line_protocol-faults slice_pipeline-faults: %-faults: $(MODEL_DIR)/%.m
+	@$(MAKE) --no-print-directory SOURCE=$< NAME=$* run-faults
+
+slice_pipeline_three-faults: $(OUT)/slice_pipeline_three.m
+	@$(MAKE) --no-print-directory SOURCE=$< NAME=slice_pipeline_three run-faults
+
+run-faults:
+	@mkdir -p $(OUT)/faults
+	@failed=0; \
+	for switch in $($(NAME)_FAULTS); do \
+	  variant=$(OUT)/faults/$(NAME)_$$switch; \
+	  sed "s/^  $$switch : true;/  $$switch : false;/" $(SOURCE) > $$variant.m; \
+	  if cmp -s $(SOURCE) $$variant.m; then echo "fault $$switch: no such switch"; failed=1; continue; fi; \
+	  $(RUMUR) --quiet --threads $(THREADS) --deadlock-detection stuck --pack-state off --output $$variant.c $$variant.m \
+	    && $(CC) $(CFLAGS) -o $$variant $$variant.c -lpthread || { failed=1; continue; }; \
+	  timeout $(LIMIT_S) $$variant > $$variant.log 2>&1; \
+	  found=$$(grep -h -A2 "error trace for" $$variant.log | tail -1 | sed 's/^[[:space:]]*//'); \
+	  if [ -n "$$found" ]; then echo "fault $$switch: found, $$found"; \
+	  else echo "fault $$switch: NOT FOUND"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+clean:
+	rm -rf $(OUT)
