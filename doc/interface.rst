@@ -55,6 +55,8 @@ behaves as follows.
   their contents but are rewritten by the init walk, so every line is lost, including
   Dirty ones. ``cl_req_ready``, ``cl_snp_req_ready`` and (inside the top)
   ``ctl_cmd_ready`` are low from the first edge of reset until the init walk has ended.
+  A transfer on the edge that first samples reset is lost, since the cluster is reset
+  with the cache.
   Fills and write-back acknowledgements that arrive during reset are ignored. An AHB
   transfer to a register while the core domain is in reset, or one that is pending in
   the crossing when the core reset arrives, ends with an ERROR response; a write has no
@@ -284,10 +286,12 @@ it. The cluster request and snoop channels are accepted independently; for a req
 and a snoop to one line accepted on the same edge, the request takes effect first.
 
 A request whose line matches a busy line buffer waits in that buffer's queue, not in
-the pipeline. The match is made at acceptance and again at the compare stage, against
-the buffers and against the misses and victims of operations still in the pipeline, so
-a line that is being filled, evicted or committed is always found. Two misses to one
-line therefore share one buffer and one fill.
+the pipeline. The match is made at the compare stage, in issue order, against the
+buffers and against the misses and victims of operations still in the pipeline, so a
+line that is being filled, evicted or committed is always found, and a request never
+joins a queue ahead of an older request to its line. Two misses to one line therefore
+share one buffer and one fill. A request that leaves a queue is issued again as a new
+operation, and it is never sent back behind younger requests to its own line.
 
 Line buffers
 ------------
@@ -327,7 +331,12 @@ that traffic arrive while no buffer waits for them and are dropped.
 
 ``mem_wb_poison`` marks each 64-bit word of the beat that is known to be bad: a word
 that was uncorrectable when the line was read into the buffer and was not wholly
-overwritten since.
+overwritten since. Fills carry no such mark. The controller keeps the mark of a
+poisoned word in its own store, and a fill is taken as good data.
+
+Whether a miss is installed is decided when its fill is installed, so a miss to a set
+that was under test when it was accepted is installed if the set has been released by
+then.
 
 Snoops
 ------
