@@ -33,17 +33,19 @@ Stages
 ------
 
 Edges are counted from the issue edge E. For a cluster read, the accept edge is E-1, so
-E is edge 1 of the hit table in the plan.
+E is edge 1 of the read-hit table in the design plan (section *The slice*).
 
 ====== ========= ======= =================================================================
 Edge   Stage     Place   Work
 ====== ========= ======= =================================================================
 E-1    accept    north   request into its accept register, ``cl_req_ready`` falls
 E      issue     north   arbiter picks the operation, tag and state macros read (or
-                         written, for March and the init walk), request tag encoded
-E+1    compare   north   tag compare and ECC, state parity, victim, line-buffer match,
-                         new state row and tag row, buffer changes registered
-E+2    data      column  data and check macros read or written, state row written
+                         written, for March and the init walk)
+E+1    compare   north   request tag encoded while the macros deliver, tag compare and
+                         ECC, state parity, victim, line-buffer match, decisions and
+                         buffer changes registered
+E+2    data      column  data and check macros read or written, new state row and tag
+                         row built, state row written
 E+3    return    north   beat 0 (banks 0 and 1) registered at the north end, beat 1
                          (banks 2 and 3) registered in the middle of the column, tag row
                          written
@@ -66,8 +68,8 @@ read, miss         claimed buffer to      none                      read request
                    FETCH with the read                              then install
 posted write       merge into the line's  bytes and mask into the   commit
                    buffer or take the     buffer
-                   claimed one (GATHER);
-                   no macro is read
+                   claimed one (GATHER),
+                   no macro read
 commit, full       hit way, pinned way    line and check written,   buffer free at E+1,
                    or clean victim        state written             tag at E+3
 commit, partial,   hit way pinned         data read                 merged into the buffer
@@ -120,28 +122,40 @@ offers nothing. During PRODTEST every slot is a March slot. A March step that us
 tag and state macros, and a reinit write, wait while another operation writes the tag row
 or the state row on their issue edge.
 
-An operation issues only when it has the resources it might use:
+An operation issues only when it has the resources it might use.
 
-================================ ================================================================
-Operation                        Needs at issue
-================================ ================================================================
-read (new or from the queue)     no read and no install with a reader issued in the slot before;
-                                 response queue space for two beats beyond all beats already
-                                 reserved; a wait queue entry
-posted write                     a free buffer other than the reserved one; no older read or
-                                 snoop to its line in the wait queue, at the compare stage, as
-                                 a buffer's owner read, or in the snoop accept register
-snoop                            a wait queue entry (the fifth, which reads never take, included);
-                                 a snoop response entry; no older request to its line in the
-                                 request accept register
-install or commit                a free buffer (any), for the victim; no install or corrected-tag
-                                 write-back issued in the slot before; with an owner read, the
-                                 response rules of a read
-corrected-tag write-back         no install or corrected-tag write-back in the slot before
-drain or evacuation step         a free buffer (any); the previous step has passed its compare
-any operation that reads the     no tag row written on its issue edge
-tag macro
-================================ ================================================================
+read, new or from the queue
+  * No read, and no install with an owner read, issued in the slot before.
+  * Room in the response queue for two beats beyond those already reserved.
+  * Room in the wait queue, for a new read.
+
+posted write
+  * A free buffer other than the reserved one.
+  * No older read or snoop of its line in the wait queue, at the compare stage, as a
+    buffer's owner read, or in the snoop accept register.
+
+snoop
+  * Room in the wait queue for a new snoop, counting the fifth entry, which reads never
+    take.
+  * Room in the snoop response queue.
+  * No older request to its line in the request accept register.
+
+install or full commit
+  * A free buffer of any kind, for the victim.
+  * No install or corrected-tag write-back issued in the slot before.
+  * With an owner read, the response rules of a read.
+
+corrected-tag write-back
+  * No install or corrected-tag write-back issued in the slot before.
+
+drain or evacuation step
+  * A free buffer of any kind.
+  * The previous step has passed its compare.
+
+every operation that reads the tag macro
+  * No tag row is written on its issue edge.
+
+The read slot of a partial commit needs nothing beyond the tag port.
 
 The free buffer is claimed at issue and released at the compare edge unless the operation
 uses it. A read claims a free buffer other than the reserved one when there is one, and a
@@ -149,7 +163,9 @@ snoop claims any free buffer. A read that misses, or a snoop that hits a Dirty l
 without a claimed buffer goes into the wait queue until one is free.
 Write-back operations claim the reserved buffer first. A posted write with no strobe set is
 dropped at compare. The response queue holds seven beats, the most that can be in flight
-when ``cl_rsp_ready`` falls. The wait queue holds five entries, of which reads use at most
+when ``cl_rsp_ready`` falls. Two beats are reserved at issue, and a reservation that the
+compare stage gives back (a miss, or an install that became a victim read) returns one
+edge after the compare. The wait queue holds five entries, of which reads use at most
 four, so that a snoop can always enter and the reads behind it cannot lock it out. The
 snoop response queue holds four.
 
@@ -196,22 +212,23 @@ or fill.
 ========= ================================================================================
 State     Meaning and exit
 ========= ================================================================================
-FREE      unused
-GATHER    posted writes gathering; commit when the mask is full, 4 cycles after the last
-          write, or when a read or snoop waits for it
-FETCH     read request sent when a read credit is there; each fill beat is merged under
-          the byte mask; READY when both beats are in
-READY     complete line waiting for its install (or for its write slot, with a pin)
-MERGE     partial commit after its read slot; the corrected line merges under the byte
-          mask at E+5 and E+6, then READY with the way pinned
-WB_LOAD   victim, snoop, drain or evacuation line arriving at E+5 and E+6
-WB_SEND   waiting for a write-back credit, then beats 0 and 1 on consecutive cycles
-WB_ACK    waiting for ``mem_wb_ack`` with this buffer's ID, then FREE
+FREE      Unused.
+GATHER    Posted writes gather here. The buffer commits when its mask is full, 4 cycles
+          after its last write, or when a read or snoop waits for it.
+FETCH     The read request goes out once a read credit is there, and each fill beat merges
+          under the byte mask. The buffer is READY when both beats are in.
+READY     The complete line waits for its install, or for its write slot with a pin.
+MERGE     The partial commit has had its read slot. The corrected line merges under the
+          byte mask at E+5 and E+6, and the buffer is then READY with the way pinned.
+WB_LOAD   A victim, snoop, drain or evacuation line arrives at E+5 and E+6.
+WB_SEND   The buffer waits for a write-back credit and sends beats 0 and 1 on
+          consecutive cycles.
+WB_ACK    The buffer waits for ``mem_wb_ack`` with its ID and is then FREE.
 ========= ================================================================================
 
 An install (commit, full line, or READY) picks its way at compare in this order: the hit
-way, the pinned way while the set can still allocate, a victim. The victim is chosen by pseudo-LRU among the allowed ways,
-Invalid ones first. A way is allowed unless it is quarantined, pinned by another buffer,
+way, the pinned way while the set can still allocate, a victim. The victim is chosen by
+pseudo-LRU among the allowed ways, Invalid ones first. A way is allowed unless it is quarantined, pinned by another buffer,
 has a double tag error or a state parity error. A set that is locked or under test, or
 has no allowed way, is not allocatable. Then the buffer answers its owner read from its
 own data, goes to WB_SEND if it is Dirty, and is FREE otherwise. A Dirty victim turns the
@@ -228,9 +245,12 @@ misses and victims still in the pipeline. A read or snoop that matches goes into
 queue with the buffer's index, and a GATHER buffer it waits for commits at once. A new
 snoop that matches no buffer but finds an older read or snoop of its line in the wait
 queue goes in behind it. A read that misses goes in behind as well when the queue holds a
-read or snoop of its line, or when a snoop of its line sits in the snoop accept register,
-so that a later read never allocates a line ahead of an older snoop. A read that hits goes
-ahead, since it changes nothing that the snoop sees. A read that misses with no claimed buffer waits for any free buffer. A
+read or snoop of its line, or when an older snoop of its line sits in the snoop accept
+register, so that a later read never allocates a line ahead of an older snoop. A read that
+hits goes ahead, since it changes nothing that the snoop sees. To tell older from younger,
+every wait-queue entry and the operation at compare carry a bit that says whether they
+were accepted ahead of the snoop in the snoop accept register, and the bit is set for all
+of them when a snoop is accepted. A read that misses with no claimed buffer waits for any free buffer. A
 drain or evacuation step that matches is issued again. A posted write merges into a
 matching buffer in GATHER, FETCH, READY or MERGE, and otherwise takes its claimed buffer,
 so a line has at most one buffer that takes writes. A commit or install whose line
@@ -240,9 +260,9 @@ fetch behind the write-back of the same line.
 A wait-queue entry becomes eligible when its buffer is FREE or holds another line (or,
 for a read that waits for any buffer, when one is free), and no older entry for the same
 line waits. Both conditions are registered, so an entry becomes eligible one cycle after
-they hold. It then issues again as a new operation, and if it has to wait once more it
-goes back to the front of the queue, because it was older than every entry of its line
-still there.
+they hold. It then issues again as a new operation but keeps its place, so younger
+entries of its line stay blocked. Its compare either gives it a new buffer to wait for or
+marks it gone, and a gone entry leaves on the next edge.
 
 A buffer in WB_ACK is freed by ``mem_wb_ack``. A snoop's response is queued on that
 edge, with hit and dirty set.
@@ -260,7 +280,11 @@ Set lock and test
 
 One range at a time is locked. LOCK sets it, DRAIN walks its 64 (set, way) pairs one step
 at a time and marks a set under test after its eighth way, MARCH runs the engine, and
-RELEASE clears the lock and the under-test bits. EVACUATE walks the 64 sets of one way
+RELEASE clears the lock and the under-test bits. The step for the eighth way of a set is
+issued again while a buffer holds a line of the set in GATHER, FETCH, READY or MERGE, so
+that no posted write or fill of the set is left in a buffer when the set comes under
+test. Such a buffer finds the set locked at its install and writes its line back or
+answers its read without allocating. EVACUATE walks the 64 sets of one way
 and skips sets under test. PRODTEST starts once no response beat is reserved and the
 pipeline is empty, and treats every set as under test until its reinit ends. Each
 command ends with ``ctl_done``.
@@ -274,10 +298,10 @@ queue then ignores ``cl_rsp_ready``.
 Error events
 ------------
 
-At most four events are offered each cycle: one tag event at compare (the lowest way
-with a double error, else the lowest with a single error), one state event (the lowest
-way with a parity error, else the LRU parity), one data event at E+6 for the line
-(uncorrectable over corrected), and one dropped fill. They enter a queue of four in that
+At most four events are offered each cycle: one tag event from the compare stage (the
+lowest way with a double error, else the lowest with a single error) and one state event
+(the lowest way with a parity error, else the LRU parity), both at E+2, one data event at
+E+6 for the line (uncorrectable over corrected), and one dropped fill. They enter a queue of four in that
 order, events that find it full are lost, and the queue presents one event a cycle on
 ``ctl_err_*``. A lookup with a single tag error records its set for the corrected-tag
 write-back unless one is already waiting.

@@ -137,7 +137,37 @@ module l2_slice
     logic [5:0]   set;
     logic [2:0]   way;
     logic         state_we;
-    logic [63:0]  state_row;
+    logic [31:0]  state_old;
+    logic         field_update;
+    logic [1:0]   field_state;
+    logic         lru_touch;
+    logic [6:0]   lru_bits;
+    logic         tag_we;
+    logic [255:0] tag_row;
+    logic         tag_replace;
+    logic [31:0]  tag_code;
+    logic         data_en;
+    logic         data_we;
+    index_t       buffer;
+    logic         from_buffer;
+    logic         response;
+    logic [5:0]   id;
+    logic         to_buffer;
+    index_t       target;
+    logic         data_event;
+  } stage_t;
+
+  // the same after the data stage, with its rows built
+  typedef struct packed {
+    logic         valid;
+    logic         march;
+    logic         march_write;
+    logic         march_value;
+    logic [7:0]   march_row;
+    logic [5:0]   set;
+    logic [2:0]   way;
+    logic         state_we;
+    logic [31:0]  state_row;
     logic         tag_we;
     logic [255:0] tag_row;
     logic         data_en;
@@ -149,7 +179,7 @@ module l2_slice
     logic         to_buffer;
     index_t       target;
     logic         data_event;
-  } stage_t;
+  } late_t;
 
   // read data on its way north
   typedef struct packed {
@@ -166,7 +196,7 @@ module l2_slice
   } return_t;
 
   // ---------------------------------------------------------------------------
-  // declarations shared by several stages
+  // declarations used by several stages
 
   logic                    init_active;
   logic                    init_done;
@@ -203,6 +233,7 @@ module l2_slice
   logic [7:0]              poison_effective [LINE_BUFFERS];
   logic [511:0]            buffer_data [LINE_BUFFERS];
   logic [LINE_BUFFERS-1:0] buffer_dirty;
+  logic [LINE_BUFFERS-1:0] buffer_full;
   logic [LINE_BUFFERS-1:0] owner_valid;
   logic [5:0]              owner_id [LINE_BUFFERS];
   logic [LINE_BUFFERS-1:0] snoop_waiting;
@@ -245,11 +276,15 @@ module l2_slice
   logic                    s1_march_tagstate;
   logic                    s1_same_ahead;
   logic                    s1_again;
+  logic                    s1_before_snoop;
   logic                    s1_same_two_ahead;
 
   stage_t                  compare_out;
   stage_t                  s2;
-  stage_t                  s3;
+  logic [6:0]              s2_lru_next;
+  logic [63:0]             s2_state_row;
+  logic [255:0]            s2_tag_row;
+  late_t                   s3;
   return_t                 s4;
   return_t                 s5;
 
@@ -313,8 +348,6 @@ module l2_slice
     end
   end
 
-  // A request holds ready low until it issues, so a read always finds its two
-  // response cycles free behind the one before it.
   // which accept register was filled first, for requests and snoops to one line
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -328,6 +361,8 @@ module l2_slice
     end
   end
 
+  // A request holds ready low until it issues, so a read always finds its two
+  // response cycles free behind the one before it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid    <= 1'b0;
@@ -398,9 +433,8 @@ module l2_slice
   logic       last_response;
   logic       response_ok;
   logic       wait_ok_new;
-  logic       wait_ok_again;
+  logic       wait_reserved;
   logic       snoop_wait_ok;
-  logic       snoop_wait_again;
   logic       snoop_ok;
   logic       march_guard;
   logic       init_write;
@@ -412,11 +446,11 @@ module l2_slice
   assign last_tag_writer = s1_valid && (s1_kind == OP_INSTALL || s1_kind == OP_FIX);
   assign last_response   = s1_valid && s1_response;
   assign response_ok     = !last_response && rsp_count <= 4'(RSP_BEATS - 2);
-  // reads leave the last wait-queue entry to snoops
-  assign wait_ok_new     = 32'(wait_count) + 32'(s1_valid && s1_wait) < READ_WAITS;
-  assign wait_ok_again   = 32'(wait_count) + 32'(s1_valid && s1_wait) <= READ_WAITS;
-  assign snoop_wait_ok   = 32'(wait_count) + 32'(s1_valid && s1_wait) < WAIT_ENTRIES;
-  assign snoop_wait_again = 32'(wait_count) + 32'(s1_valid && s1_wait) <= WAIT_ENTRIES;
+  // New reads leave the last wait-queue entry to snoops. An entry issued again keeps
+  // its place, so it needs no room.
+  assign wait_reserved   = s1_valid && s1_wait && !s1_again;
+  assign wait_ok_new     = 32'(wait_count) + 32'(wait_reserved) < READ_WAITS;
+  assign snoop_wait_ok   = 32'(wait_count) + 32'(wait_reserved) < WAIT_ENTRIES;
   assign snoop_ok        = 32'(snoop_count) + 32'(snoop_pending) < SNOOP_ENTRIES;
 
   // March touches the tag and state macros at issue, so it waits while either is written
@@ -438,11 +472,11 @@ module l2_slice
     logic in_flight;
 
     assign commit_due = buffer_state[b] == LB_GATHER
-                        && (&buffer_mask[b] || gather_timer[b] == 3'd4 || urgent[b]);
+                        && (buffer_full[b] || gather_timer[b] == 3'd4 || urgent[b]);
     assign in_flight  = s1_valid && (s1_kind == OP_INSTALL || s1_kind == OP_MERGE) && s1_buffer == index_t'(b);
 
     assign buffer_wants[b]     = (commit_due || buffer_state[b] == LB_READY) && !in_flight;
-    assign buffer_installs[b]  = buffer_state[b] == LB_READY || &buffer_mask[b];
+    assign buffer_installs[b]  = buffer_state[b] == LB_READY || buffer_full[b];
     assign buffer_can_issue[b] = buffer_wants[b] && !tag_blocked
                                  && (!buffer_installs[b]
                                      || (!last_tag_writer && claim_any_ok && (!owner_valid[b] || response_ok)));
@@ -466,10 +500,12 @@ module l2_slice
   logic [5:0]              wait_pick_id;
   logic [30:0]             wait_pick_line;
   logic                    wait_pick_inv;
+  logic                    wait_pick_before;
+  logic                    issue_before_snoop;
   logic                    wait_can_issue;
 
   assign wait_can_issue = wait_pick_valid && !tag_blocked
-                          && (wait_pick_snoop ? snoop_wait_again && snoop_ok : wait_ok_again && response_ok);
+                          && (wait_pick_snoop ? snoop_ok : response_ok);
 
   // drain and evacuation walker
   logic       walk_drain;
@@ -479,6 +515,7 @@ module l2_slice
   logic       step_skip;
   logic       step_in_flight;
   logic       step_can_issue;
+  logic       step_set_buffered;
 
   assign walk_drain     = cmd_active && cmd_op == CMD_DRAIN;
   assign walk_evacuate  = cmd_active && cmd_op == CMD_EVACUATE;
@@ -488,6 +525,18 @@ module l2_slice
   assign step_in_flight = s1_valid && s1_kind == OP_STEP;
   assign step_can_issue = (walk_drain || walk_evacuate) && !step_skip && !step_in_flight
                           && !tag_blocked && claim_any_ok;
+
+  // The last drain step of a set is issued again while a buffer holds a posted write
+  // or a fill of the set, so that nothing of it is left behind when the set comes
+  // under test.
+  always_comb begin
+    step_set_buffered = 1'b0;
+    for (int b = 0; b < LINE_BUFFERS; b++) begin
+      if (buffer_mergeable[b] && buffer_line[b][5:0] == s1_set) begin
+        step_set_buffered = 1'b1;
+      end
+    end
+  end
 
   logic request_can_issue;
   logic snoop_can_issue;
@@ -562,7 +611,6 @@ module l2_slice
   logic         issue_wait;
   logic         issue_forced;
   logic         issue_lookup;
-  logic [31:0]  issue_code;
 
   always_comb begin
     issue_kind        = OP_NONE;
@@ -629,15 +677,14 @@ module l2_slice
     endcase
   end
 
+  // whether the operation was accepted ahead of the snoop now in its accept register
+  assign issue_before_snoop = source == SRC_WAIT ? wait_pick_before : !(snoop_valid && snoop_first);
+
   assign issue_forced = issue_kind != OP_MARCH && under_test[issue_line[5:0]];
   assign issue_lookup = !issue_forced && !scan_en
                         && (issue_kind == OP_READ || issue_kind == OP_SNOOP || issue_kind == OP_INSTALL
                             || issue_kind == OP_MERGE || issue_kind == OP_STEP || issue_kind == OP_FIX);
 
-  l2_tag_ecc_enc u_issue_encode (
-    .tag  (issue_line[30:6]),
-    .code (issue_code)
-  );
 
   // tag row of the init walk: eight codewords of tag 0
   logic [31:0] zero_code;
@@ -670,7 +717,6 @@ module l2_slice
 
   always_ff @(posedge clk) begin
     s1_line           <= issue_line;
-    s1_code           <= issue_code;
     s1_id             <= issue_id;
     s1_inv            <= issue_inv;
     s1_buffer         <= buffer_pick;
@@ -686,10 +732,17 @@ module l2_slice
     s1_march_tagstate <= march_op_tagstate;
     s1_same_ahead     <= issue_line[5:0] == s1_set;
     s1_again          <= source == SRC_WAIT;
+    s1_before_snoop   <= (cl_snp_req_valid && cl_snp_req_ready) || issue_before_snoop;
     s1_same_two_ahead <= issue_line[5:0] == s2.set;
   end
 
   assign s1_set = s1_line[5:0];
+
+  // The request tag is encoded while the tag macro is read, which takes longer.
+  l2_tag_ecc_enc u_request_encode (
+    .tag  (s1_line[30:6]),
+    .code (s1_code)
+  );
 
   // tag and state macro ports
   logic         tag_en;
@@ -740,7 +793,7 @@ module l2_slice
   always_comb begin
     state_wen   = 1'b0;
     state_waddr = s2.set;
-    state_wdata = s2.state_row;
+    state_wdata = s2_state_row;
     if (s2.valid && s2.state_we) begin
       state_wen = 1'b1;
     end
@@ -769,7 +822,7 @@ module l2_slice
   always_comb begin
     tag_row = tag_rdata;
     if (s2.valid && s2.tag_we && s1_same_ahead) begin
-      tag_row = s2.tag_row;
+      tag_row = s2_tag_row;
     end
     else if (s3.valid && s3.tag_we && s1_same_two_ahead) begin
       tag_row = s3.tag_row;
@@ -779,10 +832,10 @@ module l2_slice
   always_comb begin
     state_row = state_rdata;
     if (s2.valid && s2.state_we && s1_same_ahead) begin
-      state_row = s2.state_row;
+      state_row = s2_state_row;
     end
     else if (s3.valid && s3.state_we && s1_same_two_ahead) begin
-      state_row = s3.state_row;
+      state_row = {32'b0, s3.state_row};
     end
   end
 
@@ -888,7 +941,6 @@ module l2_slice
 
   // way that the operation writes or touches
   logic [2:0] target_way;
-  logic [6:0] lru_next;
 
   always_comb begin
     if (s1_kind == OP_STEP) begin
@@ -904,12 +956,6 @@ module l2_slice
       target_way = victim_way;
     end
   end
-
-  l2_plru_update u_lru_update (
-    .bits (lru_bits),
-    .way  (target_way),
-    .next (lru_next)
-  );
 
   // decisions
   logic          field_update;
@@ -940,6 +986,7 @@ module l2_slice
   logic          write_way;
   logic          evict;
   logic          wait_behind_hit;
+  logic          wait_behind_older_hit;
 
   always_comb begin
     compare_out       = '0;
@@ -982,7 +1029,8 @@ module l2_slice
             wait_push  = 1'b1;
             urgent_set = 1'b1;
           end
-          else if (!hit_any && ((wait_behind_hit && !s1_again) || (snoop_valid && snoop_line == s1_line))) begin
+          else if (!hit_any && ((wait_behind_hit && !s1_again)
+                                || (snoop_valid && snoop_line == s1_line && !s1_before_snoop))) begin
             // A miss must not allocate the line ahead of a snoop of it that may be older.
             // A hit goes ahead, since it changes nothing that the snoop sees.
             wait_push        = 1'b1;
@@ -1027,9 +1075,10 @@ module l2_slice
             wait_push  = 1'b1;
             urgent_set = 1'b1;
           end
-          else if (wait_behind_hit && !s1_again) begin
+          else if (wait_behind_older_hit && !s1_again) begin
             // Behind an older read or snoop of the line, with no buffer to wait for. An
-            // entry issued again from the queue is older than those left in it.
+            // entry issued again from the queue is older than those left in it, and a
+            // read that came after this snoop may already wait for it.
             wait_push        = 1'b1;
             wait_push_buffer = 3'b111;
           end
@@ -1094,7 +1143,8 @@ module l2_slice
             compare_out.id          = owner_id[s1_buffer];
             compare_out.tag_we      = !hit_any || |way_single;
             compare_out.tag_row     = fixed_row;
-            compare_out.tag_row[TAG_CODE_W * target_way +: TAG_CODE_W] = s1_code;
+            compare_out.tag_replace = 1'b1;
+            compare_out.tag_code    = s1_code;
             field_update            = 1'b1;
             if (buffer_dirty[s1_buffer]) begin
               field_state = ST_DIRTY;
@@ -1148,6 +1198,9 @@ module l2_slice
           if (s1_forced) begin
             step_done = 1'b1;
           end
+          else if (walk_drain && walk_index[2:0] == 3'd7 && step_set_buffered) begin
+            step_done = 1'b0;
+          end
           else if (step_line_known && match_any) begin
             step_done = 1'b0;
           end
@@ -1191,18 +1244,39 @@ module l2_slice
       endcase
     end
 
-    // new state row
-    compare_out.state_we  = field_update || lru_touch;
-    compare_out.state_row = {32'b0, state_row[31:0]};
-    if (field_update) begin
-      compare_out.state_row[STATE_FIELD_W * compare_out.way +: STATE_FIELD_W] = {^field_state, field_state};
-    end
-    if (lru_touch) begin
-      compare_out.state_row[LRU_LSB +: LRU_W] = lru_next;
-      compare_out.state_row[LRU_PARITY]       = ^lru_next;
-    end
+    // the new state row is built at the data stage
+    compare_out.state_we     = field_update || lru_touch;
+    compare_out.state_old    = state_row[31:0];
+    compare_out.field_update = field_update;
+    compare_out.field_state  = field_state;
+    compare_out.lru_touch    = lru_touch;
+    compare_out.lru_bits     = lru_bits;
 
     rsp_release = s1_valid && s1_response && !compare_out.response;
+  end
+
+  // New rows of the operation at the data stage. They are built here rather than
+  // at compare to keep the pseudo-LRU update off the compare path, and the next
+  // operation takes them through the bypass.
+  l2_plru_update u_lru_update (
+    .bits (s2.lru_bits),
+    .way  (s2.way),
+    .next (s2_lru_next)
+  );
+
+  always_comb begin
+    s2_state_row = {32'b0, s2.state_old};
+    if (s2.field_update) begin
+      s2_state_row[STATE_FIELD_W * s2.way +: STATE_FIELD_W] = {^s2.field_state, s2.field_state};
+    end
+    if (s2.lru_touch) begin
+      s2_state_row[LRU_LSB +: LRU_W] = s2_lru_next;
+      s2_state_row[LRU_PARITY]       = ^s2_lru_next;
+    end
+    s2_tag_row = s2.tag_row;
+    if (s2.tag_replace) begin
+      s2_tag_row[TAG_CODE_W * s2.way +: TAG_CODE_W] = s2.tag_code;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1211,8 +1285,27 @@ module l2_slice
       s3 <= '0;
     end
     else begin
-      s2 <= compare_out;
-      s3 <= s2;
+      s2             <= compare_out;
+      s3.valid       <= s2.valid;
+      s3.march       <= s2.march;
+      s3.march_write <= s2.march_write;
+      s3.march_value <= s2.march_value;
+      s3.march_row   <= s2.march_row;
+      s3.set         <= s2.set;
+      s3.way         <= s2.way;
+      s3.state_we    <= s2.state_we;
+      s3.state_row   <= s2_state_row[31:0];
+      s3.tag_we      <= s2.tag_we;
+      s3.tag_row     <= s2_tag_row;
+      s3.data_en     <= s2.data_en;
+      s3.data_we     <= s2.data_we;
+      s3.buffer      <= s2.buffer;
+      s3.from_buffer <= s2.from_buffer;
+      s3.response    <= s2.response;
+      s3.id          <= s2.id;
+      s3.to_buffer   <= s2.to_buffer;
+      s3.target      <= s2.target;
+      s3.data_event  <= s2.data_event;
     end
   end
 
@@ -1581,14 +1674,19 @@ module l2_slice
     .test       (cl_rsp_test)
   );
 
-  // beats reserved from issue until they leave the port
+  // Beats reserved from issue until they leave the port. A reservation that the
+  // compare stage gives back is returned one edge later, off the compare path.
+  logic rsp_release_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_count <= '0;
+      rsp_count     <= '0;
+      rsp_release_q <= 1'b0;
     end
     else begin
-      rsp_count <= rsp_count + (issue_response ? 4'd2 : 4'd0) - (rsp_release ? 4'd2 : 4'd0)
-                   - 4'(cl_rsp_valid && cl_rsp_ready && !cl_rsp_test);
+      rsp_release_q <= rsp_release;
+      rsp_count     <= rsp_count + (issue_response ? 4'd2 : 4'd0) - (rsp_release_q ? 4'd2 : 4'd0)
+                       - 4'(cl_rsp_valid && cl_rsp_ready && !cl_rsp_test);
     end
   end
 
@@ -1773,6 +1871,7 @@ module l2_slice
         gather_timer[b]  <= '0;
       end
       buffer_dirty  <= '0;
+      buffer_full   <= '0;
       owner_valid   <= '0;
       snoop_waiting <= '0;
       pin_valid     <= '0;
@@ -1822,6 +1921,9 @@ module l2_slice
 
         if (merge_pending && merge_target == index_t'(b)) begin
           buffer_mask[b][32 * s1_beat +: 32] <= buffer_mask[b][32 * s1_beat +: 32] | s1_wstrb;
+          // kept as a register to keep the mask's AND off the issue path
+          buffer_full[b] <= &(s1_beat ? {buffer_mask[b][63:32] | s1_wstrb, buffer_mask[b][31:0]}
+                                      : {buffer_mask[b][63:32], buffer_mask[b][31:0] | s1_wstrb});
           gather_timer[b]                       <= '0;
         end
 
@@ -1833,6 +1935,7 @@ module l2_slice
           buffer_state[b]  <= claim_state;
           buffer_line[b]   <= claim_line;
           buffer_mask[b]   <= '0;
+          buffer_full[b]   <= 1'b0;
           buffer_dirty[b]  <= claim_state == LB_GATHER;
           buffer_poison[b] <= '0;
           owner_valid[b]   <= claim_owner;
@@ -1873,7 +1976,7 @@ module l2_slice
 
   logic wait_push_valid;
 
-  assign wait_push_valid = s1_valid && wait_push;
+  assign wait_push_valid = s1_valid && wait_push && !s1_again;
 
   l2_slice_wait_queue #(
     .LINE_BUFFERS (LINE_BUFFERS),
@@ -1888,23 +1991,28 @@ module l2_slice
     .push_inv         (s1_inv),
     .push_any         (wait_push_any),
     .push_buffer      (wait_push_buffer),
-    .remove           (source == SRC_WAIT),
-    .remove_index     (wait_pick_index),
+    .issue            (source == SRC_WAIT),
+    .issue_index      (wait_pick_index),
+    .again_wait       (s1_valid && s1_again && wait_push),
+    .again_done       (s1_valid && s1_again && !wait_push),
     .buffer_busy      (buffer_busy),
     .buffer_line      (buffer_line_flat),
     .fill_buffer_free (claim_fill_ok),
     .any_buffer_free  (claim_any_ok),
-    .push_front       (s1_again),
+    .push_before      (s1_before_snoop || (cl_snp_req_valid && cl_snp_req_ready)),
+    .snoop_accept     (cl_snp_req_valid && cl_snp_req_ready),
     .probe_line       (request_line),
     .probe_hit        (wait_probe_hit),
     .behind_line      (s1_line),
     .behind_hit       (wait_behind_hit),
+    .behind_older_hit (wait_behind_older_hit),
     .pick_valid       (wait_pick_valid),
     .pick_index       (wait_pick_index),
     .pick_snoop       (wait_pick_snoop),
     .pick_id          (wait_pick_id),
     .pick_line        (wait_pick_line),
     .pick_inv         (wait_pick_inv),
+    .pick_before      (wait_pick_before),
     .count            (wait_count)
   );
 
@@ -2158,8 +2266,29 @@ module l2_slice
 
   logic [2:0]  data_event_way;
   logic [5:0]  data_event_set;
+  logic        tag_event_q;
+  logic        state_event_q;
+  logic [11:0] tag_event_data;
+  logic [11:0] state_event_data;
 
   assign report = lookup && s1_kind != OP_FIX;
+
+  // compare-stage events enter the queue one edge later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_event_q   <= 1'b0;
+      state_event_q <= 1'b0;
+    end
+    else begin
+      tag_event_q   <= report && tag_event_valid;
+      state_event_q <= report && state_event_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_event_data   <= {tag_event_kind, tag_event_way, s1_set};
+    state_event_data <= {state_event_kind, state_event_way, s1_set};
+  end
 
   // the data event of a line is registered once both beats are decoded
   always_ff @(posedge clk) begin
@@ -2177,11 +2306,10 @@ module l2_slice
     data_event_set  <= s5.set;
   end
 
-  assign event_valid = {fill_drop, data_event_valid, report && state_event_valid, report && tag_event_valid};
+  assign event_valid = {fill_drop, data_event_valid, state_event_q, tag_event_q};
   assign event_data  = {ERR_FILL_DROP, 3'b000, 6'b000000,
                         data_event_kind, data_event_way, data_event_set,
-                        state_event_kind, state_event_way, s1_set,
-                        tag_event_kind, tag_event_way, s1_set};
+                        state_event_data, tag_event_data};
 
   l2_slice_event_queue u_event_queue (
     .clk       (clk),

@@ -1,21 +1,30 @@
 // Reads and snoops that wait for a line buffer, oldest first
+//
+// An entry stays in place while it is issued again, so it keeps its age, and it
+// is either updated to wait again or marked gone by its compare. A gone entry is
+// taken out on the next edge, and a new entry is written into the free slot after
+// the last one on every edge and only counted when it is pushed. So the compare
+// stage's late decisions drive a few flags and never the wide entry muxes.
 
 module l2_slice_wait_queue #(
   parameter int LINE_BUFFERS = 4,
-  parameter int DEPTH        = 4
+  parameter int DEPTH        = 5
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        push,
+  input  logic                        push_before,
   input  logic                        push_snoop,
   input  logic [5:0]                  push_id,
   input  logic [30:0]                 push_line,
   input  logic                        push_inv,
   input  logic                        push_any,
   input  logic [2:0]                  push_buffer,
-  input  logic                        push_front,
-  input  logic                        remove,
-  input  logic [$clog2(DEPTH)-1:0]    remove_index,
+  input  logic                        issue,
+  input  logic [$clog2(DEPTH)-1:0]    issue_index,
+  input  logic                        again_wait,
+  input  logic                        again_done,
+  input  logic                        snoop_accept,
   input  logic [LINE_BUFFERS-1:0]     buffer_busy,
   input  logic [31*LINE_BUFFERS-1:0]  buffer_line,
   input  logic                        fill_buffer_free,
@@ -24,31 +33,40 @@ module l2_slice_wait_queue #(
   output logic                        probe_hit,
   input  logic [30:0]                 behind_line,
   output logic                        behind_hit,
+  output logic                        behind_older_hit,
   output logic                        pick_valid,
   output logic [$clog2(DEPTH)-1:0]    pick_index,
   output logic                        pick_snoop,
   output logic [5:0]                  pick_id,
   output logic [30:0]                 pick_line,
   output logic                        pick_inv,
+  output logic                        pick_before,
   output logic [$clog2(DEPTH+1)-1:0]  count
 );
 
   localparam int COUNT_W = $clog2(DEPTH + 1);
   localparam int INDEX_W = $clog2(DEPTH);
 
-  // entry: {snoop, id, line, inv, any, buffer}
-  logic [42:0]        entry [DEPTH];
-  logic [42:0]        entry_next [DEPTH];
-  logic [42:0]        entry_base [DEPTH];
-  logic [DEPTH-1:0]   older_base;
+  // Entry: {before, snoop, id, line, inv, any, buffer}. Before means that the entry
+  // was accepted ahead of the snoop in the snoop accept register.
+  logic [43:0]        entry [DEPTH];
+  logic [43:0]        entry_next [DEPTH];
   logic [DEPTH-1:0]   occupied;
-  logic [DEPTH-1:0]   eligible;
+  logic [DEPTH-1:0]   occupied_next;
+  logic [DEPTH-1:0]   issued;
+  logic [DEPTH-1:0]   issued_next;
+  logic [DEPTH-1:0]   gone;
+  logic [DEPTH-1:0]   gone_next;
   logic [DEPTH-1:0]   released;
   logic [DEPTH-1:0]   released_q;
   logic [DEPTH-1:0]   released_next;
   logic [DEPTH-1:0]   older_q;
   logic [DEPTH-1:0]   older_next;
-  logic [COUNT_W-1:0] count_next;
+  logic [DEPTH-1:0]   eligible;
+  logic [DEPTH-1:0]   in_flight;
+  logic               shift;
+  logic [INDEX_W-1:0] shift_index;
+  logic [COUNT_W-1:0] kept;
 
   always_comb begin
     count = '0;
@@ -56,6 +74,20 @@ module l2_slice_wait_queue #(
       count = count + COUNT_W'(occupied[i]);
     end
   end
+
+  // the gone entry, taken out on this edge
+  always_comb begin
+    shift       = |gone;
+    shift_index = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (gone[i]) begin
+        shift_index = INDEX_W'(i);
+      end
+    end
+  end
+
+  assign kept      = shift ? count - 1'b1 : count;
+  assign in_flight = issued & ~gone;
 
   // An entry may go when its buffer no longer holds its line and no older
   // entry waits for the same line, so requests to one line keep their order.
@@ -78,104 +110,139 @@ module l2_slice_wait_queue #(
           end
         end
       end
-      eligible[i] = occupied[i] & released_q[i] & ~older_q[i];
+      eligible[i] = occupied[i] & ~issued[i] & ~gone[i] & released_q[i] & ~older_q[i];
     end
   end
 
-  // lines that a read or snoop waits for
+  // oldest eligible entry, selected one-hot
   always_comb begin
-    probe_hit  = 1'b0;
-    behind_hit = 1'b0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (occupied[i] && entry[i][35:5] == probe_line) begin
-        probe_hit = 1'b1;
-      end
-      if (occupied[i] && entry[i][35:5] == behind_line) begin
-        behind_hit = 1'b1;
-      end
-    end
-  end
-
-  always_comb begin
+    logic [43:0]      picked;
+    logic [DEPTH-1:0] first;
     pick_valid = |eligible;
     pick_index = '0;
+    picked     = '0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
       if (eligible[i]) begin
         pick_index = INDEX_W'(i);
       end
     end
-  end
-
-  assign pick_snoop = entry[pick_index][42];
-  assign pick_id    = entry[pick_index][41:36];
-  assign pick_line  = entry[pick_index][35:5];
-  assign pick_inv   = entry[pick_index][4];
-
-  // remove one entry, close the gap, then append
-  always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (remove && i >= int'(remove_index) && i < DEPTH - 1) begin
-        entry_base[i]    = entry[(i + 1) % DEPTH];
-        released_next[i] = released[(i + 1) % DEPTH];
-      end
-      else begin
-        entry_base[i]    = entry[i];
-        released_next[i] = released[i];
-      end
-      entry_next[i] = entry_base[i];
-    end
-    count_next = remove ? count - 1'b1 : count;
-    // An entry that was issued again and must wait again goes back to the front, since
-    // it was older than every entry of its line still waiting.
-    if (push && push_front && count_next < COUNT_W'(DEPTH)) begin
-      for (int i = DEPTH - 1; i > 0; i--) begin
-        entry_next[i]    = entry_base[(i + DEPTH - 1) % DEPTH];
-        released_next[i] = released_next[(i + DEPTH - 1) % DEPTH];
-      end
-      entry_next[0]    = {push_snoop, push_id, push_line, push_inv, push_any, push_buffer};
-      released_next[0] = 1'b0;
-      count_next       = count_next + 1'b1;
-    end
-    else if (push && count_next < COUNT_W'(DEPTH)) begin
-      entry_next[count_next[INDEX_W-1:0]]    = {push_snoop, push_id, push_line, push_inv, push_any, push_buffer};
-      released_next[count_next[INDEX_W-1:0]] = 1'b0;
-      count_next = count_next + 1'b1;
-    end
-  end
-
-  // The compare of a pushed line runs beside the compare stage's decision to push.
-  always_comb begin
-    logic [COUNT_W-1:0] kept;
-    logic               push_older;
-    kept       = remove ? count - 1'b1 : count;
-    push_older = 1'b0;
-    for (int i = 0; i < DEPTH; i++) begin
-      older_base[i] = 1'b0;
+      first[i] = eligible[i];
       for (int j = 0; j < i; j++) begin
-        if (entry_base[j][35:5] == entry_base[i][35:5]) begin
-          older_base[i] = 1'b1;
+        if (eligible[j]) begin
+          first[i] = 1'b0;
         end
       end
-      if (COUNT_W'(i) < kept && entry_base[i][35:5] == push_line) begin
-        push_older = 1'b1;
+      if (first[i]) begin
+        picked = picked | entry[i];
       end
     end
+    {pick_before, pick_snoop, pick_id, pick_line, pick_inv} = picked[43:4];
+  end
+
+  // lines that a read or snoop waits for
+  always_comb begin
+    probe_hit        = 1'b0;
+    behind_hit       = 1'b0;
+    behind_older_hit = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (push && push_front) begin
-        older_next[i] = 1'b0;
-        if (i > 0) begin
-          older_next[i] = older_base[(i + DEPTH - 1) % DEPTH] || entry_base[(i + DEPTH - 1) % DEPTH][35:5] == push_line;
-        end
+      if (occupied[i] && entry[i][35:5] == probe_line) begin
+        probe_hit = 1'b1;
       end
-      else begin
-        older_next[i] = (push && COUNT_W'(i) == kept) ? push_older : older_base[i];
+      if (occupied[i] && entry[i][35:5] == behind_line) begin
+        behind_hit       = 1'b1;
+        behind_older_hit = behind_older_hit || entry[i][43];
       end
     end
   end
 
+  // close the gap of the gone entry, then write the free slot after the last one
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (shift && i >= int'(shift_index) && i < DEPTH - 1) begin
+        entry_next[i]    = entry[(i + 1) % DEPTH];
+        occupied_next[i] = occupied[(i + 1) % DEPTH];
+        issued_next[i]   = issued[(i + 1) % DEPTH];
+        released_next[i] = released[(i + 1) % DEPTH];
+        gone_next[i]     = 1'b0;
+      end
+      else if (shift && i == DEPTH - 1) begin
+        entry_next[i]    = entry[i];
+        occupied_next[i] = 1'b0;
+        issued_next[i]   = 1'b0;
+        released_next[i] = 1'b0;
+        gone_next[i]     = 1'b0;
+      end
+      else begin
+        entry_next[i]    = entry[i];
+        occupied_next[i] = occupied[i];
+        issued_next[i]   = issued[i];
+        released_next[i] = released[i];
+        gone_next[i]     = 1'b0;
+      end
+    end
+
+    // issue marks the entry, which moves down with the gap
+    if (issue) begin
+      if (shift && issue_index > shift_index) begin
+        issued_next[issue_index - 1'b1] = 1'b1;
+      end
+      else begin
+        issued_next[issue_index] = 1'b1;
+      end
+    end
+
+    // the compare of the entry in flight
+    for (int i = 0; i < DEPTH; i++) begin
+      if (in_flight[i]) begin
+        if (shift && i > int'(shift_index)) begin
+          if (again_wait) begin
+            issued_next[i - 1]       = 1'b0;
+            released_next[i - 1]     = 1'b0;
+            entry_next[i - 1][3:0]   = {push_any, push_buffer};
+          end
+          if (again_done) begin
+            gone_next[i - 1] = 1'b1;
+          end
+        end
+        else begin
+          if (again_wait) begin
+            issued_next[i]       = 1'b0;
+            released_next[i]     = 1'b0;
+            entry_next[i][3:0]   = {push_any, push_buffer};
+          end
+          if (again_done) begin
+            gone_next[i] = 1'b1;
+          end
+        end
+      end
+    end
+
+    if (kept < COUNT_W'(DEPTH)) begin
+      entry_next[kept[INDEX_W-1:0]]    = {push_before, push_snoop, push_id, push_line, push_inv, push_any, push_buffer};
+      occupied_next[kept[INDEX_W-1:0]] = push;
+      issued_next[kept[INDEX_W-1:0]]   = 1'b0;
+      released_next[kept[INDEX_W-1:0]] = 1'b0;
+    end
+  end
+
+  // an entry is blocked by any older entry of its line, in flight or gone included
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      older_next[i] = 1'b0;
+      for (int j = 0; j < i; j++) begin
+        if (entry_next[j][35:5] == entry_next[i][35:5]) begin
+          older_next[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // every entry is older than a snoop accepted now
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      entry[i] <= entry_next[i];
+      entry[i]     <= entry_next[i];
+      entry[i][43] <= entry_next[i][43] || snoop_accept;
     end
     released_q <= released_next;
     older_q    <= older_next;
@@ -184,11 +251,13 @@ module l2_slice_wait_queue #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupied <= '0;
+      issued   <= '0;
+      gone     <= '0;
     end
     else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        occupied[i] <= COUNT_W'(i) < count_next;
-      end
+      occupied <= occupied_next;
+      issued   <= issued_next;
+      gone     <= gone_next;
     end
   end
 
