@@ -41,11 +41,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.938, "target_ns": 0.938},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 0.938,
+      "target_ns": 0.938
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "l2_top_tb",
     "files": [
@@ -73,7 +91,9 @@
       "+test=ahb_reset",
       "+test=order",
       "+test=snoop",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3 +read_credits=2 +wb_credits=1"
     ]
   },
   "spec": "doc/plan.rst",
@@ -86,7 +106,15 @@
     "l2_slice"
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/l2_top/setup.tcl", "sdc": ["constraints/l2_top.func.sdc"]},
+  "flow": {
+    "config": "flow/l2_top/setup.tcl",
+    "sdc": [
+      "constraints/l2_top.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,12 +1,12 @@
 // Self-checking testbench of l2_top
 
-// The bench drives the cluster, snoop and AHB ports, answers the memory side
-// with l2_top_tb_memory, and checks every response, snoop response and
-// write-back against l2_ref_pkg. One run is chosen with +test=NAME; each run
-// starts from a reset of both domains and ends with BENCH PASS or BENCH FAIL.
-`timescale 1ns/1ps
-
+// We drive the cluster, snoop and AHB ports from queues and tasks, answer the
+// memory side with a controller model, and hand every transfer to the reference
+// model, which judges data, snoop outcomes and write-backs. Registers, resets,
+// credits and port protocol are checked here.
 module l2_top_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
 
   import l2_top_tb_pkg::*;
 
@@ -96,8 +96,8 @@ module l2_top_tb;
   // scan, held off
   logic         scan_en   = 1'b0;
   logic         test_mode = 1'b0;
-  logic [171:0] scan_in   = '0;
-  logic [171:0] scan_out;
+  logic [191:0] scan_in   = '0;
+  logic [191:0] scan_out;
 
   // one slave on the bus, so it sees its own ready
   assign ahb_hready = ahb_hreadyout;
@@ -126,13 +126,13 @@ module l2_top_tb;
     .mem_wb_ack_id  (mem_wb_ack_id)
   );
 
-  // ---------------------------------------------------------------------------
   // clocks
 
   initial begin
     real hclk_phase_ns;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($value$plusargs("hclk_ns=%f", hclk_period_ns));
+    // hclk starts off the grid of clk, so that the two never share an edge
     hclk_phase_ns = 0.311;
     fork
       forever begin
@@ -149,12 +149,11 @@ module l2_top_tb;
     join_none
   end
 
-  int unsigned cycle;
+  int unsigned cycle = 0;
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
 
-  // ---------------------------------------------------------------------------
   // request and snoop queues
 
   typedef struct packed {
@@ -173,50 +172,47 @@ module l2_top_tb;
 
   request_t request_queue[$];
   snoop_t   snoop_queue[$];
-  request_t request_shown;
-  snoop_t   snoop_shown;
-  bit       request_up;
-  bit       snoop_up;
-  bit       requests_paused;
+  request_t request_shown = '0;
+  snoop_t   snoop_shown = '0;
+  bit       request_up = 1'b0;
+  bit       snoop_up = 1'b0;
+  bit       requests_paused = 1'b0;
   int unsigned rsp_ready_percent = 100;
   int unsigned snp_rsp_ready_percent = 100;
 
   // reads by ID
-  bit          id_taken    [64];
-  bit          read_open   [64];
-  line_t       read_line   [64];
-  int unsigned read_accept [64];
-  int unsigned read_first  [64];
-  int unsigned read_done   [64];
-  bit          read_stream [64];
-  int          next_core;
-  logic [5:0]  last_read_id;
+  bit          id_taken    [64] = '{default: '0};
+  bit          read_open   [64] = '{default: '0};
+  line_t       read_line   [64] = '{default: '0};
+  int unsigned read_accept [64] = '{default: '0};
+  int unsigned read_first  [64] = '{default: '0};
+  int unsigned read_done   [64] = '{default: '0};
+  bit          read_stream [64] = '{default: '0};
+  int          next_core = 0;
+  logic [5:0]  last_read_id = '0;
 
   // snoops by ID
-  bit          snoop_taken  [16];
-  bit          snoop_open   [16];
-  bit          snoop_done   [16];
-  bit          snoop_hit    [16];
-  bit          snoop_dirty  [16];
-  int unsigned snoop_accept [16];
+  bit          snoop_taken  [16] = '{default: '0};
+  bit          snoop_open   [16] = '{default: '0};
+  bit          snoop_done   [16] = '{default: '0};
+  bit          snoop_hit    [16] = '{default: '0};
+  bit          snoop_dirty  [16] = '{default: '0};
+  int unsigned snoop_accept [16] = '{default: '0};
 
   // counts read by the sequences
-  int unsigned beats_total;
-  int unsigned test_beats;
-  int unsigned first_test_beat;
-  int unsigned last_test_beat;
-  int unsigned worst_hit_edges;
-  bit          stream_on;
-  bit          stream_tag;
-  int unsigned stream_beats;
-  int unsigned stream_first;
-  int unsigned stream_last;
-  bit          prodtest_window;
-  int unsigned last_request_accept;
-  int unsigned last_snoop_accept;
+  int unsigned beats_total = 0;
+  int unsigned test_beats = 0;
+  int unsigned first_test_beat = 0;
+  int unsigned last_test_beat = 0;
+  int unsigned worst_hit_edges = 0;
+  bit          stream_on = 1'b0;
+  int unsigned stream_beats = 0;
+  int unsigned stream_first = 0;
+  int unsigned stream_last = 0;
+  bit          prodtest_window = 1'b0;
+  int unsigned last_request_accept = 0;
 
-  // ---------------------------------------------------------------------------
-  // address helpers
+  // addresses
 
   function automatic line_t line_of(int slice, int set, int tag);
     return {tag[24:0], set[5:0], slice[2:0]};
@@ -228,21 +224,22 @@ module l2_top_tb;
     return {line, beat, junk};
   endfunction
 
-  // ---------------------------------------------------------------------------
   // cluster port: drivers and monitors, in one block so that their order on an edge is fixed
 
-  int unsigned reset_low_edges;
-  int unsigned reset_high_edges;
-  int unsigned ready_rise_edges;
-  int unsigned snoop_ready_rise_edges;
-  bit          ready_seen;
-  bit          snoop_ready_seen;
+  bit          powered = 1'b0;
+  bit          reset_applied = 1'b0;
+  int unsigned reset_low_edges = 0;
+  int unsigned reset_high_edges = 0;
+  int unsigned ready_rise_edges = 0;
+  int unsigned snoop_ready_rise_edges = 0;
+  bit          ready_seen = 1'b0;
+  bit          snoop_ready_seen = 1'b0;
   int          open_id = -1;
-  bit          beat1_due;
-  bit          rsp_held;
-  logic [262:0] rsp_held_payload;
-  bit          snp_rsp_held;
-  logic [5:0]  snp_rsp_held_payload;
+  bit          beat1_due = 1'b0;
+  bit          rsp_held = 1'b0;
+  logic [262:0] rsp_held_payload = '0;
+  bit          snp_rsp_held = 1'b0;
+  logic [5:0]  snp_rsp_held_payload = '0;
 
   function automatic void accept_request(request_t request);
     line_t line;
@@ -311,21 +308,21 @@ module l2_top_tb;
   endfunction
 
   always @(posedge clk) begin
-    request_t next_request;
-    snoop_t   next_snoop;
-
     // reset of the core domain
     if (!rst_n) begin
       reset_low_edges++;
       reset_high_edges = 0;
       ready_seen = 1'b0;
       snoop_ready_seen = 1'b0;
+      reset_applied |= reset_low_edges >= 3;
     end
     else begin
       reset_low_edges = 0;
       reset_high_edges++;
+      powered = 1'b1;
     end
-    if (reset_low_edges >= 2) begin
+    // From power-up the synchronizer itself is unknown until its first edge, so the check starts one edge later.
+    if (reset_low_edges >= (powered ? 2 : 3)) begin
       if (cl_req_ready !== 1'b0 || cl_snp_req_ready !== 1'b0) begin
         fail($sformatf("ready high in core reset: cl_req_ready %b cl_snp_req_ready %b", cl_req_ready, cl_snp_req_ready));
       end
@@ -333,6 +330,10 @@ module l2_top_tb;
         fail($sformatf("valid high in core reset: cl_rsp %b cl_snp_rsp %b mem_rd %b mem_wb %b", cl_rsp_valid,
                        cl_snp_rsp_valid, mem_rd_valid, mem_wb_valid));
       end
+    end
+    if (powered && reset_low_edges == 0 && $isunknown({cl_req_ready, cl_snp_req_ready, cl_rsp_valid, cl_snp_rsp_valid,
+                                                       mem_rd_valid, mem_wb_valid})) begin
+      fail("a valid or ready output is unknown after reset");
     end
     if (rst_n && !ready_seen && cl_req_ready === 1'b1) begin
       ready_seen = 1'b1;
@@ -343,7 +344,8 @@ module l2_top_tb;
       snoop_ready_rise_edges = reset_high_edges;
     end
 
-    if (reset_low_edges < 2) begin
+    // Outputs mean nothing until the first reset has acted.
+    if (reset_applied && reset_low_edges < 2) begin
       // requests take effect before snoops accepted on the same edge
       if (request_up && cl_req_ready === 1'b1) begin
         accept_request(request_shown);
@@ -354,7 +356,6 @@ module l2_top_tb;
         snoop_open[snoop_shown.id] = 1'b1;
         snoop_done[snoop_shown.id] = 1'b0;
         snoop_accept[snoop_shown.id] = cycle;
-        last_snoop_accept = cycle;
         snoop_up = 1'b0;
       end
 
@@ -381,11 +382,6 @@ module l2_top_tb;
         if (cl_rsp_valid === 1'b1 && cl_rsp_ready) begin
           response_beat();
           beat1_due = open_id >= 0;
-        end
-        else if (cl_rsp_valid !== 1'b0 && rst_n) begin
-          if (cl_rsp_valid !== 1'b1) begin
-            fail("cl_rsp_valid unknown");
-          end
         end
         rsp_held = cl_rsp_valid === 1'b1 && !cl_rsp_ready;
         rsp_held_payload = {cl_rsp_id, cl_rsp_beat, cl_rsp_data};
@@ -419,26 +415,28 @@ module l2_top_tb;
       forget_outstanding();
     end
 
+    // Inputs change shortly after the edge, so that no flop behind a clock gate in the
+    // design can take them on the edge that set them.
     // next request
     if (!request_up && !requests_paused && request_queue.size() > 0) begin
       request_shown = request_queue.pop_front();
       request_up = 1'b1;
     end
     if (request_up) begin
-      cl_req_valid <= 1'b1;
-      cl_req_id    <= request_shown.id;
-      cl_req_write <= request_shown.write;
-      cl_req_addr  <= request_shown.addr;
-      cl_req_wdata <= request_shown.wdata;
-      cl_req_wstrb <= request_shown.wstrb;
+      cl_req_valid <= #(DRIVE_DELAY_NS) 1'b1;
+      cl_req_id    <= #(DRIVE_DELAY_NS) request_shown.id;
+      cl_req_write <= #(DRIVE_DELAY_NS) request_shown.write;
+      cl_req_addr  <= #(DRIVE_DELAY_NS) request_shown.addr;
+      cl_req_wdata <= #(DRIVE_DELAY_NS) request_shown.wdata;
+      cl_req_wstrb <= #(DRIVE_DELAY_NS) request_shown.wstrb;
     end
     else begin
-      cl_req_valid <= 1'b0;
-      cl_req_id    <= random32();
-      cl_req_write <= random32();
-      cl_req_addr  <= {random32(), random32()};
-      cl_req_wdata <= random256();
-      cl_req_wstrb <= random32();
+      cl_req_valid <= #(DRIVE_DELAY_NS) 1'b0;
+      cl_req_id    <= #(DRIVE_DELAY_NS) random32();
+      cl_req_write <= #(DRIVE_DELAY_NS) random32();
+      cl_req_addr  <= #(DRIVE_DELAY_NS) {random32(), random32()};
+      cl_req_wdata <= #(DRIVE_DELAY_NS) random256();
+      cl_req_wstrb <= #(DRIVE_DELAY_NS) random32();
     end
 
     // next snoop
@@ -447,20 +445,20 @@ module l2_top_tb;
       snoop_up = 1'b1;
     end
     if (snoop_up) begin
-      cl_snp_req_valid <= 1'b1;
-      cl_snp_req_id    <= snoop_shown.id;
-      cl_snp_req_addr  <= snoop_shown.line;
-      cl_snp_req_inv   <= snoop_shown.inv;
+      cl_snp_req_valid <= #(DRIVE_DELAY_NS) 1'b1;
+      cl_snp_req_id    <= #(DRIVE_DELAY_NS) snoop_shown.id;
+      cl_snp_req_addr  <= #(DRIVE_DELAY_NS) snoop_shown.line;
+      cl_snp_req_inv   <= #(DRIVE_DELAY_NS) snoop_shown.inv;
     end
     else begin
-      cl_snp_req_valid <= 1'b0;
-      cl_snp_req_id    <= random32();
-      cl_snp_req_addr  <= {random32(), random32()};
-      cl_snp_req_inv   <= random32();
+      cl_snp_req_valid <= #(DRIVE_DELAY_NS) 1'b0;
+      cl_snp_req_id    <= #(DRIVE_DELAY_NS) random32();
+      cl_snp_req_addr  <= #(DRIVE_DELAY_NS) {random32(), random32()};
+      cl_snp_req_inv   <= #(DRIVE_DELAY_NS) random32();
     end
 
-    cl_rsp_ready     <= random_percent(rsp_ready_percent);
-    cl_snp_rsp_ready <= random_percent(snp_rsp_ready_percent);
+    cl_rsp_ready     <= #(DRIVE_DELAY_NS) random_percent(rsp_ready_percent);
+    cl_snp_rsp_ready <= #(DRIVE_DELAY_NS) random_percent(snp_rsp_ready_percent);
   end
 
   initial begin
@@ -478,7 +476,6 @@ module l2_top_tb;
     cl_snp_rsp_ready = 1'b1;
   end
 
-  // ---------------------------------------------------------------------------
   // cluster sequences
 
   task automatic take_read_id(input int core, output logic [5:0] id);
@@ -606,8 +603,11 @@ module l2_top_tb;
     if (calm < 24) begin
       fail($sformatf("ports not quiet after %0d cycles: %0d requests and %0d snoops queued, controller busy %0d",
                      limit, request_queue.size(), snoop_queue.size(), controller_busy));
-      $display("  DEBUG reads %0d acks %0d fill %0d ack %0d wb %0d", u_memory.reads.size(), u_memory.acks.size(), u_memory.fill_shown, u_memory.ack_shown, u_memory.wb_open);
-      foreach (u_memory.reads[i]) $display("  DEBUG read id %h line %h due %0d left %b stale %b now %0d", u_memory.reads[i].id, u_memory.reads[i].line, u_memory.reads[i].due, u_memory.reads[i].left, u_memory.reads[i].stale, u_memory.cycle);
+      foreach (u_memory.reads[index]) begin
+        $display("  controller holds a read with ID %02h of line %09h, beats left %b, due at %0d (now %0d)",
+                 u_memory.reads[index].id, u_memory.reads[index].line, u_memory.reads[index].left,
+                 u_memory.reads[index].due, u_memory.cycle);
+      end
       for (int id = 0; id < 64; id++) begin
         if (read_open[id]) begin
           $display("  read ID %02h of line %09h accepted at cycle %0d is unanswered", id, read_line[id], read_accept[id]);
@@ -625,11 +625,11 @@ module l2_top_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  // ---------------------------------------------------------------------------
   // AHB-Lite master
 
-  int unsigned ahb_low_edges;
-  bit          ahb_error_first;
+  int unsigned ahb_low_edges = 0;
+  bit          ahb_error_first = 1'b0;
+  event        ahb_address_taken;
 
   initial begin
     ahb_hsel   = 1'b0;
@@ -647,6 +647,9 @@ module l2_top_tb;
       fail($sformatf("AHB port in reset with hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
     end
     if (hresetn && ahb_low_edges == 0) begin
+      if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
+        fail("hreadyout or hresp unknown");
+      end
       if (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1 && !ahb_error_first) begin
         fail("ERROR response without its first cycle");
       end
@@ -688,6 +691,9 @@ module l2_top_tb;
       @(negedge hclk);
       waited++;
     end while (!cut && !ready && waited < 2000);
+    if (!cut) begin
+      -> ahb_address_taken;
+    end
     ahb_hsel   = 1'b0;
     ahb_htrans = HTRANS_IDLE;
     ahb_haddr  = random32();
@@ -745,15 +751,27 @@ module l2_top_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
+  // No error event, no count and no dropped fill: what a fault-free run must leave.
+  task automatic expect_empty_log();
+    logic [31:0] value;
+    ahb_read(REG_ERR_EVENT, value);
+    if (value[31]) begin
+      fail($sformatf("ERR_EVENT holds %08h after fault-free traffic", value));
+    end
+    expect_register(REG_DROPPED, '0, 32'hFFFF);
+    for (int index = 0; index < 64; index++) begin
+      expect_register(REG_ERR_COUNT + 4 * index, '0, 32'hFF);
+    end
+  endtask
+
   // scheduler watch
 
   // Polls STATUS and times every range from the last poll before it was seen to the
   // first poll after it was gone, so each figure is an upper bound that includes
   // the lock and the drain. A range followed by the next one with no idle poll in
   // between is charged the whole interval less the configured gap.
-  int unsigned worst_range_cycles;
-  int unsigned ranges_seen;
+  int unsigned worst_range_cycles = 0;
+  int unsigned ranges_seen = 0;
   int          tested_slice [$];
   int          tested_range [$];
   int unsigned sched_gap = 256;
@@ -773,6 +791,7 @@ module l2_top_tb;
     while (ranges_seen < wanted && cycle < limit_cycles) begin
       poll_start = cycle;
       ahb_read(REG_STATUS, status);
+      // range in bits [6:4] above the slice in [3:1]
       key = status[0] ? int'(status[6:1]) : -1;
       if (key != current) begin
         if (current >= 0) begin
@@ -784,9 +803,9 @@ module l2_top_tb;
             worst_range_cycles = length;
           end
           ranges_seen++;
-          tested_slice.push_back(current / 8);
-          tested_range.push_back(current % 8);
-          $display("[%0t] range %0d of slice %0d tested, at most %0d cycles", $time, current % 8, current / 8, length);
+          tested_slice.push_back(current % 8);
+          tested_range.push_back(current / 8);
+          $display("[%0t] range %0d of slice %0d tested, at most %0d cycles", $time, current / 8, current % 8, length);
         end
         idle_between = key < 0;
         if (key >= 0) begin
@@ -814,7 +833,6 @@ module l2_top_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
   // resets
 
   // Both domains from power-up, with a read and a snoop waiting at the ports, so
@@ -856,13 +874,12 @@ module l2_top_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
   // case bookkeeping
 
   string       case_name;
-  int unsigned case_errors;
-  int unsigned cases_passed;
-  int unsigned cases_failed;
+  int unsigned case_errors = 0;
+  int unsigned cases_passed = 0;
+  int unsigned cases_failed = 0;
 
   function automatic int unsigned all_errors();
     return errors + model.errors();
@@ -910,12 +927,10 @@ module l2_top_tb;
     finish_bench();
   end
 
-  // ---------------------------------------------------------------------------
   // production test, the power virus
 
   task automatic run_workload();
     logic [31:0] status;
-    logic [31:0] value;
     int unsigned start;
     int unsigned span;
     int unsigned rate;
@@ -989,7 +1004,6 @@ module l2_top_tb;
     case_end();
   endtask
 
-  // ---------------------------------------------------------------------------
   // streaming read hits
 
   task automatic stream_reads(ref line_t lines[$], input int count, output int unsigned misses);
@@ -1053,14 +1067,16 @@ module l2_top_tb;
     if (misses != 0) begin
       fail($sformatf("%0d of the streamed reads went to memory", misses));
     end
+    expect_empty_log();
     case_end();
   endtask
 
-  // ---------------------------------------------------------------------------
   // scheduler ranges under streaming traffic
 
   task automatic run_schedule();
     line_t       lines[$];
+    line_t       dirty[$];
+    int unsigned acks_before[$];
     int          sets[6] = '{1, 6, 10, 13, 30, 52};
     bit          watching;
     int unsigned beats_before;
@@ -1071,14 +1087,19 @@ module l2_top_tb;
       for (int index = 0; index < 6; index++) begin
         lines.push_back(line_of(slice, sets[index], 25'h0B10 + index));
       end
-      write_full_line(line_of(slice, 3, 25'h0C00), {random256(), random256()});
-      write_request(line_of(slice, 11, 25'h0C01), slice[0], random256(), random32());
+      dirty.push_back(line_of(slice, 3, 25'h0C00));
+      write_full_line(dirty[dirty.size() - 1], {random256(), random256()});
+      dirty.push_back(line_of(slice, 11, 25'h0C01));
+      write_request(dirty[dirty.size() - 1], slice[0], random256(), 32'hF0F0_0FF0);
     end
     foreach (lines[index]) begin
       read_request(lines[index]);
     end
     wait_quiet();
 
+    foreach (dirty[index]) begin
+      acks_before.push_back(acks_of_line(dirty[index]));
+    end
     sched_gap = 100;
     ahb_write(REG_SCHED_GAP, sched_gap);
     ahb_write(REG_CTRL, 32'h1);
@@ -1112,10 +1133,24 @@ module l2_top_tb;
     expect_register(REG_FAIL_HI, '0);
     expect_register(REG_QUAR_LO, '0);
     expect_register(REG_QUAR_HI, '0);
+    expect_empty_log();
+
+    // the drain wrote back the dirty line of every range it tested, and memory holds it
+    foreach (tested_slice[index]) begin
+      foreach (dirty[line]) begin
+        if (dirty[line][2:0] == tested_slice[index] && dirty[line][8:6] == tested_range[index]
+            && acks_of_line(dirty[line]) == acks_before[line]) begin
+          fail($sformatf("dirty line %09h was not written back by the drain of its range", dirty[line]));
+        end
+      end
+    end
+    foreach (dirty[index]) begin
+      read_request(dirty[index]);
+    end
+    wait_quiet();
     case_end();
   endtask
 
-  // ---------------------------------------------------------------------------
   // quarantine by March and by the error threshold
 
   // Reads the lines twice and returns how many reads of the second pass missed.
@@ -1144,6 +1179,7 @@ module l2_top_tb;
 
   task automatic run_quarantine();
     line_t       probe[$];
+    line_t       every_probe[$];
     line_t       set_lines[$];
     bit          resident[8];
     int unsigned misses;
@@ -1166,15 +1202,16 @@ module l2_top_tb;
       resident[index] = misses == 0;
       foreach (set_lines[line]) begin
         write_request(set_lines[line], line[0], random256(), 32'h00FF_F00F);
+        every_probe.push_back(set_lines[line]);
       end
     end
     wait_quiet();
+    acks_before = acks_of_lines(every_probe);
 
     // a stuck cell of way 5 in set 2 of every slice, inside range 0
     for (int index = 0; index < 8; index++) begin
       l2_fault_pkg::add_stuck($sformatf("u_slice%0d.u_data_b2_h1.u_macro", index), 4 * 2 + 1, 7 + index, 1'b1);
     end
-    acks_before = 0;
     sched_gap = 100;
     ahb_write(REG_SCHED_GAP, sched_gap);
     ahb_write(REG_CTRL, 32'h1);
@@ -1197,9 +1234,8 @@ module l2_top_tb;
     else begin
       $display("the first range tested was range %0d of slice %0d, which holds no fault", tested_range[0], slice);
     end
-    acks_before = acks_of_lines(probe);
     wait_cycles(600);
-    evacuated = acks_of_lines(probe) - acks_before;
+    evacuated = acks_of_lines(every_probe) - acks_before;
     ahb_read(REG_FAIL_LO, low);
     ahb_read(REG_FAIL_HI, high);
     $display("MARCH_FAIL %08h_%08h, expected %016h", high, low, expected);
@@ -1237,6 +1273,7 @@ module l2_top_tb;
     int unsigned  events;
     logic [31:0]  value;
     logic [31:0]  count;
+    line_t        poisoned;
 
     case_begin("corrected errors reach the threshold and quarantine their way");
     ahb_write(REG_THRESHOLD, 32'd3);
@@ -1304,6 +1341,38 @@ module l2_top_tb;
     end
     case_end();
 
+    case_begin("an uncorrectable word through the response and write-back spines, threshold off");
+    ahb_write(REG_THRESHOLD, 32'd0);
+    poisoned = line_of(3, 44, 25'h0490);
+    data = {random256(), random256()};
+    data[65:64] = 2'b00;
+    write_full_line(poisoned, data);
+    wait_quiet();
+
+    // bits 0 and 1 of word 1 read 1 in every way of set 44
+    for (int way = 0; way < 8; way++) begin
+      for (int index = 64; index < 66; index++) begin
+        l2_fault_pkg::add_stuck($sformatf("u_slice3.u_data_b0_h%0d.u_macro", way / 4), 4 * 44 + way % 4, index, 1'b1);
+      end
+    end
+    model.poison_word(poisoned, 1);
+    for (int pass = 0; pass < 4; pass++) begin
+      read_request(poisoned);
+      wait_quiet();
+    end
+    expect_snoop(poisoned, 1'b0, 1'b1, 1'b1, "Dirty line with a bad word, clean");
+    ahb_read(REG_ERR_EVENT, value);
+    if (!value[31] || value[18:16] != 3'd3 || value[14:12] != 3'd3 || value[5:0] != 6'd44) begin
+      fail($sformatf("ERR_EVENT %08h, expected data uncorrectable in slice 3 set 44", value));
+    end
+    expect_register(REG_QUAR_LO, 32'h1 << 18);
+    expect_register(REG_QUAR_HI, '0);
+    l2_fault_pkg::clear_faults();
+    expect_snoop(poisoned, 1'b1, 1'b1, 1'b0, "cleaned line, invalidate");
+    read_request(poisoned);
+    wait_quiet();
+    case_end();
+
     case_begin("clearing the error log and setting quarantine bits by hand");
     ahb_write(REG_CTRL, 32'h4);
     expect_register(REG_ERR_COUNT + 4 * 18, '0, 32'hFF);
@@ -1324,7 +1393,6 @@ module l2_top_tb;
     case_end();
   endtask
 
-  // ---------------------------------------------------------------------------
   // resets of one domain alone
 
   task automatic run_core_reset();
@@ -1349,6 +1417,13 @@ module l2_top_tb;
     wait_quiet();
 
     // traffic that crosses the reset: two fills, a write-back, a posted write
+    fill_latency_min = 60;
+    fill_latency_max = 60;
+    reads_before = mem_reads;
+    read_request(line_of(3, 3, 25'h0010), 1);
+    while (mem_reads == reads_before) begin
+      @(posedge clk);
+    end
     fill_latency_min = 300;
     fill_latency_max = 310;
     ack_latency_min = 250;
@@ -1377,10 +1452,20 @@ module l2_top_tb;
     ack_latency_min = 6;
     ack_latency_max = 30;
 
-    #(clk_period_ns * 0.37);
-    rst_n = 1'b0;
-    reset_start = cycle;
-    wait_cycles(3);
+    // the reset arrives while an AHB read is pending in the crossing
+    fork
+      begin
+        ahb_transfer(1'b0, REG_ID, 3'd2, '0, value, error, cut);
+      end
+      begin
+        @(ahb_address_taken);
+        rst_n = 1'b0;
+        reset_start = cycle;
+      end
+    join
+    if (!error || value !== '0) begin
+      fail($sformatf("AHB read pending in the crossing at core reset ended with error %0b and data %08h", error, value));
+    end
 
     // registers answer ERROR while the core domain is in reset
     ahb_transfer(1'b1, REG_SCHED_GAP, 3'd2, 32'd5, value, error, cut);
@@ -1395,9 +1480,10 @@ module l2_top_tb;
       @(posedge clk);
     end
 
-    // a miss to the same slice waits at the port for the first cycle after reset
+    // a miss to the same slice and a snoop wait at the ports for the first cycle after reset
     after = line_of(2, 3, 25'h0021);
     read_request(after, 0);
+    snoop_request(line_of(2, 5, 25'h0022), 1'b1, snoop_id);
     #(clk_period_ns * 0.41);
     rst_n = 1'b1;
     check_first_accept();
@@ -1410,8 +1496,9 @@ module l2_top_tb;
     wait_quiet(5000);
     expect_register(REG_SCHED_GAP, 32'd256);
     $display("stale fill beats %0d, after the reset had ended %0d", stale_fill_beats, stale_beats_after_release);
-    if (stale_beats_after_release != 4) begin
-      fail($sformatf("%0d stale fill beats came after the reset, the test needs 4", stale_beats_after_release));
+    if (stale_beats_after_release == 0 || stale_beats_after_release >= stale_fill_beats) begin
+      fail($sformatf("%0d of %0d stale fill beats came after the reset, the test needs some in it and some after",
+                     stale_beats_after_release, stale_fill_beats));
     end
     ahb_read(REG_DROPPED, value);
     $display("DROPPED_FILLS %0d", value);
@@ -1424,8 +1511,10 @@ module l2_top_tb;
       ahb_read(REG_ERR_EVENT, value);
       if (value[31]) begin
         events++;
-        if (value[18:16] != 3'd5 || value[14:12] != 3'd2) begin
-          fail($sformatf("ERR_EVENT %08h, expected a dropped fill of slice 2", value));
+        // the partial write to slice 1 fetched its line too
+        if (value[18:16] != 3'd5 || (value[14:12] != 3'd2 && value[14:12] != 3'd1) || value[10:8] != 3'd0
+            || value[5:0] != 6'd0) begin
+          fail($sformatf("ERR_EVENT %08h, expected a dropped fill of slice 1 or 2 with way and set 0", value));
         end
       end
     end
@@ -1438,6 +1527,23 @@ module l2_top_tb;
     read_request(first);
     read_request(lost);
     wait_quiet();
+
+    // every credit granted after the reset can be used at once
+    fill_latency_min = 150;
+    fill_latency_max = 160;
+    most_reads_in_flight = 0;
+    for (int slice = 0; slice < 8; slice++) begin
+      read_request(line_of(slice, 50, 25'h0030));
+      read_request(line_of(slice, 51, 25'h0031));
+    end
+    wait_quiet();
+    fill_latency_min = 10;
+    fill_latency_max = 40;
+    $display("at most %0d reads in flight with %0d read credits", most_reads_in_flight, read_credits);
+    if (most_reads_in_flight != read_credits) begin
+      fail($sformatf("at most %0d reads were in flight after the reset, with %0d credits granted",
+                     most_reads_in_flight, read_credits));
+    end
     case_end();
   endtask
 
@@ -1529,7 +1635,10 @@ module l2_top_tb;
         hresetn = 1'b1;
         beats_in_reset = beats_total - beats_before;
 
-        // first cycle after the reset
+        // The port leaves reset on the second rising edge after hresetn, and the first
+        // transfer starts in the cycle that follows it.
+        @(posedge hclk);
+        @(posedge hclk);
         ahb_transfer(1'b0, REG_SCHED_GAP, 3'd2, '0, value, error, cut);
         if (error || cut || value !== 32'h1234) begin
           fail($sformatf("first AHB read after the AHB reset: error %0b, data %08h, expected 00001234", error, value));
@@ -1555,7 +1664,6 @@ module l2_top_tb;
     case_end();
   endtask
 
-  // ---------------------------------------------------------------------------
   // ordering
 
   task automatic run_order();
@@ -1627,7 +1735,6 @@ module l2_top_tb;
     case_end();
   endtask
 
-  // ---------------------------------------------------------------------------
   // snoops
 
   task automatic expect_snoop(input line_t line, input bit inv, input bit hit, input bit dirty, input string what);
@@ -1707,7 +1814,6 @@ module l2_top_tb;
     case_end();
   endtask
 
-  // ---------------------------------------------------------------------------
   // random traffic
 
   task automatic run_random(input int seed);
@@ -1727,9 +1833,19 @@ module l2_top_tb;
     fill_latency_max = 60;
     ack_latency_min = 2;
     ack_latency_max = 40;
+    // With the scheduler on, slice 0 gets lines in the first four ranges, which it tests in turn.
     for (int slice = 0; slice < 8; slice++) begin
       int set;
-      set = scheduling ? (slice % 2) * 4 + 2 : (seed * 7 + slice * 5) % 63;
+      set = (seed * 7 + slice * 5) % 63;
+      if (scheduling && slice == 0) begin
+        for (int range = 0; range < 4; range++) begin
+          for (int tag = 0; tag < 6; tag++) begin
+            pool.push_back(line_of(slice, 8 * range + 2, tag));
+            pool.push_back(line_of(slice, 8 * range + 3, 25'h1000 + tag));
+          end
+        end
+        continue;
+      end
       for (int tag = 0; tag < 11; tag++) begin
         pool.push_back(line_of(slice, set, tag));
         pool.push_back(line_of(slice, set + 1, 25'h1000 + tag));
@@ -1778,12 +1894,12 @@ module l2_top_tb;
       expect_register(REG_QUAR_LO, '0);
       expect_register(REG_QUAR_HI, '0);
     end
+    expect_empty_log();
     rsp_ready_percent = 100;
     snp_rsp_ready_percent = 100;
     case_end();
   endtask
 
-  // ---------------------------------------------------------------------------
   // run selection
 
   initial begin
@@ -1792,10 +1908,13 @@ module l2_top_tb;
     model = new(64'h0000_4C32_0001);
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("read_credits=%d", read_credits));
+    void'($value$plusargs("wb_credits=%d", wb_credits));
     seed_random(seed);
     test = "workload";
     void'($value$plusargs("test=%s", test));
-    $display("l2_top_tb: test %s seed %0d clk %0.3f ns hclk %0.3f ns", test, seed, clk_period_ns, hclk_period_ns);
+    $display("l2_top_tb: test %s seed %0d clk %0.3f ns hclk %0.3f ns, credits %0d read and %0d write-back", test, seed,
+             clk_period_ns, hclk_period_ns, read_credits, wb_credits);
 
     power_up();
     wait_quiet();

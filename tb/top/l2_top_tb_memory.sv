@@ -1,12 +1,10 @@
 // Memory controller model for the top testbench
 
-// Reads are answered after a random latency, beat by beat in any order and
-// interleaved between reads, with the data that memory held when the read
-// arrived. A write-back is committed when its second beat arrives and
-// acknowledged later. Credits are counted on both sides, so a read or a
-// write-back without a credit is an error. After a core reset the model keeps
-// serving what it had received before it, and grants credits again only once
-// that traffic has finished, as the controller on the chip does.
+// Reads are answered after a random latency, beat by beat in any order and mixed
+// with other reads, with the data that memory held when the read arrived. A
+// write-back is committed when its second beat arrives and acknowledged later.
+// After a core reset we keep serving what came before it, and grant credits again
+// only once that traffic has finished, as the controller on the chip does.
 module l2_top_tb_memory (
   input  logic         clk,
   input  logic         rst_n,
@@ -51,27 +49,28 @@ module l2_top_tb_memory (
   ack_entry_t  acks[$];
 
   // beat and acknowledgement on the wires now
-  bit          fill_shown;
-  read_entry_t fill_entry;
-  bit          fill_last;
-  bit          ack_shown;
-  ack_entry_t  ack_entry;
+  bit          fill_shown = 1'b0;
+  read_entry_t fill_entry = '0;
+  bit          fill_last = 1'b0;
+  bit          ack_shown = 1'b0;
+  ack_entry_t  ack_entry = '0;
 
-  int unsigned cycle;
-  int unsigned low_edges;
-  int unsigned high_edges;
+  int unsigned cycle = 0;
+  int unsigned low_edges = 0;
+  int unsigned high_edges = 0;
   bit          restarting = 1'b1;
-  int unsigned read_credit_owed;
-  int unsigned wb_credit_owed;
-  int          l2_read_credits;
-  int          l2_wb_credits;
+  bit          reset_applied = 1'b0;
+  int unsigned read_credit_owed = 0;
+  int unsigned wb_credit_owed = 0;
+  int          l2_read_credits = 0;
+  int          l2_wb_credits = 0;
 
   // write-back in progress
-  bit           wb_open;
-  logic [5:0]   wb_id;
-  logic [33:0]  wb_line;
-  logic [255:0] wb_low;
-  logic [3:0]   wb_poison_low;
+  bit           wb_open = 1'b0;
+  logic [5:0]   wb_id = '0;
+  logic [33:0]  wb_line = '0;
+  logic [255:0] wb_low = '0;
+  logic [3:0]   wb_poison_low = '0;
 
   initial begin
     mem_rd_credit  = 1'b0;
@@ -186,14 +185,15 @@ module l2_top_tb_memory (
     int          ready[$];
     int          pick;
     bit          beat;
+    int unsigned in_flight;
     cycle++;
     ready.delete();
 
-    // transfers on this edge
-    if (mem_rd_valid === 1'b1) begin
+    // transfers on this edge, once the first reset has acted
+    if (mem_rd_valid === 1'b1 && reset_applied) begin
       take_read();
     end
-    if (mem_wb_valid === 1'b1) begin
+    if (mem_wb_valid === 1'b1 && reset_applied) begin
       take_write_back();
     end
     else if (wb_open) begin
@@ -231,6 +231,7 @@ module l2_top_tb_memory (
     if (!rst_n) begin
       low_edges++;
       high_edges = 0;
+      reset_applied |= low_edges >= 3;
       if (low_edges == 1) begin
         enter_reset();
       end
@@ -248,12 +249,10 @@ module l2_top_tb_memory (
     end
 
     // next fill beat
-    mem_fill_valid <= 1'b0;
-    if (!fills_held) begin
-      foreach (reads[index]) begin
-        if (reads[index].due <= cycle) begin
-          ready.push_back(index);
-        end
+    mem_fill_valid <= #(DRIVE_DELAY_NS) 1'b0;
+    foreach (reads[index]) begin
+      if (reads[index].due <= cycle) begin
+        ready.push_back(index);
       end
     end
     if (ready.size() > 0) begin
@@ -271,34 +270,41 @@ module l2_top_tb_memory (
       if (fill_last) begin
         reads.delete(pick);
       end
-      mem_fill_valid <= 1'b1;
-      mem_fill_id    <= fill_entry.id;
-      mem_fill_beat  <= beat;
-      mem_fill_data  <= fill_entry.data[256*beat +: 256];
+      mem_fill_valid <= #(DRIVE_DELAY_NS) 1'b1;
+      mem_fill_id    <= #(DRIVE_DELAY_NS) fill_entry.id;
+      mem_fill_beat  <= #(DRIVE_DELAY_NS) beat;
+      mem_fill_data  <= #(DRIVE_DELAY_NS) fill_entry.data[256*beat +: 256];
     end
 
     // next acknowledgement
-    mem_wb_ack <= 1'b0;
+    mem_wb_ack <= #(DRIVE_DELAY_NS) 1'b0;
     if (acks.size() > 0 && acks[0].due <= cycle) begin
       ack_shown = 1'b1;
       ack_entry = acks.pop_front();
-      mem_wb_ack    <= 1'b1;
-      mem_wb_ack_id <= ack_entry.id;
+      mem_wb_ack    <= #(DRIVE_DELAY_NS) 1'b1;
+      mem_wb_ack_id <= #(DRIVE_DELAY_NS) ack_entry.id;
     end
 
     // credits, one of each kind a cycle
-    mem_rd_credit <= 1'b0;
-    mem_wb_credit <= 1'b0;
+    mem_rd_credit <= #(DRIVE_DELAY_NS) 1'b0;
+    mem_wb_credit <= #(DRIVE_DELAY_NS) 1'b0;
     if (read_credit_owed > 0) begin
       read_credit_owed--;
-      mem_rd_credit <= 1'b1;
+      mem_rd_credit <= #(DRIVE_DELAY_NS) 1'b1;
     end
     if (wb_credit_owed > 0) begin
       wb_credit_owed--;
-      mem_wb_credit <= 1'b1;
+      mem_wb_credit <= #(DRIVE_DELAY_NS) 1'b1;
     end
 
     controller_busy = reads.size() + acks.size() + fill_shown + ack_shown + wb_open;
+    in_flight = 0;
+    foreach (reads[index]) begin
+      in_flight += !reads[index].stale;
+    end
+    if (in_flight > most_reads_in_flight) begin
+      most_reads_in_flight = in_flight;
+    end
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// State shared by the top testbench and its memory controller model
+// Settings, counts and the reference model, common to the top testbench and its controller model
 
 package l2_top_tb_pkg;
 
@@ -7,6 +7,9 @@ package l2_top_tb_pkg;
   // scoreboard
   l2_ref_pkg::l2_ref_model model;
 
+  // inputs of the design change this long after the rising edge of clk
+  localparam real DRIVE_DELAY_NS = 0.1;
+
   // memory controller settings, changed by the test sequences
   int unsigned fill_latency_min = 10;
   int unsigned fill_latency_max = 40;
@@ -14,20 +17,20 @@ package l2_top_tb_pkg;
   int unsigned ack_latency_max  = 30;
   int unsigned read_credits     = 8;
   int unsigned wb_credits       = 4;
-  bit          fills_held       = 1'b0;
 
   // memory controller state and counts
-  int unsigned controller_busy;
-  int unsigned mem_reads;
-  int unsigned mem_write_backs;
-  int unsigned stale_fill_beats;
-  int unsigned stale_beats_after_release;
-  int unsigned credit_grants;
+  int unsigned controller_busy = 0;
+  int unsigned mem_reads = 0;
+  int unsigned mem_write_backs = 0;
+  int unsigned stale_fill_beats = 0;
+  int unsigned stale_beats_after_release = 0;
+  int unsigned credit_grants = 0;
+  int unsigned most_reads_in_flight = 0;
   int unsigned reads_of [line_t];
   int unsigned acks_of [line_t];
 
   // bench-wide error count
-  int unsigned errors;
+  int unsigned errors = 0;
 
   function automatic void fail(string text);
     errors++;
