@@ -146,10 +146,11 @@ The top
 Unit                         Job
 ============================ ===============================================================
 Request spine                requests and snoops from the north ports to the slice chosen by
-                             address bits [8:6], as two chains from the middle of the north
-                             band, a register stage every two slices
+                             address bits [8:6], one bus a half from the middle of the north
+                             band to a two-entry delivery stage at the quarter point
 Response spine               responses and snoop responses of eight slices, round robin by
-                             line, one beat a cycle to the port
+                             line, through a skid stage a half and one at the port, one beat
+                             a cycle
 Fill and write-back spine    read requests and write-backs toward the controller, fills and
                              acknowledgements back by ID, the controller's credits
 Test scheduler               one 8-set range at a time: lock, drain, March, reinitialize,
@@ -160,9 +161,15 @@ AHB-Lite port                registers in the core domain behind a request and
                              acknowledge handshake from ``hclk``
 ============================ ===============================================================
 
-Eight separate buses cannot cross the middle of the bands, so each spine is a chain
-along the row, one bus a direction in each half. About 800 wires then cross the north
-band and 650 the south band.
+Eight separate buses cannot cross the middle of the bands, so each spine is one bus a
+direction in each half of the row. Every path between a port and a slice passes a
+register in the top: the request and response stages sit at the quarter points (the
+channels between slices 1 and 2 and between 5 and 6), so no stage drives more than
+about 220 um of band, and commands, the quarantine mask and error events are
+registered on their way. Each stage holds two entries, and each entry offers its item to
+its own slice, so a slice that does not take a request holds up the others only once
+both entries of its half are full. The fill and write-back spine keeps two read slots
+and one write-back line for each slice, and lends each slice credits for those slots.
 
 Floorplan
 ---------
