@@ -20,6 +20,7 @@
     "rtl/common/l2_tag_match.sv",
     "rtl/slice/l2_slice.sv",
     "rtl/slice/l2_slice_beat_decode.sv",
+    "rtl/slice/l2_slice_beat_syndrome.sv",
     "rtl/slice/l2_slice_compare.sv",
     "rtl/slice/l2_slice_event_queue.sv",
     "rtl/slice/l2_slice_line_encode.sv",
@@ -28,8 +29,18 @@
     "rtl/slice/l2_slice_wait_queue.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.938, "target_ns": 0.938}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.938,
+      "target_ns": 0.938
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "l2_slice_tb",
     "files": [
@@ -68,7 +79,15 @@
     "fakeregfile_64x64"
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/l2_slice/setup.tcl", "sdc": ["constraints/l2_slice.func.sdc"]},
+  "flow": {
+    "config": "flow/l2_slice/setup.tcl",
+    "sdc": [
+      "constraints/l2_slice.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -20,6 +20,7 @@
     "rtl/common/l2_tag_match.sv",
     "rtl/slice/l2_slice.sv",
     "rtl/slice/l2_slice_beat_decode.sv",
+    "rtl/slice/l2_slice_beat_syndrome.sv",
     "rtl/slice/l2_slice_compare.sv",
     "rtl/slice/l2_slice_event_queue.sv",
     "rtl/slice/l2_slice_line_encode.sv",

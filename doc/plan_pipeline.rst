@@ -5,9 +5,18 @@ Every access to a slice's macros goes through one pipeline that issues at most o
 operation a cycle. An operation reads the tag and state rows of its set on the edge
 that issues it, compares on the next edge, and touches the data and check macros on
 the edge after that. Everything that changes a line buffer's identity or state is
-registered on the compare edge, so operations see each other's effects in issue order.
-This document is the specification of that pipeline, and the stalls and bypasses it
-lists are the only ones in the RTL.
+decided at compare, registered on the compare edge and written into the buffer one
+edge later, and the operations in between see the change through a bypass, so
+operations see each other's effects in issue order. This document is the
+specification of that pipeline, and the stalls and bypasses it lists are the only ones
+in the RTL.
+
+The slice has ``LINE_BUFFERS`` line buffers, 2 by default and 2 to 6 allowed. The last
+one is reserved for write-backs, so the default leaves a single buffer for fills and
+posted writes. A read never waits for that buffer at issue: a hit needs none, and a miss
+that finds no free buffer waits in the wait queue until one is free, so hits go on under
+a miss. Two buffers give 37,313 cells after synthesis against 45,544 for four, which is
+why two are the default.
 
 Placement
 ---------
@@ -17,8 +26,9 @@ Unit                           Place   Contents
 ============================== ======= ==============================================
 request pipeline               north   accept registers, arbiter, compare, wait queue
 tag and state macros           north   ``u_tag``, ``u_state``
-response and correction        north   read registers, 8 SEC-DED decoders, response
-                                       queue, snoop response queue, error events
+response and correction        north   read registers, syndromes and correction of
+                                       8 words, response queue, snoop response
+                                       queue, error events
 data and check macros          column  ``u_check_h0/h1`` north, banks 0 and 1, then 2
                                        and 3 toward the south
 line buffers                   south   line data, byte masks, poison, check encoders
@@ -38,24 +48,40 @@ E is edge 1 of the read-hit table in the design plan (section *The slice*).
 ====== ========= ======= =================================================================
 Edge   Stage     Place   Work
 ====== ========= ======= =================================================================
-E-1    accept    north   request into its accept register, ``cl_req_ready`` falls
+E-1    accept    north   request into its accept register
 E      issue     north   arbiter picks the operation, tag and state macros read (or
                          written, for March and the init walk)
 E+1    compare   north   request tag encoded while the macros deliver, tag compare and
-                         ECC, state parity, victim, line-buffer match, decisions and
-                         buffer changes registered
-E+2    data      column  data and check macros read or written, new state row and tag
-                         row built, state row written
-E+3    return    north   beat 0 (banks 0 and 1) registered at the north end, beat 1
-                         (banks 2 and 3) registered in the middle of the column, tag row
-                         written
+                         ECC, state parity, victim, line-buffer match, check bits of an
+                         installed line, decisions and buffer changes registered
+E+2    data      column  buffer changes written, data and check macros read or written,
+                         new state row and tag row built, state row written
+E+3    return    north   beat 0 (banks 0 and 1) and its syndromes registered at the north
+                         end, beat 1 (banks 2 and 3) registered in the middle of the
+                         column, tag row written
 E+4    correct 0 north   beat 0 corrected into the response queue or the return
-                         register, beat 1 registered at the north end
+                         register, beat 1 and its syndromes registered at the north end
 E+5    correct 1 north   beat 1 corrected, beat 0 transferred at the port
 E+6              port    beat 1 transferred
 ====== ========= ======= =================================================================
 
 A line from a data read reaches its line buffer at E+5 (beat 0) and E+6 (beat 1).
+
+The syndromes of a beat are computed one edge before its correction, beat 0 from the
+macro outputs and beat 1 from its register in the middle of the column, and a beat
+taken raw from a line buffer gets zero syndromes. The correction stage then only
+decodes the syndromes and flips the data bits, so a corrected word passes one flip and
+one XOR before the response queue entry.
+
+Every input of the slice except the cluster request and snoop channels, which go
+straight into their accept registers, is registered at the pin before any logic uses
+it: ``mem_fill_*``, ``mem_wb_ack``, ``mem_wb_ack_id``, ``mem_rd_credit``,
+``mem_wb_credit``, ``ctl_qmask`` and ``ctl_cmd_*``. Fills, acknowledgements and
+credits therefore act one edge after they arrive, and a quarantine mask one edge after
+it changes. Every output is driven from a register. ``cl_rsp_ready`` and
+``cl_snp_rsp_ready`` are the exception on the input side: each pops the head of its
+queue on the edge it is sampled, because a registered copy would either repeat the
+head or cost a cycle per beat.
 
 Operations
 ----------
@@ -65,7 +91,9 @@ Operation          E+1 compare            E+2 data                  Later
 ================== ====================== ========================= ======================
 read, hit          hit way, LRU update    data read, state written  beats at E+5, E+6
 read, miss         claimed buffer to      none                      read request, fill,
-                   FETCH with the read                              then install
+                   FETCH with the read,                             then install
+                   or into the wait queue
+                   without one
 posted write       merge into the line's  bytes and mask into the   commit
                    buffer or take the     buffer
                    claimed one (GATHER),
@@ -83,7 +111,7 @@ victim             buffer loading         state Invalid             WB buffer at
                                                                     the install again
 victim write-back  (no slot)                                        credit, two beats,
                                                                     acknowledgement
-snoop              hit and state          Dirty: data read, state   response at E+1 or
+snoop              hit and state          Dirty: data read, state   response at E+2 or
                                           Clean or Invalid          after the ack
 drain step         way's line, state      Dirty: data read, state   as a victim
                                           Invalid
@@ -95,9 +123,11 @@ corrected tag      corrected row          none                      tag row at E
 ================== ====================== ========================= ======================
 
 A posted write uses a slot although it reads no macro, so that its buffer change is
-ordered against every other operation on the compare edge. Its bytes and byte mask land
-one edge later, which is still before any operation issued after it reads the buffer,
-and they win over fill and array bytes arriving on the same edge.
+ordered against every other operation on the compare edge. Its bytes and byte mask are
+registered with the compare and land one edge later, together with the claim of its
+buffer, which is still before any operation issued after it reads the buffer, and they
+win over fill and array bytes arriving on the same edge. A snoop answered at compare
+enters the snoop response queue one edge later.
 
 An operation whose set is under test reads nothing at E. It is a forced miss with no
 check, no event, no tag write and no allocation.
@@ -130,9 +160,13 @@ read, new or from the queue
   * Room in the wait queue, for a new read.
 
 posted write
-  * A free buffer other than the reserved one.
+  * A free buffer other than the reserved one, or a posted write with a strobe set to
+    the same line in the slot before, whose buffer it then merges into.
   * No older read or snoop of its line in the wait queue, at the compare stage, as a
-    buffer's owner read, or in the snoop accept register.
+    buffer's owner read, or in the snoop accept register. All but the compare stage
+    are checked one edge ahead for the request held after that edge, and a read or
+    snoop at compare on that edge counts as waiting, so a write can wait one slot
+    longer than it must.
 
 snoop
   * Room in the wait queue for a new snoop, counting the fifth entry, which reads never
@@ -144,6 +178,13 @@ install or full commit
   * A free buffer of any kind, for the victim.
   * No install or corrected-tag write-back issued in the slot before.
   * With an owner read, the response rules of a read.
+
+every commit or install
+  * No commit or install of the same buffer at compare in the slot before, nor its
+    buffer change still waiting to be written.
+  * No posted write to the buffer's line in the slot before. The check bits of the line
+    are computed at compare from the buffer, so the bytes of that write, which land one
+    edge after its compare, would be missed.
 
 corrected-tag write-back
   * No install or corrected-tag write-back issued in the slot before.
@@ -175,11 +216,32 @@ never issue back to back, a read waits at most one slot for this. While a range 
 test the write falls on a March slot, so the other slots are never blocked, and a March
 step that needs the tag macro waits instead.
 
-The request in the accept register holds ``cl_req_ready`` low until it issues, so
-requests are accepted at most every second cycle and a read issues on the edge after
-its acceptance unless a March slot, a tag write or a missing resource is in the way.
-``cl_req_ready``, ``cl_snp_req_ready`` and ``ctl_cmd_ready`` are low during reset and the
-init walk, and ``cl_req_ready`` is low during PRODTEST.
+The request accept register holds one request. ``cl_req_ready`` is a register, and
+it is raised for the next cycle when all of these hold after the edge:
+
+* the accept register is empty, or it holds a posted write that is sure to issue on
+  the next edge,
+* the wait queue, with the pushes and reservations already under way, keeps room for
+  two more reads,
+* no install or corrected-tag write-back issues on this edge, so that the slot in
+  which a new read would issue carries no tag write behind a slot with a response,
+* no PRODTEST command is active or being taken.
+
+That a held request will issue on the next edge is predicted from the state before the
+edge, with every condition of *Arbitration* taken at least as strictly as the arbiter
+takes it one edge later (an assertion in the RTL checks that it does). A read is never
+predicted to issue right after another response, so after a read is accepted
+``cl_req_ready`` is low for one cycle and reads are accepted at most every second cycle,
+which still fills both response cycles. Posted writes to one line, or to lines with
+free buffers, are accepted back to back. A read accepted while ``cl_req_ready`` is high
+issues on the edge after its acceptance, or one edge later behind a March slot, a tag
+write or the response of the slot before, so while ``cl_rsp_ready`` stays high a hit's
+first beat leaves at most eight edges after its acceptance. ``cl_req_ready``, ``cl_snp_req_ready`` and
+``ctl_cmd_ready`` are low during reset and the init walk.
+
+A command is taken one edge after its transfer, from the registered pins. For that
+reason ``ctl_cmd_ready`` is high at most every second cycle and low from the edge after
+a transfer until the command ends.
 
 Bypasses
 --------
@@ -198,8 +260,31 @@ tag       new row of the op one slot ahead   it writes the tag and has the same 
 tag       new row of the op two slots ahead  as above, and the nearer op does not
 ========= ================================== =========================================
 
+The selects of these bypasses are registered on the issue edge, from the decisions of
+the two operations ahead and the sets they compare.
+
 March and the init walk write their own rows at E and need no bypass, because no other
 operation reads a set under test or runs during the walk.
+
+A line buffer change decided at compare on edge E+1 is written on edge E+2. Between
+these edges the next operation is at compare and the arbiter picks the one after it, and
+both see every buffer with the waiting change applied:
+
+============================= ==================================================
+Field                         Seen as
+============================= ==================================================
+state (claim or commit)       the new state
+line (claim)                  the new line, which for a victim or a drain step
+                              is read from the corrected tag row in the data stage
+owner read (claim or answer)  set by a claim, cleared by an answered commit
+pin (claim or commit)         cleared by a claim or by a commit to FREE, set by a
+                              commit that pins
+============================= ==================================================
+
+The other fields (mask, Dirty flag, poison, snoop owner, read and fill progress, gather
+timer) are only read by logic that cannot act on the buffer before the change is
+written, because a claimed buffer still reads FREE in its registers and a committed
+one is blocked for a slot.
 
 Line buffers
 ------------
@@ -240,18 +325,22 @@ pinned way is no victim, and snoops, drain steps and evacuation steps to the lin
 because the line still matches the buffer.
 
 The compare stage matches the operation's line against every busy buffer. Because
-every buffer change of an earlier operation is registered by then, the match covers
-misses and victims still in the pipeline. A read or snoop that matches goes into the wait
-queue with the buffer's index, and a GATHER buffer it waits for commits at once. A new
-snoop that matches no buffer but finds an older read or snoop of its line in the wait
-queue goes in behind it. A read that misses goes in behind as well when the queue holds a
-read or snoop of its line, or when an older snoop of its line sits in the snoop accept
-register, so that a later read never allocates a line ahead of an older snoop. A read that
-hits goes ahead, since it changes nothing that the snoop sees. To tell older from younger,
-every wait-queue entry and the operation at compare carry a bit that says whether they
-were accepted ahead of the snoop in the snoop accept register, and the bit is set for all
-of them when a snoop is accepted. A read that misses with no claimed buffer waits for any free buffer. A
-drain or evacuation step that matches is issued again. A posted write merges into a
+every buffer change of an earlier operation is registered by then and seen through the
+bypass, the match covers misses and victims still in the pipeline. A request joins a
+queue only here, in issue order, never at acceptance. A read or snoop that matches goes
+into the wait queue with the buffer's index, and a GATHER buffer it waits for commits at
+once. A new snoop that matches no buffer but finds an older read or snoop of its line in
+the wait queue goes in behind it. A new read that misses goes in behind as well when the
+queue holds a read or snoop of its line, or when an older snoop of its line sits in the
+snoop accept register, so that a later read never allocates a line ahead of an older
+snoop. A read that hits goes ahead, since it changes nothing that the snoop sees. To tell
+older from younger, every wait-queue entry and the operation at compare carry a bit that
+says whether they were accepted ahead of the snoop in the snoop accept register, and the
+bit is set for all of them when a snoop is accepted. The two accept registers keep one
+more such bit between them, which says whether the snoop was loaded first (the request
+wins when both are loaded on one edge), so that a request and a snoop to one line never
+wait for each other. A read that misses with no claimed buffer waits for any free buffer.
+A drain or evacuation step that matches is issued again. A posted write merges into a
 matching buffer in GATHER, FETCH, READY or MERGE, and otherwise takes its claimed buffer,
 so a line has at most one buffer that takes writes. A commit or install whose line
 matches another buffer in a write-back state is issued again later, which keeps a
@@ -262,7 +351,10 @@ for a read that waits for any buffer, when one is free), and no older entry for 
 line waits. Both conditions are registered, so an entry becomes eligible one cycle after
 they hold. It then issues again as a new operation but keeps its place, so younger
 entries of its line stay blocked. Its compare either gives it a new buffer to wait for or
-marks it gone, and a gone entry leaves on the next edge.
+marks it gone, and a gone entry leaves on the next edge. The rules above that send a new
+read or snoop behind the queue's entries of its line do not apply to an entry issued
+again, which is the oldest of its line in the queue, so it never goes back behind
+younger requests to its line.
 
 A buffer in WB_ACK is freed by ``mem_wb_ack``. A snoop's response is queued on that
 edge, with hit and dirty set.
@@ -303,5 +395,6 @@ lowest way with a double error, else the lowest with a single error) and one sta
 (the lowest way with a parity error, else the LRU parity), both at E+2, one data event at
 E+6 for the line (uncorrectable over corrected), and one dropped fill. They enter a queue of four in that
 order, events that find it full are lost, and the queue presents one event a cycle on
-``ctl_err_*``. A lookup with a single tag error records its set for the corrected-tag
-write-back unless one is already waiting.
+``ctl_err_*``. A lookup with a single tag error that does not write its tag row
+records its set for the corrected-tag write-back on the edge after its compare, unless
+one is already waiting.

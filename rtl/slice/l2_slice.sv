@@ -3,15 +3,16 @@
 // One pipeline issues an operation a cycle: cluster requests, snoops, line-buffer
 // commits and installs, drain and evacuation steps, March steps and corrected-tag
 // write-backs. Tag and state rows are read at issue and compared on the next edge,
-// and the data and check macros are accessed on the edge after that, with bypasses
-// of the rows written by the two operations ahead. Line buffers at the south end
-// gather posted writes, wait for fills and hold write-backs; a read or snoop that
-// meets a busy buffer waits in a small queue instead of the pipeline.
+// with bypasses of the rows that the two operations ahead have not written yet, and
+// the data and check macros are accessed on the edge after that. Line buffers at
+// the south end gather posted writes, wait for fills and hold write-backs. The
+// compare's changes to them are written one edge later and bypassed until then, and
+// a read or snoop that meets a busy buffer waits in a small queue, not the pipeline.
 
 module l2_slice
   import l2_pkg::*;
 #(
-  parameter int LINE_BUFFERS = 4
+  parameter int LINE_BUFFERS = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -148,6 +149,7 @@ module l2_slice
     logic [31:0]  tag_code;
     logic         data_en;
     logic         data_we;
+    logic [63:0]  write_check;
     index_t       buffer;
     logic         from_buffer;
     logic         response;
@@ -166,7 +168,6 @@ module l2_slice
     logic [7:0]   march_row;
     logic [5:0]   set;
     logic [2:0]   way;
-    logic         state_we;
     logic [31:0]  state_row;
     logic         tag_we;
     logic [255:0] tag_row;
@@ -186,7 +187,6 @@ module l2_slice
     logic       valid;
     logic       response;
     logic       test;
-    logic       raw;
     logic [5:0] id;
     logic       to_buffer;
     index_t     target;
@@ -202,6 +202,12 @@ module l2_slice
   logic                    init_done;
   logic [5:0]              init_set;
 
+  logic                    cmd_valid_in;
+  logic                    cmd_ready_in;
+  logic [2:0]              cmd_op_in;
+  logic [2:0]              cmd_range_in;
+  logic [2:0]              cmd_way_in;
+  logic                    cmd_accept;
   logic                    cmd_active;
   logic [2:0]              cmd_op;
   logic [2:0]              cmd_range;
@@ -274,10 +280,9 @@ module l2_slice
   logic                    s1_march_value;
   logic [7:0]              s1_march_row;
   logic                    s1_march_tagstate;
-  logic                    s1_same_ahead;
   logic                    s1_again;
   logic                    s1_before_snoop;
-  logic                    s1_same_two_ahead;
+  index_t                  encode_buffer [8];
 
   stage_t                  compare_out;
   stage_t                  s2;
@@ -301,6 +306,17 @@ module l2_slice
 
   // ---------------------------------------------------------------------------
   // set lock and test
+
+  logic [7:0] quarantine;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quarantine <= '0;
+    end
+    else begin
+      quarantine <= ctl_qmask;
+    end
+  end
 
   logic [63:0] under_test;
 
@@ -328,8 +344,24 @@ module l2_slice
   logic         snoop_issue;
   logic         snoop_valid_next;
   logic         snoop_first;
+  logic         snoop_first_next;
+  logic [30:0]  snoop_line_next;
+  logic         held_queue;
+  logic         held_push;
+  logic         held_owner;
+  logic         held_snoop;
+  logic         owner_match_next;
+  logic         request_same_line;
+
+  logic         request_go;
+  logic         request_go_next;
+  logic         request_write_next;
+  logic [30:0]  request_line_next;
+  logic         read_room_next;
 
   assign request_valid_next = (cl_req_valid && cl_req_ready) || (request_valid && !request_issue);
+  assign request_write_next = cl_req_valid && cl_req_ready ? cl_req_write : request_write;
+  assign request_line_next  = cl_req_valid && cl_req_ready ? cl_req_line : request_line;
   assign snoop_valid_next   = (cl_snp_req_valid && cl_snp_req_ready) || (snoop_valid && !snoop_issue);
 
   always_ff @(posedge clk) begin
@@ -353,45 +385,113 @@ module l2_slice
     if (!rst_n) begin
       snoop_first <= 1'b0;
     end
-    else if (cl_snp_req_valid && cl_snp_req_ready) begin
-      snoop_first <= 1'b0;
-    end
-    else if (cl_req_valid && cl_req_ready) begin
-      snoop_first <= snoop_valid && !snoop_issue;
+    else begin
+      snoop_first <= snoop_first_next;
     end
   end
 
-  // A request holds ready low until it issues, so a read always finds its two
-  // response cycles free behind the one before it.
+  // Ready is a register. It stays high after an acceptance only for a posted write
+  // that is sure to issue on the next edge, and it is raised only when a read
+  // accepted next can issue within two edges.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid    <= 1'b0;
+      request_go       <= 1'b0;
       snoop_valid      <= 1'b0;
       cl_req_ready     <= 1'b0;
       cl_snp_req_ready <= 1'b0;
     end
     else begin
       request_valid    <= request_valid_next;
+      request_go       <= request_go_next;
       snoop_valid      <= snoop_valid_next;
-      cl_req_ready     <= init_done && !request_valid_next && !prodtest_active
-                          && !(cmd_active && cmd_op == CMD_PRODTEST);
+      cl_req_ready     <= init_done && !prodtest_active && !(cmd_active && cmd_op == CMD_PRODTEST)
+                          && !(cmd_accept && cmd_op_in == CMD_PRODTEST)
+                          && (!request_valid_next || (request_go_next && request_write_next))
+                          && read_room_next;
       cl_snp_req_ready <= init_done && !snoop_valid_next;
     end
   end
 
+  go_kept: assert property (@(posedge clk) disable iff (!rst_n) request_go |-> request_issue)
+    else $error("predicted request issue did not happen");
+
   // ---------------------------------------------------------------------------
   // buffer views for issue and compare
 
+  // The compare's buffer changes are registered and written one edge later. Until
+  // then the views below show each buffer with its change applied.
+  logic          change_claim;
+  index_t        change_claim_index;
+  buffer_state_t change_claim_state;
+  logic [30:0]   change_request_line;
+  logic          change_from_row;
+  logic [30:0]   change_claim_line;
+  logic          change_owner;
+  logic          change_snoop;
+  logic [5:0]    change_id;
+  logic          change_commit;
+  index_t        change_commit_index;
+  buffer_state_t change_commit_state;
+  logic          change_pin;
+  logic [2:0]    change_pin_way;
+  logic          change_answered;
+  logic          change_urgent;
+  index_t        change_urgent_index;
+
+  buffer_state_t           state_view [LINE_BUFFERS];
+  logic [30:0]             line_view [LINE_BUFFERS];
+  logic [LINE_BUFFERS-1:0] owner_view;
+  logic [LINE_BUFFERS-1:0] pin_view;
+  logic [2:0]              pin_way_view [LINE_BUFFERS];
+  logic [LINE_BUFFERS-1:0] claim_here;
+  logic [LINE_BUFFERS-1:0] commit_here;
+
+  // A victim's or a drain step's line is taken from the tag row in s2, which
+  // holds the same corrected tags, to keep the victim choice off this register.
+  assign change_claim_line = change_from_row ? {s2.tag_row[TAG_CODE_W * s2.way +: TAG_W], s2.set}
+                                             : change_request_line;
+
   for (genvar b = 0; b < LINE_BUFFERS; b++) begin : g_buffer_view
-    assign buffer_busy[b]      = buffer_state[b] != LB_FREE;
-    assign buffer_mergeable[b] = buffer_state[b] == LB_GATHER || buffer_state[b] == LB_FETCH
-                                 || buffer_state[b] == LB_READY || buffer_state[b] == LB_MERGE;
-    assign buffer_writeback[b] = buffer_state[b] == LB_WB_LOAD || buffer_state[b] == LB_WB_SEND
-                                 || buffer_state[b] == LB_WB_ACK;
+    assign claim_here[b]  = change_claim && change_claim_index == index_t'(b);
+    assign commit_here[b] = change_commit && change_commit_index == index_t'(b);
+
+    always_comb begin
+      state_view[b]   = buffer_state[b];
+      line_view[b]    = buffer_line[b];
+      owner_view[b]   = owner_valid[b];
+      pin_view[b]     = pin_valid[b];
+      pin_way_view[b] = pin_way[b];
+      if (claim_here[b]) begin
+        state_view[b] = change_claim_state;
+        line_view[b]  = change_claim_line;
+        owner_view[b] = change_owner;
+        pin_view[b]   = 1'b0;
+      end
+      else if (commit_here[b]) begin
+        state_view[b] = change_commit_state;
+        if (change_answered) begin
+          owner_view[b] = 1'b0;
+        end
+        if (change_pin) begin
+          pin_view[b]     = 1'b1;
+          pin_way_view[b] = change_pin_way;
+        end
+        else if (change_commit_state == LB_FREE) begin
+          pin_view[b] = 1'b0;
+        end
+      end
+    end
+
+    assign buffer_busy[b]      = state_view[b] != LB_FREE;
+    assign buffer_mergeable[b] = state_view[b] == LB_GATHER || state_view[b] == LB_FETCH
+                                 || state_view[b] == LB_READY || state_view[b] == LB_MERGE;
+    assign buffer_writeback[b] = state_view[b] == LB_WB_LOAD || state_view[b] == LB_WB_SEND
+                                 || state_view[b] == LB_WB_ACK;
     assign claimed[b]          = s1_valid && s1_claim_valid && s1_claim == index_t'(b);
     assign free_any[b]         = !buffer_busy[b] && !claimed[b];
     assign free_fill[b]        = free_any[b] && b != RESERVED;
-    assign buffer_line_flat[31 * b +: 31] = buffer_line[b];
+    assign buffer_line_flat[31 * b +: 31] = line_view[b];
 
     for (genvar i = 0; i < 8; i++) begin : g_word
       assign poison_effective[b][i] = buffer_poison[b][i] && !(&buffer_mask[b][8 * i +: 8]);
@@ -464,6 +564,8 @@ module l2_slice
   logic [LINE_BUFFERS-1:0] buffer_wants;
   logic [LINE_BUFFERS-1:0] buffer_installs;
   logic [LINE_BUFFERS-1:0] buffer_can_issue;
+  logic [LINE_BUFFERS-1:0] write_lands;
+  logic [LINE_BUFFERS-1:0] lands_line;
   logic                    buffer_pick_valid;
   index_t                  buffer_pick;
 
@@ -473,11 +575,15 @@ module l2_slice
 
     assign commit_due = buffer_state[b] == LB_GATHER
                         && (buffer_full[b] || gather_timer[b] == 3'd4 || urgent[b]);
-    assign in_flight  = s1_valid && (s1_kind == OP_INSTALL || s1_kind == OP_MERGE) && s1_buffer == index_t'(b);
+    assign in_flight  = (s1_valid && (s1_kind == OP_INSTALL || s1_kind == OP_MERGE) && s1_buffer == index_t'(b))
+                        || commit_here[b];
 
+    // The line is encoded at compare, so the bytes of a posted write one slot
+    // ahead, which land one edge later, must not belong to it.
+    assign write_lands[b]      = s1_valid && s1_kind == OP_WRITE && lands_line[b];
     assign buffer_wants[b]     = (commit_due || buffer_state[b] == LB_READY) && !in_flight;
     assign buffer_installs[b]  = buffer_state[b] == LB_READY || buffer_full[b];
-    assign buffer_can_issue[b] = buffer_wants[b] && !tag_blocked
+    assign buffer_can_issue[b] = buffer_wants[b] && !tag_blocked && !write_lands[b]
                                  && (!buffer_installs[b]
                                      || (!last_tag_writer && claim_any_ok && (!owner_valid[b] || response_ok)));
   end
@@ -501,6 +607,7 @@ module l2_slice
   logic [30:0]             wait_pick_line;
   logic                    wait_pick_inv;
   logic                    wait_pick_before;
+  logic                    wait_pick_forced;
   logic                    issue_before_snoop;
   logic                    wait_can_issue;
 
@@ -532,38 +639,55 @@ module l2_slice
   always_comb begin
     step_set_buffered = 1'b0;
     for (int b = 0; b < LINE_BUFFERS; b++) begin
-      if (buffer_mergeable[b] && buffer_line[b][5:0] == s1_set) begin
+      if (buffer_mergeable[b] && line_view[b][5:0] == s1_set) begin
         step_set_buffered = 1'b1;
       end
     end
   end
 
   logic request_can_issue;
+  logic write_follows;
   logic snoop_can_issue;
   logic fix_can_issue;
   logic write_held;
-  logic behind_snoop;
   logic snoop_held;
   logic wait_probe_hit;
-  logic owner_match;
 
-  // A posted write must not reach a buffer ahead of an older read or snoop to its line.
-  always_comb begin
-    owner_match = 1'b0;
+  // A posted write must not reach a buffer ahead of an older read or snoop to its
+  // line. The checks against the wait queue, the buffers' owner reads and the snoop
+  // accept register are made one edge ahead for the request held after that edge,
+  // with a read or snoop pushed on that edge counted as waiting.
+  assign snoop_line_next  = cl_snp_req_valid && cl_snp_req_ready ? cl_snp_req_line : snoop_line;
+  assign snoop_first_next = cl_snp_req_valid && cl_snp_req_ready ? 1'b0
+                          : cl_req_valid && cl_req_ready ? snoop_valid && !snoop_issue
+                          : snoop_first;
+
+  // Line compares for the slot after this edge. A posted write in s1 then came from
+  // the accept register, with the line it holds now.
+  always_ff @(posedge clk) begin
+    request_same_line <= request_line == request_line_next;
     for (int b = 0; b < LINE_BUFFERS; b++) begin
-      if (buffer_busy[b] && owner_valid[b] && buffer_line[b] == request_line) begin
-        owner_match = 1'b1;
-      end
+      lands_line[b] <= line_view[b] == request_line;
     end
   end
 
-  assign behind_snoop = snoop_valid && snoop_first && snoop_line == request_line;
-  assign write_held   = wait_probe_hit || owner_match || behind_snoop
-                        || (s1_valid && (s1_kind == OP_READ || s1_kind == OP_SNOOP) && s1_line == request_line);
+  always_ff @(posedge clk) begin
+    held_queue <= wait_probe_hit;
+    held_push  <= s1_valid && s1_wait && !s1_again && s1_line == request_line_next;
+    held_owner <= owner_match_next;
+    held_snoop <= snoop_valid_next && snoop_first_next && snoop_line_next == request_line_next;
+  end
+
+  assign write_held = held_queue || held_push || held_owner || held_snoop
+                      || (s1_valid && (s1_kind == OP_READ || s1_kind == OP_SNOOP) && s1_line == request_line);
   assign snoop_held = request_valid && !snoop_first && request_line == snoop_line;
 
+  // A write to the line of the posted write one slot ahead merges into that write's
+  // buffer, so it needs no free buffer of its own.
+  assign write_follows = s1_valid && s1_kind == OP_WRITE && |s1_wstrb && request_same_line;
+
   assign request_can_issue = request_valid
-                             && (request_write ? claim_fill_ok && !write_held
+                             && (request_write ? (claim_fill_ok || write_follows) && !write_held
                                                : !tag_blocked && response_ok && wait_ok_new);
   assign snoop_can_issue   = snoop_valid && !snoop_held && !tag_blocked && snoop_wait_ok && snoop_ok;
   assign fix_can_issue     = fix_valid && !tag_blocked && !last_tag_writer;
@@ -680,11 +804,78 @@ module l2_slice
   // whether the operation was accepted ahead of the snoop now in its accept register
   assign issue_before_snoop = source == SRC_WAIT ? wait_pick_before : !(snoop_valid && snoop_first);
 
-  assign issue_forced = issue_kind != OP_MARCH && under_test[issue_line[5:0]];
+  // Whether each candidate's set is under test is looked up beside the arbiter, so
+  // that the tag enable does not wait for the selected line.
+  logic                    request_forced;
+  logic                    snoop_forced;
+  logic [LINE_BUFFERS-1:0] buffer_forced;
+
+  assign request_forced = under_test[request_line[5:0]];
+  assign snoop_forced   = under_test[snoop_line[5:0]];
+
+  for (genvar b = 0; b < LINE_BUFFERS; b++) begin : g_buffer_forced
+    assign buffer_forced[b] = under_test[buffer_line[b][5:0]];
+  end
+
+  always_comb begin
+    case (source)
+      SRC_REQUEST: issue_forced = request_forced;
+      SRC_BUFFER:  issue_forced = buffer_forced[buffer_pick];
+      SRC_WAIT:    issue_forced = wait_pick_forced;
+      SRC_SNOOP:   issue_forced = snoop_forced;
+      SRC_STEP:    issue_forced = under_test[step_set];
+      SRC_FIX:     issue_forced = under_test[fix_set];
+      default:     issue_forced = 1'b0;
+    endcase
+  end
   assign issue_lookup = !issue_forced && !scan_en
                         && (issue_kind == OP_READ || issue_kind == OP_SNOOP || issue_kind == OP_INSTALL
                             || issue_kind == OP_MERGE || issue_kind == OP_STEP || issue_kind == OP_FIX);
 
+  // Issue of the request held after this edge on the next edge, predicted from the
+  // state now. Every term is at least as strict as request_can_issue one edge on.
+  logic                    go_slot;
+  logic                    go_read;
+  logic                    go_write;
+  logic [LINE_BUFFERS-1:0] claim_now;
+  logic                    fill_free_next;
+  logic                    write_ahead_next;
+  logic                    lookup_ahead;
+  logic [3:0]              wait_upper;
+
+  always_comb begin
+    claim_now = '0;
+    if (issue_claim_valid) begin
+      claim_now[issue_claim] = 1'b1;
+    end
+    owner_match_next = 1'b0;
+    for (int b = 0; b < LINE_BUFFERS; b++) begin
+      if (buffer_busy[b] && owner_view[b] && line_view[b] == request_line_next) begin
+        owner_match_next = 1'b1;
+      end
+    end
+  end
+
+  assign fill_free_next   = |(free_fill & ~claim_now);
+  assign write_ahead_next = source == SRC_REQUEST && request_write && |request_wstrb
+                            && request_line == request_line_next;
+  assign lookup_ahead     = (s1_valid && (s1_kind == OP_READ || s1_kind == OP_SNOOP))
+                            || issue_kind == OP_READ || issue_kind == OP_SNOOP;
+  assign wait_upper       = 4'(wait_count) + 4'(s1_valid && s1_wait && !s1_again)
+                            + 4'(issue_wait && source != SRC_WAIT);
+
+  assign go_slot  = init_done && !init_active && !(march_busy && !march_turn) && !prodtest_active
+                    && !(cmd_active && cmd_op == CMD_PRODTEST);
+  assign go_read  = !(s2.valid && s2.tag_we) && !issue_response && rsp_count <= 4'(RSP_BEATS - 2)
+                    && 32'(wait_upper) < READ_WAITS;
+  assign go_write = (fill_free_next || write_ahead_next) && wait_count == '0 && !lookup_ahead
+                    && !owner_match_next && !snoop_valid_next;
+
+  assign request_go_next = request_valid_next && go_slot && (request_write_next ? go_write : go_read);
+
+  // A read accepted next finds room in the wait queue two edges on, and no tag row
+  // written behind an owner read in the slot before it.
+  assign read_room_next = 32'(wait_upper) + 1 < READ_WAITS && issue_kind != OP_INSTALL && issue_kind != OP_FIX;
 
   // tag row of the init walk: eight codewords of tag 0
   logic [31:0] zero_code;
@@ -705,13 +896,18 @@ module l2_slice
     end
   end
 
-  // Write data changes only when a posted write issues, so it is still here on the
-  // edge after the compare, when the bytes land in the buffer.
+  // write data, held until the compare passes it on
   always_ff @(posedge clk) begin
     if (source == SRC_REQUEST && request_write) begin
       s1_beat  <= request_beat;
       s1_wdata <= request_wdata;
       s1_wstrb <= request_wstrb;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 8; w++) begin
+      encode_buffer[w] <= buffer_pick;
     end
   end
 
@@ -730,10 +926,8 @@ module l2_slice
     s1_march_value    <= march_op_value;
     s1_march_row      <= march_op_row;
     s1_march_tagstate <= march_op_tagstate;
-    s1_same_ahead     <= issue_line[5:0] == s1_set;
     s1_again          <= source == SRC_WAIT;
     s1_before_snoop   <= (cl_snp_req_valid && cl_snp_req_ready) || issue_before_snoop;
-    s1_same_two_ahead <= issue_line[5:0] == s2.set;
   end
 
   assign s1_set = s1_line[5:0];
@@ -818,32 +1012,33 @@ module l2_slice
   logic         allocatable;
 
   // Bypass the rows that the two operations ahead have not written yet. The
-  // set comparisons are made at issue to keep them off the compare path.
-  always_comb begin
-    tag_row = tag_rdata;
-    if (s2.valid && s2.tag_we && s1_same_ahead) begin
-      tag_row = s2_tag_row;
-    end
-    else if (s3.valid && s3.tag_we && s1_same_two_ahead) begin
-      tag_row = s3.tag_row;
-    end
+  // selects are registered at issue, the tag row's once for each way to split
+  // their fanout.
+  logic [7:0] tag_near;
+  logic [7:0] tag_far;
+  logic       state_near;
+  logic       state_far;
+
+  always_ff @(posedge clk) begin
+    tag_near   <= {8{compare_out.valid && compare_out.tag_we && issue_line[5:0] == s1_set}};
+    tag_far    <= {8{s2.valid && s2.tag_we && issue_line[5:0] == s2.set}};
+    state_near <= compare_out.valid && compare_out.state_we && issue_line[5:0] == s1_set;
+    state_far  <= s2.valid && s2.state_we && issue_line[5:0] == s2.set;
   end
 
-  always_comb begin
-    state_row = state_rdata;
-    if (s2.valid && s2.state_we && s1_same_ahead) begin
-      state_row = s2_state_row;
-    end
-    else if (s3.valid && s3.state_we && s1_same_two_ahead) begin
-      state_row = {32'b0, s3.state_row};
-    end
+  for (genvar w = 0; w < 8; w++) begin : g_tag_bypass
+    assign tag_row[TAG_CODE_W * w +: TAG_CODE_W] = tag_near[w] ? s2_tag_row[TAG_CODE_W * w +: TAG_CODE_W]
+                                                 : tag_far[w] ? s3.tag_row[TAG_CODE_W * w +: TAG_CODE_W]
+                                                 : tag_rdata[TAG_CODE_W * w +: TAG_CODE_W];
   end
+
+  assign state_row = state_near ? s2_state_row : state_far ? {32'b0, s3.state_row} : state_rdata;
 
   always_comb begin
     pinned = '0;
     for (int b = 0; b < LINE_BUFFERS; b++) begin
-      if (pin_valid[b] && buffer_busy[b] && buffer_line[b][5:0] == s1_set) begin
-        pinned[pin_way[b]] = 1'b1;
+      if (pin_view[b] && buffer_busy[b] && line_view[b][5:0] == s1_set) begin
+        pinned[pin_way_view[b]] = 1'b1;
       end
     end
   end
@@ -873,7 +1068,7 @@ module l2_slice
     .tag_row           (tag_row),
     .state_row         (state_row[31:0]),
     .code              (s1_code),
-    .way_blocked       (ctl_qmask | pinned),
+    .way_blocked       (quarantine | pinned),
     .allocatable       (allocatable),
     .hit               (way_hit),
     .hit_way           (hit_way),
@@ -924,7 +1119,7 @@ module l2_slice
     match_index = '0;
     merge_index = '0;
     for (int b = LINE_BUFFERS - 1; b >= 0; b--) begin
-      line_match[b] = buffer_busy[b] && buffer_line[b] == compare_line
+      line_match[b] = buffer_busy[b] && line_view[b] == compare_line
                       && !(commit_op && s1_buffer == index_t'(b));
       if (line_match[b]) begin
         match_index = index_t'(b);
@@ -957,6 +1152,23 @@ module l2_slice
     end
   end
 
+  // Check bits of the line that an install writes, registered for the data stage.
+  // The buffer select is registered once for each word, to split its fanout.
+  logic [63:0]  compare_check;
+  logic [511:0] encode_line;
+  logic [7:0]   encode_poison;
+
+  for (genvar w = 0; w < 8; w++) begin : g_encode_word
+    assign encode_line[64 * w +: 64] = buffer_data[encode_buffer[w]][64 * w +: 64];
+    assign encode_poison[w]          = poison_effective[encode_buffer[w]][w];
+  end
+
+  l2_slice_line_encode u_line_encode (
+    .line   (encode_line),
+    .poison (encode_poison),
+    .check  (compare_check)
+  );
+
   // decisions
   logic          field_update;
   logic [1:0]    field_state;
@@ -968,7 +1180,7 @@ module l2_slice
   logic [2:0]    wait_push_buffer;
   logic          claim_use;
   buffer_state_t claim_state;
-  logic [30:0]   claim_line;
+  logic          claim_from_row;
   logic          claim_owner;
   logic          claim_snoop;
   logic          commit_update;
@@ -989,11 +1201,18 @@ module l2_slice
   logic          wait_behind_older_hit;
 
   always_comb begin
-    compare_out       = '0;
-    compare_out.valid = s1_valid && s1_kind != OP_WRITE && s1_kind != OP_NONE;
-    compare_out.set   = s1_set;
-    compare_out.way   = target_way;
-    compare_out.id    = s1_id;
+    compare_out             = '0;
+    compare_out.valid       = s1_valid && s1_kind != OP_WRITE && s1_kind != OP_NONE;
+    compare_out.set         = s1_set;
+    compare_out.way         = target_way;
+    // Fields that only matter with their enables are set by kind alone, to keep
+    // the decisions out of their selects.
+    compare_out.write_check = compare_check;
+    compare_out.id          = s1_kind == OP_INSTALL ? owner_id[s1_buffer] : s1_id;
+    compare_out.buffer      = s1_buffer;
+    compare_out.target      = s1_kind == OP_MERGE ? s1_buffer : s1_claim;
+    compare_out.tag_row     = fixed_row;
+    compare_out.tag_code    = s1_code;
 
     field_update     = 1'b0;
     field_state      = ST_INVALID;
@@ -1004,7 +1223,7 @@ module l2_slice
     wait_push_buffer = 3'(match_index);
     claim_use        = 1'b0;
     claim_state      = LB_FREE;
-    claim_line       = s1_line;
+    claim_from_row   = 1'b0;
     claim_owner      = 1'b0;
     claim_snoop      = 1'b0;
     commit_update    = 1'b0;
@@ -1093,7 +1312,6 @@ module l2_slice
             snoop_settled          = 1'b0;
             compare_out.data_en    = 1'b1;
             compare_out.to_buffer  = 1'b1;
-            compare_out.target     = s1_claim;
             compare_out.data_event = 1'b1;
             field_update           = 1'b1;
             field_state            = s1_inv ? ST_INVALID : ST_CLEAN;
@@ -1127,8 +1345,6 @@ module l2_slice
             commit_answered = owner_valid[s1_buffer];
             compare_out.from_buffer = owner_valid[s1_buffer];
             compare_out.response    = owner_valid[s1_buffer];
-            compare_out.id          = owner_id[s1_buffer];
-            compare_out.buffer      = s1_buffer;
           end
 
           if (write_way) begin
@@ -1137,14 +1353,10 @@ module l2_slice
             commit_answered         = owner_valid[s1_buffer];
             compare_out.data_en     = 1'b1;
             compare_out.data_we     = 1'b1;
-            compare_out.buffer      = s1_buffer;
             compare_out.from_buffer = owner_valid[s1_buffer];
             compare_out.response    = owner_valid[s1_buffer];
-            compare_out.id          = owner_id[s1_buffer];
             compare_out.tag_we      = !hit_any || |way_single;
-            compare_out.tag_row     = fixed_row;
             compare_out.tag_replace = 1'b1;
-            compare_out.tag_code    = s1_code;
             field_update            = 1'b1;
             if (buffer_dirty[s1_buffer]) begin
               field_state = ST_DIRTY;
@@ -1162,14 +1374,13 @@ module l2_slice
           if (evict) begin
             claim_use              = 1'b1;
             claim_state            = LB_WB_LOAD;
-            claim_line             = {way_tag[TAG_W * victim_way +: TAG_W], s1_set};
+            claim_from_row         = 1'b1;
             commit_update          = 1'b1;
             commit_state           = LB_READY;
             commit_pin             = 1'b1;
             commit_pin_way         = victim_way;
             compare_out.data_en    = 1'b1;
             compare_out.to_buffer  = 1'b1;
-            compare_out.target     = s1_claim;
             compare_out.data_event = 1'b1;
             compare_out.way        = victim_way;
             field_update           = 1'b1;
@@ -1185,7 +1396,6 @@ module l2_slice
               commit_pin             = 1'b1;
               compare_out.data_en    = 1'b1;
               compare_out.to_buffer  = 1'b1;
-              compare_out.target     = s1_buffer;
               compare_out.data_event = 1'b1;
             end
             else begin
@@ -1208,10 +1418,9 @@ module l2_slice
             step_done              = 1'b1;
             claim_use              = 1'b1;
             claim_state            = LB_WB_LOAD;
-            claim_line             = step_line;
+            claim_from_row         = 1'b1;
             compare_out.data_en    = 1'b1;
             compare_out.to_buffer  = 1'b1;
-            compare_out.target     = s1_claim;
             compare_out.data_event = 1'b1;
             field_update           = 1'b1;
             field_state            = ST_INVALID;
@@ -1225,7 +1434,6 @@ module l2_slice
 
         OP_FIX: begin
           compare_out.tag_we  = lookup && |way_single;
-          compare_out.tag_row = fixed_row;
         end
 
         OP_MARCH: begin
@@ -1266,16 +1474,23 @@ module l2_slice
 
   always_comb begin
     s2_state_row = {32'b0, s2.state_old};
-    if (s2.field_update) begin
-      s2_state_row[STATE_FIELD_W * s2.way +: STATE_FIELD_W] = {^s2.field_state, s2.field_state};
+    // Select the way with a loop constant. Yosys turns a write to a part-select at a
+    // variable index into a select that starts below bit 0, which Verilator then
+    // evaluates wrongly in the synthesized netlist.
+    for (int w = 0; w < WAYS; w++) begin
+      if (s2.field_update && s2.way == 3'(w)) begin
+        s2_state_row[STATE_FIELD_W * w +: STATE_FIELD_W] = {^s2.field_state, s2.field_state};
+      end
     end
     if (s2.lru_touch) begin
       s2_state_row[LRU_LSB +: LRU_W] = s2_lru_next;
       s2_state_row[LRU_PARITY]       = ^s2_lru_next;
     end
     s2_tag_row = s2.tag_row;
-    if (s2.tag_replace) begin
-      s2_tag_row[TAG_CODE_W * s2.way +: TAG_CODE_W] = s2.tag_code;
+    for (int w = 0; w < WAYS; w++) begin
+      if (s2.tag_replace && s2.way == 3'(w)) begin
+        s2_tag_row[TAG_CODE_W * w +: TAG_CODE_W] = s2.tag_code;
+      end
     end
   end
 
@@ -1293,7 +1508,6 @@ module l2_slice
       s3.march_row   <= s2.march_row;
       s3.set         <= s2.set;
       s3.way         <= s2.way;
-      s3.state_we    <= s2.state_we;
       s3.state_row   <= s2_state_row[31:0];
       s3.tag_we      <= s2.tag_we;
       s3.tag_row     <= s2_tag_row;
@@ -1309,15 +1523,27 @@ module l2_slice
     end
   end
 
-  // corrected-tag write-back request
+  // Corrected-tag write-back request. It is recorded one edge after the compare,
+  // once s2 tells whether the lookup wrote its tag row anyway.
+  logic fix_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fix_seen <= 1'b0;
+    end
+    else begin
+      fix_seen <= lookup && s1_kind != OP_FIX && |way_single;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fix_valid <= 1'b0;
       fix_set   <= '0;
     end
-    else if (lookup && s1_kind != OP_FIX && |way_single && !compare_out.tag_we && !fix_valid) begin
+    else if (fix_seen && !(s2.valid && s2.tag_we) && !fix_valid) begin
       fix_valid <= 1'b1;
-      fix_set   <= s1_set;
+      fix_set   <= s2.set;
     end
     else if (source == SRC_FIX) begin
       fix_valid <= 1'b0;
@@ -1328,7 +1554,6 @@ module l2_slice
   // data stage
 
   logic [511:0] write_line;
-  logic [63:0]  write_check;
   logic [127:0] march_pattern_data;
   logic         data_access;
   logic [7:0]   data_addr;
@@ -1338,23 +1563,19 @@ module l2_slice
 
   assign write_line = buffer_data[s2.buffer];
 
-  l2_slice_line_encode u_line_encode (
-    .line   (write_line),
-    .poison (poison_effective[s2.buffer]),
-    .check  (write_check)
-  );
-
   assign march_pattern_data = DATA_ROW_W'(checkerboard(s2.march_row, s2.march_value));
   assign data_access        = s2.valid && s2.data_en && !scan_en;
   assign data_addr          = s2.march ? s2.march_row : {s2.set, s2.way[1:0]};
   assign half_enable[0]     = data_access && (s2.march || !s2.way[2]);
   assign half_enable[1]     = data_access && (s2.march || s2.way[2]);
-  assign check_wdata        = s2.march ? march_pattern_data[63:0] : write_check;
+  assign check_wdata        = s2.march ? march_pattern_data[63:0] : s2.write_check;
 
   for (genvar k = 0; k < 4; k++) begin : g_bank_write
     assign data_wdata[k] = s2.march ? march_pattern_data : write_line[128 * k +: 128];
   end
 
+  logic [511:0] data_rdata_h0;
+  logic [511:0] data_rdata_h1;
   logic [127:0] data_rdata_b0_h0;
   logic [127:0] data_rdata_b0_h1;
   logic [127:0] data_rdata_b1_h0;
@@ -1365,6 +1586,9 @@ module l2_slice
   logic [127:0] data_rdata_b3_h1;
   logic [63:0]  check_rdata_h0;
   logic [63:0]  check_rdata_h1;
+
+  assign data_rdata_h0 = {data_rdata_b3_h0, data_rdata_b2_h0, data_rdata_b1_h0, data_rdata_b0_h0};
+  assign data_rdata_h1 = {data_rdata_b3_h1, data_rdata_b2_h1, data_rdata_b1_h1, data_rdata_b0_h1};
 
   l2_sram_data u_data_b0_h0 (
     .clk     (clk),
@@ -1493,53 +1717,90 @@ module l2_slice
 
   logic         capture;
   logic         capture_test;
+  logic         capture_raw;
   logic [511:0] response_line;
+  logic [255:0] beat0_source;
+  logic [255:0] beat1_source;
+  logic [31:0]  beat0_source_syndrome;
+  logic [31:0]  beat1_mid_syndrome;
   logic [255:0] beat0_data;
-  logic [31:0]  beat0_check;
+  logic [31:0]  beat0_syndrome;
   logic [3:0]   beat0_poison;
   logic [255:0] beat1_mid_data;
   logic [31:0]  beat1_mid_check;
   logic [3:0]   beat1_mid_poison;
   logic [255:0] beat1_data;
-  logic [31:0]  beat1_check;
+  logic [31:0]  beat1_syndrome;
   logic [3:0]   beat1_poison;
 
   assign capture_test  = s3.valid && s3.march && !s3.march_write && prodtest_active;
   assign capture       = s3.valid && (s3.from_buffer || (s3.data_en && !s3.data_we && !s3.march) || capture_test);
+  assign capture_raw   = s3.from_buffer || capture_test;
   assign response_line = buffer_data[s3.buffer];
+
+  // a raw beat 1 needs zero syndromes in the middle of the column
+  logic s4_raw;
+
+  always_ff @(posedge clk) begin
+    s4_raw <= capture_raw;
+  end
+
+  // Beat sources: the line buffer or the half of the way. The half select is
+  // registered four times over, one copy for each word, to split its fanout.
+  logic [3:0]   return_half;
+  logic [255:0] beat0_array;
+  logic [31:0]  beat0_array_check;
+  logic [255:0] beat1_array;
+  logic [31:0]  beat1_array_check;
+
+  always_ff @(posedge clk) begin
+    return_half <= {4{s2.way[2]}};
+  end
+
+  for (genvar w = 0; w < 4; w++) begin : g_return_word
+    assign beat0_array[64 * w +: 64]     = return_half[w] ? data_rdata_h1[64 * w +: 64]
+                                                          : data_rdata_h0[64 * w +: 64];
+    assign beat1_array[64 * w +: 64]     = return_half[w] ? data_rdata_h1[256 + 64 * w +: 64]
+                                                          : data_rdata_h0[256 + 64 * w +: 64];
+    assign beat0_array_check[8 * w +: 8] = return_half[w] ? check_rdata_h1[8 * w +: 8]
+                                                          : check_rdata_h0[8 * w +: 8];
+    assign beat1_array_check[8 * w +: 8] = return_half[w] ? check_rdata_h1[32 + 8 * w +: 8]
+                                                          : check_rdata_h0[32 + 8 * w +: 8];
+  end
+
+  assign beat0_source = s3.from_buffer ? response_line[255:0] : beat0_array;
+  assign beat1_source = s3.from_buffer ? response_line[511:256] : beat1_array;
+
+  // Syndromes are taken one edge ahead of the correction, beat 0 from the macro
+  // outputs and beat 1 from its register in the middle of the column.
+  l2_slice_beat_syndrome u_beat0_syndrome (
+    .data     (beat0_array),
+    .check    (beat0_array_check),
+    .raw      (capture_raw),
+    .syndrome (beat0_source_syndrome)
+  );
+
+  l2_slice_beat_syndrome u_beat1_syndrome (
+    .data     (beat1_mid_data),
+    .check    (beat1_mid_check),
+    .raw      (s4_raw),
+    .syndrome (beat1_mid_syndrome)
+  );
 
   // beat 0 is registered at the north end, beat 1 in the middle of the column
   always_ff @(posedge clk) begin
     if (capture) begin
-      if (s3.from_buffer) begin
-        beat0_data       <= response_line[255:0];
-        beat0_check      <= '0;
-        beat0_poison     <= poison_effective[s3.buffer][3:0];
-        beat1_mid_data   <= response_line[511:256];
-        beat1_mid_check  <= '0;
-        beat1_mid_poison <= poison_effective[s3.buffer][7:4];
-      end
-      else if (s3.way[2]) begin
-        beat0_data       <= {data_rdata_b1_h1, data_rdata_b0_h1};
-        beat0_check      <= check_rdata_h1[31:0];
-        beat0_poison     <= '0;
-        beat1_mid_data   <= {data_rdata_b3_h1, data_rdata_b2_h1};
-        beat1_mid_check  <= check_rdata_h1[63:32];
-        beat1_mid_poison <= '0;
-      end
-      else begin
-        beat0_data       <= {data_rdata_b1_h0, data_rdata_b0_h0};
-        beat0_check      <= check_rdata_h0[31:0];
-        beat0_poison     <= '0;
-        beat1_mid_data   <= {data_rdata_b3_h0, data_rdata_b2_h0};
-        beat1_mid_check  <= check_rdata_h0[63:32];
-        beat1_mid_poison <= '0;
-      end
+      beat0_data       <= beat0_source;
+      beat0_syndrome   <= beat0_source_syndrome;
+      beat0_poison     <= s3.from_buffer ? poison_effective[s3.buffer][3:0] : 4'b0000;
+      beat1_mid_data   <= beat1_source;
+      beat1_mid_check  <= beat1_array_check;
+      beat1_mid_poison <= s3.from_buffer ? poison_effective[s3.buffer][7:4] : 4'b0000;
     end
     if (s4.valid) begin
-      beat1_data   <= beat1_mid_data;
-      beat1_check  <= beat1_mid_check;
-      beat1_poison <= beat1_mid_poison;
+      beat1_data     <= beat1_mid_data;
+      beat1_syndrome <= beat1_mid_syndrome;
+      beat1_poison   <= beat1_mid_poison;
     end
   end
 
@@ -1550,7 +1811,6 @@ module l2_slice
     capture_out.valid      = capture;
     capture_out.response   = s3.response;
     capture_out.test       = capture_test;
-    capture_out.raw        = s3.from_buffer || capture_test;
     capture_out.id         = s3.id;
     capture_out.to_buffer  = s3.to_buffer;
     capture_out.target     = s3.target;
@@ -1569,23 +1829,21 @@ module l2_slice
   logic         s5_double;
 
   l2_slice_beat_decode u_beat0_decode (
-    .data   (beat0_data),
-    .check  (beat0_check),
-    .raw    (s4.raw),
-    .poison (beat0_poison),
-    .fixed  (beat0_fixed),
-    .single (beat0_single),
-    .double (beat0_double)
+    .data     (beat0_data),
+    .syndrome (beat0_syndrome),
+    .poison   (beat0_poison),
+    .fixed    (beat0_fixed),
+    .single   (beat0_single),
+    .double   (beat0_double)
   );
 
   l2_slice_beat_decode u_beat1_decode (
-    .data   (beat1_data),
-    .check  (beat1_check),
-    .raw    (s5.raw),
-    .poison (beat1_poison),
-    .fixed  (beat1_fixed),
-    .single (beat1_single),
-    .double (beat1_double)
+    .data     (beat1_data),
+    .syndrome (beat1_syndrome),
+    .poison   (beat1_poison),
+    .fixed    (beat1_fixed),
+    .single   (beat1_single),
+    .double   (beat1_double)
   );
 
   always_ff @(posedge clk) begin
@@ -1693,6 +1951,38 @@ module l2_slice
   // ---------------------------------------------------------------------------
   // memory side
 
+  // inputs registered at the pins
+  logic         fill_valid;
+  logic [2:0]   fill_id;
+  logic         fill_beat;
+  logic [255:0] fill_data;
+  logic         wb_ack;
+  logic [2:0]   wb_ack_id;
+  logic         rd_credit;
+  logic         wb_credit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid <= 1'b0;
+      wb_ack     <= 1'b0;
+      rd_credit  <= 1'b0;
+      wb_credit  <= 1'b0;
+    end
+    else begin
+      fill_valid <= mem_fill_valid;
+      wb_ack     <= mem_wb_ack;
+      rd_credit  <= mem_rd_credit;
+      wb_credit  <= mem_wb_credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_id   <= mem_fill_id;
+    fill_beat <= mem_fill_beat;
+    fill_data <= mem_fill_data;
+    wb_ack_id <= mem_wb_ack_id;
+  end
+
   index_t     fill_index;
   index_t     ack_index;
   logic       fill_accept;
@@ -1707,13 +1997,13 @@ module l2_slice
   logic       wb_start;
   index_t     wb_pick;
 
-  assign fill_index  = index_t'(mem_fill_id);
-  assign ack_index   = index_t'(mem_wb_ack_id);
-  assign fill_accept = mem_fill_valid && 32'(mem_fill_id) < LINE_BUFFERS
+  assign fill_index  = index_t'(fill_id);
+  assign ack_index   = index_t'(wb_ack_id);
+  assign fill_accept = fill_valid && 32'(fill_id) < LINE_BUFFERS
                        && buffer_state[fill_index] == LB_FETCH && read_sent[fill_index]
-                       && !fill_beats[fill_index][mem_fill_beat];
-  assign fill_drop   = mem_fill_valid && !fill_accept;
-  assign ack_accept  = mem_wb_ack && 32'(mem_wb_ack_id) < LINE_BUFFERS
+                       && !fill_beats[fill_index][fill_beat];
+  assign fill_drop   = fill_valid && !fill_accept;
+  assign ack_accept  = wb_ack && 32'(wb_ack_id) < LINE_BUFFERS
                        && buffer_state[ack_index] == LB_WB_ACK;
 
   always_comb begin
@@ -1742,8 +2032,8 @@ module l2_slice
       wb_active     <= 1'b0;
     end
     else begin
-      read_credits <= read_credits + 5'(mem_rd_credit) - 5'(read_send);
-      wb_credits   <= wb_credits + 5'(mem_wb_credit) - 5'(wb_start);
+      read_credits <= read_credits + 5'(rd_credit) - 5'(read_send);
+      wb_credits   <= wb_credits + 5'(wb_credit) - 5'(wb_start);
       mem_rd_valid <= read_send;
       mem_wb_valid <= wb_start || wb_active;
       wb_active    <= wb_start;
@@ -1780,7 +2070,12 @@ module l2_slice
   assign write_buffer = merge_buffer;
 
   // Posted-write bytes and mask land one edge after the compare. Nothing reads
-  // a buffer's data earlier than that after a write's compare.
+  // a buffer's data earlier than that after a write's compare. The bytes move on
+  // with the compare, because the next write may already be in s1.
+  logic         merge_beat;
+  logic [255:0] merge_data;
+  logic [31:0]  merge_strobes;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       merge_pending <= 1'b0;
@@ -1790,9 +2085,13 @@ module l2_slice
     end
   end
 
+  // loaded by kind, to keep the merge decision off the enable of the data
   always_ff @(posedge clk) begin
-    if (s1_valid && merge_write) begin
-      merge_target <= write_buffer;
+    if (s1_valid && s1_kind == OP_WRITE) begin
+      merge_target  <= write_buffer;
+      merge_beat    <= s1_beat;
+      merge_data    <= s1_wdata;
+      merge_strobes <= s1_wstrb;
     end
   end
 
@@ -1809,8 +2108,8 @@ module l2_slice
       logic [255:0] data_next;
       logic [255:0] data_q;
 
-      assign from_request = merge_pending && merge_target == index_t'(b) && s1_beat == 1'(h);
-      assign from_fill    = fill_accept && fill_index == index_t'(b) && mem_fill_beat == 1'(h);
+      assign from_request = merge_pending && merge_target == index_t'(b) && merge_beat == 1'(h);
+      assign from_fill    = fill_accept && fill_index == index_t'(b) && fill_beat == 1'(h);
       if (h == 0) begin : g_return0
         assign from_return = return0_valid && return0_target == index_t'(b);
         assign return_data = return0_data;
@@ -1826,11 +2125,11 @@ module l2_slice
       // Cluster bytes win over fill and array bytes, which only fill the bytes not yet written.
       always_comb begin
         for (int j = 0; j < 32; j++) begin
-          if (from_request && s1_wstrb[j]) begin
-            data_next[8 * j +: 8] = s1_wdata[8 * j +: 8];
+          if (from_request && merge_strobes[j]) begin
+            data_next[8 * j +: 8] = merge_data[8 * j +: 8];
           end
           else if (from_fill && !half_mask[j]) begin
-            data_next[8 * j +: 8] = mem_fill_data[8 * j +: 8];
+            data_next[8 * j +: 8] = fill_data[8 * j +: 8];
           end
           else if (from_return && (whole || !half_mask[j])) begin
             data_next[8 * j +: 8] = return_data[8 * j +: 8];
@@ -1854,6 +2153,12 @@ module l2_slice
 
       assign buffer_data[b][256 * h +: 256] = data_q;
     end
+  end
+
+  logic [63:0] merge_mask_base [LINE_BUFFERS];
+
+  for (genvar b = 0; b < LINE_BUFFERS; b++) begin : g_merge_base
+    assign merge_mask_base[b] = claim_here[b] ? 64'b0 : buffer_mask[b];
   end
 
   // buffer control
@@ -1885,8 +2190,8 @@ module l2_slice
         end
 
         if (fill_accept && fill_index == index_t'(b)) begin
-          fill_beats[b][mem_fill_beat] <= 1'b1;
-          if (fill_beats[b][!mem_fill_beat]) begin
+          fill_beats[b][fill_beat] <= 1'b1;
+          if (fill_beats[b][!fill_beat]) begin
             buffer_state[b] <= LB_READY;
           end
         end
@@ -1914,34 +2219,22 @@ module l2_slice
           snoop_waiting[b] <= 1'b0;
         end
 
-        // compare edge
-        if (s1_valid && urgent_set && wait_push && match_index == index_t'(b)) begin
+        // changes of the compare one edge back
+        if (change_urgent && change_urgent_index == index_t'(b)) begin
           urgent[b] <= 1'b1;
         end
 
-        if (merge_pending && merge_target == index_t'(b)) begin
-          buffer_mask[b][32 * s1_beat +: 32] <= buffer_mask[b][32 * s1_beat +: 32] | s1_wstrb;
-          // kept as a register to keep the mask's AND off the issue path
-          buffer_full[b] <= &(s1_beat ? {buffer_mask[b][63:32] | s1_wstrb, buffer_mask[b][31:0]}
-                                      : {buffer_mask[b][63:32], buffer_mask[b][31:0] | s1_wstrb});
-          gather_timer[b]                       <= '0;
-        end
-
-        if (s1_valid && merge_write && write_buffer == index_t'(b)) begin
-          buffer_dirty[b] <= 1'b1;
-        end
-
-        if (claim_use && s1_claim == index_t'(b)) begin
-          buffer_state[b]  <= claim_state;
-          buffer_line[b]   <= claim_line;
+        if (claim_here[b]) begin
+          buffer_state[b]  <= change_claim_state;
+          buffer_line[b]   <= change_claim_line;
           buffer_mask[b]   <= '0;
           buffer_full[b]   <= 1'b0;
-          buffer_dirty[b]  <= claim_state == LB_GATHER;
+          buffer_dirty[b]  <= change_claim_state == LB_GATHER;
           buffer_poison[b] <= '0;
-          owner_valid[b]   <= claim_owner;
-          owner_id[b]      <= s1_id;
-          snoop_waiting[b] <= claim_snoop;
-          snoop_owner[b]   <= s1_id[3:0];
+          owner_valid[b]   <= change_owner;
+          owner_id[b]      <= change_id;
+          snoop_waiting[b] <= change_snoop;
+          snoop_owner[b]   <= change_id[3:0];
           pin_valid[b]     <= 1'b0;
           read_sent[b]     <= 1'b0;
           fill_beats[b]    <= '0;
@@ -1949,26 +2242,70 @@ module l2_slice
           urgent[b]        <= 1'b0;
         end
 
-        if (commit_update && s1_buffer == index_t'(b)) begin
-          buffer_state[b] <= commit_state;
+        if (commit_here[b]) begin
+          buffer_state[b] <= change_commit_state;
           urgent[b]       <= 1'b0;
-          if (commit_pin) begin
+          if (change_pin) begin
             pin_valid[b] <= 1'b1;
-            pin_way[b]   <= commit_pin_way;
+            pin_way[b]   <= change_pin_way;
           end
-          if (commit_answered) begin
+          if (change_answered) begin
             owner_valid[b] <= 1'b0;
           end
-          if (commit_state == LB_FETCH) begin
+          if (change_commit_state == LB_FETCH) begin
             read_sent[b]  <= 1'b0;
             fill_beats[b] <= '0;
           end
-          if (commit_state == LB_FREE) begin
+          if (change_commit_state == LB_FREE) begin
             pin_valid[b] <= 1'b0;
           end
         end
+
+        // Posted-write bytes land with the claim of their buffer, so the mask
+        // starts from zero then.
+        if (merge_pending && merge_target == index_t'(b)) begin
+          buffer_mask[b]   <= merge_mask_base[b] | (merge_beat ? {merge_strobes, 32'b0} : {32'b0, merge_strobes});
+          // kept as a register to keep the mask's AND off the issue path
+          buffer_full[b]   <= &(merge_mask_base[b] | (merge_beat ? {merge_strobes, 32'b0} : {32'b0, merge_strobes}));
+          buffer_dirty[b]  <= 1'b1;
+          gather_timer[b]  <= '0;
+        end
       end
     end
+  end
+
+  write_has_buffer: assert property (@(posedge clk) disable iff (!rst_n)
+                                     s1_valid && s1_kind == OP_WRITE && |s1_wstrb |-> merge_found || s1_claim_valid)
+    else $error("posted write with neither a buffer to merge into nor a claimed one");
+
+  // buffer changes of the compare, written on the next edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      change_claim  <= 1'b0;
+      change_commit <= 1'b0;
+      change_urgent <= 1'b0;
+    end
+    else begin
+      change_claim  <= claim_use;
+      change_commit <= commit_update;
+      change_urgent <= s1_valid && urgent_set && wait_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    change_claim_index  <= s1_claim;
+    change_claim_state  <= claim_state;
+    change_request_line <= s1_line;
+    change_from_row     <= claim_from_row;
+    change_owner        <= claim_owner;
+    change_snoop        <= claim_snoop;
+    change_id           <= s1_id;
+    change_commit_index <= s1_buffer;
+    change_commit_state <= commit_state;
+    change_pin          <= commit_pin;
+    change_pin_way      <= commit_pin_way;
+    change_answered     <= commit_answered;
+    change_urgent_index <= match_index;
   end
 
   // ---------------------------------------------------------------------------
@@ -2001,7 +2338,7 @@ module l2_slice
     .any_buffer_free  (claim_any_ok),
     .push_before      (s1_before_snoop || (cl_snp_req_valid && cl_snp_req_ready)),
     .snoop_accept     (cl_snp_req_valid && cl_snp_req_ready),
-    .probe_line       (request_line),
+    .probe_line       (request_line_next),
     .probe_hit        (wait_probe_hit),
     .behind_line      (s1_line),
     .behind_hit       (wait_behind_hit),
@@ -2013,21 +2350,44 @@ module l2_slice
     .pick_line        (wait_pick_line),
     .pick_inv         (wait_pick_inv),
     .pick_before      (wait_pick_before),
+    .under_test       (under_test),
+    .pick_forced      (wait_pick_forced),
     .count            (wait_count)
   );
 
-  logic ack_reply;
+  logic       ack_reply;
+  logic       reply_valid;
+  logic       reply_settled;
+  logic [3:0] reply_id;
+  logic       reply_hit;
 
   assign ack_reply = ack_accept && snoop_waiting[ack_index];
+
+  // snoop answers of the compare enter the queue one edge later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reply_valid   <= 1'b0;
+      reply_settled <= 1'b0;
+    end
+    else begin
+      reply_valid   <= s1_valid && snoop_reply;
+      reply_settled <= s1_valid && s1_kind == OP_SNOOP && snoop_settled;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reply_id  <= s1_id[3:0];
+    reply_hit <= snoop_reply_hit;
+  end
 
   l2_slice_snoop_queue #(
     .DEPTH (SNOOP_ENTRIES)
   ) u_snoop_queue (
     .clk          (clk),
     .rst_n        (rst_n),
-    .first_valid  (s1_valid && snoop_reply),
-    .first_id     (s1_id[3:0]),
-    .first_hit    (snoop_reply_hit),
+    .first_valid  (reply_valid),
+    .first_id     (reply_id),
+    .first_hit    (reply_hit),
     .first_dirty  (1'b0),
     .second_valid (ack_reply),
     .second_id    (snoop_owner[ack_index]),
@@ -2048,19 +2408,38 @@ module l2_slice
     end
     else begin
       snoop_pending <= snoop_pending + 3'(issue_kind == OP_SNOOP)
-                       - 3'(s1_valid && s1_kind == OP_SNOOP && snoop_settled) - 3'(ack_reply);
+                       - 3'(reply_settled) - 3'(ack_reply);
     end
   end
 
   // ---------------------------------------------------------------------------
   // commands, lock, drain and evacuation
 
-  logic       cmd_accept;
   logic       walk_advance;
   logic       walk_last;
   logic       prodtest_quiet;
 
-  assign cmd_accept     = ctl_cmd_valid && ctl_cmd_ready;
+  // Command inputs are registered at the pins, so a transfer is seen one edge
+  // late. Ready is high at most every second cycle, which leaves that edge to
+  // take the command before ready can rise again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_valid_in <= 1'b0;
+      cmd_ready_in <= 1'b0;
+    end
+    else begin
+      cmd_valid_in <= ctl_cmd_valid;
+      cmd_ready_in <= ctl_cmd_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cmd_op_in    <= ctl_cmd_op;
+    cmd_range_in <= ctl_cmd_range;
+    cmd_way_in   <= ctl_cmd_way;
+  end
+
+  assign cmd_accept     = cmd_valid_in && cmd_ready_in;
   assign walk_advance   = step_skip || (s1_valid && s1_kind == OP_STEP && step_done);
   assign walk_last      = walk_index == 6'd63;
   assign prodtest_quiet = rsp_count == '0 && !s1_valid && !s2.valid && !s3.valid;
@@ -2088,9 +2467,9 @@ module l2_slice
 
       if (cmd_accept) begin
         cmd_active    <= 1'b1;
-        cmd_op        <= ctl_cmd_op;
-        cmd_range     <= ctl_cmd_range;
-        cmd_way       <= ctl_cmd_way;
+        cmd_op        <= cmd_op_in;
+        cmd_range     <= cmd_range_in;
+        cmd_way       <= cmd_way_in;
         walk_index    <= '0;
         march_started <= 1'b0;
       end
@@ -2157,7 +2536,7 @@ module l2_slice
         endcase
       end
 
-      ctl_cmd_ready <= init_done && !cmd_active && !cmd_accept;
+      ctl_cmd_ready <= init_done && !cmd_active && !cmd_accept && !ctl_cmd_ready;
     end
   end
 

@@ -7,7 +7,7 @@
 // stage's late decisions drive a few flags and never the wide entry muxes.
 
 module l2_slice_wait_queue #(
-  parameter int LINE_BUFFERS = 4,
+  parameter int LINE_BUFFERS = 2,
   parameter int DEPTH        = 5
 ) (
   input  logic                        clk,
@@ -41,6 +41,8 @@ module l2_slice_wait_queue #(
   output logic [30:0]                 pick_line,
   output logic                        pick_inv,
   output logic                        pick_before,
+  input  logic [63:0]                 under_test,
+  output logic                        pick_forced,
   output logic [$clog2(DEPTH+1)-1:0]  count
 );
 
@@ -118,9 +120,10 @@ module l2_slice_wait_queue #(
   always_comb begin
     logic [43:0]      picked;
     logic [DEPTH-1:0] first;
-    pick_valid = |eligible;
-    pick_index = '0;
-    picked     = '0;
+    pick_valid  = |eligible;
+    pick_index  = '0;
+    picked      = '0;
+    pick_forced = 1'b0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
       if (eligible[i]) begin
         pick_index = INDEX_W'(i);
@@ -134,7 +137,8 @@ module l2_slice_wait_queue #(
         end
       end
       if (first[i]) begin
-        picked = picked | entry[i];
+        picked      = picked | entry[i];
+        pick_forced = pick_forced | under_test[entry[i][10:5]];
       end
     end
     {pick_before, pick_snoop, pick_id, pick_line, pick_inv} = picked[43:4];
