@@ -63,6 +63,7 @@
       "+test=march",
       "+test=faults",
       "+test=races",
+      "+test=writes",
       "+test=errors",
       "+test=reset",
       "+test=random +seed=1",

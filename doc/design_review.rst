@@ -11,8 +11,7 @@ case, its severity, the fix or the reason for none, and the test or run that cov
 
 The fixes are written into *Monchiquite-L2 interfaces* and *Slice pipeline*, and the
 table names the section. Bench runs are named as ``slice:NAME`` for the slice bench and
-``top:NAME`` for the top bench (the ``+test=`` argument). A case marked *to add* is not
-yet in a bench.
+``top:NAME`` for the top bench (the ``+test=`` argument).
 
 First check of the plan
 -----------------------
@@ -100,16 +99,18 @@ First check of the plan
      - After every core reset each slice writes all 64 sets Invalid with valid
        codewords, with its ready outputs low until the walk ends. Macro enables are off
        during shift (interfaces, *Clocks and resets*, *Modes*).
-     - four-state reset simulation, ``slice:reset`` (a request in the first cycle after
-       ready rises); scan shift, reset and traffic in sequence: run to be named
+     - ``slice:reset`` (a request in the first cycle after ready rises); the four-state
+       reset simulation and a sequence of scan shift, reset and traffic are not built
+       yet (listed as open)
    * - 9
      - Eight separate spine buses put about 1,570 wires across the north band and 1,650
        across the south band, some 120 um of M4 and M6 against 80 um of band.
      - medium
-     - Each spine is a chain with a register every two slices, about 800 and 650 wires,
-       in bands of 50 um and 40 um (plan, *Floorplan*).
+     - Each spine is one bus a direction in each half of the row, with its stages at the
+       quarter points, in bands of 50 um and 40 um (plan, *The top*, *Floorplan*).
      - global route of the top floorplan with slice abstracts, no M4 or M6 overflow in
-       the bands: run to be named
+       the bands: not run yet (listed as open); the placed top shows no placement
+       overflow above 0.1
    * - 10
      - SRAM hold is about 70 ps (50 ps Liberty, 5 ps for the typical-only view, 8 ps
        uncertainty, a few from flat timing) on some 1,000 pins a slice, against 55 ps
@@ -233,7 +234,7 @@ fault.
      - A request is placed in a buffer's queue only at compare, in issue order, as
        *Slice pipeline* specifies. The match at acceptance in the interfaces document
        must not let a request wait ahead of an older one to its line.
-     - line model (fault ``FOLLOW_IN_PIPELINE`` found); *to add* to ``slice:races``: a
+     - line model (fault ``FOLLOW_IN_PIPELINE`` found); ``slice:races``: a
        write and then a read of one line within two cycles while its write-back waits
        for the acknowledgement
    * - 19
@@ -247,7 +248,7 @@ fault.
      - The rule that a missing read goes behind the reads and snoops of its line
        applies to new operations only. An entry taken from the queue is the oldest of
        its line there and takes its buffer (*Slice pipeline*, *Line buffers*).
-     - pipeline model (liveness); *to add* to ``slice:races``: two reads of one absent
+     - pipeline model (liveness); ``slice:races``: two reads of one absent
        line while every fill buffer is busy
    * - 20
      - The request and snoop accept registers each wait for an older operation to the
@@ -257,8 +258,7 @@ fault.
      - high
      - The slice keeps one bit that says which accept register was loaded first (the
        request, when both are loaded on one edge).
-     - pipeline model (liveness, with the age bit left out); *to add* to
-       ``slice:races``: a snoop and then a write to one line on consecutive cycles
+     - pipeline model (liveness, with the age bit left out); ``slice:races``: a snoop and then a write to one line on consecutive cycles
    * - 21
      - Without the state bypass, a write to D installed Dirty into way 0 of set 1 is
        not seen by a snoop of D issued in the next slot. The snoop takes the state row
@@ -286,8 +286,7 @@ fault.
      - high
      - A way pinned by another buffer is never chosen (*Slice pipeline*, *Line
        buffers*).
-     - pipeline model with three buffers (fault ``PIN_COMMIT_WAY`` found); *to add* to
-       ``slice:races``: a partial write to a line whose set is being filled, with two
+     - pipeline model with three buffers (fault ``PIN_COMMIT_WAY`` found); ``slice:races``: a partial write to a line whose set is being filled, with two
        fill buffers free
    * - 24
      - A posted write must not pass an older read of its line that waits in the queue.
@@ -299,7 +298,7 @@ fault.
      - A posted write issues only when no older read or snoop of its line waits in the
        queue, at compare, as a buffer's owner read or in the snoop accept register
        (*Slice pipeline*, *Arbitration*).
-     - pipeline model (fault ``WRITE_WAITS`` found); *to add* to ``slice:races``: a
+     - pipeline model (fault ``WRITE_WAITS`` found); ``slice:races``: a
        read and then a full-line write to one absent line while the fill buffer is busy
 
 Decisions taken in the models

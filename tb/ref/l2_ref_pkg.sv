@@ -61,6 +61,7 @@ package l2_ref_pkg;
     local read_t        reads[$];
     local snoop_t       snoops[$];
     local int           range_states[int];
+    local longint       draining_since[int];
     local longint       tested_since[int];
     local longint       serial;
     local longint       seed;
@@ -475,6 +476,7 @@ package l2_ref_pkg;
       reads.delete();
       snoops.delete();
       range_states.delete();
+      draining_since.delete();
       tested_since.delete();
       foreach (lines[line]) begin
         revert(lines[line]);
@@ -511,6 +513,10 @@ package l2_ref_pkg;
     // RELEASE frees it. Lines of a range under test are not in the array. A snoop there
     // must miss unless a request to its line came after the drain, because that
     // request's fill may be installed once the range is released.
+    //
+    // Installation is decided when a fill is installed, so a request accepted while the
+    // range was draining, or a read still unanswered when the drain ends, can also bring
+    // its line in after the release. Such lines stay possibly present.
     function void range_state(logic [2:0] slice, logic [2:0] range, int state);
       int key;
       serial++;
@@ -518,8 +524,12 @@ package l2_ref_pkg;
         key = int'({slice, set[5:0]});
         if (state == RANGE_FREE) begin
           range_states.delete(key);
+          draining_since.delete(key);
         end else begin
           range_states[key] = state;
+        end
+        if (state == RANGE_DRAINING && !draining_since.exists(key)) begin
+          draining_since[key] = serial;
         end
         if (state == RANGE_TESTED) begin
           tested_since[key] = serial;
@@ -530,10 +540,24 @@ package l2_ref_pkg;
       end
       foreach (lines[line]) begin
         if (line[2:0] == slice && line[8:6] == range) begin
+          key = set_key(line);
+          if (read_waiting(line)
+              || draining_since.exists(key) && lines[line].last_request > draining_since[key]) begin
+            continue;
+          end
           lines[line].present = 0;
           settle_loose(lines[line]);
         end
       end
+    endfunction
+
+    local function bit read_waiting(line_t line);
+      foreach (reads[index]) begin
+        if (reads[index].line == line) begin
+          return 1;
+        end
+      end
+      return 0;
     endfunction
 
     function bit set_under_test(line_t line);
