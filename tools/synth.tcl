@@ -16,12 +16,20 @@ foreach lib $::env(SYNTH_MACRO_LIBS) {
 }
 
 # Plain flops map to DFFHQN, whose scan twin SDFH the layout swaps in (DFFHQx4
-# has none), and the synchronizers' flops to DFFASRHQN. Scan cells, clock gates
-# and latches come only from the RTL.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+# has none), and the synchronizers' flops to DFFASRHQN. Scan cells and latches
+# come only from the RTL. Of the clock gates only ICGx1 in RVT is free, for the
+# gates that synthesis infers from register enables.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2* ICGx3*
+  ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4* DFFLQ* DHL* DLL*}
 set_thread_count $::env(SYNTH_THREADS)
 
-read_rtl -top $top {*}[split [string trim [read [open $::env(SYNTH_FILE_LIST)]]] "\n"]
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $parameter
+  }
+}
+read_rtl -top $top {*}$parameters {*}[split [string trim [read [open $::env(SYNTH_FILE_LIST)]]] "\n"]
 foreach box $::env(SYNTH_BLACKBOXES) {
   read_rtl -blackbox $box
 }
@@ -32,6 +40,10 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs $::env(SYNTH_RESETS)
 
+# Enables of eight bits or more become clock gates. Their test enable is joined
+# to scan_en when the layout swaps in the scan flops.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+
 # the constraints take their port budgets from signoff's SDC procedures
 read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(SYNTH_SDC)
 synthesize -stages $out/stages
@@ -41,3 +53,4 @@ report_cell_usage > $out/synth.cells.rpt
 report_estimate -path_count 4 > $out/synth.estimate.rpt
 report_checks -path_count 20 > $out/synth.paths.rpt
 write_netlist $out/synth.v
+write_hints $out/hints

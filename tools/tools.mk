@@ -13,7 +13,7 @@ define synthesize
 	mkdir -p $(4)
 	cd $(4) && PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(1) SYNTH_OUT=$(abspath $(4)) \
 	  SYNTH_FILE_LIST=$(abspath $(2)) SYNTH_SDC=$(abspath $(3)) SIGNOFF_DIR=$(SIGNOFF_DIR) \
-	  SYNTH_BLACKBOXES="$(5)" SYNTH_RESETS="$(6)" \
+	  SYNTH_BLACKBOXES="$(5)" SYNTH_RESETS="$(6)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	  SYNTH_VT="$(SYNTH_VT)" SYNTH_MACRO_LIBS="$(MACRO_LIBS) $(7)" SYNTH_THREADS=$(THREADS) \
 	  $(SYNTH) --run-record synth.run.json $(abspath tools/synth.tcl) > synth.log 2>&1 \
 	  || { tail -20 synth.log; exit 1; }
@@ -38,7 +38,9 @@ SS_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 # folder, so it runs in the real folder with its inputs one below. Where the
 # reference holds x (a case without a default arm, for one), synthesis may have
 # chosen any value, so the job takes x as a don't care.
-# $(call equivalence,TOP,FILE_LIST,NETLIST,STAGES,OUT_DIR,BLACKBOX_LIBS)
+# The hints of synthesis name, in their head, the keys that the job needs
+# (clock_gates: as_enables, with inferred clock gates).
+# $(call equivalence,TOP,FILE_LIST,NETLIST,HINTS,OUT_DIR,BLACKBOX_LIBS)
 define equivalence
 	rm -rf $(5) && mkdir -p $(5)/in
 	cd $$(realpath $(5)) && $(SYNTH) ref --top $(1) $(foreach lib,$(SS_LIBS) $(MACRO_LIBS) $(6),--lib $(lib)) \
@@ -47,7 +49,7 @@ define equivalence
 	perl -ne 'next if /^\s*(output \[\d+:0\] scan_out;|assign scan_out\[|scan_out,\s*$$)/; \
 	  if (/^\s*scan_out\);/) { $$held =~ s/,\s*$$/);\n/; $$_ = ""; } \
 	  print $$held; $$held = $$_; END { print $$held; }' $(3) > $(5)/in/net.v
-	cp -r $(4) $(5)/in/stages
+	cp -r $(4) $(5)/in/hints
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -60,7 +62,8 @@ define equivalence
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(EQUIV_CLOCKS)]"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['in/stages']"; \
+	  echo "hints: ['in/hints']"; \
+	  sed -n 's/^# the job needs //p' $(4)/hints.lec; \
 	  echo "budget_wall_s: 900"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "report_json: 'equivalence.json'"; } > $(5)/job.yaml
