@@ -21,11 +21,12 @@ TOP_SDC ?= constraints/l2_top.func.sdc
 SLICE := $(BUILD)/l2_slice
 TOP := $(BUILD)/l2_top
 
-.PHONY: all slice top pictures ci ci-signoff ci-flow early check-floorplan clean-layout model FORCE
+.PHONY: all slice views top pictures ci ci-signoff ci-flow early check-floorplan clean-layout model FORCE
 
-all: slice top
+all: slice views top
 
 slice: $(SLICE)/place.odb
+views: $(SLICE)/l2_slice.lef $(foreach corner,SS TT FF,$(SLICE)/l2_slice.$(corner).lib)
 top: $(TOP)/place.odb
 
 # $(call snapshot,BLOCK_DIR,FILES): a copy of the sources and their list, in order
@@ -83,18 +84,18 @@ $(SLICE)/l2_slice.FF.lib $(SLICE)/l2_slice.TT.lib: $(SLICE)/l2_slice.%.lib: $(SL
 
 # checks on the placed slice
 $(SLICE)/equivalence.ok: $(SLICE)/place.odb
-	$(call equivalence,l2_slice,$(SLICE)/files.f,$(SLICE)/place.v,$(SLICE)/stages,$(SLICE)/equivalence)
+	$(call equivalence,l2_slice,$(SLICE)/files.f,$(SLICE)/place.v,$(SLICE)/hints,$(SLICE)/equivalence)
 	touch $@
 
 $(SLICE)/check_floorplan.ok: $(SLICE)/place.odb scripts/check_floorplan.tcl
 	BLOCK=l2_slice DEF=$(SLICE)/place.def PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow BUILD_DIR=$(SLICE) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(SLICE)/check_floorplan.log 2>&1 \
 	  || { grep -E "FAIL|Error" $(SLICE)/check_floorplan.log; exit 1; }
-	grep -E "outline|scan:|pass" $(SLICE)/check_floorplan.log
+	grep -E "outline|scan:|clock gates:|pass" $(SLICE)/check_floorplan.log
 	touch $@
 
 $(SLICE)/early.ok: $(SLICE)/place.odb
-	$(SIGNOFF) run signoff/l2_slice.toml --early $(SLICE)/place.def > $(SLICE)/early.log 2>&1 \
+	$(SIGNOFF) run -j $(THREADS) signoff/l2_slice.toml --early $(SLICE)/place.def > $(SLICE)/early.log 2>&1 \
 	  || { tail -30 $(SLICE)/early.log; exit 1; }
 	tail -1 $(SLICE)/early.log
 	touch $@
@@ -106,8 +107,8 @@ ci-flow: $(SLICE)/place.odb $(SLICE)/equivalence.ok $(SLICE)/check_floorplan.ok
 ci: ci-signoff ci-flow early
 
 ci-signoff:
-	$(SIGNOFF) run signoff/l2_slice.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/l2_top.toml --only lock,design,bench
+	$(SIGNOFF) run -j $(THREADS) signoff/l2_slice.toml --only lock,design,bench
+	$(SIGNOFF) run -j $(THREADS) signoff/l2_top.toml --only lock,design,bench
 
 # signoff's early checks: the slice on its placement, the top on its netlist
 early: $(SLICE)/early.ok $(TOP)/early.ok
@@ -118,6 +119,10 @@ runs/l2_slice_place.png: $(SLICE)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="" PICTURE_DEF=$(SLICE)/place.def \
 	  PICTURE_RESOLUTION=0.25 PICTURE_PNG=$@ openroad -no_init -no_splash -exit flow/picture.tcl > $(SLICE)/picture.log 2>&1
 	convert $@ -colors 32 $@
+
+# the README's picture
+runs/l2_slice_place_small.png: runs/l2_slice_place.png
+	convert $< -resize 200x -colors 32 $@
 
 # l2_top, with the placed slice as a block
 $(TOP)/synth.key: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SLICE)/l2_slice.SS.lib FORCE
@@ -141,7 +146,7 @@ $(TOP)/pdn.odb: $(TOP)/pdn.key
 	$(call layout,$(TOP),flow/l2_top/pdn.tcl,$(TOP_SDC),pdn)
 
 $(TOP)/place.key: $(TOP)/pdn.odb $(TOP_SDC) flow/common.tcl flow/scan_stitch.tcl \
-		flow/l2_top/setup.tcl flow/l2_top/place.tcl $(wildcard tools/hooks/*.tcl) FORCE
+		flow/l2_top/setup.tcl flow/l2_top/regions.tcl flow/l2_top/place.tcl $(wildcard tools/hooks/*.tcl) FORCE
 	$(call key)
 
 $(TOP)/place.odb: $(TOP)/place.key
@@ -157,18 +162,18 @@ $(TOP)/check_floorplan.ok: $(TOP)/place.odb scripts/check_floorplan.tcl
 	BLOCK=l2_top DEF=$(TOP)/place.def PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow BUILD_DIR=$(TOP) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(TOP)/check_floorplan.log 2>&1 \
 	  || { grep -E "FAIL|Error" $(TOP)/check_floorplan.log; exit 1; }
-	grep -E "outline|scan:|pass" $(TOP)/check_floorplan.log
+	grep -E "outline|scan:|clock gates:|pass" $(TOP)/check_floorplan.log
 	touch $@
 
 $(TOP)/early.ok: $(TOP)/synth.v $(SLICE)/l2_slice.TT.lib $(SLICE)/l2_slice.FF.lib
-	$(SIGNOFF) run signoff/l2_top.toml --early $(TOP)/synth.v > $(TOP)/early.log 2>&1 \
+	$(SIGNOFF) run -j $(THREADS) signoff/l2_top.toml --early $(TOP)/synth.v > $(TOP)/early.log 2>&1 \
 	  || { tail -30 $(TOP)/early.log; exit 1; }
 	tail -1 $(TOP)/early.log
 	touch $@
 
 check-floorplan: $(SLICE)/check_floorplan.ok $(TOP)/check_floorplan.ok
 
-pictures: runs/l2_slice_place.png runs/l2_top_place.png
+pictures: runs/l2_slice_place.png runs/l2_slice_place_small.png runs/l2_top_place.png
 
 clean-layout:
 	rm -f $(SLICE)/*.key $(TOP)/*.key

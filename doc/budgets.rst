@@ -16,18 +16,30 @@ from the mean clock arrival at the block's registers, as sign-off measures them.
 Wire lengths
 ------------
 
-The top is a row of eight slices, each about 96 um wide and 390 um tall, with channels
-of at most 10 um, so the slices repeat every 106 um. Each spine is a chain with one
-register stage for every two slices, and that stage stands over the channel between
-the two. A pin of either slice is then at most 96 + 5 = 101 um across from its
-register. The run from the band down to the pin is at most the band's height.
+The top is a row of eight slices with 10 um channels. Each spine has one stage for
+each half of the row, and that stage stands over the channel a quarter of the row out
+from the middle (between slices 1 and 2, and between 5 and 6), so it serves two slices
+on either side. The spines' port stages and the memory spine's queues for the four
+inner slices stand at the middle. A slice is W wide and its north pins spread over
+the central P = 64.6 um of its edge, while the south pins use the whole edge.
 
-============ =========== =========== ==========
-Edge         Across      Band        Worst wire
-============ =========== =========== ==========
-North        101 um      50 um       150 um
-South        101 um      40 um       140 um
-============ =========== =========== ==========
+The farthest north pin from a quarter stage is the outer end of the pin span of the
+outer slice (slice 0 for the west stage), 1.5 W + 1.5 x 10 + P / 2 across. On the south
+edge the farthest pin is the outer corner of slice 0 from the quarter stage, or of
+slice 2 from the middle, both about 2 W across. The stage's registers stand in a
+region of the band above the channel, and the placer draws each toward the pins it
+serves, so about 20 um more covers the run down the band and the region's own width.
+
+============ ============= ============= ==========
+Edge         W = 94.7 um   W = 100.8 um  Budgeted
+============ ============= ============= ==========
+North        190 + 20 um   199 + 20 um   225 um
+South        204 + 20 um   217 + 20 um   225 um
+============ ============= ============= ==========
+
+The slice is 94.7 um wide with two line buffers, where the channel between the SRAM
+columns sets the width, and 100.8 um with four. We budget 225 um on both edges, which
+covers the narrower slice with some room and the wider one on the north edge.
 
 Wire delay
 ----------
@@ -46,8 +58,8 @@ BUFx12f (LVT)          0.49 ns   0.50 ns   0.54 ns
 ====================== ========= ========= =========
 
 We budget 0.6 ns/mm, the RVT figure with a strong repeater every 100 to 150 um. That is
-90 ps for the north wire and 84 ps for the south one. With weak BUFx4 repeaters the same
-wires take about 140 ps, so the top must use large repeaters on the spine.
+135 ps for a 225 um wire. With weak BUFx4 repeaters the same wire takes about 210 ps,
+so the top must use large repeaters on the spine.
 
 Registers and skew
 ------------------
@@ -61,6 +73,16 @@ holds every register on a port path to within 30 ps of the mean arrival on ASAP7
 give 30 ps of skew to each boundary. A spine register may therefore be clocked up to
 30 ps before or after the slice's mean.
 
+Stage logic
+-----------
+
+A stage drives its slices through a select and takes their outputs through one. On the
+request side each slice's data come from one of the stage's two entries, a 2:1 select
+whose control is a flop (about 25 ps at SS). On the response side a stage merges four
+slices with an AND-OR under a registered grant (about 40 ps). The memory spine's fills
+leave a register with only the slice decode of the valid bit behind it, which the
+request figure covers.
+
 Slice port delays
 -----------------
 
@@ -68,22 +90,27 @@ Slice port delays
 Part                         Input      Output
 ============================ ========== ==========
 Spine register, clock to Q   90 ps
-Wire, 150 um                 90 ps      90 ps
+Stage select                 25 ps      40 ps
+Wire, 225 um                 135 ps     135 ps
 Spine register, setup                   15 ps
-Derate, 5%                   9 ps       5 ps
+Derate, 5%                   13 ps      10 ps
 Skew share                   30 ps      30 ps
-Total                        219 ps     140 ps
-Budget                       220 ps     140 ps
+Total                        293 ps     230 ps
+Budget                       295 ps     230 ps
 ============================ ========== ==========
 
-The south wire is 6 ps shorter, and we use the north figures on both edges, so every
-functional slice port has an input delay of 220 ps and an output delay of 140 ps. The
-slice keeps 938 - 28 - 220 = 690 ps from an input pin to its first register, less that
-register's setup, and 938 - 28 - 140 = 770 ps from its clock edge to an output pin.
-These are generous as long as the slice registers each port next to its pin, and they
-leave room for the spread of some 650 pins along the 96 um edge, for the input buffers
-and for delay cells that hold repair may add. An input that feeds logic before its
-first register, or that crosses the slice to reach it, uses up that room quickly.
+Every functional slice port therefore has an input delay of 295 ps and an output delay
+of 230 ps. The slice keeps 938 - 28 - 295 = 615 ps from an input pin to its first
+register, less that register's setup, and 938 - 28 - 230 = 680 ps from its clock edge to
+an output pin. That is enough as long as the slice registers each port near its pin,
+with room for the spread of some 650 pins along the edge, for input buffers and for the
+delay cells of hold repair. An input that feeds logic before its first register, or
+that crosses the slice to reach it, uses up that room quickly.
+
+With stages at every second channel, as in the first top, the wire was 150 um and the
+budgets 220 ps and 140 ps, without the stage selects. Moving the stages to the quarter
+points halves the number of stages and adds about 75 ps to the wire and 65 ps of select
+logic to the two budgets.
 
 The minimum delays cover hold. At FF a spine register's output comes at least 40 ps
 after its clock, and its clock is at most 30 ps early, so an input never changes before

@@ -36,3 +36,20 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan flops swapped: $swapped"
+
+# Synthesis ties the test enable of the clock gates that it infers low. Each
+# gets scan_en, as the RTL's own gates have, so that shift reaches every flop.
+set gates_joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] eq $scan_enable} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr gates_joined
+}
+puts "clock gates joined to scan_en: $gates_joined"

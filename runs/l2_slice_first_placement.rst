@@ -8,18 +8,18 @@ placed legally with every check of the step passing, but the worst setup
 slack stayed between -102 ps and -177 ps over six revisions of the RTL,
 against the target of -47 ps. The figures below are of the sixth revision.
 
-=============================== ============ ============
+=============================== ============ ===============
 Figure                          Floorplan    Placed
-=============================== ============ ============
+=============================== ============ ===============
 Cells (taps apart)              49,059       61,422
-Outline (um)                    100.82 x 394.20
+Outline (um)                                 100.82 x 394.20
 Utilization, macros counted     53.0%        57.0%
 WNS at SS (ps)                  -282         -130
 TNS at SS (ps)                  -124,033     -112,802
 Failing endpoints                            1,272
 Global placement overflow                    0.0997
 SLVT share of cells                          15.8%
-=============================== ============ ============
+=============================== ============ ===============
 
 The picture ``l2_slice_place.png`` is drawn from the placed DEF by
 ``make pictures`` (``flow/picture.tcl``). The logic gathers in the northern

@@ -7,18 +7,18 @@ parasitics), and placed in an outline of eight slices in R0 with 10 um
 channels, a 50 um north band and a 40 um south band. The run with rows in the
 channels (the last of the table below):
 
-=============================== ============ ============
+=============================== ============ ===============
 Figure                          Floorplan    Placed
-=============================== ============ ============
+=============================== ============ ===============
 Cells of the top (taps apart)   28,607       61,736
 Registers                       10,474       10,464 scan
-Outline (um)                    886.57 x 484.38
+Outline (um)                                 886.57 x 484.38
 WNS at SS (ps)                  -912         -212
 TNS at SS (ps)                  -1,217,496   -17,093
 Failing endpoints                            368
 Slew violations                              0
 Global placement overflow                    0.0988
-=============================== ============ ============
+=============================== ============ ===============
 
 The outline is 47 um wider than planned because the slice came out about
 100.8 um wide (see the slice's first synthesis). The first top RTL had 38,415

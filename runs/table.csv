@@ -24,3 +24,33 @@ l2_top_first_placement (channel rows),l2_top,floorplan,-912.0,-1217496.1,,,,3246
 l2_top_first_placement (channel rows),l2_top,place,-211.6,-17092.8,,0.0988,,327597.8
 l2_top_first_placement (final scripts),l2_top,floorplan,-422.2,-30182.0,,,,323962.2
 l2_top_first_placement (final scripts),l2_top,place,-223.6,-16515.2,,0.0983,,326842.4
+l2_slice_second_placement (07:55 RTL with clock gates),l2_slice,floorplan,-367.2,-83742.4,,,,21124.8
+l2_slice_second_placement (07:55 RTL with clock gates),l2_slice,place,-125.8,-83154.6,,0.0985,,21881.9
+l2_slice_second_placement (07:59 RTL two buffers),l2_slice,floorplan,-187.5,-13381.1,,,,20006.3
+l2_slice_second_placement (07:59 RTL two buffers),l2_slice,place,-76.4,-27630.5,,,,20601.5
+l2_slice_second_placement (08:03 RTL),l2_slice,floorplan,-152.7,-9075.2,,,,20186.6
+l2_slice_second_placement (08:03 RTL),l2_slice,place,-57.0,-23749.4,,,,20869.0
+l2_slice_second_placement (08:05 RTL),l2_slice,floorplan,-182.8,-25020.7,,,,20369.3
+l2_slice_second_placement (08:05 RTL),l2_slice,place,-44.7,-12252.0,,,,21132.4
+l2_slice_second_placement (08:13 RTL),l2_slice,floorplan,-34.5,-513.4,,,,20316.1
+l2_slice_second_placement (08:13 RTL),l2_slice,place,26.6,0.0,,0.0992,,20857.4
+l2_slice_second_placement (08:17 RTL),l2_slice,floorplan,-87.2,-901.2,,,,20418.3
+l2_slice_second_placement (08:17 RTL),l2_slice,place,22.6,0.0,,0.0993,,20968.0
+l2_top_second_placement (quarter regions),l2_top,floorplan,-363.7,-40579.4,,,,305716.0
+l2_top_second_placement (quarter regions),l2_top,place,-346.2,-30468.1,,,,309741.8
+l2_top_second_placement (more mem spine rules),l2_top,floorplan,-1277.4,-1671493.7,,,,305719.2
+l2_top_second_placement (more mem spine rules),l2_top,place,-390.7,-51433.4,,0.0938,,309514.1
+l2_top_second_placement (no regions),l2_top,place,-273.0,-15319.8,,0.0993,,308974.8
+l2_top_second_placement (slice of 08:17),l2_top,floorplan,-94.5,-3535.4,,,,305719.1
+l2_top_second_placement (slice of 08:17),l2_top,place,-444.2,-78098.0,,,,309516.3
+l2_slice_second_placement (08:20 RTL),l2_slice,floorplan,-80.9,-1319.6,,,,20405.2
+l2_slice_second_placement (08:20 RTL),l2_slice,place,28.6,0.0,,,,21035.6
+l2_top_second_placement (pins on 30%),l2_top,floorplan,-135.1,-4201.2,,,,305715.7
+l2_top_second_placement (pins on 30%),l2_top,place,-404.7,-47787.1,,0.0953,,309471.7
+l2_top_second_placement (repeaters from BUFx4),l2_top,place,-294.1,-30327.7,,0.0936,,310325.1
+l2_top_second_placement (repeaters from BUFx4 and no regions),l2_top,place,-59.9,-1194.5,,0.0986,,309776.4
+l2_slice_second_placement (08:23 RTL),l2_slice,floorplan,-37.1,-37.1,,,,20421.6
+l2_slice_second_placement (08:23 RTL),l2_slice,place,35.3,0.0,,0.0989,,21034.4
+l2_top_second_placement (final scripts),l2_top,floorplan,-931.0,-1168628.0,,,,305716.8
+l2_top_second_placement (final scripts),l2_top,place,-237.3,-9392.6,,0.0945,,310146.9
+l2_top_second_placement (final scripts, no regions),l2_top,place,-119.9,-3263.0,,0.0984,,309738.6

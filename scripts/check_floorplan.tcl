@@ -295,6 +295,59 @@ if {$lengths ne {}} {
   puts "scan: $flops flops in [llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
 }
 
+# Test enables: the SE pin of every scan flop and clock gate must come from the
+# scan_en port, through buffers and an even number of inverters (repair builds
+# the tree of scan_en from both).
+proc source_port {net} {
+  global source_ports
+  set start [$net getName]
+  if {[dict exists $source_ports $start]} {
+    return [dict get $source_ports $start]
+  }
+  set port ""
+  set inversions 0
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {$bterms ne {}} {
+      set port [[lindex $bterms 0] getName]
+      break
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} $master kind]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+        if {$kind eq "INV"} {
+          incr inversions
+        }
+      }
+    }
+    set net $next
+  }
+  if {$inversions % 2} {
+    set port "inverted $port"
+  }
+  dict set source_ports $start $port
+  return $port
+}
+
+set source_ports [dict create]
+set gates 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match SDFH* $master] && ![string match ICG* $master]} {
+    continue
+  }
+  if {[string match ICG* $master]} {
+    incr gates
+  }
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL" || [source_port $net] ne "scan_en"} {
+    fault "test enable of [$inst getName] does not come from scan_en"
+  }
+}
+puts "clock gates: $gates"
+
 if {$faults > 0} {
   puts "check_floorplan $block_name: $faults faults"
   exit 1

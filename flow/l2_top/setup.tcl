@@ -34,7 +34,11 @@ set south_ports {
   mem_fill_valid mem_fill_id mem_fill_beat mem_fill_data
 }
 set pin_layers {M5 M7}
-set pin_span 0.6
+
+# Share of the edge that the pins take, centred. The spines' port logic sits at
+# the middle, so a pin at the end of a wide span pays its distance twice on
+# the way to a quarter stage. At 0.3 the 1,131 north pins are 0.22 um apart.
+set pin_span 0.3
 
 # routing
 set signal_layers M2-M7
@@ -48,6 +52,37 @@ set scan_max_length 500
 # placement
 set place_density 0.60
 set max_wire_length 180
+
+# Spine stages in regions (1), or left to the placer (0)
+set spine_regions 1
+
+# Spine stages by register name. Each rule gives the band, the spot and the
+# divisor that turns the index in the name into a half of the row (0 west,
+# 1 east), or for spot s into a slice. Spots: q is a quarter point (over the
+# channels between slices 1|2 and 5|6), h lies halfway between a quarter point
+# and the middle, m is the middle, and s is a slice's own queue, which lies at
+# the quarter point for the two outer slices of each side and at the middle
+# for the rest. The first rule that matches a register decides.
+set spine_rules {
+  {{^u_(req|snp)_spine\.g_half\[(\d+)\]\.free_count}          north m  1}
+  {{^u_(req|snp)_spine\.g_half\[(\d+)\]\.}                    north q  1}
+  {{^u_(rsp|snp_rsp)_spine\.g_half\[(\d+)\]\.u_stage\.}       north q  1}
+  {{^u_(req|snp|rsp|snp_rsp)_spine\.()}                       north m  1}
+  {{^u_sched\.(cmd_valid)\[(\d+)\]}                           north h  4}
+  {{^u_sched\.(cmd_op|cmd_range|cmd_way)\[(\d+)\]}            north h  3}
+  {{^u_sched\.(slice_qmask)\[(\d+)\]}                         north h 32}
+  {{^u_err_log\.(staged_valid)\[(\d+)\]}                      north h  4}
+  {{^u_err_log\.(staged_kind|staged_way)\[(\d+)\]}            north h 12}
+  {{^u_err_log\.(staged_set)\[(\d+)\]}                        north h 24}
+  {{^u_mem_spine\.(g_queue)\[(\d+)\]\.}                       south s  1}
+  {{^u_mem_spine\.(g_far)\[(\d+)\]\.}                         south q  1}
+  {{^u_mem_spine\.(fill_far_valid|ack_far_valid)\[(\d+)\]}    south q  1}
+  {{^u_mem_spine\.(slice_rd_credit|slice_wb_credit)\[(\d+)\]} south s  1}
+  {{^u_mem_spine\.(wb_beat_valid)\[(\d+)\]}                   south s  2}
+  {{^u_mem_spine\.()}                                         south m  1}
+}
+set spine_fill 0.35
+set spine_min_width 10.0
 
 # power grid: the mesh pitch is the bump pitch, VDD and VSS alternating
 set m7_pitch 10.8
