@@ -30,9 +30,9 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_64x64}
 # port budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set input_max 220
+set input_max 295
 set input_min 0
-set output_max 140
+set output_max 230
 # The spine register that captures an output may be clocked 30 ps after the slice's mean, so outputs hold that long.
 set output_min -30
 

@@ -40,9 +40,9 @@ set_output_delay {*}$core -max 5000 $scan_data_out
 set_output_delay {*}$core -min 0 $scan_data_out
 
 # Functional ports keep their functional budgets, which the 10 ns clock meets with room to spare.
-set input_max 220
+set input_max 295
 set input_min 0
-set output_max 140
+set output_max 230
 # The spine register that captures an output may be clocked 30 ps after the slice's mean, so outputs hold that long.
 set output_min -30
 set functional_in [get_ports {cl_req_valid cl_req_id* cl_req_write cl_req_line* cl_req_beat cl_req_wdata* cl_req_wstrb* cl_rsp_ready
