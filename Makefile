@@ -106,9 +106,13 @@ ci-flow: $(SLICE)/place.odb $(SLICE)/equivalence.ok $(SLICE)/check_floorplan.ok
 # through placement with its checks, and sign-off's early checks of both levels
 ci: ci-signoff ci-flow early
 
+# The mutant runs take most of the time (about 30 minutes for the top at 6 jobs),
+# so they get more jobs than the layout steps.
+SIGNOFF_JOBS ?= 8
+
 ci-signoff:
-	$(SIGNOFF) run -j $(THREADS) signoff/l2_slice.toml --only lock,design,bench
-	$(SIGNOFF) run -j $(THREADS) signoff/l2_top.toml --only lock,design,bench
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/l2_slice.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/l2_top.toml --only lock,design,bench,mutants
 
 # signoff's early checks: the slice on its placement, the top on its netlist
 early: $(SLICE)/early.ok $(TOP)/early.ok
