@@ -121,7 +121,7 @@ reason = "read data are loaded before the acknowledge rises and held until the r
 # Power on the power virus, which is the production test window of the workload run, with the slices simulated
 # as RTL. macro_mw is the specification's estimate per macro at one access per cycle less what the macro's Liberty
 # already gives at 1.066 GHz, and zero where Liberty gives more. The bump feed points (power.sources, VDD and VSS
-# alternating at a 50 um pitch) come with the top's grid in the second milestone, so until then the drop is judged
+# alternating at a 50 um pitch) come with the top's full grid, so until then the drop is judged
 # with the default feed over the top straps.
 [power]
 mode = "func"

@@ -16,7 +16,7 @@ once and placed eight times.
 
 The design is not signed off. Both levels are synthesized and placed at full size with
 their designed floorplans; clock trees, routing, GDS and the full `signoff run` are the
-next milestone. Figures below come from the runs named, on the RTL of commit a9acc69
+next step. Figures below come from the runs named, on the RTL of commit a9acc69
 (`LINE_BUFFERS` 2), unless a row says otherwise.
 
 | Target | Bound | Measured | Run |
