@@ -197,8 +197,12 @@ holds its check macro, banks 0 and 1 of halves 0 and 1, then banks 2 and 3. The 
 state macros sit at the north end of the channel beside the request pipeline. The
 response logic and SEC-DED correction are at the north end, and the line buffers, the
 memory interface and the fill and write-back logic at the south end, near their pins.
-About 650 signal pins lie on each short edge, on M5 and M3, in the order of the spine's
-buses. The farthest data banks lie most of the outline's length from the north pins,
+The slice has 1,325 signal pins: 727 on the north edge (the request with its 6-bit ID,
+the response with ID, beat number and error flags, snoops with 4-bit IDs, the ``ctl_``
+channel and 20 scan chains) and 598 on the south edge (read requests, fills and
+write-backs with their buffer IDs). They lie on M5 and M3 in the order of the spine's
+buses. The IDs and the beat number that the second review asked for cost 21 pins of
+the north edge (6 on the request, 7 on the response and 4 on each snoop channel). The farthest data banks lie most of the outline's length from the north pins,
 so the read path and the latency bound fight the outline, which is why beat 0 comes from
 the nearer banks 0 and 1 and beat 1 from banks 2 and 3 one cycle later.
 
