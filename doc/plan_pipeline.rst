@@ -160,8 +160,11 @@ read, new or from the queue
   * Room in the wait queue, for a new read.
 
 posted write
-  * A free buffer other than the reserved one, or a posted write with a strobe set to
-    the same line in the slot before, whose buffer it then merges into.
+  * A free buffer other than the reserved one, or a posted write to the same line in
+    the slot before that holds a buffer, which it then merges into. A posted write holds
+    a buffer when it has a strobe set, or when it issued on this rule itself. A write
+    with no strobe set in a burst to one line thus hands the buffer on to the next
+    write, and the burst goes on at one write a cycle.
   * No older read or snoop of its line in the wait queue, at the compare stage, as a
     buffer's owner read, or in the snoop accept register. All but the compare stage
     are checked one edge ahead for the request held after that edge, and a read or

@@ -269,6 +269,7 @@ module l2_slice
   logic                    s1_beat;
   logic [255:0]            s1_wdata;
   logic [31:0]             s1_wstrb;
+  logic                    s1_chain;
   index_t                  s1_buffer;
   logic                    s1_claim_valid;
   index_t                  s1_claim;
@@ -683,8 +684,10 @@ module l2_slice
   assign snoop_held = request_valid && !snoop_first && request_line == snoop_line;
 
   // A write to the line of the posted write one slot ahead merges into that write's
-  // buffer, so it needs no free buffer of its own.
-  assign write_follows = s1_valid && s1_kind == OP_WRITE && |s1_wstrb && request_same_line;
+  // buffer, so it needs no free buffer of its own. A write with no strobe set that
+  // merged this way hands the buffer on to the next write, so that a blank write
+  // inside a burst does not make the writes after it wait for a free buffer.
+  assign write_follows = s1_valid && s1_kind == OP_WRITE && s1_chain && request_same_line;
 
   assign request_can_issue = request_valid
                              && (request_write ? (claim_fill_ok || write_follows) && !write_held
@@ -857,7 +860,7 @@ module l2_slice
   end
 
   assign fill_free_next   = |(free_fill & ~claim_now);
-  assign write_ahead_next = source == SRC_REQUEST && request_write && |request_wstrb
+  assign write_ahead_next = source == SRC_REQUEST && request_write && (|request_wstrb || write_follows)
                             && request_line == request_line_next;
   assign lookup_ahead     = (s1_valid && (s1_kind == OP_READ || s1_kind == OP_SNOOP))
                             || issue_kind == OP_READ || issue_kind == OP_SNOOP;
@@ -902,6 +905,7 @@ module l2_slice
       s1_beat  <= request_beat;
       s1_wdata <= request_wdata;
       s1_wstrb <= request_wstrb;
+      s1_chain <= |request_wstrb || write_follows;
     end
   end
 
