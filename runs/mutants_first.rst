@@ -2,20 +2,19 @@ First mutant runs of both benches
 =================================
 
 We ran sign-off's mutant check on each level once both benches passed, on the RTL of
-commit a9acc69 (``LINE_BUFFERS`` 2) for the top and on the RTL of 08:50 the same day for
-the slice, each with 6 jobs. Neither level reaches its bars, and both rows stand in
+commit a9acc69 (``LINE_BUFFERS`` 2) for the top and of commit a32ced3 for the slice,
+each with 6 jobs. Neither level reaches its bars, and both rows stand in
 signoff/pending.
 
 ============ ================== ================== ======== ======================
 Level        All modules        Control logic      Time     Bars
 ============ ================== ================== ======== ======================
-l2_slice     21 of 30 (70%)     passed             893 s    85% and 70%
+l2_slice     20 of 30 (67%)     passed             859 s    85% and 70%
 l2_top       18 of 30 (60%)     13 of 20 (65%)     1,834 s  85% and 70%
 ============ ================== ================== ======== ======================
 
-The slice bench has since gained the ``writes`` run, which fails on the current RTL (a
-write with no strobe set stalls the next writes of its burst), so the slice's check now
-stops at its run without mutants and judges none. It is run in CI all the same.
+The slice figure is from the RTL of commit a32ced3, with the bench's ``writes`` run; an
+earlier run without that run caught 21 of 30.
 
 Survivors
 ---------
@@ -42,5 +41,4 @@ Next
 Each survivor gets a test: flips in every syndrome bit position of the data and tag
 codes, a way-placement check through quarantine (a way left as the only allowed one),
 March faults in every way of both halves, threshold crossings on every way, and races
-and random runs at four line buffers as an extra bench. The write-rate fault is fixed in
-the RTL first, so that the slice's check runs again.
+and random runs at four line buffers as an extra bench. 

@@ -28,13 +28,13 @@ next step. Figures below come from the runs named, on the RTL of commit a9acc69
 | Hit latency at the slice ports | at most 8 cycles | 7, 8 during a March range | slice bench, all runs |
 | Streaming read hits | at least 1,000 beats per 1,000 cycles | 1,000; 999.5 while a range is under test: **missed** | slice bench `hits`, `march`; top bench `stream` |
 | One range tested after its drain | at most 1,000 cycles | 667 to 697 (slice), 882 (top, upper bound) | slice bench `march`; top bench `schedule` |
-| Posted writes | one request per cycle | one a cycle for bursts to one line; 105 per 1,000 cycles when a burst holds writes with no strobe: **missed** | slice bench `writes` |
+| Posted writes | one request per cycle | 1,000 per 1,000 cycles for bursts to one line (commit a32ced3); spaced writes to other lines wait for the one free line buffer | slice bench `writes` |
 | SLVT share | at most 35% | slice 14.4%, top 2.3% (placed) | placement runs above |
 | Outline | slice about 1:4, top about 840 x 480 um | slice 94.7 x 394.2 um (56.6% with macros), top 837.8 x 484.4 um | placement runs above |
 | Static IR drop | 1.0% slice, 1.4% top | not run yet | |
 | Equivalence of the placed slice with the RTL | proved | EQUIVALENT | `make ci-flow` |
 | Protocol models | pass in under 5 minutes | line protocol 7.2 M states in 203 s, slice pipeline 7.6 M states in 230 s, both pass | `make model` |
-| Mutants caught | 85% of all, 70% in control | slice 70% and control passed (before the `writes` run, whose failure now stops the check); top 60% and 65% | `signoff run --only mutants` |
+| Mutants caught | 85% of all, 70% in control | slice 67% and control passed (commit a32ced3); top 60% and 65%: **missed** | runs/mutants_first.rst |
 
 Every miss stands in signoff/pending with its figure. What runs in CI is `make ci`
 (below): sign-off's lock, design, bench and mutant checks at both levels, then the slice
