@@ -212,9 +212,10 @@ module l2_mem_spine (
   // queues
 
   logic [15:0]            rd_count;
-  logic [7:0]             rd_head;
   logic [16*RD_W-1:0]     rd_slots;
   logic [7:0]             rd_pop;
+  logic [7:0]             rd_arrival;
+  logic [7:0]             rd_pending;
   logic [8*WB_LINE_W-1:0] wb_line_slots;
   logic [16*WB_W-1:0]     wb_slots;
   logic [15:0]            wb_beat_valid;
@@ -233,10 +234,32 @@ module l2_mem_spine (
       .in_valid (slice_rd_valid[slice]),
       .in_data  ({slice_rd_id[3*slice +: 3], slice_rd_line[31*slice +: 31]}),
       .count    (rd_count[2*slice +: 2]),
-      .head     (rd_head[slice]),
       .slots    (rd_slots[2*RD_W*slice +: 2*RD_W]),
       .pop      (rd_pop[slice])
     );
+
+    // The port counts a read of an outer slice a cycle after it reaches the queue,
+    // from a register beside the queue, because the queue lies a quarter of the row
+    // out.
+    if ((slice < 2) || (slice > 5)) begin : g_far_arrival
+      logic arrived;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          arrived <= 1'b0;
+        end
+        else begin
+          arrived <= slice_rd_valid[slice];
+        end
+      end
+
+      assign rd_arrival[slice] = arrived;
+      assign rd_pending[slice] = arrived;
+    end
+    else begin : g_near_arrival
+      assign rd_arrival[slice] = slice_rd_valid[slice];
+      assign rd_pending[slice] = 1'b0;
+    end
 
     // Beat 0 brings the buffer and line, which beat 1 repeats.
     logic [1:0]           wb_load;
@@ -328,6 +351,7 @@ module l2_mem_spine (
   // read requests toward the controller
 
   logic [7:0]      rd_waiting;
+  logic [7:0]      rd_next_slot;
   logic            rd_fire;
   logic [2:0]      rd_pick;
   logic            rd_out_valid;
@@ -336,13 +360,30 @@ module l2_mem_spine (
   logic [2:0]      rd_last;
   logic [RD_W-1:0] rd_out;
 
-  // A slot that is on the port now is not offered again.
-  for (genvar slice = 0; slice < 8; slice++) begin : g_rd_waiting
-    logic on_port;
+  // The port keeps each slice's count of slots not yet picked and the slot to pick
+  // next, so a pick needs no round trip to the queues. The slot on the port now
+  // leaves its queue.
+  for (genvar slice = 0; slice < 8; slice++) begin : g_rd_pick
+    logic       picked;
+    logic [1:0] unpicked;
 
-    assign on_port           = rd_out_valid && rd_out_slice == 3'(slice);
-    assign rd_waiting[slice] = rd_count[2*slice +: 2] > {1'b0, on_port};
-    assign rd_pop[slice]     = on_port;
+    assign picked            = rd_fire && rd_pick == 3'(slice);
+    assign rd_waiting[slice] = unpicked != 2'd0;
+    assign rd_pop[slice]     = rd_out_valid && rd_out_slice == 3'(slice);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        unpicked            <= 2'd0;
+        rd_next_slot[slice] <= 1'b0;
+      end
+      else begin
+        unpicked            <= unpicked + {1'b0, rd_arrival[slice]} - {1'b0, picked};
+        rd_next_slot[slice] <= rd_next_slot[slice] ^ picked;
+      end
+    end
+
+    unpicked_check: assert property (@(posedge clk) disable iff (!rst_n)
+      unpicked + {1'b0, rd_pending[slice]} == rd_count[2*slice +: 2] - {1'b0, rd_pop[slice]});
   end
 
   assign rd_fire = |rd_waiting && rd_credits != 8'd0;
@@ -360,7 +401,7 @@ module l2_mem_spine (
       rd_out_valid <= rd_fire;
       if (rd_fire) begin
         rd_out_slice <= rd_pick;
-        rd_select    <= slot_select(rd_pick, rd_head[rd_pick] ^ rd_pop[rd_pick]);
+        rd_select    <= slot_select(rd_pick, rd_next_slot[rd_pick]);
         rd_last      <= rd_pick;
       end
     end

@@ -1,11 +1,13 @@
 // Request spine: from the port in the middle of the north band to the slices
 
-// Each half of the row has one delivery stage, a quarter of the row out from the
-// middle, with two entries that each offer their item to its own slice, so an item
+// The port registers each accepted item beside the pins, and a cycle later the item
+// loads into the delivery stage of its half, a quarter of the row out from the middle.
+// Each stage has two entries that each offer their item to its own slice, so an item
 // whose slice is not ready waits in its entry while the other entry serves the rest.
-// The port keeps a count of free entries in each half, returned by the stages a cycle
-// after an entry empties, so that in_ready comes from flops beside the port. The request
-// and snoop spines keep each slice's items in port order by comparing counts of accepted
+// The port keeps a count of free entries in each half, taken when it accepts an item
+// and returned by the stages a cycle after an entry empties, so that in_ready comes
+// from flops beside the port and the port stage never has to wait. The request and
+// snoop spines keep each slice's items in port order by comparing counts of accepted
 // and delivered items.
 module l2_req_spine #(
   parameter int WIDTH           = 8,
@@ -41,6 +43,7 @@ module l2_req_spine #(
   logic [1:0] half_free;
   logic [2:0] in_tag;
   logic       enabled;
+  logic       accept;
 
   // The enable comes from the scheduler and is registered beside the port.
   always_ff @(posedge clk) begin
@@ -53,6 +56,7 @@ module l2_req_spine #(
   end
 
   assign in_ready = enabled && half_free[0] && half_free[1];
+  assign accept   = in_valid && in_ready;
 
   // An item may reach its slice once every item of the other spine that the port
   // accepted before it has been delivered. The tag is that count (modulo 8, against
@@ -64,7 +68,7 @@ module l2_req_spine #(
     logic [2:0] accepted_q;
     logic [2:0] delivered_q;
 
-    assign accepting[slice]        = in_valid && in_ready && in_slice == 3'(slice);
+    assign accepting[slice]        = accept && in_slice == 3'(slice);
     assign delivering[slice]       = slice_valid[slice] && slice_ready[slice];
     assign accepted[3*slice +: 3]  = accepted_q;
     assign delivered[3*slice +: 3] = delivered_q;
@@ -81,6 +85,35 @@ module l2_req_spine #(
     end
   end
 
+  // port stage
+  logic             port_valid;
+  logic             port_clk;
+  logic [2:0]       port_slice;
+  logic [2:0]       port_tag;
+  logic [WIDTH-1:0] port_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end
+    else begin
+      port_valid <= accept;
+    end
+  end
+
+  l2_clock_gate u_port_gate (
+    .clk     (clk),
+    .en      (accept),
+    .scan_en (scan_en),
+    .gclk    (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_slice <= in_slice;
+    port_tag   <= in_tag;
+    port_data  <= in_data;
+  end
+
   for (genvar half = 0; half < 2; half++) begin : g_half
     logic [1:0]         entry_valid;
     logic [1:0]         entry_take;
@@ -90,6 +123,7 @@ module l2_req_spine #(
     logic [1:0][3:0]    entry_offer;
     logic [3:0]         from_first;
     logic               first_older;
+    logic               claim;
     logic               load;
 
     // The offers are registered from the next state, so a slice's valid comes from a flop.
@@ -103,7 +137,8 @@ module l2_req_spine #(
     logic [1:0] free_count;
     logic [1:0] released;
 
-    assign load            = in_valid && in_ready && in_slice[2] == half[0];
+    assign claim           = accept && in_slice[2] == half[0];
+    assign load            = port_valid && port_slice[2] == half[0];
     assign half_free[half] = free_count != 2'd0;
 
     // Free entries, counted beside the port. An entry that empties is reported from
@@ -114,7 +149,7 @@ module l2_req_spine #(
         released   <= 2'd0;
       end
       else begin
-        free_count <= free_count - {1'b0, load} + released;
+        free_count <= free_count - {1'b0, claim} + released;
         released   <= {1'b0, entry_take[0]} + {1'b0, entry_take[1]};
       end
     end
@@ -145,8 +180,8 @@ module l2_req_spine #(
       assign entry_take[entry]                = |(entry_offer[entry] & slice_ready[4*half +: 4]);
 
       assign valid_next[entry] = entry_load[entry] || (valid_q && !entry_take[entry]);
-      assign slice_next[entry] = entry_load[entry] ? in_slice[1:0] : slice_q;
-      assign tag_next[entry]   = entry_load[entry] ? in_tag : tag_q;
+      assign slice_next[entry] = entry_load[entry] ? port_slice[1:0] : slice_q;
+      assign tag_next[entry]   = entry_load[entry] ? port_tag : tag_q;
 
       // The other spine's count as it will be after this edge.
       assign slice_index       = {half[0], slice_next[entry]};
@@ -172,9 +207,9 @@ module l2_req_spine #(
       );
 
       always_ff @(posedge entry_clk) begin
-        slice_q <= in_slice[1:0];
-        tag_q   <= in_tag;
-        data_q  <= in_data;
+        slice_q <= port_slice[1:0];
+        tag_q   <= port_tag;
+        data_q  <= port_data;
       end
 
       // The registered offer equals the offer worked out from the entry itself.

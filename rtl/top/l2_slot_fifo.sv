@@ -1,8 +1,8 @@
 // Two-slot queue behind a credit channel, read by slot
 
 // The writer holds a credit for every free slot, so the queue has no ready toward it.
-// Both slots and the head index are shown, and the reader's multiplexer picks the slot,
-// so the queue itself holds no read multiplexer.
+// Both slots are shown, and the reader keeps its own head index and multiplexer, so
+// the queue itself holds no read multiplexer.
 module l2_slot_fifo #(
   parameter int WIDTH = 8
 ) (
@@ -12,7 +12,6 @@ module l2_slot_fifo #(
   input  logic               in_valid,
   input  logic [WIDTH-1:0]   in_data,
   output logic [1:0]         count,
-  output logic               head,
   output logic [2*WIDTH-1:0] slots,
   input  logic               pop
 );
@@ -22,16 +21,12 @@ module l2_slot_fifo #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count       <= 2'd0;
-      head        <= 1'b0;
       write_index <= 1'b0;
     end
     else begin
       count <= count + {1'b0, in_valid} - {1'b0, pop};
       if (in_valid) begin
         write_index <= !write_index;
-      end
-      if (pop) begin
-        head <= !head;
       end
     end
   end

@@ -121,6 +121,17 @@ module l2_top (
     .rst_n_sync  (core_up)
   );
 
+  // The slices take the core reset through one register a quarter of the row, so a
+  // slice leaves reset a cycle after the spines that feed it. Their rst_n is
+  // synchronous, and their readies stay low until the init walk ends.
+  logic [3:0] slice_rst_n;
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_slice_reset
+    always_ff @(posedge clk) begin
+      slice_rst_n[quarter] <= core_rst_n;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // slice-side nets
 
@@ -173,7 +184,7 @@ module l2_top (
 
   l2_slice u_slice0 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (slice_rst_n[0]),
     .cl_req_valid     (req_valid[0]),
     .cl_req_ready     (req_ready[0]),
     .cl_req_id        (req_data[0*REQ_W+321 +: 6]),
@@ -236,7 +247,7 @@ module l2_top (
 
   l2_slice u_slice1 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (slice_rst_n[0]),
     .cl_req_valid     (req_valid[1]),
     .cl_req_ready     (req_ready[1]),
     .cl_req_id        (req_data[1*REQ_W+321 +: 6]),
@@ -299,7 +310,7 @@ module l2_top (
 
   l2_slice u_slice2 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (slice_rst_n[1]),
     .cl_req_valid     (req_valid[2]),
     .cl_req_ready     (req_ready[2]),
     .cl_req_id        (req_data[2*REQ_W+321 +: 6]),
@@ -362,7 +373,7 @@ module l2_top (
 
   l2_slice u_slice3 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (slice_rst_n[1]),
     .cl_req_valid     (req_valid[3]),
     .cl_req_ready     (req_ready[3]),
     .cl_req_id        (req_data[3*REQ_W+321 +: 6]),
@@ -425,7 +436,7 @@ module l2_top (
 
   l2_slice u_slice4 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (slice_rst_n[2]),
     .cl_req_valid     (req_valid[4]),
     .cl_req_ready     (req_ready[4]),
     .cl_req_id        (req_data[4*REQ_W+321 +: 6]),
@@ -488,7 +499,7 @@ module l2_top (
 
   l2_slice u_slice5 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (slice_rst_n[2]),
     .cl_req_valid     (req_valid[5]),
     .cl_req_ready     (req_ready[5]),
     .cl_req_id        (req_data[5*REQ_W+321 +: 6]),
@@ -551,7 +562,7 @@ module l2_top (
 
   l2_slice u_slice6 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (slice_rst_n[3]),
     .cl_req_valid     (req_valid[6]),
     .cl_req_ready     (req_ready[6]),
     .cl_req_id        (req_data[6*REQ_W+321 +: 6]),
@@ -614,7 +625,7 @@ module l2_top (
 
   l2_slice u_slice7 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (slice_rst_n[3]),
     .cl_req_valid     (req_valid[7]),
     .cl_req_ready     (req_ready[7]),
     .cl_req_id        (req_data[7*REQ_W+321 +: 6]),
