@@ -54,3 +54,4 @@ l2_slice_second_placement (08:23 RTL),l2_slice,place,35.3,0.0,,0.0989,,21034.4
 l2_top_second_placement (final scripts),l2_top,floorplan,-931.0,-1168628.0,,,,305716.8
 l2_top_second_placement (final scripts),l2_top,place,-237.3,-9392.6,,0.0945,,310146.9
 l2_top_second_placement (final scripts, no regions),l2_top,place,-119.9,-3263.0,,0.0984,,309738.6
+l2_top_third_placement (d4d180c),l2_top,place,-20.8,-119.4,,,,310599.3

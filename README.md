@@ -22,9 +22,9 @@ next step. Figures below come from the runs named, on the RTL of commit a9acc69
 | Target | Bound | Measured | Run |
 |---|---|---|---|
 | Slice cells | about 26,000 (limit 52,000) | 37,313 at synthesis (48,656 at the first synthesis, 4 buffers, no clock gates); 45,353 placed | runs/l2_slice_size.rst, runs/l2_slice_second_placement.rst |
-| Top cells, own logic | about 16,000 (limit 32,000) | 29,915 at synthesis, 70,041 placed with channel taps | runs/l2_top_second_placement.rst |
+| Top cells, own logic | about 16,000 (limit 32,000) | 30,793 at synthesis (d4d180c); 70,041 placed with channel taps in the second placement | runs/l2_top_third_placement.rst |
 | Setup at SS, slice, placed | WNS no worse than -47 ps | +35.3 ps, TNS 0 (ideal clocks) | runs/l2_slice_second_placement.rst |
-| Setup at SS, top, placed | WNS no worse than -47 ps | -237.3 ps with the spine stages held at the quarter points, -119.9 ps placed freely: **missed** | runs/l2_top_second_placement.rst |
+| Setup at SS, top, placed | WNS no worse than -47 ps | -20.8 ps, TNS -119.4 ps (ideal clocks, commit d4d180c) | runs/l2_top_third_placement.rst |
 | Hit latency at the slice ports | at most 8 cycles | 7, 8 during a March range | slice bench, all runs |
 | Streaming read hits | at least 1,000 beats per 1,000 cycles | 1,000; 999.5 while a range is under test: **missed** | slice bench `hits`, `march`; top bench `stream` |
 | One range tested after its drain | at most 1,000 cycles | 667 to 697 (slice), 882 (top, upper bound) | slice bench `march`; top bench `schedule` |
