@@ -103,3 +103,19 @@ top's netlist                                                (placement not appl
 The sign-off runs end ``SIGNOFF PARTIAL`` because ``--only`` and ``--early``
 leave checks out, which is their best verdict. The flow edits made after
 08:19 (the top's repeaters and pin span) do not touch what CI runs.
+
+With the mutant check
+---------------------
+
+Once both benches passed, ``make ci`` gained sign-off's mutant check at both levels
+(8 jobs). A clean clone of commit 6df98e7, with an empty ``HOME``, passed it (exit 0)
+in 41 min 34 s. Both mutant checks end ``OPEN`` under their pending rows, and the top's
+takes about 25 minutes of that, so CI is now well above the 20 minutes it aims at.
+
+The later commits changed the slice's posted-write chain (a32ced3) and the top's port,
+reset and memory-pick registers (d4d180c). On those we ran the parts again rather than
+the whole target: the slice's design, bench and mutant checks (bench PASS on all twelve
+runs, mutants OPEN at 20 of 30), the top's design and bench checks (PASS, sixteen
+items), and ``make ci-flow early`` on a clean clone of 56ee723 (exit 0 in 8 min 56 s,
+equivalence EQUIVALENT, slice synthesis 37,213 cells with the estimate 6 ps inside the
+clock, top synthesis 30,828 cells). The top's mutant check was not run again on d4d180c.
