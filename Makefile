@@ -21,7 +21,7 @@ TOP_SDC ?= constraints/l2_top.func.sdc
 SLICE := $(BUILD)/l2_slice
 TOP := $(BUILD)/l2_top
 
-.PHONY: all slice views top pictures ci ci-signoff ci-flow early check-floorplan clean-layout model FORCE
+.PHONY: all slice views top pictures ci ci-signoff ci-flow early check-floorplan check-bumps update-bumps clean-layout model FORCE
 
 all: slice views top
 
@@ -74,13 +74,55 @@ $(SLICE)/place.key: $(SLICE)/pdn.odb $(SLICE_SDC) flow/common.tcl flow/scan_stit
 $(SLICE)/place.odb: $(SLICE)/place.key
 	$(call layout,$(SLICE),flow/l2_slice/place.tcl,$(SLICE_SDC),place)
 
-# abstract and one timing view a corner, each corner in a session of its own
-$(SLICE)/l2_slice.lef $(SLICE)/l2_slice.SS.lib &: $(SLICE)/place.odb $(SLICE_SDC) flow/l2_slice/views.tcl
-	$(call layout,$(SLICE),flow/l2_slice/views.tcl,$(SLICE_SDC),views_SS,CORNER=SS)
+$(SLICE)/cts.key: $(SLICE)/place.odb $(SLICE_SDC) flow/common.tcl flow/l2_slice/setup.tcl flow/cts.tcl \
+		$(wildcard tools/hooks/cts_*.tcl) FORCE
+	$(call key)
 
-$(SLICE)/l2_slice.FF.lib $(SLICE)/l2_slice.TT.lib: $(SLICE)/l2_slice.%.lib: $(SLICE)/place.odb $(SLICE_SDC) \
-		flow/l2_slice/views.tcl
-	$(call layout,$(SLICE),flow/l2_slice/views.tcl,$(SLICE_SDC),views_$*,CORNER=$*)
+$(SLICE)/cts.odb: $(SLICE)/cts.key
+	$(call layout,$(SLICE),flow/cts.tcl,$(SLICE_SDC),cts,BLOCK=l2_slice)
+
+$(SLICE)/groute.key: $(SLICE)/cts.odb $(SLICE_SDC) flow/common.tcl flow/l2_slice/setup.tcl flow/groute.tcl \
+		$(wildcard tools/hooks/groute_*.tcl) FORCE
+	$(call key)
+
+$(SLICE)/groute.odb: $(SLICE)/groute.key
+	$(call layout,$(SLICE),flow/groute.tcl,$(SLICE_SDC),groute,BLOCK=l2_slice)
+
+$(SLICE)/route.key: $(SLICE)/groute.odb $(SLICE_SDC) flow/common.tcl flow/l2_slice/setup.tcl flow/route.tcl \
+		$(wildcard tools/hooks/route_*.tcl) FORCE
+	$(call key)
+
+$(SLICE)/route.odb: $(SLICE)/route.key
+	$(call layout,$(SLICE),flow/route.tcl,$(SLICE_SDC),route,BLOCK=l2_slice)
+
+# stream file: the routed DEF with the kit's cells, merged by KLayout
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS := $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+
+# $(call stream,DEF,GDS,LEFS,CELL_GDS)
+define stream
+	GDS_DEF=$(1) GDS_OUT=$(2) GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(3)" GDS_CELLS="$(4)" \
+	  GDS_ALLOW_EMPTY='^(fakeram|fakeregfile)' $(PYTHON) flow/gds.py > $(basename $(2)).gds.log 2>&1 \
+	  || { tail -5 $(basename $(2)).gds.log; exit 1; }
+	tail -1 $(basename $(2)).gds.log
+endef
+
+$(SLICE)/final.gds: $(SLICE)/route.odb flow/gds.py
+	$(call stream,$(SLICE)/route.def,$@,$(CELL_LEFS) $(MACRO_LEFS),$(CELL_GDS))
+
+# abstract and one timing view a corner, each corner in a session of its own,
+# from the routed slice (SLICE_VIEW_STAGE=place gives early views for the top)
+SLICE_VIEW_STAGE ?= route
+
+$(SLICE)/l2_slice.lef $(SLICE)/l2_slice.SS.lib &: $(SLICE)/$(SLICE_VIEW_STAGE).odb $(SLICE_SDC) flow/l2_slice/views.tcl
+	$(call layout,$(SLICE),flow/l2_slice/views.tcl,$(SLICE_SDC),views_SS,CORNER=SS VIEW_STAGE=$(SLICE_VIEW_STAGE))
+
+$(SLICE)/l2_slice.FF.lib $(SLICE)/l2_slice.TT.lib: $(SLICE)/l2_slice.%.lib: $(SLICE)/$(SLICE_VIEW_STAGE).odb \
+		$(SLICE_SDC) flow/l2_slice/views.tcl
+	$(call layout,$(SLICE),flow/l2_slice/views.tcl,$(SLICE_SDC),views_$*,CORNER=$* VIEW_STAGE=$(SLICE_VIEW_STAGE))
 
 # checks on the placed slice
 $(SLICE)/equivalence.ok: $(SLICE)/place.odb
@@ -155,6 +197,42 @@ $(TOP)/place.key: $(TOP)/pdn.odb $(TOP_SDC) flow/common.tcl flow/scan_stitch.tcl
 
 $(TOP)/place.odb: $(TOP)/place.key
 	$(call layout,$(TOP),flow/l2_top/place.tcl,$(TOP_SDC),place)
+
+$(TOP)/cts.key: $(TOP)/place.odb $(TOP_SDC) flow/common.tcl flow/l2_top/setup.tcl flow/cts.tcl \
+		$(wildcard tools/hooks/cts_*.tcl) FORCE
+	$(call key)
+
+$(TOP)/cts.odb: $(TOP)/cts.key
+	$(call layout,$(TOP),flow/cts.tcl,$(TOP_SDC),cts,BLOCK=l2_top)
+
+$(TOP)/groute.key: $(TOP)/cts.odb $(TOP_SDC) flow/common.tcl flow/l2_top/setup.tcl flow/groute.tcl \
+		$(wildcard tools/hooks/groute_*.tcl) FORCE
+	$(call key)
+
+$(TOP)/groute.odb: $(TOP)/groute.key
+	$(call layout,$(TOP),flow/groute.tcl,$(TOP_SDC),groute,BLOCK=l2_top)
+
+$(TOP)/route.key: $(TOP)/groute.odb $(TOP_SDC) flow/common.tcl flow/l2_top/setup.tcl flow/route.tcl \
+		$(wildcard tools/hooks/route_*.tcl) FORCE
+	$(call key)
+
+$(TOP)/route.odb: $(TOP)/route.key
+	$(call layout,$(TOP),flow/route.tcl,$(TOP_SDC),route,BLOCK=l2_top)
+
+$(TOP)/final.gds: $(TOP)/route.odb $(SLICE)/final.gds flow/gds.py
+	$(call stream,$(TOP)/route.def,$@,$(CELL_LEFS) $(MACRO_LEFS) $(SLICE)/l2_slice.lef,$(CELL_GDS) $(SLICE)/final.gds)
+
+# Sign-off's feed points at the supply bumps, from the top's grid. The file is
+# committed, since sign-off's configuration includes it; the check below fails
+# when the grid has moved the straps under it.
+$(TOP)/bumps.toml: $(TOP)/pdn.odb flow/l2_top/bumps.tcl flow/l2_top/setup.tcl
+	$(call layout,$(TOP),flow/l2_top/bumps.tcl,$(TOP_SDC),bumps)
+
+check-bumps: $(TOP)/bumps.toml
+	cmp $(TOP)/bumps.toml signoff/l2_top.bumps.toml || { echo "signoff/l2_top.bumps.toml is stale: make update-bumps"; exit 1; }
+
+update-bumps: $(TOP)/bumps.toml
+	cp $< signoff/l2_top.bumps.toml
 
 runs/l2_top_place.png: $(TOP)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(abspath $(SLICE)/l2_slice.lef)" \

@@ -30,10 +30,54 @@ proc read_corner {corner macro_libs} {
   }
 }
 
+# Slow and fast corners in one session, for the steps that repair setup and
+# hold together. Macros with a fast view give it in fast_libs; the SRAM views
+# are typical only and serve both corners.
+proc read_corners {macro_libs {fast_libs {}}} {
+  global platform
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach vt {RVT LVT SLVT} {
+      foreach group {AO INVBUF OA SIMPLE SEQ} {
+        read_liberty -corner $corner \
+          [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+      }
+    }
+  }
+  if {$fast_libs ne {}} {
+    foreach lib $macro_libs {
+      read_liberty -corner SS $lib
+    }
+    foreach lib $fast_libs {
+      read_liberty -corner FF $lib
+    }
+    return
+  }
+  # A library name may be read once a session, so the fast corner reads a
+  # run-time copy of each view under a name of its own.
+  global build
+  file mkdir $build/corner_libs
+  foreach lib $macro_libs {
+    read_liberty -corner SS $lib
+    set source [open $lib]
+    set text [read $source]
+    close $source
+    regexp {library\s*\(\s*"?([^)"\s]+)"?\s*\)} $text -> name
+    set copy $build/corner_libs/[file rootname [file tail $lib]].FF.lib
+    set sink [open $copy w]
+    puts -nonewline $sink [regsub {library\s*\(\s*"?[^)"\s]+"?\s*\)} $text "library (${name}_FF)"]
+    close $sink
+    read_liberty -corner FF $copy
+  }
+}
+
 proc read_timing {sdc} {
   global platform
   read_sdc $sdc
   source $platform/setRC.tcl
+  # Clock nets are routed on M4 to M6, whose resistance is well under the
+  # platform's clock estimate.
+  set_wire_rc -clock -layer M5
 }
 
 proc hook {name} {
@@ -53,6 +97,7 @@ proc record_stage {stage {overflow -} {drc -}} {
   global build
   set wns [format %.1f [sta::worst_slack -max]]
   set tns [format %.1f [sta::total_negative_slack -max]]
+  set hold [format %.1f [sta::worst_slack -min]]
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -61,9 +106,9 @@ proc record_stage {stage {overflow -} {drc -}} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set area [format %.1f [expr {$area / $dbu / $dbu}]]
   set out [open $build/$stage.figures.csv w]
-  puts $out "$stage,$wns,$tns,-,$overflow,$drc,$area"
+  puts $out "$stage,$wns,$tns,$hold,$overflow,$drc,$area"
   close $out
-  puts "figures $stage: WNS $wns ps, TNS $tns ps, area $area um2"
+  puts "figures $stage: WNS $wns ps, TNS $tns ps, hold $hold ps, area $area um2"
 }
 
 proc ordered_pins {names} {

@@ -1,11 +1,11 @@
 # Monchiquite-L2 top: sign-off configuration
 
-include = "signoff/l2_top.limits.toml"
+include = ["signoff/l2_top.limits.toml", "signoff/l2_top.bumps.toml"]
 design = "designs/l2_top.json"
 
 [files]
 synth = "build/l2_top/synth.v"
-def = "build/l2_top/place.def"
+def = "build/l2_top/route.def"
 gds = "build/l2_top/final.gds"
 
 # modes

@@ -8,7 +8,7 @@ read_corner SS $macro_libs
 read_timing $::env(SDC_FILE)
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* DFFLQ* DHL* DLL*}
+set_dont_use $dont_use
 hook place_settings
 
 # first global placement, then the scan chains by location

@@ -58,3 +58,26 @@ set max_wire_length 180
 # power grid
 set channel_strap_pitch 5.4
 set macro_strap_pitch 2.16
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_max_skew 25
+set clock_max_sink_slew 50
+
+# repair margins, in ps
+set setup_margin 5
+set hold_margin 10
+
+# global route: the channel between the macro columns carries the read and
+# write buses on M2 to M4
+set routing_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15}
+
+# fill
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# cells the repairs leave alone
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* DFFLQ* DHL* DLL*}
+
+# The SRAMs have a typical view only.
+set macro_libs_fast {}

@@ -1,10 +1,11 @@
-# l2_slice abstract and timing view of one corner, from the placed block
+# l2_slice abstract and timing view of one corner
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/l2_slice/setup.tcl
 
 set corner $::env(CORNER)
-read_db $build/place.odb
+set stage $::env(VIEW_STAGE)
+read_db $build/$stage.odb
 read_corner $corner $macro_libs
 
 # The views are written without the boundary's driving cells, which would add
@@ -19,9 +20,19 @@ foreach line [split $text "\n"] {
   }
 }
 close $filtered
-read_timing $build/views.sdc
 
-estimate_parasitics -placement
+# Behind a built tree, the clock's latency goes into the model's arcs.
+if {$stage ne "place"} {
+  set ::clock_tree_built 1
+}
+read_timing $build/views.sdc
+if {$stage eq "route"} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
 write_timing_model -library_name l2_slice_$corner $build/l2_slice.$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/l2_slice.lef

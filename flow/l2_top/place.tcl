@@ -8,9 +8,7 @@ read_corner SS $macro_libs
 read_timing $::env(SDC_FILE)
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# Repeaters on the band's long wires come from BUFx4 up. With BUFx2 and BUFx3
-# a 210 um run from the ports to a quarter stage took 390 ps.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* DFFLQ* DHL* DLL* BUFx2_* BUFx3_*}
+set_dont_use $dont_use
 hook place_settings
 
 if {$spine_regions} {

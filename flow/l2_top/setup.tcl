@@ -7,6 +7,7 @@ set slice_lef $build/../l2_slice/l2_slice.lef
 set block_lefs [list $slice_lef]
 set macro_lefs {}
 set macro_libs [list $build/../l2_slice/l2_slice.SS.lib]
+set macro_libs_fast [list $build/../l2_slice/l2_slice.FF.lib]
 
 # floorplan
 set slices 8
@@ -87,3 +88,28 @@ set spine_min_width 10.0
 # power grid: the mesh pitch is the bump pitch, VDD and VSS alternating
 set m7_pitch 10.8
 set mesh_pitch 50.0
+
+# Repeaters on the band's long wires come from BUFx4 up. With BUFx2 and BUFx3
+# a 210 um run from the ports to a quarter stage took 390 ps.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* DFFLQ* DHL* DLL* BUFx2_* BUFx3_*}
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_max_skew 25
+set clock_max_sink_slew 50
+
+# repair margins, in ps
+set setup_margin 5
+set hold_margin 10
+
+# global route
+set routing_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+
+# fill
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# supply bumps: pitch along each rail's M9 straps, and the first bump's distance
+# from the strap's end
+set bump_pitch 50.0
+set bump_edge 12.0
