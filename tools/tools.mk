@@ -3,6 +3,7 @@
 SYNTH  := gatesyn
 LAYOUT := laypnr
 SIM    := poppy
+include tools/simulate.mk
 EQUIV  := eqcheck
 
 THREADS ?= 4
