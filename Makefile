@@ -21,12 +21,14 @@ TOP_SDC ?= constraints/l2_top.func.sdc
 SLICE := $(BUILD)/l2_slice
 TOP := $(BUILD)/l2_top
 
-.PHONY: all slice views top pictures ci ci-signoff ci-flow early check-floorplan check-bumps update-bumps clean-layout model FORCE
+.PHONY: all slice slice-views views handoff signoff signoff-slice signoff-top top pictures ci ci-signoff ci-flow early check-floorplan check-bumps update-bumps clean-layout model FORCE
 
-all: slice views top
+all: slice slice-views top
+
+include scripts/checks.mk
 
 slice: $(SLICE)/place.odb
-views: $(SLICE)/l2_slice.lef $(foreach corner,SS TT FF,$(SLICE)/l2_slice.$(corner).lib)
+slice-views: $(SLICE)/l2_slice.lef $(foreach corner,SS TT FF,$(SLICE)/l2_slice.$(corner).lib)
 top: $(TOP)/place.odb
 
 # $(call snapshot,BLOCK_DIR,FILES): a copy of the sources and their list, in order
@@ -117,12 +119,12 @@ $(SLICE)/final.gds: $(SLICE)/route.odb flow/gds.py
 # from the routed slice (SLICE_VIEW_STAGE=place gives early views for the top)
 SLICE_VIEW_STAGE ?= route
 
-$(SLICE)/l2_slice.lef $(SLICE)/l2_slice.SS.lib &: $(SLICE)/$(SLICE_VIEW_STAGE).odb $(SLICE_SDC) flow/l2_slice/views.tcl
-	$(call layout,$(SLICE),flow/l2_slice/views.tcl,$(SLICE_SDC),views_SS,CORNER=SS VIEW_STAGE=$(SLICE_VIEW_STAGE))
+$(SLICE)/l2_slice.lef $(SLICE)/l2_slice.SS.lib &: $(SLICE)/$(SLICE_VIEW_STAGE).odb $(SLICE_SDC) flow/views.tcl
+	$(call layout,$(SLICE),flow/views.tcl,$(SLICE_SDC),views_SS,BLOCK=l2_slice CORNER=SS VIEW_STAGE=$(SLICE_VIEW_STAGE))
 
 $(SLICE)/l2_slice.FF.lib $(SLICE)/l2_slice.TT.lib: $(SLICE)/l2_slice.%.lib: $(SLICE)/$(SLICE_VIEW_STAGE).odb \
-		$(SLICE_SDC) flow/l2_slice/views.tcl
-	$(call layout,$(SLICE),flow/l2_slice/views.tcl,$(SLICE_SDC),views_$*,CORNER=$* VIEW_STAGE=$(SLICE_VIEW_STAGE))
+		$(SLICE_SDC) flow/views.tcl
+	$(call layout,$(SLICE),flow/views.tcl,$(SLICE_SDC),views_$*,BLOCK=l2_slice CORNER=$* VIEW_STAGE=$(SLICE_VIEW_STAGE))
 
 # checks on the placed slice
 $(SLICE)/equivalence.ok: $(SLICE)/place.odb
@@ -233,6 +235,51 @@ check-bumps: $(TOP)/bumps.toml
 
 update-bumps: $(TOP)/bumps.toml
 	cp $< signoff/l2_top.bumps.toml
+
+$(TOP)/l2_top.lef $(TOP)/l2_top.SS.lib &: $(TOP)/route.odb $(TOP_SDC) flow/views.tcl
+	$(call layout,$(TOP),flow/views.tcl,$(TOP_SDC),views_SS,BLOCK=l2_top CORNER=SS VIEW_STAGE=route)
+
+$(TOP)/l2_top.FF.lib $(TOP)/l2_top.TT.lib: $(TOP)/l2_top.%.lib: $(TOP)/route.odb $(TOP_SDC) flow/views.tcl
+	$(call layout,$(TOP),flow/views.tcl,$(TOP_SDC),views_$*,BLOCK=l2_top CORNER=$* VIEW_STAGE=route)
+
+# hand-off views of both levels: stream, abstract, timing per corner, netlist,
+# parasitics and constraints, gathered in build/views
+VIEW_FILES = $(1)/final.gds $(1)/$(2).lef $(foreach corner,SS TT FF,$(1)/$(2).$(corner).lib) $(1)/$(2).v $(1)/$(2).spef
+
+$(SLICE)/l2_slice.v $(SLICE)/l2_slice.spef &: $(SLICE)/route.odb $(SLICE_SDC) flow/parasitics.tcl
+	$(call layout,$(SLICE),flow/parasitics.tcl,$(SLICE_SDC),parasitics,BLOCK=l2_slice)
+
+$(TOP)/l2_top.v $(TOP)/l2_top.spef &: $(TOP)/route.odb $(TOP_SDC) flow/parasitics.tcl
+	$(call layout,$(TOP),flow/parasitics.tcl,$(TOP_SDC),parasitics,BLOCK=l2_top)
+
+views: $(call VIEW_FILES,$(SLICE),l2_slice) $(call VIEW_FILES,$(TOP),l2_top)
+	rm -rf $(BUILD)/views && mkdir -p $(BUILD)/views/l2_slice $(BUILD)/views/l2_top
+	cp $(call VIEW_FILES,$(SLICE),l2_slice) constraints/l2_slice.*.sdc $(BUILD)/views/l2_slice/
+	cp $(call VIEW_FILES,$(TOP),l2_top) constraints/l2_top.*.sdc $(BUILD)/views/l2_top/
+	mv $(BUILD)/views/l2_slice/final.gds $(BUILD)/views/l2_slice/l2_slice.gds
+	mv $(BUILD)/views/l2_top/final.gds $(BUILD)/views/l2_top/l2_top.gds
+	ls -l $(BUILD)/views/*
+
+# Whole sign-off, slice first: the top's check of levels needs the slice's run.
+# Each run's verdict is kept, so that the top and the project's own checks run
+# after a slice that fails; make fails at the end if any verdict is FAIL.
+signoff-slice: $(SLICE)/final.gds $(SLICE)/route.def slice-views
+	@mkdir -p $(BUILD)/verdicts
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/l2_slice.toml > $(BUILD)/signoff.l2_slice.log 2>&1; \
+	  tail -1 $(BUILD)/signoff.l2_slice.log | tee $(BUILD)/verdicts/l2_slice
+
+signoff-top: $(TOP)/final.gds $(TOP)/route.def
+	@mkdir -p $(BUILD)/verdicts
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/l2_top.toml > $(BUILD)/signoff.l2_top.log 2>&1; \
+	  tail -1 $(BUILD)/signoff.l2_top.log | tee $(BUILD)/verdicts/l2_top
+
+signoff:
+	rm -rf $(BUILD)/verdicts
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+	$(MAKE) -k project-checks; echo "project checks: $$?" > $(BUILD)/verdicts/project
+	cat $(BUILD)/verdicts/*
+	! grep -qE "FAIL|ERROR|project checks: [1-9]" $(BUILD)/verdicts/*
 
 runs/l2_top_place.png: $(TOP)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(abspath $(SLICE)/l2_slice.lef)" \
