@@ -73,8 +73,11 @@ set hold_margin 10
 # write buses on M2 to M4
 set routing_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15}
 
-# fill
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# fill, in each flavor, since a gap takes the implant of the cells beside it
+set filler_cells {}
+foreach flavor {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
 
 # cells the repairs leave alone
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* DFFLQ* DHL* DLL*}

@@ -8,6 +8,10 @@ set block_lefs [list $slice_lef]
 set macro_lefs {}
 set macro_libs [list $build/../l2_slice/l2_slice.SS.lib]
 set macro_libs_fast [list $build/../l2_slice/l2_slice.FF.lib]
+set macro_libs_corner {}
+foreach corner {SS TT FF} {
+  dict set macro_libs_corner $corner [list $build/../l2_slice/l2_slice.$corner.lib]
+}
 
 # floorplan
 set slices 8
@@ -106,8 +110,11 @@ set hold_margin 10
 # global route
 set routing_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 
-# fill
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# fill, in each flavor, since a gap takes the implant of the cells beside it
+set filler_cells {}
+foreach flavor {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
 
 # supply bumps: pitch along each rail's M9 straps, and the first bump's distance
 # from the strap's end
