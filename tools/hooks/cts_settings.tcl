@@ -3,3 +3,9 @@
 # those arcs by at the fast corner, so hold repair misses paths through them.
 # Sign-off times each corner in a session of its own.
 check_run -allow STA-1122
+
+# The repairs' own cure of nets that switching neighbours could throw buffered
+# 41,674 nets of the top on its global routes (RSZ-9972), which no limit asks
+# for, and the buffers overflowed the bands. Slew, capacitance and fanout
+# limits are still repaired.
+set_signoff_parts -noise_cures 0

@@ -3,3 +3,17 @@
 # those arcs by at the fast corner, so hold repair misses paths through them.
 # Sign-off times each corner in a session of its own.
 check_run -allow STA-1122
+
+# The technology LEF gives density limits that no routing step works to
+# (DRT-9890); the kit's deck judges density in the stream file.
+check_run -allow DRT-9890
+
+# ASAP7's technology LEF has no antenna rules, so the antenna steps find
+# nothing to repair (ANT-9700).
+check_run -allow ANT-9700
+
+# The repairs' own cure of nets that switching neighbours could throw buffered
+# 41,674 nets of the top on its global routes (RSZ-9972), which no limit asks
+# for, and the buffers overflowed the bands. Slew, capacitance and fanout
+# limits are still repaired.
+set_signoff_parts -noise_cures 0
