@@ -26,6 +26,7 @@ TOP := $(BUILD)/l2_top
 all: slice slice-views top
 
 include scripts/checks.mk
+include scripts/timing.mk
 
 slice: $(SLICE)/place.odb
 slice-views: $(SLICE)/l2_slice.lef $(foreach corner,SS TT FF,$(SLICE)/l2_slice.$(corner).lib)
@@ -168,6 +169,11 @@ runs/l2_slice_place.png: $(SLICE)/place.odb flow/picture.tcl
 	  PICTURE_RESOLUTION=0.25 PICTURE_PNG=$@ openroad -no_init -no_splash -exit flow/picture.tcl > $(SLICE)/picture.log 2>&1
 	convert $@ -colors 32 $@
 
+runs/l2_slice_route.png: $(SLICE)/route.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="" PICTURE_DEF=$(SLICE)/route.def \
+	  PICTURE_RESOLUTION=0.25 PICTURE_PNG=$@ openroad -no_init -no_splash -exit flow/picture.tcl > $(SLICE)/picture.log 2>&1
+	convert $@ -colors 32 $@
+
 # the README's picture
 runs/l2_slice_place_small.png: runs/l2_slice_place.png
 	convert $< -resize 200x -colors 32 $@
@@ -281,6 +287,12 @@ signoff:
 	cat $(BUILD)/verdicts/*
 	! grep -qE "FAIL|ERROR|project checks: [1-9]" $(BUILD)/verdicts/*
 
+runs/l2_top_route.png: $(TOP)/route.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(abspath $(SLICE)/l2_slice.lef)" \
+	  PICTURE_DEF=$(TOP)/route.def PICTURE_RESOLUTION=0.5 PICTURE_PNG=$@ \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(TOP)/picture.log 2>&1
+	convert $@ -colors 32 $@
+
 runs/l2_top_place.png: $(TOP)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(abspath $(SLICE)/l2_slice.lef)" \
 	  PICTURE_DEF=$(TOP)/place.def PICTURE_RESOLUTION=0.25 PICTURE_PNG=$@ \
@@ -302,7 +314,7 @@ $(TOP)/early.ok: $(TOP)/synth.v $(SLICE)/l2_slice.TT.lib $(SLICE)/l2_slice.FF.li
 
 check-floorplan: $(SLICE)/check_floorplan.ok $(TOP)/check_floorplan.ok
 
-pictures: runs/l2_slice_place.png runs/l2_slice_place_small.png runs/l2_top_place.png
+pictures: runs/l2_slice_place.png runs/l2_slice_place_small.png runs/l2_top_place.png runs/l2_slice_route.png runs/l2_top_route.png
 
 clean-layout:
 	rm -f $(SLICE)/*.key $(TOP)/*.key

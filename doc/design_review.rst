@@ -100,8 +100,9 @@ First check of the plan
        codewords, with its ready outputs low until the walk ends. Macro enables are off
        during shift (interfaces, *Clocks and resets*, *Modes*).
      - ``slice:reset`` (a request in the first cycle after ready rises); the four-state
-       reset simulation and a sequence of scan shift, reset and traffic are not built
-       yet (listed as open)
+       reset simulation of both levels (``make check-reset``, on the RTL and on the
+       netlist); a sequence of scan shift, reset and traffic is not built (listed as
+       open)
    * - 9
      - Eight separate spine buses put about 1,570 wires across the north band and 1,650
        across the south band, some 120 um of M4 and M6 against 80 um of band.

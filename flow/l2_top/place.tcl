@@ -15,6 +15,26 @@ if {$spine_regions} {
   source $::env(FLOW_DIR)/l2_top/regions.tcl
 }
 
+# The channels between slices carry the nets between the bands on their
+# vertical layers. Packed with cells, their few horizontal tracks overflowed,
+# so global placement leaves them empty, and only legalizing puts repeaters
+# there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "l2_slice"} {
+    lappend slice_boxes [list [$inst getBBox]]
+  }
+}
+set slice_boxes [lsort -integer -command {apply {{a b} {expr {[[lindex $a 0] xMin] - [[lindex $b 0] xMin]}}}} $slice_boxes]
+for {set index 1} {$index < [llength $slice_boxes]} {incr index} {
+  set west [lindex $slice_boxes [expr {$index - 1}] 0]
+  set east [lindex $slice_boxes $index 0]
+  create_blockage -region [list [expr {double([$west xMax]) / $dbu}] [expr {double([$west yMin]) / $dbu}] \
+    [expr {double([$east xMin]) / $dbu}] [expr {double([$west yMax]) / $dbu}]] -soft
+}
+
 # first global placement, then the scan chains by location
 global_placement -timing_driven -density $place_density
 source $::env(FLOW_DIR)/scan_stitch.tcl

@@ -16,8 +16,13 @@ foreach corner {SS TT FF} {
 # floorplan
 set slices 8
 set channel 10.0
-set north_band 50.0
-set south_band 40.0
+# The bands are planned at 50 and 40 um for a spine that carries one bus a
+# direction in each half. The present spines carry about 2,200 wires across
+# either band beside the middle, and at 50 and 40 um global routing overflowed
+# (runs/l2_top_first_route.rst), so the bands are widened until the spines
+# are chained.
+set north_band 80.0
+set south_band 120.0
 set edge_margin 1.08
 set side_margin 5.0
 set halo 1.08
