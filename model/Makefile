@@ -12,16 +12,17 @@ LIMIT_S := 300
 MODELS := line_protocol slice_pipeline slice_pipeline_three
 
 # The pipeline once more with two buffers that take fills, so that an install
-# can run while another buffer holds a pinned way. Fewer operations and no test
-# range keep it small.
+# can run while another buffer holds a pinned way. No snoop and no test range
+# keep it small. All three cluster requests stay, because with two the buffer
+# that holds the pin always installs first and the pin is never put to the test.
 THREE_BUFFERS := s/^  BUFFERS : 2;/  BUFFERS : 3;/; s/^  RESERVED_BUFFER : 1;/  RESERVED_BUFFER : 2;/; \
-  s/^  CLUSTER_OPS : 3;/  CLUSTER_OPS : 2;/; s/^  SNOOP_OPS : 1;/  SNOOP_OPS : 0;/; \
-  s/^  TEST_SET_ONE : true;/  TEST_SET_ONE : false;/
+  s/^  SNOOP_OPS : 1;/  SNOOP_OPS : 0;/; s/^  TEST_SET_ONE : true;/  TEST_SET_ONE : false;/
 
 # Fault switches of each model. Setting one false brings back a fault that the
 # model must report.
 line_protocol_FAULTS := MATCH_AT_COMPARE RESERVE_WB_BUFFER HOLD_UNTIL_ACK RESPONSE_IDS FOLLOW_IN_PIPELINE
-slice_pipeline_FAULTS := STATE_BYPASS TAG_BYPASS MATCH_AT_COMPARE SKIP_TEST_SETS WRITE_WAITS
+slice_pipeline_FAULTS := STATE_BYPASS TAG_BYPASS BUFFER_BYPASS MATCH_AT_COMPARE SKIP_TEST_SETS WRITE_WAITS \
+  WRITE_LANDS
 slice_pipeline_three_FAULTS := PIN_COMMIT_WAY
 
 .PHONY: all faults clean run-faults $(MODELS) $(foreach m,$(MODELS),$(m)-faults)
