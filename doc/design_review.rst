@@ -333,7 +333,10 @@ Both models must finish within five minutes at four threads, so they are kept sm
   March is two steps on one set, a background and the reinit. Requests go to three
   lines (A, C, D) and one snoop.
 * Line B of the pipeline model is only a starting occupant, and the three-buffer
-  configuration runs two writes with no snoop and no test range.
+  configuration runs three cluster requests with no snoop and no test range.
+* The pipeline model leaves out the prediction behind ``cl_req_ready``, writes with no
+  strobe set and the snoop response queue, and its write-hold checks read the state
+  of the current edge rather than the registers one edge ahead.
 * Neither model covers poison (finding 16), because data are kept as version numbers.
 
 Model runs
@@ -341,17 +344,27 @@ Model runs
 
 ``make -C model`` (``make model`` at the top) runs the three configurations, and
 ``make -C model faults`` turns each fault switch off in turn and expects a
-counterexample. All eleven switches gave one. A run fails past 300 s.
+counterexample. All thirteen switches gave one (five of the line model, eight of the
+pipeline model, with ``BUFFER_BYPASS`` and ``WRITE_LANDS`` added when the pipeline
+model was brought in line with the second RTL round). A run fails past 300 s.
 
 ====================== ============ ================== =================
-Configuration          States       Time (4 threads)   Result
+Configuration          States       Time               Result
 ====================== ============ ================== =================
-line model             7,201,819    203 s              no error
-pipeline model         7,632,955    230 s              no error
-pipeline, 3 buffers    5,751        under 1 s          no error
+line model             7,201,819    203 s (4 threads)  no error
+pipeline model         5,428,652    273 to 287 s (2)   no error
+pipeline, 3 buffers    74,779       3 s (2 threads)    no error
 ====================== ============ ================== =================
 
 Most of each run is the liveness proof. The pipeline model explores its states in
-about 35 s and then needs about three minutes to prove that every request completes.
+about 57 s and then needs nearly four minutes, on one thread, to prove that every
+request completes. At two threads it stays 13 to 27 s under the limit, so it can
+time out on a loaded machine.
+
+The second-round model showed three places where the RTL is stricter than the
+slice pipeline document says: a read issued again from the wait queue still waits
+behind an older snoop of its line, the read slot of a partial commit also waits for
+``write_lands`` and ``in_flight``, and a queue entry's age condition takes effect on
+the edge, with only the release registered. The model follows the RTL.
 The times were taken on a shared, loaded machine, and earlier runs of the same models
 took 189 s and 211 s, so the margin to the limit is about a minute.
