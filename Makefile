@@ -21,7 +21,7 @@ TOP_SDC ?= constraints/l2_top.func.sdc
 SLICE := $(BUILD)/l2_slice
 TOP := $(BUILD)/l2_top
 
-.PHONY: all slice slice-views views handoff signoff signoff-slice signoff-top top pictures ci ci-signoff ci-flow early check-floorplan check-bumps update-bumps clean-layout model FORCE
+.PHONY: all slice slice-views views handoff signoff signoff-slice signoff-top project-checks top pictures ci ci-signoff ci-flow early check-floorplan check-bumps update-bumps clean-layout model FORCE
 
 all: slice slice-views top
 
@@ -292,6 +292,18 @@ runs/l2_top_route.png: $(TOP)/route.odb flow/picture.tcl
 	  PICTURE_DEF=$(TOP)/route.def PICTURE_RESOLUTION=0.5 PICTURE_PNG=$@ \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(TOP)/picture.log 2>&1
 	convert $@ -colors 32 $@
+
+# The project's own checks of the final layouts, each level and corner in turn.
+# Flat timing records negative slack without stopping; every other miss fails.
+project-checks:
+	$(MAKE) check-netlist LEVEL=l2_slice NETLIST=$(SLICE)/route.v DEF=$(SLICE)/route.def
+	$(MAKE) check-netlist LEVEL=l2_top NETLIST=$(TOP)/route.v DEF=$(TOP)/route.def \
+	  SLICE_NETLIST=$(SLICE)/route.v SLICE_LEF=$(SLICE)/l2_slice.lef
+	for level in l2_slice l2_top; do for corner in SS FF; do \
+	  $(MAKE) clock-tree LEVEL=$$level CORNER=$$corner CLOCK_DESIGN=$(BUILD)/$$level/route.odb \
+	    CLOCK_SPEF=$(BUILD)/$$level/$$level.spef || exit 1; done; done
+	$(MAKE) flat-timing-all FLAT_REPORT_ONLY=1
+	$(MAKE) check-bumps
 
 runs/l2_top_place.png: $(TOP)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(abspath $(SLICE)/l2_slice.lef)" \

@@ -27,7 +27,7 @@ report_clock_skew -setup > $build/cts.skew.rpt
 report_clock_skew -hold >> $build/cts.skew.rpt
 
 # repair
-repair_design -max_wire_length $max_wire_length -case_ports
+repair_design -max_wire_length $max_wire_length -case_ports {*}$limit_margins
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

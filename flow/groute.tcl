@@ -23,7 +23,7 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack > $build/grout
 
 # repair
 global_route -start_incremental
-repair_design -max_wire_length $max_wire_length -case_ports
+repair_design -max_wire_length $max_wire_length -case_ports {*}$limit_margins
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

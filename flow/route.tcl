@@ -16,7 +16,8 @@ set_dont_use $dont_use
 # route
 detailed_route -output_drc $build/route.drc.rpt -droute_end_iter 64 -verbose 1
 set extraction "-ext_model_file $platform/rcx_patterns.rules"
-repair_routed_timing -extract_args $extraction -setup_margin $setup_margin -hold_margin $hold_margin
+repair_routed_timing -extract_args $extraction -setup_margin $setup_margin -hold_margin $hold_margin \
+  -design_args $limit_margins
 
 # Fillers go in after the last repair, and carry only the rails.
 filler_placement $filler_cells

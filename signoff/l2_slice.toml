@@ -70,13 +70,11 @@ reason = "the slice has no reset synchronizer and its clock gates take scan_en a
 # Power on the power virus, which is the production test window of the workload run. macro_mw is the
 # specification's estimate per macro at one access per cycle less what the macro's Liberty already gives at
 # 1.066 GHz (clock pin and leakage, 3.00 mW for a single-clock SRAM and 5.88 mW for the two-clock register file),
-# and zero where Liberty gives more.
+# and nothing is added where Liberty gives more (the check and state macros).
 [power]
 mode = "func"
 workload = "test=workload"
 from_ns = "prodtest_start_ns"
 to_ns = "prodtest_end_ns"
 macro_mw.fakeram_256x128 = 2.0
-macro_mw.fakeram_256x64 = 0.0
 macro_mw.fakeram7_64x256 = 1.0
-macro_mw.fakeregfile_64x64 = 0.0

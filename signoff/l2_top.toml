@@ -120,7 +120,7 @@ reason = "read data are loaded before the acknowledge rises and held until the r
 
 # Power on the power virus, which is the production test window of the workload run, with the slices simulated
 # as RTL. macro_mw is the specification's estimate per macro at one access per cycle less what the macro's Liberty
-# already gives at 1.066 GHz, and zero where Liberty gives more. The bump feed points (power.sources, VDD and VSS
+# already gives at 1.066 GHz, and nothing is added where Liberty gives more (the check and state macros). The bump feed points (power.sources, VDD and VSS
 # alternating at a 50 um pitch) come with the top's full grid, so until then the drop is judged
 # with the default feed over the top straps.
 [power]
@@ -129,6 +129,4 @@ workload = "test=workload"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 macro_mw.fakeram_256x128 = 2.0
-macro_mw.fakeram_256x64 = 0.0
 macro_mw.fakeram7_64x256 = 1.0
-macro_mw.fakeregfile_64x64 = 0.0

@@ -15,6 +15,10 @@ hook place_settings
 global_placement -timing_driven -density $place_density
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# Every port that switches gets a buffer of its own, so that the pin sees one
+# known load and drive whatever logic lies behind it.
+buffer_ports
+
 # Repair and legalize. Ports held by case analysis (scan_en, test_mode) are
 # buffered too, since the other mode needs their trees.
 estimate_parasitics -placement

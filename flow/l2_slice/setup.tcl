@@ -69,6 +69,11 @@ set clock_max_sink_slew 50
 set setup_margin 5
 set hold_margin 10
 
+# Slew and capacitance are repaired with room to spare, since sign-off's
+# extraction read up to 6% more slew than the router's (339 ps on a 320 ps
+# limit, at seven pins of one net).
+set limit_margins {-slew_margin 15 -cap_margin 10}
+
 # global route: the channel between the macro columns carries the read and
 # write buses on M2 to M4
 set routing_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15}
