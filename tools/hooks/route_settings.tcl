@@ -17,3 +17,7 @@ check_run -allow ANT-9700
 # for, and the buffers overflowed the bands. Slew, capacitance and fanout
 # limits are still repaired.
 set_signoff_parts -noise_cures 0
+
+# Where the route leaves shorts, extraction reports the nets that touch
+# (RCX-0572) and goes on; the route's checks at the end still fail the run.
+check_run -allow RCX-0572
