@@ -3,11 +3,9 @@
 // Fills and write-back acknowledgements enter a register in the middle of the band and
 // are steered by the slice bits of their ID, through one more register for the outer
 // slices. Read requests wait in a two-slot queue and write-backs in a line register of
-// each slice, placed within two slices of both the slice and the port, and the slice
-// gets their free room as credits. The port picks a slice round robin under the
-// controller's credits and sends from a register of its own. Slice credits start only
-// with the controller's first credit after reset, so that no fill from before a core
-// reset can meet a new read.
+// each slice, and the slice gets their free room as credits. The port picks a slice round
+// robin under the controller's credits, and a write-back then moves a beat a cycle
+// through the register of its pair of slices and of the inner pair of its half.
 module l2_mem_spine (
   input  logic             clk,
   input  logic             rst_n,
@@ -182,6 +180,8 @@ module l2_mem_spine (
   // ---------------------------------------------------------------------------
   // controller credits
 
+  // Slice credits start only with the controller's first credit after reset, so that no
+  // fill from before a core reset can meet a new read.
   logic       rd_alive;
   logic       wb_alive;
   logic [7:0] rd_credits;
@@ -434,97 +434,190 @@ module l2_mem_spine (
   // ---------------------------------------------------------------------------
   // write-backs toward the controller
 
-  logic [7:0]           wb_full;
-  logic                 wb_fire;
-  logic [2:0]           wb_pick;
-  logic                 wb_out_valid;
-  logic                 wb_out_beat;
-  logic [2:0]           wb_out_slice;
-  logic [7:0]           wb_line_select;
-  logic [15:0]          wb_select;
-  logic [2:0]           wb_last;
-  logic [WB_LINE_W-1:0] wb_out_line;
-  logic [WB_W-1:0]      wb_out;
+  logic [7:0] wb_full;
+  logic       wb_fire;
+  logic [2:0] wb_pick;
+  logic [2:0] wb_last;
+  logic       wb_outer_valid;
+  logic       wb_outer_beat;
+  logic [2:0] wb_outer_slice;
+  logic       wb_inner_valid;
+  logic       wb_inner_beat;
+  logic [2:0] wb_inner_slice;
+  logic       wb_join_valid;
+  logic       wb_join_beat;
+  logic [2:0] wb_join_slice;
 
   // A line goes out only when both beats are in, so beat 1 follows beat 0 on the next
-  // cycle. The line being sent stays full until its beat 1 has left, so it is kept out
-  // of the next pick.
+  // cycle. A picked line stays full until its beat 1 has left the slot, so it is kept
+  // out of the next pick. An outer slice's slots are read a cycle before an inner
+  // slice's, in the step in which the outer pair stages load.
   for (genvar slice = 0; slice < 8; slice++) begin : g_wb_full
-    logic on_port;
+    localparam bit OUTER = (slice < 2) || (slice > 5);
 
-    assign on_port             = wb_out_valid && wb_out_slice == 3'(slice);
-    assign wb_full[slice]      = &wb_beat_valid[2*slice +: 2] && !on_port;
-    assign wb_line_done[slice] = on_port && wb_out_beat;
+    logic at_outer;
+    logic at_inner;
+    logic reading;
+
+    assign at_outer            = wb_outer_valid && wb_outer_slice == 3'(slice);
+    assign at_inner            = wb_inner_valid && wb_inner_slice == 3'(slice);
+    assign reading             = OUTER ? at_outer : at_inner;
+    assign wb_full[slice]      = &wb_beat_valid[2*slice +: 2] && !at_outer && !reading;
+    assign wb_line_done[slice] = reading && (OUTER ? wb_outer_beat : wb_inner_beat);
   end
 
-  assign wb_fire      = (!wb_out_valid || wb_out_beat) && |wb_full && wb_credits != 8'd0;
+  assign wb_fire      = (!wb_outer_valid || wb_outer_beat) && |wb_full && wb_credits != 8'd0;
   assign wb_pick      = next_slice(wb_full, wb_last);
   assign wb_send_line = wb_fire;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wb_out_valid   <= 1'b0;
-      wb_out_beat    <= 1'b0;
-      wb_out_slice   <= 3'd0;
-      wb_line_select <= 8'd0;
-      wb_select      <= '0;
+      wb_outer_valid <= 1'b0;
+      wb_outer_beat  <= 1'b0;
+      wb_outer_slice <= 3'd0;
       wb_last        <= 3'd7;
     end
     else if (wb_fire) begin
-      wb_out_valid   <= 1'b1;
-      wb_out_beat    <= 1'b0;
-      wb_out_slice   <= wb_pick;
-      wb_line_select <= 8'd1 << wb_pick;
-      wb_select      <= slot_select(wb_pick, 1'b0);
+      wb_outer_valid <= 1'b1;
+      wb_outer_beat  <= 1'b0;
+      wb_outer_slice <= wb_pick;
       wb_last        <= wb_pick;
     end
-    else if (wb_out_valid && !wb_out_beat) begin
-      wb_out_beat <= 1'b1;
-      wb_select   <= wb_select << 1;
+    else if (wb_outer_valid && !wb_outer_beat) begin
+      wb_outer_beat <= 1'b1;
     end
     else begin
-      wb_out_valid <= 1'b0;
+      wb_outer_valid <= 1'b0;
     end
   end
 
-  always_comb begin
-    wb_out      = '0;
-    wb_out_line = '0;
-    for (int slot = 0; slot < 16; slot++) begin
-      wb_out = wb_out | ({WB_W{wb_select[slot]}} & wb_slots[slot*WB_W +: WB_W]);
+  // Every beat takes the same three steps to the port, whichever pair it comes from,
+  // so that lines picked back to back never meet on the way.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_inner_valid <= 1'b0;
+      wb_inner_beat  <= 1'b0;
+      wb_inner_slice <= 3'd0;
+      wb_join_valid  <= 1'b0;
+      wb_join_beat   <= 1'b0;
+      wb_join_slice  <= 3'd0;
     end
-    for (int slice = 0; slice < 8; slice++) begin
-      wb_out_line = wb_out_line
-                    | ({WB_LINE_W{wb_line_select[slice]}} & wb_line_slots[slice*WB_LINE_W +: WB_LINE_W]);
+    else begin
+      wb_inner_valid <= wb_outer_valid;
+      wb_inner_beat  <= wb_outer_beat;
+      wb_inner_slice <= wb_outer_slice;
+      wb_join_valid  <= wb_inner_valid;
+      wb_join_beat   <= wb_inner_beat;
+      wb_join_slice  <= wb_inner_slice;
     end
+  end
+
+  // Pair stages. The outer pairs (0-1, 6-7) take a beat from their own slots, and the
+  // inner pairs (2-3, 4-5) from theirs or from the outer stage of their half.
+  logic [4*WB_W-1:0]      pair_beat;
+  logic [4*WB_LINE_W-1:0] pair_line;
+
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    localparam bit OUTER    = (pair == 0) || (pair == 3);
+    localparam int UPSTREAM = (pair == 1) ? 0 : 3;
+
+    logic                 step_valid;
+    logic                 step_beat;
+    logic [2:0]           step_slice;
+    logic [3:0]           own_select;
+    logic                 upstream_select;
+    logic                 load;
+    logic [WB_W-1:0]      beat_in;
+    logic [WB_LINE_W-1:0] line_in;
+    logic                 pair_clk;
+    logic [WB_W-1:0]      wb_beat_q;
+    logic [WB_LINE_W-1:0] wb_line_q;
+
+    assign step_valid = OUTER ? wb_outer_valid : wb_inner_valid;
+    assign step_beat  = OUTER ? wb_outer_beat : wb_inner_beat;
+    assign step_slice = OUTER ? wb_outer_slice : wb_inner_slice;
+
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+      assign own_select[slot] = step_valid && step_slice == 3'(2*pair + slot/2) && step_beat == slot[0];
+
+      // A pick waits for both beats and holds the slot until beat 1 has left.
+      slot_read: assert property (@(posedge clk) disable iff (!rst_n)
+        own_select[slot] |-> wb_beat_valid[4*pair + slot]);
+    end
+
+    if (OUTER) begin : g_outer
+      assign upstream_select = 1'b0;
+    end
+    else begin : g_inner
+      assign upstream_select = step_valid && step_slice[2:1] == 2'(UPSTREAM);
+    end
+
+    assign load = |own_select || upstream_select;
+
+    always_comb begin
+      beat_in = '0;
+      line_in = '0;
+      for (int slot = 0; slot < 4; slot++) begin
+        beat_in = beat_in | ({WB_W{own_select[slot]}} & wb_slots[(4*pair+slot)*WB_W +: WB_W]);
+        line_in = line_in | ({WB_LINE_W{own_select[slot]}} & wb_line_slots[(2*pair+slot/2)*WB_LINE_W +: WB_LINE_W]);
+      end
+      if (!OUTER) begin
+        beat_in = beat_in | ({WB_W{upstream_select}} & pair_beat[UPSTREAM*WB_W +: WB_W]);
+        line_in = line_in | ({WB_LINE_W{upstream_select}} & pair_line[UPSTREAM*WB_LINE_W +: WB_LINE_W]);
+      end
+    end
+
+    l2_clock_gate u_pair_gate (
+      .clk     (clk),
+      .en      (load),
+      .scan_en (scan_en),
+      .gclk    (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      wb_beat_q <= beat_in;
+      wb_line_q <= line_in;
+    end
+
+    assign pair_beat[pair*WB_W +: WB_W]           = wb_beat_q;
+    assign pair_line[pair*WB_LINE_W +: WB_LINE_W] = wb_line_q;
   end
 
   // Port register. Fields: buffer [33:31] and line [30:0] of the line, poison [259:256]
   // and data [255:0] of a beat.
-  logic wb_port_clk;
+  logic [WB_W-1:0]      join_beat;
+  logic [WB_LINE_W-1:0] join_line;
+  logic                 wb_port_clk;
+
+  assign join_beat = wb_join_slice[2] ? pair_beat[2*WB_W +: WB_W] : pair_beat[1*WB_W +: WB_W];
+  assign join_line = wb_join_slice[2] ? pair_line[2*WB_LINE_W +: WB_LINE_W] : pair_line[1*WB_LINE_W +: WB_LINE_W];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_wb_valid <= 1'b0;
     end
     else begin
-      mem_wb_valid <= wb_out_valid;
+      mem_wb_valid <= wb_join_valid;
     end
   end
 
   l2_clock_gate u_wb_port_gate (
     .clk     (clk),
-    .en      (wb_out_valid),
+    .en      (wb_join_valid),
     .scan_en (scan_en),
     .gclk    (wb_port_clk)
   );
 
   always_ff @(posedge wb_port_clk) begin
-    mem_wb_id     <= {wb_out_slice, wb_out_line[33:31]};
-    mem_wb_beat   <= wb_out_beat;
-    mem_wb_addr   <= {wb_out_line[30:0], wb_out_slice};
-    mem_wb_poison <= wb_out[259:256];
-    mem_wb_data   <= wb_out[255:0];
+    mem_wb_id     <= {wb_join_slice, join_line[33:31]};
+    mem_wb_beat   <= wb_join_beat;
+    mem_wb_addr   <= {join_line[30:0], wb_join_slice};
+    mem_wb_poison <= join_beat[259:256];
+    mem_wb_data   <= join_beat[255:0];
   end
+
+  // The two beats of a line leave on consecutive cycles.
+  wb_beats_together: assert property (@(posedge clk) disable iff (!rst_n)
+    mem_wb_valid && !mem_wb_beat |=> mem_wb_valid && mem_wb_beat);
 
 endmodule
