@@ -4,6 +4,7 @@ SYNTH  := gatesyn
 LAYOUT := laypnr
 SIM    := poppy
 include tools/simulate.mk
+include tools/activity.mk
 EQUIV  := eqcheck
 
 THREADS ?= 4
