@@ -21,11 +21,12 @@ TOP_SDC ?= constraints/l2_top.func.sdc
 SLICE := $(BUILD)/l2_slice
 TOP := $(BUILD)/l2_top
 
-.PHONY: all slice slice-views views handoff signoff signoff-slice signoff-top project-checks top pictures ci ci-signoff ci-flow early check-floorplan check-bumps update-bumps clean-layout model FORCE
+.PHONY: all slice slice-views views handoff signoff signoff-slice signoff-top project-checks ir-by-instance check-ir-script top pictures ci ci-signoff ci-flow early check-floorplan check-bumps update-bumps clean-layout model FORCE
 
 all: slice slice-views top
 
 include scripts/checks.mk
+include scripts/activity.mk
 include scripts/timing.mk
 
 slice: $(SLICE)/place.odb
@@ -249,7 +250,8 @@ $(TOP)/l2_top.FF.lib $(TOP)/l2_top.TT.lib: $(TOP)/l2_top.%.lib: $(TOP)/route.odb
 	$(call layout,$(TOP),flow/views.tcl,$(TOP_SDC),views_$*,BLOCK=l2_top CORNER=$* VIEW_STAGE=route)
 
 # hand-off views of both levels: stream, abstract, timing per corner, netlist,
-# parasitics and constraints, gathered in build/views
+# parasitics, constraints and the power-virus activity (VCD and SAIF of the
+# final netlist over the virus window), gathered in build/views
 VIEW_FILES = $(1)/final.gds $(1)/$(2).lef $(foreach corner,SS TT FF,$(1)/$(2).$(corner).lib) $(1)/$(2).v $(1)/$(2).spef
 
 $(SLICE)/l2_slice.v $(SLICE)/l2_slice.spef &: $(SLICE)/route.odb $(SLICE_SDC) flow/parasitics.tcl
@@ -264,6 +266,10 @@ views: $(call VIEW_FILES,$(SLICE),l2_slice) $(call VIEW_FILES,$(TOP),l2_top)
 	cp $(call VIEW_FILES,$(TOP),l2_top) constraints/l2_top.*.sdc $(BUILD)/views/l2_top/
 	mv $(BUILD)/views/l2_slice/final.gds $(BUILD)/views/l2_slice/l2_slice.gds
 	mv $(BUILD)/views/l2_top/final.gds $(BUILD)/views/l2_top/l2_top.gds
+	$(MAKE) activity LEVEL=l2_slice
+	$(MAKE) activity LEVEL=l2_top
+	for level in l2_slice l2_top; do \
+	  cp $(BUILD)/activity/$$level.vcd $(BUILD)/activity/$$level.saif $(BUILD)/views/$$level/ || exit 1; done
 	ls -l $(BUILD)/views/*
 
 # Whole sign-off, slice first: the top's check of levels needs the slice's run.
@@ -303,7 +309,25 @@ project-checks:
 	  $(MAKE) clock-tree LEVEL=$$level CORNER=$$corner CLOCK_DESIGN=$(BUILD)/$$level/route.odb \
 	    CLOCK_SPEF=$(BUILD)/$$level/$$level.spef || exit 1; done; done
 	$(MAKE) flat-timing-all FLAT_REPORT_ONLY=1
+	$(MAKE) ir-by-instance
 	$(MAKE) check-bumps
+
+# Worst drop of each rail at each slice instance of the top, from sign-off's
+# drop tables. The slice's own drop, from its own run, comes on top of it.
+IR_TABLES = $(foreach net,VDD VSS,--table $(net)=$(BUILD)/signoff/l2_top/ir/$(net).voltage.csv)
+
+ir-by-instance:
+	python3 scripts/ir_by_instance.py $(IR_TABLES) | tee $(TOP)/ir_by_instance.rpt
+
+# The drop script must fail on a table with no voltage column and on a drop
+# over its limit.
+check-ir-script:
+	! python3 scripts/ir_by_instance.py --table VDD=tests/scripts/ir_no_voltage.csv > /dev/null
+	printf 'Instance,Terminal,Layer,X location,Y location,Voltage\nu_slice0,VDD,M6,1,1,0.69\n' \
+	  > $(BUILD)/ir_over.csv
+	! python3 scripts/ir_by_instance.py --table VDD=$(BUILD)/ir_over.csv --limit 1.0 > /dev/null
+	python3 scripts/ir_by_instance.py --table VDD=$(BUILD)/ir_over.csv --limit 2.0 > /dev/null
+	@echo "drop script: fails as expected on both bad inputs"
 
 runs/l2_top_place.png: $(TOP)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(abspath $(SLICE)/l2_slice.lef)" \
