@@ -16,13 +16,13 @@ foreach corner {SS TT FF} {
 # floorplan
 set slices 8
 set channel 10.0
-# The bands are planned at 50 and 40 um for a spine that carries one bus a
-# direction in each half. The present spines carry about 2,200 wires across
-# either band beside the middle, and at 50 and 40 um global routing overflowed
-# (runs/l2_top_first_route.rst), so the bands are widened until the spines
-# are chained.
+# The bands are planned at 50 and 40 um for spines that carry one bus a
+# direction in each half. The request and response spines still carry about
+# 2,100 wires across the north band beside the middle, and global routing
+# overflowed at 50 and 40 um (runs/l2_top_first_route.rst), so both bands are
+# widened.
 set north_band 80.0
-set south_band 120.0
+set south_band 80.0
 set edge_margin 1.08
 set side_margin 5.0
 set halo 1.08
@@ -84,14 +84,18 @@ set spine_rules {
   {{^u_err_log\.(staged_valid)\[(\d+)\]}                      north h  4}
   {{^u_err_log\.(staged_kind|staged_way)\[(\d+)\]}            north h 12}
   {{^u_err_log\.(staged_set)\[(\d+)\]}                        north h 24}
-  {{^u_mem_spine\.(g_queue)\[(\d+)\]\.}                       south s  1}
+  {{^u_mem_spine\.(g_queue)\[([0167])\]\.}                   south q  4}
+  {{^u_mem_spine\.(g_queue)\[([2-5])\]\.}                    south h  4}
+  {{^u_mem_spine\.(g_pair)\[([03])\]\.}                      south q  2}
+  {{^u_mem_spine\.(g_pair)\[([12])\]\.}                      south h  2}
   {{^u_mem_spine\.(g_far)\[(\d+)\]\.}                         south q  1}
   {{^u_mem_spine\.(fill_far_valid|ack_far_valid)\[(\d+)\]}    south q  1}
   {{^u_mem_spine\.(slice_rd_credit|slice_wb_credit)\[(\d+)\]} south s  1}
-  {{^u_mem_spine\.(wb_beat_valid)\[(\d+)\]}                   south s  2}
+  {{^u_mem_spine\.(wb_beat_valid)\[([0-3]|1[2-5])\]}         south q  8}
+  {{^u_mem_spine\.(wb_beat_valid)\[([4-9]|1[01])\]}          south h  8}
   {{^u_mem_spine\.()}                                         south m  1}
 }
-set spine_fill 0.35
+set spine_fill 0.25
 set spine_min_width 10.0
 
 # power grid: the mesh pitch is the bump pitch, VDD and VSS alternating
@@ -111,6 +115,11 @@ set clock_max_sink_slew 50
 # repair margins, in ps
 set setup_margin 5
 set hold_margin 10
+
+# Slew and capacitance are repaired with room to spare, since sign-off's
+# extraction read up to 6% more slew than the router's (339 ps on a 320 ps
+# limit, at seven pins of one net).
+set limit_margins {-slew_margin 15 -cap_margin 10}
 
 # global route
 set routing_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
