@@ -1,6 +1,6 @@
 # Monchiquite-L2 slice: sign-off configuration
 
-include = "signoff/l2_slice.limits.toml"
+include = ["signoff/l2_slice.limits.toml", "signoff/l2_slice.coverage.toml"]
 design = "designs/l2_slice.json"
 
 [files]

@@ -343,6 +343,7 @@ module l2_slice_tb;
   bit           drop_fill_request;
   int           dropped_fills_sent;
   int           write_back_poison_words;
+  logic [30:0]  write_back_lines[$];
 
   // Commands and events
 
@@ -358,6 +359,7 @@ module l2_slice_tb;
   bit           prodtest_active;
   int           drain_done_cycle;
   int           worst_march_cycles;
+  int           march_quiet_limit;
   int           worst_range_cycles;
   int           event_count[8];
 
@@ -882,6 +884,11 @@ module l2_slice_tb;
       if (fill_waiting[id]) begin
         error($sformatf("memory read with ID %0d, which already waits for a fill", id));
       end
+      // memory holds a written-back line only from its acknowledgement on
+      if (ref_model.write_back_outstanding(full_line(mem_rd_line))) begin
+        error($sformatf("memory read of %s before its write-back is acknowledged",
+                        ref_model.line_text(full_line(mem_rd_line))));
+      end
       if (reads_of_line.exists(mem_rd_line)) begin
         reads_of_line[mem_rd_line]++;
       end else begin
@@ -934,6 +941,7 @@ module l2_slice_tb;
           data = {mem_wb_data, write_back_beat0};
           ref_model.write_back(full_line(mem_wb_line), data, {mem_wb_poison, write_back_poison0});
           write_back_poison_words += $countones({mem_wb_poison, write_back_poison0});
+          write_back_lines.push_back(mem_wb_line);
           memory_write_backs++;
           write_back_waiting[id] = 1'b1;
           ack.id = id;
@@ -1151,6 +1159,10 @@ module l2_slice_tb;
       if (command_done_cycle - command_accept_cycle > 1000) begin
         error($sformatf("MARCH on range %0d took %0d cycles", range, command_done_cycle - command_accept_cycle));
       end
+      if (march_quiet_limit > 0 && command_done_cycle - command_accept_cycle > march_quiet_limit) begin
+        error($sformatf("MARCH on range %0d with no traffic took %0d cycles, more than %0d", range,
+                        command_done_cycle - command_accept_cycle, march_quiet_limit));
+      end
     end
   endtask
 
@@ -1177,6 +1189,15 @@ module l2_slice_tb;
 
   function automatic int ecc_events();
     return event_count[0] + event_count[1] + event_count[2] + event_count[3] + event_count[4];
+  endfunction
+
+  function automatic int event_total(int from_cycle, int kind, int set);
+    int total;
+    total = 0;
+    foreach (events[index]) begin
+      total += int'(events[index].cycle >= from_cycle && events[index].kind == kind[2:0] && events[index].set == set[5:0]);
+    end
+    return total;
   endfunction
 
   function automatic bit event_seen(int from_cycle, int kind, int way, int set);
@@ -1330,6 +1351,7 @@ module l2_slice_tb;
   task automatic random_write(logic [30:0] line);
     logic [31:0] strobes;
     int word;
+    bit beat;
     case (random_range(0, 9))
       0, 1: strobes = '1;
       2, 3: begin
@@ -1341,7 +1363,9 @@ module l2_slice_tb;
       6: strobes = 32'h0000_FFFF;
       default: strobes = random32();
     endcase
-    write(line, random32() % 2 == 1, random256(), strobes);
+    // Simulators may evaluate arguments in any order, so each draw has a statement of its own.
+    beat = random32() % 2 == 1;
+    write(line, beat, random256(), strobes);
   endtask
 
   task automatic traffic(int operations, int write_percent, int snoop_percent);
@@ -1357,7 +1381,8 @@ module l2_slice_tb;
         read(line);
       end
       if (chance(snoop_percent) && snoop_queue.size() < 3) begin
-        snoop(pool[random_range(0, pool.size() - 1)], random32() % 2 == 1);
+        line = pool[random_range(0, pool.size() - 1)];
+        snoop(line, random32() % 2 == 1);
       end
       if (chance(10)) begin
         cycles(random_range(1, 6));
@@ -1554,6 +1579,94 @@ module l2_slice_tb;
     end
   endtask
 
+  // Placement. Requests go one at a time, so that the model can follow the pseudo-LRU
+  // tree, and every miss must write back exactly the Dirty line that the model's victim
+  // way holds.
+
+  task automatic set_quarantine(logic [7:0] mask);
+    @(negedge clk);
+    ctl_qmask = mask;
+    cycles(3);
+  endtask
+
+  task automatic placed_request(l2_ref_set set_model, logic [30:0] line, bit is_write, bit lru_lost = 1'b0);
+    int    way;
+    bit    expect_write_back;
+    line_t expected;
+    int    backs_before;
+    bit    beat;
+    logic [255:0] data;
+    backs_before = write_back_lines.size();
+    way = set_model.access(full_line(line), is_write, ~ctl_qmask, lru_lost, expect_write_back, expected);
+    if (is_write) begin
+      beat = random32() % 2 == 1;
+      data = random256();
+      write(line, beat, data, random32() | 32'h0000_0100);
+    end else begin
+      read(line);
+    end
+    wait_quiet();
+    if (write_back_lines.size() != backs_before + int'(expect_write_back)
+        || (expect_write_back && write_back_lines[backs_before] != expected[33:3])) begin
+      error($sformatf("%s of %s (model way %0d, quarantine %08b): %0d write-backs, first %s, expected %s",
+                      is_write ? "write" : "read", ref_model.line_text(full_line(line)), way, ctl_qmask,
+                      write_back_lines.size() - backs_before,
+                      write_back_lines.size() > backs_before ? ref_model.line_text(full_line(write_back_lines[backs_before])) : "none",
+                      expect_write_back ? ref_model.line_text(expected) : "none"));
+    end
+  endtask
+
+  // Eight writes fill the empty ways, then random reads and writes hit the lines present
+  // or miss with new ones, under changing quarantine masks.
+  task automatic placement_walk(l2_ref_set set_model, int set, int tag_base, int steps, bit quarantine);
+    logic [30:0] line;
+    logic [7:0]  mask;
+    int          next_tag;
+    int          way;
+    next_tag = tag_base;
+    for (int index = 0; index < 8; index++) begin
+      placed_request(set_model, make_line(next_tag, set), 1'b1);
+      next_tag++;
+    end
+    for (int step = 0; step < steps; step++) begin
+      if (quarantine && step % 12 == 6) begin
+        mask = random32();
+        // every mask leaves one way or more, except one that leaves none
+        if (step == 66) begin
+          mask = 8'hFF;
+        end else if (mask == 8'hFF) begin
+          mask = 8'h7F;
+        end
+        set_quarantine(mask);
+      end
+      way = random_range(0, 7);
+      if (chance(55) && set_model.valid[way]) begin
+        line = set_model.line[way][33:3];
+      end else begin
+        line = make_line(next_tag, set);
+        next_tag++;
+      end
+      placed_request(set_model, line, chance(50));
+    end
+    set_quarantine(8'h00);
+  endtask
+
+  task automatic run_placement();
+    l2_ref_set set_model;
+    fill_latency_low = 4;
+    fill_latency_high = 8;
+    ack_latency_low = 4;
+    ack_latency_high = 8;
+    set_model = new();
+    placement_walk(set_model, 14, 25'h3000, 60, 1'b0);
+    set_model = new();
+    placement_walk(set_model, 15, 25'h3100, 96, 1'b1);
+    fill_latency_low = 20;
+    fill_latency_high = 40;
+    ack_latency_low = 10;
+    ack_latency_high = 30;
+  endtask
+
   task automatic run_ways();
     logic [30:0] line;
     logic [255:0] data;
@@ -1611,6 +1724,8 @@ module l2_slice_tb;
     if (ecc_events() != events_before) begin
       error($sformatf("partial writes beside reads raised %0d ECC events", ecc_events() - events_before));
     end
+
+    run_placement();
   endtask
 
   // March over ranges, with traffic
@@ -1680,23 +1795,83 @@ module l2_slice_tb;
     wait_quiet();
   endtask
 
+  // A range takes 2 x (320 + 8) slots of its own. With no traffic nothing delays them, and
+  // the command's registers and the last read's result add up to 8 cycles.
+  localparam int QUIET_MARCH_CYCLES = 2 * (320 + 8) + 8;
+
+  logic [7:0] beside_fail;
+
+  // Every range under test while a read and a partial write go to a line of every set.
+  // Sets outside the range hold Dirty lines that must hit, and sets in it must be forced
+  // misses that see no March pattern.
+  task automatic march_beside_every_set();
+    logic [7:0] fail;
+    bit         march_finished;
+    fill_latency_low = 4;
+    fill_latency_high = 8;
+    ack_latency_low = 4;
+    ack_latency_high = 8;
+    for (int set = 0; set < 64; set++) begin
+      write_line(make_line(25'h0640, set));
+    end
+    wait_quiet();
+    for (int range = 0; range < 8; range++) begin
+      command(CMD_LOCK, range[2:0], 3'd0, fail);
+      command(CMD_DRAIN, range[2:0], 3'd0, fail);
+      // RELEASE follows MARCH at once, so that the range's figure does not wait for the traffic
+      march_finished = 1'b0;
+      fork
+        begin
+          command(CMD_MARCH, range[2:0], 3'd0, beside_fail);
+          if (beside_fail !== 8'h00) begin
+            error($sformatf("March on range %0d beside every set reports ways %08b", range, beside_fail));
+          end
+          command(CMD_RELEASE, range[2:0], 3'd0, beside_fail);
+          march_finished = 1'b1;
+        end
+      join_none
+      for (int set = 0; set < 64; set++) begin
+        while (request_queue.size() > 2) begin
+          @(negedge clk);
+        end
+        read(make_line(25'h0640, (set + 8 * range) % 64));
+        write(make_line(25'h0640, (set + 8 * range) % 64), set % 2 == 1, random256(), 32'h0000_0F0F << (8 * (set % 3)));
+      end
+      wait (march_finished);
+      wait_quiet();
+    end
+    for (int set = 0; set < 64; set++) begin
+      read(make_line(25'h0640, set));
+    end
+    wait_quiet();
+    fill_latency_low = 20;
+    fill_latency_high = 40;
+    ack_latency_low = 10;
+    ack_latency_high = 30;
+  endtask
+
   task automatic run_march();
     logic [30:0] lines[$];
     logic [7:0] fail;
     int events_before;
     int accepted_before;
+    int backs_before;
     for (int set = 0; set < 64; set++) begin
       write_line(make_line(25'h0600, set));
     end
     wait_quiet();
     events_before = ecc_events();
+    march_quiet_limit = QUIET_MARCH_CYCLES;
     for (int range = 0; range < 8; range++) begin
       test_range(range[2:0], 8'h00, "fault-free");
     end
+    march_quiet_limit = 0;
     for (int set = 0; set < 64; set++) begin
       read(make_line(25'h0600, set));
     end
     wait_quiet();
+
+    march_beside_every_set();
 
     // a range under test during 1,000 hits, then again with snoops in every free slot
     install_lines(lines, 8, 15);
@@ -1742,6 +1917,27 @@ module l2_slice_tb;
       error($sformatf("March with traffic raised %0d ECC events", ecc_events() - events_before));
     end
 
+    // A second DRAIN of a range already under test finds every set forced, so it writes
+    // nothing back and only walks.
+    for (int set = 24; set < 32; set++) begin
+      write_line(make_line(25'h0680, set));
+    end
+    wait_quiet();
+    command(CMD_LOCK, 3'd3, 3'd0, fail);
+    command(CMD_DRAIN, 3'd3, 3'd0, fail);
+    wait_quiet();
+    backs_before = memory_write_backs;
+    command(CMD_DRAIN, 3'd3, 3'd0, fail);
+    if (memory_write_backs != backs_before) begin
+      error($sformatf("a second DRAIN of range 3 wrote back %0d lines", memory_write_backs - backs_before));
+    end
+    command(CMD_MARCH, 3'd3, 3'd0, fail);
+    command(CMD_RELEASE, 3'd3, 3'd0, fail);
+    for (int set = 24; set < 32; set++) begin
+      read(make_line(25'h0680, set));
+    end
+    wait_quiet();
+
     // whole arrays, with ready low half the time
     production_test(50);
     read_back_set(20, 25'h0700, 3);
@@ -1761,6 +1957,7 @@ module l2_slice_tb;
     logic [7:0] fail;
     int set;
     set = 40;
+    march_quiet_limit = QUIET_MARCH_CYCLES;
 
     // tags with bits 3:0 clear, so the stuck-at-1 bits differ from every stored tag
     for (int index = 0; index < 8; index++) begin
@@ -1848,6 +2045,28 @@ module l2_slice_tb;
     stuck_case("u_state.u_macro", 22, 3 * 2 + 2, 1'b0, 8'b0000_0100, "state row 22 way 2 parity");
     stuck_case("u_state.u_macro", 17, 3 * 6 + 0, 1'b1, 8'b0100_0000, "state row 17 way 6 state");
     stuck_case("u_state.u_macro", 23, 27, 1'b1, 8'h00, "state row 23 pseudo-LRU bit");
+
+    // Every way of both halves: a data cell of the way, then a check cell of the way,
+    // then a tag bit of the way with a state bit of the way three further on.
+    for (int way = 0; way < 8; way++) begin
+      l2_fault_pkg::clear_faults();
+      l2_fault_pkg::add_stuck($sformatf("u_data_b%0d_h%0d.u_macro", (way + 1) % 4, way / 4), 4 * (16 + way) + way % 4,
+                              (37 * way + 5) % 128, way % 2 == 0);
+      test_range(3'd2, 8'h01 << way, $sformatf("data cell of way %0d", way));
+    end
+    for (int way = 0; way < 8; way++) begin
+      l2_fault_pkg::clear_faults();
+      l2_fault_pkg::add_stuck($sformatf("u_check_h%0d.u_macro", way / 4), 4 * (23 - way) + way % 4, (13 * way + 2) % 64,
+                              way % 2 == 1);
+      test_range(3'd2, 8'h01 << way, $sformatf("check cell of way %0d", way));
+    end
+    for (int way = 0; way < 8; way++) begin
+      l2_fault_pkg::clear_faults();
+      l2_fault_pkg::add_stuck("u_tag.u_macro", 16 + way, 32 * way + (7 * way + 3) % 32, way % 2 == 1);
+      l2_fault_pkg::add_stuck("u_state.u_macro", 16 + way, 3 * ((way + 3) % 8) + way % 3, way % 2 == 0);
+      test_range(3'd2, (8'h01 << way) | (8'h01 << ((way + 3) % 8)), $sformatf("tag bit of way %0d, state bit of way %0d",
+                                                                           way, (way + 3) % 8));
+    end
     l2_fault_pkg::clear_faults();
     test_range(3'd2, 8'h00, "faults cleared");
 
@@ -2011,6 +2230,12 @@ module l2_slice_tb;
       ack_latency_high = 30;
     end
 
+    $display("cycle %0d: races: full line behind a write-back", cycle);
+    full_line_behind_write_back();
+    $display("cycle %0d: races: requests around a write-back's acknowledgement", cycle);
+    around_write_back_ack();
+    $display("cycle %0d: races: a full wait queue leaving", cycle);
+    wait_queue_leaving();
     $display("cycle %0d: races: write and read behind a write-back", cycle);
     write_read_behind_write_back();
     $display("cycle %0d: races: reads while the fill buffers are busy", cycle);
@@ -2093,6 +2318,107 @@ module l2_slice_tb;
       read(line);
       wait_quiet();
     end
+    ack_latency_low = 10;
+    ack_latency_high = 30;
+  endtask
+
+  // A full line written while the line's write-back waits for its acknowledgement. The
+  // install waits for the write-back to end, and a read behind it sees the new line.
+  task automatic full_line_behind_write_back();
+    logic [30:0] line;
+    int          snoop_count;
+    ack_latency_low = 60;
+    ack_latency_high = 60;
+    for (int offset = 0; offset < 8; offset++) begin
+      line = make_line(25'h1A40 + offset, 43);
+      write_line(line);
+      wait_quiet();
+      snoop_count = snoops_accepted;
+      snoop(line, offset % 2 == 1);
+      wait_snoop_accepts(snoop_count + 1);
+      cycles(2 * offset);
+      write_line(line);
+      read(line);
+      wait_quiet();
+      read(line);
+      wait_quiet();
+    end
+    ack_latency_low = 10;
+    ack_latency_high = 30;
+  endtask
+
+  // A read waits for the write-back of an invalidated line, and a second read or a snoop
+  // of the line arrives 14 to 29 cycles later, around the acknowledgement. The second one
+  // waits for the buffer, goes in behind the waiting read once the buffer is free, or
+  // finds the first read's fetch.
+  task automatic around_write_back_ack();
+    logic [30:0] line;
+    int          backs;
+    ack_latency_low = 24;
+    ack_latency_high = 24;
+    for (int offset = 0; offset < 16; offset++) begin
+      line = make_line(25'h1A80 + offset, 42);
+      write_line(line);
+      wait_quiet();
+      backs = write_back_lines.size();
+      snoop(line, 1'b1);
+      while (write_back_lines.size() == backs) begin
+        @(negedge clk);
+      end
+      read(line);
+      cycles(14 + offset);
+      if (offset % 2 == 0) begin
+        read(line);
+      end else begin
+        snoop(line, 1'b0);
+      end
+      wait_quiet();
+    end
+    ack_latency_low = 10;
+    ack_latency_high = 30;
+  endtask
+
+  // Four wait-queue entries: a snoop and a read of a line that is being written back,
+  // then a read miss and a snoop of a Dirty line that wait for any buffer while a fill
+  // holds the only fill buffer. The acknowledgement is swept around the install of the
+  // fill, so the entries leave in every order that the two buffers allow, some of them
+  // issued on consecutive cycles while others stay.
+  task automatic wait_queue_leaving();
+    logic [30:0] fill_line;
+    logic [30:0] back_line;
+    logic [30:0] dirty_line;
+    int          backs;
+    int          snoops_before;
+    fill_latency_low = 60;
+    fill_latency_high = 60;
+    for (int offset = 0; offset < 24; offset++) begin
+      fill_line = make_line(25'h1E80 + offset, 16);
+      back_line = make_line(25'h1EA0 + offset, 17);
+      dirty_line = make_line(25'h1EC0 + offset, 18);
+      write_line(back_line);
+      write_line(dirty_line);
+      wait_quiet();
+      ack_latency_low = 48 + offset;
+      ack_latency_high = 48 + offset;
+      read(fill_line);
+      backs = write_back_lines.size();
+      snoop(back_line, 1'b0);
+      while (write_back_lines.size() == backs) begin
+        @(negedge clk);
+      end
+      snoops_before = snoops_accepted;
+      snoop(back_line, 1'b0);
+      wait_snoop_accepts(snoops_before + 1);
+      cycles(2);
+      read(back_line);
+      read(make_line(25'h1EE0 + offset, 19));
+      wait_accepts(2);
+      cycles(2);
+      snoop(dirty_line, offset % 2 == 1);
+      wait_quiet();
+    end
+    fill_latency_low = 20;
+    fill_latency_high = 40;
     ack_latency_low = 10;
     ack_latency_high = 30;
   endtask
@@ -2395,6 +2721,24 @@ module l2_slice_tb;
     read(other);
     wait_quiet();
 
+    // Every strobe alone, on a present line and on an absent one. Each write changes one
+    // byte, so none may pass for a write with no strobe set.
+    line = make_line(25'h2120, 29);
+    read(line);
+    wait_quiet();
+    for (int index = 0; index < 64; index++) begin
+      write(line, index >= 32, random256(), 32'h1 << (index % 32));
+    end
+    wait_quiet();
+    read(line);
+    line = make_line(25'h2121, 29);
+    for (int index = 0; index < 64; index++) begin
+      write(line, index % 2 == 1, random256(), 32'h1 << (index / 2));
+    end
+    wait_quiet();
+    read(line);
+    wait_quiet();
+
     // full lines written back to back, then read back
     for (int set = 24; set < 28; set++) begin
       write_line(make_line(25'h2110, set));
@@ -2421,6 +2765,309 @@ module l2_slice_tb;
       end
     end
     cycles(2);
+  endtask
+
+  // One bit of a stored data word's code: 0 to 63 in the data macro, 64 to 71 in the
+  // check macro, in the row of the given way.
+  task automatic flip_code_bit(int set, int way, int word, int position);
+    if (position < 64) begin
+      l2_fault_pkg::flip($sformatf("u_data_b%0d_h%0d.u_macro", word / 2, way / 4), 4 * set + way % 4,
+                         64 * (word % 2) + position);
+    end else begin
+      l2_fault_pkg::flip($sformatf("u_check_h%0d.u_macro", way / 4), 4 * set + way % 4, 8 * word + position - 64);
+    end
+  endtask
+
+  // Pairs of code bits with one check bit in them, which cover every syndrome that
+  // differs from a column of the code in one bit. A decoder that misreads one syndrome
+  // bit for one column shows only with such a pair.
+  function automatic void check_pairs(int data_bits, int check_bits, ref int first[$], ref int second[$]);
+    first.delete();
+    second.delete();
+    for (int check = 0; check < check_bits; check++) begin
+      for (int position = 0; position < data_bits + check; position++) begin
+        first.push_back(position);
+        second.push_back(data_bits + check);
+      end
+    end
+  endfunction
+
+  // Each of the 540 pairs in every word of a line. A beat reports one error flag for its
+  // four words, so a read carries one pair in each beat. Eight lines of one set take
+  // their pairs together and are read back to back.
+  task automatic double_pair_sweep(int set);
+    l2_ref_set   set_model;
+    logic [30:0] lines[8];
+    int          ways[8];
+    int          pair_first[$];
+    int          pair_second[$];
+    int          combination;
+    int          word;
+    int          pick;
+    int          from_cycle;
+    set_model = new();
+    for (int index = 0; index < 8; index++) begin
+      lines[index] = make_line(25'h2480 + index, set);
+      placed_request(set_model, lines[index], 1'b0);
+      ways[index] = set_model.way_of(full_line(lines[index]));
+    end
+    check_pairs(64, 8, pair_first, pair_second);
+
+    for (int round = 0; round < 4 * pair_first.size() / 8; round++) begin
+      for (int flips = 0; flips < 2; flips++) begin
+        for (int index = 0; index < 8; index++) begin
+          combination = 8 * round + index;
+          for (int beat = 0; beat < 2; beat++) begin
+            word = 4 * beat + combination % 4;
+            pick = (combination / 4 + 270 * beat) % pair_first.size();
+            flip_code_bit(set, ways[index], word, pair_first[pick]);
+            flip_code_bit(set, ways[index], word, pair_second[pick]);
+            if (flips == 0) begin
+              ref_model.poison_word(full_line(lines[index]), word);
+            end else begin
+              ref_model.unpoison_word(full_line(lines[index]), word);
+            end
+          end
+        end
+        cycles(2);
+        l2_fault_pkg::clear_faults();
+        if (flips == 0) begin
+          from_cycle = cycle;
+          for (int index = 0; index < 8; index++) begin
+            read(lines[index]);
+          end
+          wait_quiet(6);
+          if (event_total(from_cycle, ERR_DATA_UNCORR, set) != 8) begin
+            error($sformatf("double flips of round %0d: %0d data uncorrectable events for 8 lines", round,
+                            event_total(from_cycle, ERR_DATA_UNCORR, set)));
+          end
+        end
+      end
+    end
+  endtask
+
+  // Every position of the 72-bit code in every word of a line is corrected once, eight
+  // words at a time, and each such read gives one data corrected event for its way.
+  // Then pairs of flips in each word are reported as uncorrectable until the word is
+  // written whole.
+  task automatic data_code_sweep(int set);
+    l2_ref_set   set_model;
+    logic [30:0] line;
+    int          way;
+    int          from_cycle;
+    int          first;
+    int          second;
+    bit          unused_back;
+    line_t       unused_line;
+    set_model = new();
+    line = make_line(25'h2400, set);
+    way = set_model.access(full_line(line), 1'b0, 8'hFF, 1'b0, unused_back, unused_line);
+    read(line);
+    wait_quiet();
+
+    for (int position = 0; position < 72; position++) begin
+      for (int word = 0; word < 8; word++) begin
+        flip_code_bit(set, way, word, (position + 9 * word) % 72);
+      end
+      cycles(2);
+      from_cycle = cycle;
+      read(line, 1'b1);
+      wait_quiet();
+      if (!event_seen(from_cycle, ERR_DATA_CORR, way, set) || event_seen(from_cycle, ERR_DATA_UNCORR, -1, set)) begin
+        error($sformatf("single flips at code bit %0d and on: no data corrected event for way %0d of set %0d, or an uncorrectable one",
+                        position, way, set));
+      end
+      for (int word = 0; word < 8; word++) begin
+        flip_code_bit(set, way, word, (position + 9 * word) % 72);
+      end
+      cycles(2);
+      l2_fault_pkg::clear_faults();
+    end
+
+    double_pair_sweep(set + 3);
+
+    for (int round = 0; round < 16; round++) begin
+      first = (11 * round + 3) % 72;
+      second = (first + 1 + 7 * round) % 72;
+      flip_code_bit(set, way, round % 8, first);
+      flip_code_bit(set, way, round % 8, second);
+      cycles(2);
+      l2_fault_pkg::clear_faults();
+      ref_model.poison_word(full_line(line), round % 8);
+      from_cycle = cycle;
+      read(line);
+      wait_quiet();
+      if (!event_seen(from_cycle, ERR_DATA_UNCORR, way, set)) begin
+        error($sformatf("flips at code bits %0d and %0d of word %0d: no data uncorrectable event", first, second,
+                        round % 8));
+      end
+      write(line, (round % 8) >= 4, random256(), 32'hFF << (8 * (round % 4)));
+      read(line);
+      wait_quiet();
+    end
+  endtask
+
+  // Every position of the tag code, each in one way, still hits and gives a tag corrected
+  // event for that way, and the corrected row written back leaves no error behind. The
+  // same double error in every way makes every way a miss that allocates nothing.
+  task automatic tag_code_sweep(int set);
+    l2_ref_set   set_model;
+    logic [30:0] line;
+    int          way;
+    int          from_cycle;
+    int          reads_before;
+    int          first;
+    int          second;
+    int          pair_first[$];
+    int          pair_second[$];
+    int          pick;
+    set_model = new();
+    for (int index = 0; index < 8; index++) begin
+      placed_request(set_model, make_line(25'h2500 + index, set), 1'b0);
+    end
+
+    for (int position = 0; position < 32; position++) begin
+      way = (position + position / 8) % 8;
+      line = set_model.line[way][33:3];
+      l2_fault_pkg::flip("u_tag.u_macro", set, 32 * way + position);
+      cycles(2);
+      reads_before = memory_reads;
+      from_cycle = cycle;
+      read(line, 1'b1);
+      wait_quiet();
+      if (memory_reads != reads_before || !event_seen(from_cycle, ERR_TAG_CORR, way, set)) begin
+        error($sformatf("tag bit %0d of way %0d flipped: %0d memory reads, tag corrected event %0b", position, way,
+                        memory_reads - reads_before, event_seen(from_cycle, ERR_TAG_CORR, way, set)));
+      end
+      from_cycle = cycle;
+      read(line, 1'b1);
+      wait_quiet();
+      if (event_seen(from_cycle, ERR_TAG_CORR, -1, set) || event_seen(from_cycle, ERR_TAG_UNCORR, -1, set)) begin
+        error($sformatf("tag bit %0d of way %0d: the corrected row was not written back", position, way));
+      end
+      l2_fault_pkg::clear_faults();
+    end
+
+    // A flip in every way at once, at a different position in each: the lowest way is
+    // reported as corrected and none as uncorrectable, and one corrected-tag write-back
+    // mends every way.
+    for (int position = 0; position < 32; position++) begin
+      line = set_model.line[position % 8][33:3];
+      for (int index = 0; index < 8; index++) begin
+        l2_fault_pkg::flip("u_tag.u_macro", set, 32 * index + (position + 5 * index) % 32);
+      end
+      cycles(2);
+      reads_before = memory_reads;
+      from_cycle = cycle;
+      read(line, 1'b1);
+      wait_quiet();
+      if (memory_reads != reads_before || !event_seen(from_cycle, ERR_TAG_CORR, 0, set)
+          || event_seen(from_cycle, ERR_TAG_UNCORR, -1, set)) begin
+        error($sformatf("tag bits %0d and on flipped in every way: %0d memory reads, corrected event %0b, uncorrectable event %0b",
+                        position, memory_reads - reads_before, event_seen(from_cycle, ERR_TAG_CORR, 0, set),
+                        event_seen(from_cycle, ERR_TAG_UNCORR, -1, set)));
+      end
+      from_cycle = cycle;
+      read(set_model.line[(position + 3) % 8][33:3], 1'b1);
+      wait_quiet();
+      if (event_seen(from_cycle, ERR_TAG_CORR, -1, set) || event_seen(from_cycle, ERR_TAG_UNCORR, -1, set)) begin
+        error($sformatf("tag bits %0d and on flipped in every way: the row was not mended", position));
+      end
+      l2_fault_pkg::clear_faults();
+    end
+
+    // Each way takes every pair once, eight ways to a read. The read misses and allocates
+    // nothing, so once the flips are taken out every way holds its line again with no
+    // error.
+    fill_latency_low = 4;
+    fill_latency_high = 8;
+    check_pairs(25, 7, pair_first, pair_second);
+    for (int index = 0; index < pair_first.size(); index++) begin
+      line = set_model.line[index % 8][33:3];
+      for (int twice = 0; twice < 2; twice++) begin
+        for (int way_index = 0; way_index < 8; way_index++) begin
+          pick = (index + 29 * way_index) % pair_first.size();
+          l2_fault_pkg::flip("u_tag.u_macro", set, 32 * way_index + pair_first[pick]);
+          l2_fault_pkg::flip("u_tag.u_macro", set, 32 * way_index + pair_second[pick]);
+        end
+        cycles(2);
+        l2_fault_pkg::clear_faults();
+        if (twice == 0) begin
+          reads_before = memory_reads;
+          from_cycle = cycle;
+          read(line);
+          wait_quiet(6);
+          if (memory_reads != reads_before + 1 || !event_seen(from_cycle, ERR_TAG_UNCORR, 0, set)) begin
+            error($sformatf("tag pairs from %0d on in every way: %0d memory reads, uncorrectable event for way 0 %0b",
+                            index, memory_reads - reads_before, event_seen(from_cycle, ERR_TAG_UNCORR, 0, set)));
+          end
+        end
+      end
+      reads_before = memory_reads;
+      from_cycle = cycle;
+      read(line, 1'b1);
+      wait_quiet(6);
+      if (memory_reads != reads_before || event_seen(from_cycle, ERR_TAG_CORR, -1, set)
+          || event_seen(from_cycle, ERR_TAG_UNCORR, -1, set)) begin
+        error($sformatf("tag pairs from %0d on taken out: the set does not hold its lines unchanged", index));
+      end
+    end
+    fill_latency_low = 20;
+    fill_latency_high = 40;
+
+    for (int round = 0; round < 10; round++) begin
+      first = (7 * round + 2) % 32;
+      second = first ^ (1 << (round % 5));
+      line = set_model.line[round % 8][33:3];
+      for (int index = 0; index < 8; index++) begin
+        l2_fault_pkg::flip("u_tag.u_macro", set, 32 * index + (first + index) % 32);
+        l2_fault_pkg::flip("u_tag.u_macro", set, 32 * index + (second + index) % 32);
+      end
+      cycles(2);
+      reads_before = memory_reads;
+      from_cycle = cycle;
+      read(line);
+      wait_quiet();
+      if (memory_reads != reads_before + 1 || !event_seen(from_cycle, ERR_TAG_UNCORR, 0, set)) begin
+        error($sformatf("tag bits %0d and %0d flipped in every way: %0d memory reads, tag uncorrectable event %0b",
+                        first, second, memory_reads - reads_before, event_seen(from_cycle, ERR_TAG_UNCORR, 0, set)));
+      end
+      for (int index = 0; index < 8; index++) begin
+        l2_fault_pkg::flip("u_tag.u_macro", set, 32 * index + (first + index) % 32);
+        l2_fault_pkg::flip("u_tag.u_macro", set, 32 * index + (second + index) % 32);
+      end
+      cycles(2);
+      l2_fault_pkg::clear_faults();
+      reads_before = memory_reads;
+      read(line, 1'b1);
+      wait_quiet();
+      if (memory_reads != reads_before) begin
+        error($sformatf("tag bits %0d and %0d mended: the line missed", first, second));
+      end
+    end
+  endtask
+
+  // A flip of any bit of the pseudo-LRU field or its parity restarts the tree from zero at
+  // the next lookup, which the next victim shows.
+  task automatic lru_parity_placement(int set);
+    l2_ref_set set_model;
+    int        from_cycle;
+    set_model = new();
+    for (int index = 0; index < 8; index++) begin
+      placed_request(set_model, make_line(25'h2600 + index, set), 1'b1);
+    end
+    for (int position = LRU_LSB; position <= LRU_PARITY; position++) begin
+      placed_request(set_model, set_model.line[(3 * position + 1) % 8][33:3], 1'b0);
+      placed_request(set_model, set_model.line[(5 * position + 2) % 8][33:3], 1'b1);
+      from_cycle = cycle;
+      l2_fault_pkg::flip("u_state.u_macro", set, position);
+      cycles(2);
+      placed_request(set_model, make_line(25'h2610 + position, set), 1'b1, 1'b1);
+      if (!event_seen(from_cycle, ERR_LRU_PAR, -1, set)) begin
+        error($sformatf("no pseudo-LRU parity event for state bit %0d of set %0d", position, set));
+      end
+      l2_fault_pkg::clear_faults();
+    end
   endtask
 
   task automatic run_errors();
@@ -2532,6 +3179,10 @@ module l2_slice_tb;
     if (!event_seen(from_cycle, 6, -1, 54)) begin
       error("no pseudo-LRU parity event for set 54");
     end
+
+    data_code_sweep(3);
+    tag_code_sweep(4);
+    lru_parity_placement(2);
 
     // range 6 is tested and reinitialized, then works again
     test_range(3'd6, 8'h00, "after planted errors");
@@ -2730,6 +3381,7 @@ module l2_slice_tb;
     ack_latency_high = 30;
     credits_enabled = 1'b0;
     worst_hit_latency = 0;
+    march_quiet_limit = 0;
     drain_done_cycle = -1;
     fill_serial = 0;
     fill_driven = -1;
@@ -2743,6 +3395,8 @@ module l2_slice_tb;
     script_bypassed = 0;
     started = 1'b1;
 
+    // the arrays power up with noise, which the init walk must clear
+    l2_fault_pkg::power_up_noise(32'(seed) ^ 32'h6C8E_9CF5);
     core_reset(8);
     first_access(make_line(25'h0AB_CDEF, 5));
     wait_quiet();

@@ -724,6 +724,65 @@ module l2_top_tb;
     end
   endtask
 
+  // Two transfers back to back, the second address phase on the bus during the first
+  // data phase, as a pipelined master drives them.
+  task automatic ahb_pair(input bit first_write, input logic [11:0] first_address, input logic [31:0] first_data,
+                          input bit second_write, input logic [11:0] second_address, input logic [31:0] second_data,
+                          output logic [31:0] first_read, output logic [31:0] second_read, output bit error);
+    int waited;
+    bit ready;
+    error = 1'b0;
+    first_read = '0;
+    second_read = '0;
+    @(negedge hclk);
+    ahb_hsel   = 1'b1;
+    ahb_htrans = HTRANS_NONSEQ;
+    ahb_haddr  = first_address;
+    ahb_hwrite = first_write;
+    ahb_hsize  = 3'd2;
+    ahb_hwdata = random32();
+    do begin
+      #(hclk_period_ns / 2.0 - 0.1);
+      ready = ahb_hready === 1'b1;
+      @(negedge hclk);
+    end while (!ready);
+    -> ahb_address_taken;
+
+    // first data phase, second address phase
+    ahb_haddr  = second_address;
+    ahb_hwrite = second_write;
+    ahb_hwdata = first_data;
+    waited = 0;
+    do begin
+      #(hclk_period_ns / 2.0 - 0.1);
+      ready = ahb_hready === 1'b1;
+      first_read = ahb_hrdata;
+      error |= ahb_hresp === 1'b1;
+      @(negedge hclk);
+      waited++;
+    end while (!ready && waited < 2000);
+
+    // second data phase
+    ahb_hsel   = 1'b0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_haddr  = random32();
+    ahb_hwrite = random32();
+    ahb_hwdata = second_data;
+    do begin
+      #(hclk_period_ns / 2.0 - 0.1);
+      ready = ahb_hready === 1'b1;
+      second_read = ahb_hrdata;
+      error |= ahb_hresp === 1'b1;
+      @(negedge hclk);
+      waited++;
+    end while (!ready && waited < 4000);
+    ahb_hwdata = random32();
+    if (waited >= 4000) begin
+      fail($sformatf("back-to-back AHB transfers to %03h and %03h not ended in 4,000 hclk cycles", first_address,
+                     second_address));
+    end
+  endtask
+
   task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
     bit error;
     bit cut;
@@ -1002,6 +1061,112 @@ module l2_top_tb;
                      after.size()));
     end
     case_end();
+
+    check_production_faults();
+  endtask
+
+  // Production test with planted stuck cells. In the first round every way of every
+  // slice has one stuck cell in a data or check macro, spread over all banks and both
+  // halves. In the second round, after a core reset, every way but one has one in its
+  // tag entry or state field, and the way left out has one in the pseudo-LRU bits,
+  // which mark no way. MARCH_FAIL and QUARANTINE must name exactly the ways planted.
+  task automatic check_production_faults();
+    logic [63:0] expected;
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] draw;
+    int          set;
+    int          row;
+    int unsigned start;
+    int unsigned reads_before;
+    line_t       first;
+    line_t       second;
+
+    for (int round = 0; round < 2; round++) begin
+      case_begin(round == 0 ? "production test with a stuck cell of every way in the data and check macros"
+                            : "production test with stuck cells in the tag and state macros");
+      if (round == 1) begin
+        restart_core();
+      end
+      expected = '0;
+      for (int slice = 0; slice < 8; slice++) begin
+        for (int way = 0; way < 8; way++) begin
+          set = (8 * slice + 5 * way + 3 * round) % 64;
+          row = 4 * set + way % 4;
+          draw = random32();
+          if (round == 0 && way % 4 == slice % 4) begin
+            l2_fault_pkg::add_stuck($sformatf("u_slice%0d.u_check_h%0d.u_macro", slice, way / 4), row,
+                                    draw[13:8] % 64, draw[0]);
+            expected[8 * slice + way] = 1'b1;
+          end
+          else if (round == 0) begin
+            l2_fault_pkg::add_stuck($sformatf("u_slice%0d.u_data_b%0d_h%0d.u_macro", slice, (way + slice) % 4,
+                                              way / 4), row, draw[14:8] % 128, draw[0]);
+            expected[8 * slice + way] = 1'b1;
+          end
+          else if (way == (slice + 3) % 8) begin
+            l2_fault_pkg::add_stuck($sformatf("u_slice%0d.u_state.u_macro", slice), set, 24 + draw[10:8] % 8, draw[0]);
+          end
+          else if ((way + slice) % 2 == 0) begin
+            l2_fault_pkg::add_stuck($sformatf("u_slice%0d.u_tag.u_macro", slice), set, 32 * way + draw[12:8] % 32,
+                                    draw[0]);
+            expected[8 * slice + way] = 1'b1;
+          end
+          else begin
+            l2_fault_pkg::add_stuck($sformatf("u_slice%0d.u_state.u_macro", slice), set, 3 * way + draw[9:8] % 3,
+                                    draw[0]);
+            expected[8 * slice + way] = 1'b1;
+          end
+        end
+      end
+
+      prodtest_window = 1'b1;
+      ahb_write(REG_CTRL, 32'h2);
+      for (int slice = 0; slice < 8; slice++) begin
+        model.lose_slice(slice[2:0]);
+      end
+      start = cycle;
+      status = '0;
+      while (!status[8] && cycle - start < 12000) begin
+        ahb_read(REG_STATUS, status);
+      end
+      if (!status[8] || status[7]) begin
+        fail($sformatf("production test not done after %0d cycles, STATUS %08h", cycle - start, status));
+      end
+      l2_fault_pkg::clear_faults();
+      wait_quiet();
+      prodtest_window = 1'b0;
+      ahb_read(REG_FAIL_LO, low);
+      ahb_read(REG_FAIL_HI, high);
+      $display("MARCH_FAIL %08h_%08h, expected %016h", high, low, expected);
+      if ({high, low} !== expected) begin
+        fail("MARCH_FAIL differs from the planted faults");
+      end
+      ahb_read(REG_QUAR_LO, low);
+      ahb_read(REG_QUAR_HI, high);
+      if ({high, low} !== expected) begin
+        fail($sformatf("QUARANTINE %08h_%08h differs from the planted faults", high, low));
+      end
+
+      // Each slice keeps no way, or the one way without a fault: a line read twice then
+      // misses twice, or hits the second time and is evicted by the next line of its set.
+      first = '0;
+      second = '0;
+      reads_before = mem_reads;
+      for (int pass = 0; pass < 4; pass++) begin
+        for (int slice = 0; slice < 8; slice++) begin
+          first = line_of(slice, 50 + round, 25'h0F10);
+          second = line_of(slice, 50 + round, 25'h0F11);
+          read_request(pass == 2 ? second : first);
+        end
+        wait_quiet();
+      end
+      if (mem_reads - reads_before != (round == 0 ? 32 : 24)) begin
+        fail($sformatf("%0d of 32 reads went to memory, expected %0d", mem_reads - reads_before, round == 0 ? 32 : 24));
+      end
+      case_end();
+    end
   endtask
 
   // streaming read hits
@@ -1149,6 +1314,71 @@ module l2_top_tb;
     end
     wait_quiet();
     case_end();
+
+    check_range_order();
+    check_long_gap();
+  endtask
+
+  // With no gap the scheduler runs the remaining ranges of slice 0 and goes on to
+  // range 0 of slice 1, and every range seen is the one after the last.
+  task automatic check_range_order();
+    int first;
+    int limit;
+    int previous;
+    int current;
+    bit slice_one;
+
+    case_begin("ranges in order from slice 0 into slice 1, with no gap");
+    sched_gap = 0;
+    ahb_write(REG_SCHED_GAP, 32'd0);
+    ahb_write(REG_CTRL, 32'h1);
+    first = tested_slice.size();
+    limit = cycle + 9000;
+    slice_one = 1'b0;
+    while (!slice_one && cycle < limit) begin
+      watch_ranges(ranges_seen + 1, limit);
+      slice_one = tested_slice.size() > first && tested_slice[tested_slice.size() - 1] == 1;
+    end
+    ahb_write(REG_CTRL, 32'h0);
+    wait_scheduler_idle(4000);
+    if (!slice_one) begin
+      fail("no range of slice 1 seen after the ranges of slice 0");
+    end
+    for (int index = first + 1; index < tested_slice.size(); index++) begin
+      previous = 8 * tested_slice[index - 1] + tested_range[index - 1];
+      current = 8 * tested_slice[index] + tested_range[index];
+      if (current != (previous + 1) % 64) begin
+        fail($sformatf("range %0d of slice %0d followed range %0d of slice %0d", tested_range[index],
+                       tested_slice[index], tested_range[index - 1], tested_slice[index - 1]));
+      end
+    end
+    case_end();
+  endtask
+
+  // SCHED_GAP of 65,536 is counted in the upper half alone, and no range may start
+  // within 3,000 cycles of the last one.
+  task automatic check_long_gap();
+    logic [31:0] status;
+    int unsigned gap_start;
+    int unsigned wanted;
+
+    case_begin("a gap of 65,536 cycles after a range");
+    ahb_write(REG_SCHED_GAP, 32'h0001_0000);
+    ahb_write(REG_CTRL, 32'h1);
+    wanted = ranges_seen + 1;
+    watch_ranges(wanted, cycle + 4000);
+    gap_start = cycle;
+    status = '0;
+    while (cycle - gap_start < 3000 && !status[0]) begin
+      ahb_read(REG_STATUS, status);
+    end
+    if (status[0]) begin
+      fail($sformatf("a range started %0d cycles after the last one with SCHED_GAP at 65,536", cycle - gap_start));
+    end
+    expect_register(REG_CTRL, 32'h1, 32'h7);
+    ahb_write(REG_CTRL, 32'h0);
+    wait_scheduler_idle(4000);
+    case_end();
   endtask
 
   // quarantine by March and by the error threshold
@@ -1260,6 +1490,198 @@ module l2_top_tb;
       if (misses == 0) begin
         fail("eight lines of one set stayed resident with a way quarantined");
       end
+    end
+    case_end();
+
+    check_placement();
+  endtask
+
+  // way placement through the quarantine masks
+
+  // Ways that each slice keeps in the second half of the placement case. Together they
+  // make the walk skip a side with no allowed way at every level of the tree.
+  localparam logic [7:0] PLACEMENT_WAYS [8] = '{8'h1E, 8'hAA, 8'h55, 8'h33, 8'hCC, 8'h69, 8'h80, 8'hF0};
+  localparam int         PLACEMENT_SET = 27;
+
+  // Steps of the placement case. Each sends one access to the set in every slice and
+  // waits until the ports are quiet, so the accesses of a slice run one at a time. The
+  // placement model of the reference names the line that each miss evicts, and a Dirty
+  // victim must be the one line of that set written back in the step.
+  task automatic placement_steps(ref l2_ref_pkg::l2_ref_set placement[8], input bit [7:0] allowed[8],
+                                 input int set, input int steps, ref int unsigned next_tag[8]);
+    line_t        line;
+    line_t        expected_back[$];
+    line_t        seen_back[$];
+    line_t        hits[$];
+    int unsigned  hit_reads[$];
+    line_t        resident[$];
+    bit           write_back;
+    line_t        victim;
+    bit           write;
+    int           choice;
+    int           way;
+
+    for (int step = 0; step < steps; step++) begin
+      expected_back.delete();
+      hits.delete();
+      hit_reads.delete();
+      written_back.delete();
+      for (int slice = 0; slice < 8; slice++) begin
+        resident.delete();
+        for (int index = 0; index < 8; index++) begin
+          if (placement[slice].valid[index]) begin
+            resident.push_back(placement[slice].line[index]);
+          end
+        end
+        // fill the allowed ways first, then mix hits, rewrites and new lines
+        choice = resident.size() < $countones(allowed[slice]) ? 99 : random_range(0, 99);
+        if (choice < 50) begin
+          line = resident[random_range(0, resident.size() - 1)];
+          write = choice >= 35;
+        end
+        else begin
+          line = line_of(slice, set, next_tag[slice]);
+          next_tag[slice]++;
+          write = choice >= 65;
+        end
+        way = placement[slice].access(line, write, allowed[slice], 1'b0, write_back, victim);
+        if (way < 0 || !allowed[slice][way]) begin
+          fail($sformatf("placement model put line %09h in way %0d outside the allowed ways %02h", line, way,
+                         allowed[slice]));
+        end
+        if (write_back) begin
+          expected_back.push_back(victim);
+        end
+        if (choice < 35) begin
+          hits.push_back(line);
+          hit_reads.push_back(reads_of_line(line));
+        end
+        if (write) begin
+          write_full_line(line, {random256(), random256()});
+        end
+        else begin
+          read_request(line);
+        end
+      end
+      wait_quiet();
+
+      foreach (written_back[index]) begin
+        if (written_back[index][8:3] == set) begin
+          seen_back.push_back(written_back[index]);
+        end
+      end
+      foreach (expected_back[index]) begin
+        int found[$];
+        found = seen_back.find_first_index(item) with (item == expected_back[index]);
+        if (found.size() == 0) begin
+          fail($sformatf("step %0d: the victim %09h of slice %0d (ways allowed %02h) was not written back", step,
+                         expected_back[index], expected_back[index][2:0], allowed[expected_back[index][2:0]]));
+        end
+        else begin
+          seen_back.delete(found[0]);
+        end
+      end
+      foreach (seen_back[index]) begin
+        fail($sformatf("step %0d: line %09h of slice %0d was written back, which the placement model keeps", step,
+                       seen_back[index], seen_back[index][2:0]));
+      end
+      seen_back.delete();
+      foreach (hits[index]) begin
+        if (reads_of_line(hits[index]) != hit_reads[index]) begin
+          fail($sformatf("step %0d: a read of line %09h, which the placement model keeps, went to memory", step,
+                         hits[index]));
+        end
+      end
+    end
+  endtask
+
+  // The first half runs with every way allowed, except a way that March quarantined
+  // before. The second half quarantines the ways that PLACEMENT_WAYS leaves out, and
+  // their evacuation must write back exactly the Dirty lines that the model holds there.
+  task automatic check_placement();
+    l2_ref_pkg::l2_ref_set placement[8];
+    logic [63:0]  quarantined;
+    logic [63:0]  requested;
+    logic [31:0]  low;
+    logic [31:0]  high;
+    bit [7:0]     allowed[8];
+    int unsigned  next_tag[8];
+    line_t        expected_back[$];
+    int unsigned  reads_before;
+    int unsigned  start;
+
+    case_begin("pseudo-LRU placement in one set of every slice");
+    ahb_read(REG_QUAR_LO, low);
+    ahb_read(REG_QUAR_HI, high);
+    quarantined = {high, low};
+    for (int slice = 0; slice < 8; slice++) begin
+      placement[slice] = new();
+      allowed[slice] = ~quarantined[8 * slice +: 8];
+      next_tag[slice] = 25'h0D00;
+    end
+    placement_steps(placement, allowed, PLACEMENT_SET, 24, next_tag);
+    case_end();
+
+    case_begin("evacuation and placement with a quarantine mask of its own in every slice");
+    requested = '0;
+    for (int slice = 0; slice < 8; slice++) begin
+      requested[8 * slice +: 8] = ~PLACEMENT_WAYS[slice];
+    end
+    written_back.delete();
+    ahb_write(REG_QUAR_LO, requested[31:0]);
+    ahb_write(REG_QUAR_HI, requested[63:32]);
+    quarantined |= requested;
+    expect_register(REG_QUAR_LO, quarantined[31:0]);
+    expect_register(REG_QUAR_HI, quarantined[63:32]);
+
+    // Dirty lines of set 27 in the ways just quarantined leave through the evacuation
+    for (int slice = 0; slice < 8; slice++) begin
+      allowed[slice] = ~quarantined[8 * slice +: 8];
+      for (int way = 0; way < 8; way++) begin
+        if (!allowed[slice][way] && placement[slice].valid[way]) begin
+          if (placement[slice].dirty[way]) begin
+            expected_back.push_back(placement[slice].line[way]);
+          end
+          placement[slice].drop(placement[slice].line[way]);
+        end
+      end
+    end
+    start = cycle;
+    while (cycle - start < 12000 && expected_back.size() > 0) begin
+      @(posedge clk);
+      while (written_back.size() > 0) begin
+        int found[$];
+        found = expected_back.find_first_index(item) with (item == written_back[0]);
+        if (found.size() > 0) begin
+          expected_back.delete(found[0]);
+        end
+        else if (written_back[0][8:3] == PLACEMENT_SET) begin
+          fail($sformatf("evacuation wrote back line %09h of slice %0d, which the placement model keeps in an allowed way",
+                         written_back[0], written_back[0][2:0]));
+        end
+        void'(written_back.pop_front());
+      end
+    end
+    $display("evacuation of set %0d done %0d cycles after the quarantine", PLACEMENT_SET, cycle - start);
+    foreach (expected_back[index]) begin
+      fail($sformatf("Dirty line %09h of slice %0d, in a quarantined way, was not written back by its evacuation",
+                     expected_back[index], expected_back[index][2:0]));
+    end
+    wait_quiet();
+    placement_steps(placement, allowed, PLACEMENT_SET, 24, next_tag);
+
+    // every line that the model keeps is still there
+    reads_before = mem_reads;
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int index = 0; index < 8; index++) begin
+        if (placement[slice].valid[index]) begin
+          read_request(placement[slice].line[index]);
+        end
+      end
+    end
+    wait_quiet();
+    if (mem_reads != reads_before) begin
+      fail($sformatf("%0d reads of lines that the placement model keeps went to memory", mem_reads - reads_before));
     end
     case_end();
   endtask
@@ -1390,6 +1812,330 @@ module l2_top_tb;
     if (misses == 0) begin
       fail("eight lines of one set stayed resident in slice 6 with way 3 quarantined by hand");
     end
+    case_end();
+
+    check_every_syndrome();
+    check_poison_every_slice();
+    check_threshold_every_way();
+  endtask
+
+  // one stored bit of a line's code word: positions 0 to 63 are data, 64 to 71 check bits
+  function automatic void flip_data_code(int slice, int way, int set, int word, int position);
+    int line_bit;
+    if (position < 64) begin
+      line_bit = 64 * word + position;
+      l2_fault_pkg::flip($sformatf("u_slice%0d.u_data_b%0d_h%0d.u_macro", slice, line_bit / 128, way / 4),
+                         4 * set + way % 4, line_bit % 128);
+    end
+    else begin
+      l2_fault_pkg::flip($sformatf("u_slice%0d.u_check_h%0d.u_macro", slice, way / 4), 4 * set + way % 4,
+                         8 * word + position - 64);
+    end
+  endfunction
+
+  // A flipped bit at every position of every 64-bit word and every tag code word, in
+  // every way of every slice. Each data round flips one position in all eight words of
+  // every line, reads the lines back corrected and flips the bits back. Each tag round
+  // flips one position in all eight tag entries of the set, one read corrects and
+  // rewrites the row, and the lines must still hit at the end.
+  task automatic check_every_syndrome();
+    l2_ref_pkg::l2_ref_set placement[8];
+    line_t        lines[8][8];
+    int           ways[8][8];
+    bit           write_back;
+    line_t        victim;
+    int unsigned  reads_before;
+    logic [31:0]  events[$];
+
+    case_begin("a single flipped bit at every position of the data and tag code words");
+    restart_core();
+    ahb_write(REG_THRESHOLD, 32'd0);
+    for (int index = 0; index < 8; index++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        if (index == 0) begin
+          placement[slice] = new();
+        end
+        lines[slice][index] = line_of(slice, 38, 25'h0E40 + index);
+        ways[slice][index] = placement[slice].access(lines[slice][index], 1'b1, 8'hFF, 1'b0, write_back, victim);
+        write_full_line(lines[slice][index], {random256(), random256()});
+      end
+      wait_quiet();
+    end
+
+    // data words, nine positions a round
+    reads_before = mem_reads;
+    for (int round = 0; round < 9; round++) begin
+      for (int undo = 0; undo < 2; undo++) begin
+        for (int slice = 0; slice < 8; slice++) begin
+          for (int index = 0; index < 8; index++) begin
+            for (int word = 0; word < 8; word++) begin
+              flip_data_code(slice, ways[slice][index], 38, word, 9 * index + round);
+            end
+          end
+        end
+        wait_cycles(2);
+        l2_fault_pkg::clear_faults();
+        if (undo == 0) begin
+          for (int index = 0; index < 8; index++) begin
+            for (int slice = 0; slice < 8; slice++) begin
+              read_request(lines[slice][index]);
+            end
+          end
+          wait_quiet();
+        end
+      end
+    end
+
+    // tag code words, one position a round in all ways
+    for (int position = 0; position < 32; position++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        for (int way = 0; way < 8; way++) begin
+          l2_fault_pkg::flip($sformatf("u_slice%0d.u_tag.u_macro", slice), 38, 32 * way + position);
+        end
+      end
+      wait_cycles(2);
+      l2_fault_pkg::clear_faults();
+      for (int slice = 0; slice < 8; slice++) begin
+        read_request(lines[slice][position % 8]);
+      end
+      wait_quiet();
+    end
+    for (int index = 0; index < 8; index++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        read_request(lines[slice][index]);
+      end
+    end
+    wait_quiet();
+    if (mem_reads != reads_before) begin
+      fail($sformatf("%0d reads of set 38 missed after single flipped bits", mem_reads - reads_before));
+    end
+    drain_events(events);
+    foreach (events[index]) begin
+      if (events[index][18:16] != 3'd0 && events[index][18:16] != 3'd2) begin
+        fail($sformatf("ERR_EVENT %08h after single flipped bits, expected corrected errors only", events[index]));
+      end
+    end
+    case_end();
+  endtask
+
+  // An uncorrectable word in each beat of one Dirty line of every slice, read with the
+  // error bit and written back with its poison marks by a snoop. A second Dirty line
+  // with no fault is then written back with none.
+  task automatic check_poison_every_slice();
+    line_t        bad[8];
+    line_t        good[8];
+    logic [511:0] data;
+    logic [3:0]   snoop_id;
+    int           words[2];
+
+    case_begin("uncorrectable words in both beats in every slice, through reads and write-backs");
+    for (int slice = 0; slice < 8; slice++) begin
+      bad[slice] = line_of(slice, 46, 25'h0E80);
+      good[slice] = line_of(slice, 47, 25'h0E81);
+      data = {random256(), random256()};
+      words = '{slice % 4, 4 + (slice + 1) % 4};
+      foreach (words[index]) begin
+        data[64 * words[index] +: 2] = 2'b00;
+      end
+      write_full_line(bad[slice], data);
+      write_full_line(good[slice], {random256(), random256()});
+    end
+    wait_quiet();
+
+    // bits 0 and 1 of both words read 1 in every way of set 46
+    for (int slice = 0; slice < 8; slice++) begin
+      words = '{slice % 4, 4 + (slice + 1) % 4};
+      foreach (words[index]) begin
+        for (int way = 0; way < 8; way++) begin
+          for (int position = 0; position < 2; position++) begin
+            l2_fault_pkg::add_stuck($sformatf("u_slice%0d.u_data_b%0d_h%0d.u_macro", slice, words[index] / 2, way / 4),
+                                    4 * 46 + way % 4, 64 * (words[index] % 2) + position, 1'b1);
+          end
+        end
+        model.poison_word(bad[slice], words[index]);
+      end
+    end
+    for (int slice = 0; slice < 8; slice++) begin
+      read_request(bad[slice]);
+    end
+    wait_quiet();
+    for (int slice = 0; slice < 8; slice++) begin
+      snoop_request(bad[slice], 1'b0, snoop_id);
+    end
+    wait_quiet();
+    l2_fault_pkg::clear_faults();
+    for (int slice = 0; slice < 8; slice++) begin
+      snoop_request(good[slice], 1'b0, snoop_id);
+    end
+    wait_quiet();
+    for (int slice = 0; slice < 8; slice++) begin
+      read_request(bad[slice]);
+      read_request(good[slice]);
+    end
+    wait_quiet();
+    case_end();
+  endtask
+
+  // A core reset between cases with the ports quiet, so that the next case starts from
+  // an empty cache and an empty quarantine table.
+  task automatic restart_core();
+    wait_quiet();
+    #(clk_period_ns * 0.37);
+    rst_n = 1'b0;
+    wait_cycles(20);
+    #(clk_period_ns * 0.29);
+    rst_n = 1'b1;
+    check_first_accept();
+    wait_quiet();
+  endtask
+
+  // Reads every logged event and returns them oldest first.
+  task automatic drain_events(ref logic [31:0] events[$]);
+    logic [31:0] value;
+    events.delete();
+    value = 32'h8000_0000;
+    while (value[31] && events.size() < 20) begin
+      ahb_read(REG_ERR_EVENT, value);
+      if (value[31]) begin
+        events.push_back(value);
+      end
+    end
+  endtask
+
+  // One clean line in every way of set 36 of every slice, with bit 0 of each way's row
+  // stuck at 1, so that every hit is one corrected error of a known way. With a
+  // threshold of 2, the first pass of hits must leave the table empty and the second
+  // must quarantine all 64 ways. Each pass of 64 events also overruns the event queue.
+  task automatic check_threshold_every_way();
+    l2_ref_pkg::l2_ref_set placement[8];
+    line_t        lines[8][8];
+    logic [31:0]  events[$];
+    logic [31:0]  value;
+    bit           write_back;
+    line_t        victim;
+    int           way;
+    int unsigned  tag;
+    int unsigned  reads_before;
+    int unsigned  misses;
+    bit [63:0]    last_ways;
+
+    case_begin("every way of every slice reaches the error threshold");
+    restart_core();
+    expect_register(REG_QUAR_LO, '0);
+    expect_register(REG_QUAR_HI, '0);
+    expect_register(REG_THRESHOLD, 32'd16, 32'hFF);
+    expect_register(REG_ERR_COUNT + 4 * 18, '0, 32'hFF);
+    ahb_write(REG_THRESHOLD, 32'd2);
+
+    // lines whose bit 0 is 0 in memory, so that the stuck bit flips it
+    for (int slice = 0; slice < 8; slice++) begin
+      placement[slice] = new();
+      tag = 25'h0E00;
+      for (int index = 0; index < 8; index++) begin
+        while (model.memory_line(line_of(slice, 36, tag))[0] != 1'b0) begin
+          tag++;
+        end
+        lines[slice][index] = line_of(slice, 36, tag);
+        tag++;
+      end
+    end
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int row = 0; row < 8; row++) begin
+        l2_fault_pkg::add_stuck($sformatf("u_slice%0d.u_data_b0_h%0d.u_macro", slice, row / 4), 4 * 36 + row % 4, 0,
+                                1'b1);
+      end
+    end
+
+    // misses fill the eight ways
+    reads_before = mem_reads;
+    for (int index = 0; index < 8; index++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        void'(placement[slice].access(lines[slice][index], 1'b0, 8'hFF, 1'b0, write_back, victim));
+        read_request(lines[slice][index]);
+      end
+      wait_quiet();
+    end
+    if (mem_reads - reads_before != 64) begin
+      fail($sformatf("%0d of 64 reads that fill set 36 went to memory", mem_reads - reads_before));
+    end
+
+    // a pass of hits: one corrected error in each way
+    for (int pass = 1; pass <= 2; pass++) begin
+      reads_before = mem_reads;
+      for (int index = 0; index < 8; index++) begin
+        for (int slice = 0; slice < 8; slice++) begin
+          read_request(lines[slice][index]);
+        end
+        wait_quiet();
+      end
+      if (mem_reads != reads_before) begin
+        fail($sformatf("pass %0d: %0d hits in set 36 went to memory", pass, mem_reads - reads_before));
+      end
+      for (int index = 0; index < 64; index++) begin
+        ahb_read(REG_ERR_COUNT + 4 * index, value);
+        if (value[7:0] != 8'(pass)) begin
+          fail($sformatf("pass %0d: ERR_COUNT of slice %0d way %0d is %0d", pass, index / 8, index % 8, value[7:0]));
+        end
+      end
+      ahb_read(REG_QUAR_LO, value);
+      if (value != (pass == 1 ? 32'h0 : 32'hFFFF_FFFF)) begin
+        fail($sformatf("pass %0d: QUARANTINE_LO %08h with the threshold at 2", pass, value));
+      end
+      ahb_read(REG_QUAR_HI, value);
+      if (value != (pass == 1 ? 32'h0 : 32'hFFFF_FFFF)) begin
+        fail($sformatf("pass %0d: QUARANTINE_HI %08h with the threshold at 2", pass, value));
+      end
+
+      // the queue keeps the last eight events, those of the last line of every slice
+      last_ways = '0;
+      for (int slice = 0; slice < 8; slice++) begin
+        last_ways[8 * slice + placement[slice].way_of(lines[slice][7])] = 1'b1;
+      end
+      drain_events(events);
+      if (events.size() != 8) begin
+        fail($sformatf("pass %0d: %0d events in the queue after 64, expected 8", pass, events.size()));
+      end
+      foreach (events[index]) begin
+        value = events[index];
+        if (value[18:16] != 3'd2 || value[5:0] != 6'd36 || !last_ways[8 * value[14:12] + value[10:8]]) begin
+          fail($sformatf("pass %0d: ERR_EVENT %08h, expected a corrected error in set 36 of the way that holds the last line of its slice", pass, value));
+        end
+        last_ways[8 * value[14:12] + value[10:8]] = 1'b0;
+      end
+    end
+    expect_register(REG_FAIL_LO, '0);
+    expect_register(REG_FAIL_HI, '0);
+    l2_fault_pkg::clear_faults();
+
+    // with every way quarantined nothing is allocated, so a line misses twice
+    misses = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      reads_before = mem_reads;
+      for (int slice = 0; slice < 8; slice++) begin
+        read_request(line_of(slice, 37, 25'h0F00));
+      end
+      wait_quiet();
+      misses += mem_reads - reads_before;
+    end
+    if (misses != 16) begin
+      fail($sformatf("%0d of 16 reads of a line in each slice missed with all 64 ways quarantined", misses));
+    end
+
+    // a partial write is merged over the fetched line and written back whole
+    written_back.delete();
+    for (int slice = 0; slice < 8; slice++) begin
+      write_request(line_of(slice, 37, 25'h0F01), slice[0], random256(), 32'h0F0F_00FF);
+    end
+    wait_quiet();
+    for (int slice = 0; slice < 8; slice++) begin
+      int found[$];
+      found = written_back.find_first_index(item) with (item == line_of(slice, 37, 25'h0F01));
+      if (found.size() == 0) begin
+        fail($sformatf("a partial write to slice %0d with every way quarantined was not written back", slice));
+      end
+      read_request(line_of(slice, 37, 25'h0F01));
+    end
+    wait_quiet();
     case_end();
   endtask
 
@@ -1549,6 +2295,7 @@ module l2_top_tb;
 
   task automatic run_ahb_reset();
     logic [31:0] value;
+    logic [31:0] first_value;
     bit          error;
     bit          cut;
     bit          streaming;
@@ -1593,6 +2340,25 @@ module l2_top_tb;
     expect_register(REG_FAIL_LO, '0);
     ahb_write(REG_SCHED_GAP, 32'h1234);
     expect_register(REG_SCHED_GAP, 32'h1234);
+    case_end();
+
+    case_begin("back-to-back AHB transfers take effect in bus order");
+    ahb_pair(1'b1, REG_SCHED_GAP, 32'h0000_4321, 1'b0, REG_SCHED_GAP, '0, first_value, value, error);
+    if (error || value !== 32'h0000_4321) begin
+      fail($sformatf("a read right behind a write of SCHED_GAP gave %08h (error %0b), expected 00004321", value, error));
+    end
+    ahb_pair(1'b0, REG_ID, '0, 1'b0, REG_THRESHOLD, '0, first_value, value, error);
+    if (error || first_value !== ID_VALUE || value !== 32'd16) begin
+      fail($sformatf("back-to-back reads of ID and ERR_THRESHOLD gave %08h and %08h (error %0b)", first_value, value,
+                     error));
+    end
+    ahb_pair(1'b1, REG_THRESHOLD, 32'd9, 1'b1, REG_SCHED_GAP, 32'h1234, first_value, value, error);
+    if (error) begin
+      fail("back-to-back writes of ERR_THRESHOLD and SCHED_GAP ended with ERROR");
+    end
+    expect_register(REG_THRESHOLD, 32'd9);
+    expect_register(REG_SCHED_GAP, 32'h1234);
+    ahb_write(REG_THRESHOLD, 32'd16);
     case_end();
 
     case_begin("AHB reset alone in mid-transfer while the cache runs");
@@ -1733,6 +2499,48 @@ module l2_top_tb;
     ack_latency_min = 6;
     ack_latency_max = 30;
     case_end();
+
+    check_read_behind_write();
+  endtask
+
+  // A resident line in every slice gets a partial write and then a read of the same
+  // line, with the requests of the other slices between them, so that the read meets
+  // the write in its line buffer at every distance from 1 to 15 cycles.
+  task automatic check_read_behind_write();
+    line_t lines[8];
+    int    order[$];
+
+    case_begin("a read right behind a partial write of its line, in every slice");
+    for (int distance = 0; distance < 8; distance++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        lines[slice] = line_of(slice, 22, 25'h0720 + distance);
+        read_request(lines[slice]);
+      end
+      wait_quiet();
+
+      // writes as W0 W1 .. with the read of slice s placed after the write of s + distance
+      order.delete();
+      for (int step = 0; step < 8 + distance; step++) begin
+        if (step < 8) begin
+          order.push_back(step);
+        end
+        if (step >= distance) begin
+          order.push_back(8 + step - distance);
+        end
+      end
+      requests_paused = 1'b1;
+      foreach (order[index]) begin
+        if (order[index] < 8) begin
+          write_request(lines[order[index]], random32(), random256(), random32() | 32'h1);
+        end
+        else begin
+          read_request(lines[order[index] - 8]);
+        end
+      end
+      requests_paused = 1'b0;
+      wait_quiet();
+    end
+    case_end();
   endtask
 
   // snoops
@@ -1834,21 +2642,26 @@ module l2_top_tb;
     ack_latency_min = 2;
     ack_latency_max = 40;
     // With the scheduler on, slice 0 gets lines in the first four ranges, which it tests in turn.
+    // Every slice's tags share random upper bits, so that each address bit is seen at 1.
     for (int slice = 0; slice < 8; slice++) begin
-      int set;
+      int          set;
+      logic [31:0] draw;
+      logic [24:0] upper;
       set = (seed * 7 + slice * 5) % 63;
+      draw = random32();
+      upper = {draw[24:13], 13'd0};
       if (scheduling && slice == 0) begin
         for (int range = 0; range < 4; range++) begin
           for (int tag = 0; tag < 6; tag++) begin
-            pool.push_back(line_of(slice, 8 * range + 2, tag));
-            pool.push_back(line_of(slice, 8 * range + 3, 25'h1000 + tag));
+            pool.push_back(line_of(slice, 8 * range + 2, upper | tag));
+            pool.push_back(line_of(slice, 8 * range + 3, upper | (25'h1000 + tag)));
           end
         end
         continue;
       end
       for (int tag = 0; tag < 11; tag++) begin
-        pool.push_back(line_of(slice, set, tag));
-        pool.push_back(line_of(slice, set + 1, 25'h1000 + tag));
+        pool.push_back(line_of(slice, set, upper | tag));
+        pool.push_back(line_of(slice, set + 1, upper | (25'h1000 + tag)));
       end
     end
     if (scheduling) begin

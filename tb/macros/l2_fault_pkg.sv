@@ -23,17 +23,26 @@ package l2_fault_pkg;
   int unsigned generation = 0;
   int          flips_issued = 0;
 
-  // true when path ends with where at a hierarchy boundary
+  // True when path ends with where at a hierarchy boundary. A flat netlist names a
+  // macro by an escaped identifier such as \u_u_tag.u_macro, so backslashes and
+  // spaces are dropped first, and a boundary may also be the underscore of a prefix.
   function automatic bit path_matches(string path, string where);
-    int start;
-    if (where.len() == 0 || where.len() > path.len()) begin
+    string plain;
+    int    start;
+    plain = "";
+    foreach (path[i]) begin
+      if (path[i] != "\\" && path[i] != " ") begin
+        plain = {plain, string'(path[i])};
+      end
+    end
+    if (where.len() == 0 || where.len() > plain.len()) begin
       return 1'b0;
     end
-    start = path.len() - where.len();
-    if (path.substr(start, path.len() - 1) != where) begin
+    start = plain.len() - where.len();
+    if (plain.substr(start, plain.len() - 1) != where) begin
       return 1'b0;
     end
-    return start == 0 || path[start - 1] == ".";
+    return start == 0 || plain[start - 1] == "." || plain[start - 1] == "_";
   endfunction
 
   // the cell reads value from now on, whatever is written
@@ -57,6 +66,16 @@ package l2_fault_pkg;
     fault.number    = flips_issued;
     bit_flips.push_back(fault);
     generation++;
+  endfunction
+
+  // Power-up contents. At its next write edge every model fills all its rows with its
+  // own noise drawn from this seed, so that the init walk has something to clear.
+  int unsigned noise_seed = 0;
+  int          noise_issued = 0;
+
+  function automatic void power_up_noise(int unsigned seed);
+    noise_seed = seed;
+    noise_issued++;
   endfunction
 
   function automatic void clear_faults();

@@ -27,6 +27,8 @@ module l2_macro_array #(
   int unsigned     read_generation = 0;
   int unsigned     write_generation = 0;
   int              last_flip = 0;
+  int              last_noise = 0;
+  int unsigned     path_hash;
   logic [BITS-1:0] stuck_mask  [int];
   logic [BITS-1:0] stuck_value [int];
 
@@ -40,7 +42,30 @@ module l2_macro_array #(
       path_cut--;
     end
     macro_path = macro_path.substr(0, path_cut - 1);
+    path_hash  = hash_text(macro_path);
   end
+
+  function automatic int unsigned hash_text(string text);
+    int unsigned value;
+    value = 32'h811C_9DC5;
+    for (int index = 0; index < text.len(); index++) begin
+      value = (value ^ 32'(text[index])) * 32'h0100_0193;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [BITS-1:0] noise_row(int row);
+    logic [31:0]     state;
+    logic [BITS-1:0] value;
+    state = (l2_fault_pkg::noise_seed ^ path_hash ^ (32'(row) * 32'h9E37_79B9)) | 32'h1;
+    for (int index = 0; index < BITS / 32; index++) begin
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      value[32 * index +: 32] = state;
+    end
+    return value;
+  endfunction
 
   function automatic void reload_stuck();
     stuck_mask.delete();
@@ -82,9 +107,15 @@ module l2_macro_array #(
     end
   end
 
-  // write port, then the flips issued since the last edge
+  // power-up noise, then the write port, then the flips issued since the last edge
   always @(posedge wclk) begin
     logic [BITS-1:0] flip_mask [int];
+    if (l2_fault_pkg::noise_issued != last_noise) begin
+      last_noise = l2_fault_pkg::noise_issued;
+      for (int row = 0; row < ROWS; row++) begin
+        memory[row] <= noise_row(row);
+      end
+    end
     if (wen === 1'bx || (wen === 1'b1 && ^waddr === 1'bx)) begin
       for (int row = 0; row < ROWS; row++) begin
         memory[row] <= 'x;

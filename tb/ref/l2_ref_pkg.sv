@@ -468,6 +468,14 @@ package l2_ref_pkg;
       entry.history[entry.history.size() - 1] = entry.current;
     endfunction
 
+    // The planted double error was taken out again before the word was written.
+    function void unpoison_word(line_t line, int word);
+      l2_ref_line entry;
+      entry = find(line);
+      entry.current.poison[word] = 0;
+      entry.history[entry.history.size() - 1] = entry.current;
+    endfunction
+
     // Resets and test
 
     // Core reset alone: every line reverts to what memory holds, and nothing is outstanding.
@@ -607,6 +615,115 @@ package l2_ref_pkg;
       end
       foreach (snoops[index]) begin
         $display("REF snoop ID %0d of %s still outstanding", snoops[index].id, line_text(snoops[index].line));
+      end
+    endfunction
+
+  endclass
+
+  // Placement in one set, for runs that check which line a miss evicts. The pseudo-LRU
+  // tree has node 0 over ways 0-3 and 4-7, nodes 1 and 2 over the pairs of each half and
+  // nodes 3 to 6 over the pairs. A node points at the side used less recently, 0 for the
+  // lower side, so a tree of zeros is the state after the init walk, after a
+  // reinitialization and after an LRU parity error.
+  class l2_ref_set;
+    line_t    line[8];
+    bit [7:0] valid;
+    bit [7:0] dirty;
+    bit [6:0] lru;
+
+    function new();
+      valid = '0;
+      dirty = '0;
+      lru = '0;
+    endfunction
+
+    function int way_of(line_t address);
+      for (int way = 0; way < 8; way++) begin
+        if (valid[way] && line[way] == address) begin
+          return way;
+        end
+      end
+      return -1;
+    endfunction
+
+    // Invalid allowed ways first. The walk follows each node unless its side holds no
+    // candidate.
+    function int victim(bit [7:0] allowed);
+      bit [7:0] candidates;
+      bit [7:0] side;
+      int       low;
+      int       half;
+      int       node;
+      bit       upper;
+      candidates = (allowed & ~valid) != '0 ? allowed & ~valid : allowed;
+      if (candidates == '0) begin
+        return -1;
+      end
+      low = 0;
+      for (int level = 0; level < 3; level++) begin
+        half = 4 >> level;
+        node = level == 0 ? 0 : level == 1 ? 1 + low / 4 : 3 + low / 2;
+        side = 8'((1 << half) - 1);
+        if (lru[node]) begin
+          upper = (candidates & (side << (low + half))) != '0;
+        end else begin
+          upper = (candidates & (side << low)) == '0;
+        end
+        if (upper) begin
+          low += half;
+        end
+      end
+      return low;
+    endfunction
+
+    // every node on the way's path points away from it
+    function void touch(int way);
+      logic [2:0] bits;
+      bits = way[2:0];
+      lru[0] = !bits[2];
+      lru[1 + int'(bits[2])] = !bits[1];
+      lru[3 + int'(bits[2:1])] = !bits[0];
+    endfunction
+
+    // One read or write that runs alone. A hit touches its way. A miss takes the victim
+    // way, and a Dirty victim is written back. With no allowed way the line is not
+    // allocated, and a written line is then written back itself. Returns the way, or -1.
+    function int access(line_t address, bit write, bit [7:0] allowed, bit lru_lost,
+                        output bit write_back, output line_t written_back);
+      int way;
+      write_back = 0;
+      written_back = '0;
+      if (lru_lost) begin
+        lru = '0;
+      end
+      way = way_of(address);
+      if (way < 0) begin
+        way = victim(allowed);
+        if (way < 0) begin
+          write_back = write;
+          written_back = address;
+          return -1;
+        end
+        if (valid[way] && dirty[way]) begin
+          write_back = 1;
+          written_back = line[way];
+        end
+        valid[way] = 1;
+        line[way] = address;
+        dirty[way] = 0;
+      end
+      dirty[way] = dirty[way] || write;
+      touch(way);
+      return way;
+    endfunction
+
+    // the line is gone, as after an invalidating snoop
+    function void drop(line_t address);
+      int way;
+      way = way_of(address);
+      if (way >= 0) begin
+        valid[way] = 0;
+        dirty[way] = 0;
       end
     endfunction
 

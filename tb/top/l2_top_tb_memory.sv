@@ -156,6 +156,7 @@ module l2_top_tb_memory (
     end
     model.write_back(line, {mem_wb_data, wb_low}, {mem_wb_poison, wb_poison_low});
     mem_write_backs++;
+    written_back.push_back(line);
     entry.id    = wb_id;
     entry.line  = line;
     entry.due   = cycle + random_range(ack_latency_min, ack_latency_max);

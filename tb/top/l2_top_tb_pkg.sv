@@ -28,6 +28,7 @@ package l2_top_tb_pkg;
   int unsigned most_reads_in_flight = 0;
   int unsigned reads_of [line_t];
   int unsigned acks_of [line_t];
+  line_t       written_back[$];
 
   // bench-wide error count
   int unsigned errors = 0;
