@@ -30,9 +30,13 @@ if {$stage ne "place"} {
   set ::clock_tree_built 1
 }
 read_timing $build/views.sdc
+# Extraction alone leaves the timer without the wires until they come back
+# through SPEF, and a model written then missed up to 500 ps on output arcs.
 if {$stage eq "route"} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/views_$corner.spef
+  read_spef $build/views_$corner.spef
 } else {
   estimate_parasitics -placement
 }
