@@ -148,17 +148,19 @@ $(SLICE)/early.ok: $(SLICE)/place.odb
 
 ci-flow: $(SLICE)/place.odb $(SLICE)/equivalence.ok $(SLICE)/check_floorplan.ok
 
-# Continuous integration: sign-off's RTL checks of both levels, the slice's flow
-# through placement with its checks, and sign-off's early checks of both levels
-ci: ci-signoff ci-flow early
+# Continuous integration: sign-off's RTL checks of both levels with coverage, the
+# slice's flow through placement with its checks, sign-off's early checks of both
+# levels (the top's needs the routed slice's timing views), and the tests of the
+# project's own netlist and drop scripts
+ci: ci-signoff ci-flow early check-scripts check-ir-script
 
 # The mutant runs take most of the time (about 30 minutes for the top at 6 jobs),
 # so they get more jobs than the layout steps.
 SIGNOFF_JOBS ?= 8
 
 ci-signoff:
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/l2_slice.toml --only lock,design,bench,mutants
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/l2_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/l2_slice.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/l2_top.toml --only lock,design,bench,coverage,mutants
 
 # signoff's early checks: the slice on its placement, the top on its netlist
 early: $(SLICE)/early.ok $(TOP)/early.ok
@@ -175,9 +177,12 @@ runs/l2_slice_route.png: $(SLICE)/route.odb flow/picture.tcl
 	  PICTURE_RESOLUTION=0.25 PICTURE_PNG=$@ openroad -no_init -no_splash -exit flow/picture.tcl > $(SLICE)/picture.log 2>&1
 	convert $@ -colors 32 $@
 
-# the README's picture
+# the README's pictures
 runs/l2_slice_place_small.png: runs/l2_slice_place.png
 	convert $< -resize 200x -colors 32 $@
+
+runs/l2_top_route_small.png: runs/l2_top_route.png
+	convert $< -resize 600x -colors 32 $@
 
 # l2_top, with the placed slice as a block
 $(TOP)/synth.key: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SLICE)/l2_slice.SS.lib FORCE
@@ -301,7 +306,7 @@ runs/l2_top_route.png: $(TOP)/route.odb flow/picture.tcl
 
 # The project's own checks of the final layouts, each level and corner in turn.
 # Flat timing records negative slack without stopping; every other miss fails.
-project-checks:
+project-checks: $(SLICE)/l2_slice.spef $(TOP)/l2_top.spef
 	$(MAKE) check-netlist LEVEL=l2_slice NETLIST=$(SLICE)/route.v DEF=$(SLICE)/route.def
 	$(MAKE) check-netlist LEVEL=l2_top NETLIST=$(TOP)/route.v DEF=$(TOP)/route.def \
 	  SLICE_NETLIST=$(SLICE)/route.v SLICE_LEF=$(SLICE)/l2_slice.lef
@@ -350,7 +355,8 @@ $(TOP)/early.ok: $(TOP)/synth.v $(SLICE)/l2_slice.TT.lib $(SLICE)/l2_slice.FF.li
 
 check-floorplan: $(SLICE)/check_floorplan.ok $(TOP)/check_floorplan.ok
 
-pictures: runs/l2_slice_place.png runs/l2_slice_place_small.png runs/l2_top_place.png runs/l2_slice_route.png runs/l2_top_route.png
+pictures: runs/l2_slice_place.png runs/l2_slice_place_small.png runs/l2_top_place.png runs/l2_slice_route.png \
+  runs/l2_top_route.png runs/l2_top_route_small.png
 
 clean-layout:
 	rm -f $(SLICE)/*.key $(TOP)/*.key

@@ -55,3 +55,27 @@ l2_top_second_placement (final scripts),l2_top,floorplan,-931.0,-1168628.0,,,,30
 l2_top_second_placement (final scripts),l2_top,place,-237.3,-9392.6,,0.0945,,310146.9
 l2_top_second_placement (final scripts, no regions),l2_top,place,-119.9,-3263.0,,0.0984,,309738.6
 l2_top_third_placement (d4d180c),l2_top,place,-20.8,-119.4,,,,310599.3
+l2_slice_first_route (first pass),l2_slice,place,33.1,0.0,,,,21050.6
+l2_slice_first_route (first pass),l2_slice,cts,25.1,0.0,10.0,,,21364.7
+l2_slice_first_route (first pass),l2_slice,groute,-10.5,-94.5,10.1,0,,21553.6
+l2_slice_first_route (first pass),l2_slice,route,8.2,0.0,12.3,0,0,35909.3
+l2_slice_first_route (port buffers),l2_slice,place,35.4,0.0,,,,21116.0
+l2_slice_first_route (port buffers),l2_slice,cts,20.9,0.0,10.0,,,21330.3
+l2_slice_first_route (port buffers),l2_slice,groute,11.3,0.0,10.7,0,,21567.1
+l2_slice_first_route (port buffers),l2_slice,route,26.9,0.0,10.3,0,0,35909.3
+l2_slice_first_route (limit margins),l2_slice,cts,27.3,0.0,10.0,,,21348.4
+l2_slice_first_route (limit margins),l2_slice,groute,15.1,0.0,10.6,0,,21580.5
+l2_slice_first_route (limit margins),l2_slice,route,27.1,0.0,10.5,0,0,35909.3
+l2_top_first_route (bands 50 and 40),l2_top,place,-14.9,-46.5,,,,310151.4
+l2_top_first_route (bands 50 and 40),l2_top,cts,-13.0,-44.3,10.0,,,309639.1
+l2_top_first_route (bands 50 and 40),l2_top,groute,,,,8% of die,,
+l2_top_first_route (bands 80 and 80),l2_top,cts,-33.5,-268.7,9.7,,,309868.3
+l2_top_first_route (bands 80 and 80),l2_top,groute,,,,1% of die,,
+l2_top_first_route (bands 80 and 120),l2_top,place,23.5,0.0,,,,311080.5
+l2_top_first_route (bands 80 and 120),l2_top,cts,35.3,0.0,7.4,,,310225.6
+l2_top_first_route (bands 80 and 120),l2_top,groute,32.7,0.0,2.9,0,,311167.3
+l2_top_first_route (bands 80 and 120),l2_top,route,,,,0,156,
+l2_top_first_route (write-backs chained),l2_top,place,18.4,0.0,,,,310865.5
+l2_top_first_route (write-backs chained),l2_top,cts,6.8,0.0,10.0,,,310164.9
+l2_top_first_route (write-backs chained),l2_top,groute,25.7,0.0,11.4,0,,310602.4
+l2_top_first_route (write-backs chained),l2_top,route,8.3,0.0,10.0,0,0,453991.0
