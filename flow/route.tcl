@@ -20,7 +20,9 @@ repair_routed_timing -extract_args $extraction -setup_margin $setup_margin -hold
   -design_args $limit_margins
 
 # Fillers go in after the last repair, and carry only the rails.
-filler_placement $filler_cells
+if {$fill_rows} {
+  filler_placement $filler_cells
+}
 global_connect
 check_placement -verbose
 set violations [finish_route]

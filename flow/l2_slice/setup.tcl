@@ -79,6 +79,7 @@ set limit_margins {-slew_margin 15 -cap_margin 10}
 set routing_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15}
 
 # fill, in each flavor, since a gap takes the implant of the cells beside it
+set fill_rows 1
 set filler_cells {}
 foreach flavor {R L SL} {
   lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor

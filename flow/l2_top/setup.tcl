@@ -124,7 +124,10 @@ set limit_margins {-slew_margin 15 -cap_margin 10}
 # global route
 set routing_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 
-# fill, in each flavor, since a gap takes the implant of the cells beside it
+# The bands are mostly empty rows, and filling them took 5 million cells, whose
+# DEF sign-off could not read within the machine's memory. The top's rows are
+# left unfilled.
+set fill_rows 0
 set filler_cells {}
 foreach flavor {R L SL} {
   lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
