@@ -119,14 +119,12 @@ from = ["u_reg_file*access_rdata"]
 reason = "read data are loaded before the acknowledge rises and held until the request falls, and the AHB side takes them only once the synchronized acknowledge is seen"
 
 # Power on the power virus, which is the production test window of the workload run, with the slices simulated
-# as RTL. macro_mw is the specification's estimate per macro at one access per cycle less what the macro's Liberty
-# already gives at 1.066 GHz, and nothing is added where Liberty gives more (the check and state macros). The bump feed points (power.sources, VDD and VSS
-# alternating at a 50 um pitch) come with the top's full grid, so until then the drop is judged
-# with the default feed over the top straps.
+# as RTL. The SRAMs lie inside the slices, so their added power comes with the slice's own figure: 80.1 mW from
+# the slice's sign-off run of its port-buffer layout (runs/signoff_first.rst), given here because no whole run
+# of the final slice layout has finished. The feed points are the supply bumps (signoff/l2_top.bumps.toml).
 [power]
 mode = "func"
 workload = "test=workload"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
-macro_mw.fakeram_256x128 = 2.0
-macro_mw.fakeram7_64x256 = 1.0
+macro_mw.l2_slice = 80.1
