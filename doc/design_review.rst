@@ -109,9 +109,12 @@ First check of the plan
      - medium
      - Each spine is one bus a direction in each half of the row, with its stages at the
        quarter points, in bands of 50 um and 40 um (plan, *The top*, *Floorplan*).
-     - global route of the top floorplan with slice abstracts, no M4 or M6 overflow in
-       the bands: not run yet (listed as open); the placed top shows no placement
-       overflow above 0.1
+     - global route of the top with the routed slice's abstract: at 50 and 40 um it
+       overflowed (8% of the die), since the RTL still fed every write-back slot to one
+       mux at the port; with the write-backs chained through a register for each pair
+       of slices and bands of 80 um each, it routed with no overflow and no router
+       violation. The request and response spines are not chained yet, so the bands
+       stay at 80 um (runs/l2_top_first_route.rst)
    * - 10
      - SRAM hold is about 70 ps (50 ps Liberty, 5 ps for the typical-only view, 8 ps
        uncertainty, a few from flat timing) on some 1,000 pins a slice, against 55 ps
