@@ -291,7 +291,7 @@ signoff-top: $(TOP)/final.gds $(TOP)/route.def
 	  tail -1 $(BUILD)/signoff.l2_top.log | tee $(BUILD)/verdicts/l2_top
 
 signoff:
-	rm -rf $(BUILD)/verdicts
+	rm -rf $(BUILD)/verdicts && mkdir -p $(BUILD)/verdicts
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
 	$(MAKE) -k project-checks; echo "project checks: $$?" > $(BUILD)/verdicts/project

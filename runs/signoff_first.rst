@@ -74,4 +74,64 @@ equivalence had passed), so that the top's whole run could finish in this sessio
 The top
 -------
 
-TOP_SECTION
+The top's first whole run (commit ed95936, slices as the views of commit 016b87b) read
+the DEF with its 5 million fill cells and grew past 31 GB of memory in 35 minutes; it
+was stopped. The routed database then had its fill taken out (``remove_fillers``) and
+the whole run was started again at 15:57 with 12 jobs. By the time this record was
+written it had given a verdict in 25 checks; routing, DRC, levels, goals and record
+were still running (DRC works through 941 windows of the 250 MB stream file at about
+six a minute)::
+
+  PASS  lock, size, placement, structure, design, crossings, equiv, parasitics,
+        corners, bench, rtl, grid, coverage, macros, exceptions, clocks,
+        constrained, mutants, sdc
+  FAIL  electrical   12 of 13 items passed
+        fail port_buffers: 2 ports meet logic with no buffer or pad between: cl_req_valid, rst_n
+  FAIL  slack        45 of 48 items passed
+        fail removal/shift/SS: -0.085362 ns (at least 0), rst_n to u_core_reset.first$_DFF_PN0_/RESETN
+        fail removal/shift/TT: -0.065701 ns
+        fail removal/shift/FF: -0.05469 ns
+  OPEN  gatesim      0 of 24 items passed
+        fail synth/test=workload: fails from seed2, seed3, ones: Assertion failed in
+        l2_top_tb.dut.u_u_slice0.go_kept: predicted request issue did not happen
+  ERROR power, ir    power.macro_mw: fakeram_256x128 must be a macro of the layout
+  FAIL  lvs          6 of 7 items passed
+        fail wells: 36096 n-wells reach no tap (fill every row)
+  N/A   antenna      the kit has no antenna rules
+
+What each class means:
+
+* ``lvs`` wells: without fill, a cell's n-well reaches a tap only where cells abut.
+  The top's rows must be filled, but with cells that keep the count far below five
+  million (the bands are mostly empty rows); that is the next layout change.
+* ``slack`` removal in shift mode: the layout flow repairs hold only in functional
+  mode, where the reset pins are asynchronous inputs; shift mode drives them against
+  the scan clock. Sign-off's constraints allow no positive minimum input delay, so the
+  flow has to repair shift-mode hold on these pins.
+* ``electrical`` port buffers: setup repair took out the buffers of two ports, as at
+  the slice.
+* ``gatesim``: from a random start the top's reset register reaches the slices a cycle
+  or two after their registers start to run, and the slice's own assertion
+  ``go_kept`` fires in that window. The bench passes on the RTL and from the first
+  random start; the runs from the others and from all ones stop at the assertion.
+* ``power``, ``ir``: the top named the SRAMs in ``macro_mw``, but they are no macros of
+  the top's layout. The configuration now gives the slice's own power (80.1 mW), and
+  a run of ``--only power, ir`` with it passed power (4 of 4 items). Its drop tables
+  for VDD, read by ``make ir-by-instance``, give 1.51% in the top's own cells, against
+  the 1.4% limit, and at the slices' supply pins::
+
+    VDD    u_slice0      11.95 mV   1.707%        VDD    u_slice4      14.91 mV   2.130%
+    VDD    u_slice1      11.71 mV   1.672%        VDD    u_slice5      15.07 mV   2.153%
+    VDD    u_slice2      13.24 mV   1.892%        VDD    u_slice6      15.49 mV   2.212%
+    VDD    u_slice3      13.42 mV   1.918%        VDD    u_slice7      15.02 mV   2.146%
+    VDD    top cells     10.58 mV   1.512%
+
+  The slice's own 0.82% comes on top, so the drop at a slice's cells reaches about
+  3.0% against the 2.4% that the two levels share. The top's grid (M7 straps, the M8
+  and M9 mesh at the bump pitch, five feed points a bump) needs more metal. The VSS
+  table had not finished when this record was written.
+
+The top's slack in functional mode passes at every corner, but it is judged against
+the slice views without wires; flat timing (runs/flat_timing_first.rst) is the true
+figure.
+

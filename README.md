@@ -10,36 +10,44 @@ slices to the cluster, to the LPDDR4X controller and to an AHB-Lite register por
 holds the test scheduler, the error log and the quarantine table. The slice is hardened
 once and placed eight times.
 
-![l2_slice after placement](runs/l2_slice_place_small.png)
+![l2_top after routing, eight slices between the spine bands](runs/l2_top_route_small.png)
 
 ## Status
 
-The design is not signed off. Both levels are synthesized and placed at full size with
-their designed floorplans; clock trees, routing, GDS and the full `signoff run` are the
-next step. Figures below come from the runs named, on the RTL of commit a9acc69
-(`LINE_BUFFERS` 2), unless a row says otherwise.
+The design is not signed off. Both levels have been taken through clock tree, routing,
+fill and GDS, and the whole `signoff run` has been run at both levels (milestone 2).
+Figures below come from the runs named, on the RTL frozen at commit 2e7702b, unless a
+row says otherwise. runs/signoff_first.rst gives both whole runs and what failed.
+
+**RTL freeze.** The RTL is frozen at commit 2e7702b (the memory spine's write-backs
+chained through a register for each pair of slices). From here an RTL change needs a
+reason from a report, a review or a failing test, and the outline joins the limits:
+slice 94.716 x 394.200 um (core 37,132 um2), top 837.756 x 554.580 um.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| Slice cells | about 26,000 (limit 52,000) | 37,313 at synthesis (48,656 at the first synthesis, 4 buffers, no clock gates); 45,353 placed | runs/l2_slice_size.rst, runs/l2_slice_second_placement.rst |
-| Top cells, own logic | about 16,000 (limit 32,000) | 30,793 at synthesis (d4d180c); 70,041 placed with channel taps in the second placement | runs/l2_top_third_placement.rst |
-| Setup at SS, slice, placed | WNS no worse than -47 ps | +35.3 ps, TNS 0 (ideal clocks) | runs/l2_slice_second_placement.rst |
-| Setup at SS, top, placed | WNS no worse than -47 ps | -20.8 ps, TNS -119.4 ps (ideal clocks, commit d4d180c) | runs/l2_top_third_placement.rst |
+| Slice cells | about 26,000 planned (sign-off's cell figure 52,000) | 37,201 at synthesis, off the plan by 43%; 50,352 placed and routed, without fill or taps | runs/l2_slice_size.rst, runs/signoff_first.rst |
+| Top cells, own logic | about 16,000 planned (sign-off's cell figure 32,000) | 33,101 at synthesis after the write-back chain (30,794 before), about twice the plan; sign-off's size check passes; 75,949 routed | runs/l2_top_first_route.rst |
+| Setup and hold, slice, sign-off | no negative slack, every mode and corner | setup +29.3 ps, hold +10.4 ps (36 of 36 items) | runs/signoff_first.rst |
+| Setup and hold, top, sign-off | no negative slack | 45 of 48 items pass; in shift mode the reset pin misses removal at the core reset synchronizer by 85 ps (SS), 66 ps (TT) and 55 ps (FF): **missed**. Timed with the slice views of commit 016b87b, which carry no wires (see flat timing) | runs/signoff_first.rst |
+| Flat timing across the slices | no negative slack | SS func setup -355.3 ps on 1,413 endpoints (slice response queue to the top's response spine); FF hold -16.9 ps on output ports: **missed** | runs/signoff_first.rst |
 | Hit latency at the slice ports | at most 8 cycles | 7, 8 during a March range | slice bench, all runs |
 | Streaming read hits | at least 1,000 beats per 1,000 cycles | 1,000; 999.5 while a range is under test: **missed** | slice bench `hits`, `march`; top bench `stream` |
-| One range tested after its drain | at most 1,000 cycles | 667 to 697 (slice), 882 (top, upper bound) | slice bench `march`; top bench `schedule` |
-| Posted writes | one request per cycle | 1,000 per 1,000 cycles for bursts to one line (commit a32ced3); spaced writes to other lines wait for the one free line buffer | slice bench `writes` |
-| SLVT share | at most 35% | slice 14.4%, top 2.3% (placed) | placement runs above |
-| Outline | slice about 1:4, top about 840 x 480 um | slice 94.7 x 394.2 um (56.6% with macros), top 837.8 x 484.4 um | placement runs above |
-| Static IR drop | 1.0% slice, 1.4% top | not run yet | |
+| One range tested after its drain | at most 1,000 cycles | at most 685 (slice), 861 (top) | slice bench `march`; top bench `schedule` |
+| Posted writes | one request per cycle | 1,000 per 1,000 cycles for bursts to one line | slice bench `writes` |
+| SLVT share | at most 35% | slice 17.2%, top 7.1% (routed) | `make check-slvt` |
+| Utilization | slice about 53% | slice 58.1% (cells and macros over the core); top 76.9% with the slices | `make check-utilization` |
+| Static IR drop, power virus | 1.0% slice, 1.4% top | slice 0.82% at 80.1 mW; top VDD 1.51% in its own cells and 1.67% to 2.21% at the slices' pins, to which the slice's own 0.82% adds: **missed** (VSS not finished) | runs/signoff_first.rst |
+| Scan | chains of at most 500, one domain each | slice 20 chains of 365 to 380; top 192 chains of 79 to 413; shift passes through all | `make check-chains`, `check-scan-shift` |
+| Four-state reset | no control output unknown | none at either level, RTL and netlist | `make check-reset` |
+| Clock trees (SS) | ports within 30 ps of the mean | slice registers 278 to 320 ps (spread 41.3 ps); top registers 501 to 554 ps, slice clock pins 321 to 336 ps | `make clock-tree` |
 | Equivalence of the placed slice with the RTL | proved | EQUIVALENT | `make ci-flow` |
-| Protocol models | pass in under 5 minutes | line protocol 7.2 M states in 203 s, slice pipeline 7.6 M states in 230 s, both pass | `make model` |
-| Mutants caught | 85% of all, 70% in control | slice 67% and control passed (commit a32ced3); top 60% and 65%: **missed** | runs/mutants_first.rst |
+| Protocol models | pass in under 5 minutes | line protocol 7.2 M states in 203 s; slice pipeline 5.4 M states in 273 to 287 s (2 threads) | `make model` |
+| Coverage | 90% of lines and branches | slice 99.4% and 99.3%, top 99.3% and 98.6% | sign-off `coverage`, in CI |
+| Mutants caught | 85% of all, 70% in control | slice 27 of 30 and 15 of 20; top 27 of 30 and 14 of 20 | sign-off `mutants` |
 
 Every miss stands in signoff/pending with its figure. What runs in CI is `make ci`
-(below): sign-off's lock, design, bench and mutant checks at both levels, then the slice
-flow through placement with its checks and equivalence, and `signoff run --early` at
-both levels.
+(below).
 
 ## Documents
 
@@ -55,15 +63,20 @@ both levels.
 ## Building and testing
 
 The project needs the installed `signoff` command, the synthesis, layout, simulation and
-equivalence tools named in tools/README.rst, OpenROAD for pictures, Verilator, and the
-ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Rumur (a Debian package) runs
-the protocol models.
+equivalence tools named in tools/README.rst, OpenROAD for pictures and the floorplan
+check, KLayout's Python module (`$PYTHON_EXE`) for the GDS merge, Verilator, and the ASAP7
+platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Rumur (a Debian package) runs the
+protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants` at both levels, the slice flow through global placement with its checks, equivalence of that netlist with the RTL, the floorplan and scan check, and `signoff run --early` at both levels |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its checks and equivalence, the floorplan and scan check, `signoff run --early` at both levels (the top's needs the routed slice's timing views), and the tests of the project's own scripts (`check-scripts`, `check-ir-script`) |
+| `make signoff` | rebuilds both levels to GDS from a clean checkout, runs the whole `signoff run` at the slice and then the top, and the project's own checks (`project-checks`); fails if any verdict is FAIL |
+| `make views` | the hand-off views of both levels in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, and the power-virus activity (VCD and SAIF) |
+| `make project-checks` | chain lengths, scan shift, four-state reset, SLVT share and utilization of both routed netlists; clock-tree insertion and skew per level and corner; flat timing at SS and FF in both modes; the drop at each slice instance; the bump file |
+| `make check-scripts`, `check-timing-scripts`, `check-ir-script` | each project check fed bad inputs that it must fail on |
 | `make model` | the two Murphi models (outside CI) |
-| `make all` | synthesis, floorplan, power grid and placement of `l2_slice`, then of `l2_top` |
+| `make all` | synthesis to placement of `l2_slice`, its views, then `l2_top` to placement |
 | `make pictures` | layout pictures into runs/ |
 
 `build/` holds every result and is not committed. Only `SIGNOFF PASS` from `signoff run`
