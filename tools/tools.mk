@@ -36,7 +36,8 @@ SS_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
 # Equivalence of a layout netlist with the RTL, scan_en held low and the scan
-# outputs taken off both sides. eqcheck refuses links and inputs in its working
+# outputs taken off both sides. Port buffers on the scan outputs are left
+# driving a free wire. eqcheck refuses links and inputs in its working
 # folder, so it runs in the real folder with its inputs one below. Where the
 # reference holds x (a case without a default arm, for one), synthesis may have
 # chosen any value, so the job takes x as a don't care.
@@ -50,6 +51,8 @@ define equivalence
 	  || { tail -20 ref.log; exit 1; }
 	perl -ne 'next if /^\s*(output \[\d+:0\] scan_out;|assign scan_out\[|scan_out,\s*$$)/; \
 	  if (/^\s*scan_out\);/) { $$held =~ s/,\s*$$/);\n/; $$_ = ""; } \
+	  if (!$$declared && /^\s*input /) { $$_ = " wire [191:0] scan_out_free;\n" . $$_; $$declared = 1; } \
+	  s/\bscan_out\[/scan_out_free[/g; \
 	  print $$held; $$held = $$_; END { print $$held; }' $(3) > $(5)/in/net.v
 	cp -r $(4) $(5)/in/hints
 	{ echo "input_paths:"; \
