@@ -78,13 +78,13 @@ The top's first whole run (commit ed95936, slices as the views of commit 016b87b
 the DEF with its 5 million fill cells and grew past 31 GB of memory in 35 minutes; it
 was stopped. The routed database then had its fill taken out (``remove_fillers``) and
 the whole run was started again at 15:57 with 12 jobs. By the time this record was
-written it had given a verdict in 25 checks; routing, DRC, levels, goals and record
-were still running (DRC works through 941 windows of the 250 MB stream file at about
-six a minute)::
+written it had given a verdict in 26 checks; DRC, levels, goals and record were still
+running (DRC works through 941 windows of the 250 MB stream file, 283 done after
+70 minutes), and the session's end stopped it::
 
   PASS  lock, size, placement, structure, design, crossings, equiv, parasitics,
         corners, bench, rtl, grid, coverage, macros, exceptions, clocks,
-        constrained, mutants, sdc
+        constrained, mutants, sdc, routing
   FAIL  electrical   12 of 13 items passed
         fail port_buffers: 2 ports meet logic with no buffer or pad between: cl_req_valid, rst_n
   FAIL  slack        45 of 48 items passed

@@ -14,8 +14,12 @@ once and placed eight times.
 
 ## Status
 
-The design is not signed off. Both levels have been taken through clock tree, routing,
-fill and GDS, and the whole `signoff run` has been run at both levels (milestone 2).
+The design is not signed off. Both levels have been taken through clock tree, routing
+and GDS (milestone 2). The slice's whole `signoff run` finished on its first routed
+layout; the top's gave a verdict in 26 of its checks before the session that ran it
+ended, with DRC, levels, goals and record left unjudged. Flat timing across the slices
+misses by 339.8 ps at SS, because the top was built against slice timing views written
+without wires (fixed in the flow, not yet rebuilt).
 Figures below come from the runs named, on the RTL frozen at commit 2e7702b, unless a
 row says otherwise. runs/signoff_first.rst gives both whole runs and what failed.
 
