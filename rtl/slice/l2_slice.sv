@@ -84,6 +84,16 @@ module l2_slice
   output logic [19:0]  scan_out
 );
 
+  // Simulation only: the assertions below judge this slice once its reset has acted.
+  // From power-up its registers hold any value until the first edge with rst_n low,
+  // and at the top the slice's rst_n comes from a register that starts at any value
+  // too. The flag has no load but the assertions, so synthesis keeps nothing of it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   localparam int RSP_BEATS     = 7;
   localparam int WAIT_ENTRIES  = 5;
   localparam int READ_WAITS    = 4;
@@ -414,7 +424,7 @@ module l2_slice
     end
   end
 
-  go_kept: assert property (@(posedge clk) disable iff (!rst_n) request_go |-> request_issue)
+  go_kept: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) request_go |-> request_issue)
     else $error("predicted request issue did not happen");
 
   // ---------------------------------------------------------------------------
@@ -2278,7 +2288,7 @@ module l2_slice
     end
   end
 
-  write_has_buffer: assert property (@(posedge clk) disable iff (!rst_n)
+  write_has_buffer: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                                      s1_valid && s1_kind == OP_WRITE && |s1_wstrb |-> merge_found || s1_claim_valid)
     else $error("posted write with neither a buffer to merge into nor a claimed one");
 

@@ -50,6 +50,16 @@ module l2_mem_spine (
   input  logic [5:0]       mem_wb_ack_id
 );
 
+  // Simulation only: the assertions below judge this spine once its reset has acted.
+  // From power-up its registers hold any value until the first edge with rst_n low,
+  // and rst_n comes from the reset synchronizer, which also starts at any value. The
+  // flag has no load but the assertions, so synthesis keeps nothing of it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   localparam int RD_W      = 3 + 31;
   localparam int WB_W      = 4 + 256;
   localparam int WB_LINE_W = 3 + 31;
@@ -321,7 +331,7 @@ module l2_mem_spine (
     end
 
     // A slice sends a line only with a credit, so a beat never lands on a full slot.
-    wb_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    wb_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       slice_wb_valid[slice] |-> !wb_beat_valid[2*slice + slice_wb_beat[slice]]);
   end
 
@@ -382,7 +392,7 @@ module l2_mem_spine (
       end
     end
 
-    unpicked_check: assert property (@(posedge clk) disable iff (!rst_n)
+    unpicked_check: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       unpicked + {1'b0, rd_pending[slice]} == rd_count[2*slice +: 2] - {1'b0, rd_pop[slice]});
   end
 
@@ -541,7 +551,7 @@ module l2_mem_spine (
       assign own_select[slot] = step_valid && step_slice == 3'(2*pair + slot/2) && step_beat == slot[0];
 
       // A pick waits for both beats and holds the slot until beat 1 has left.
-      slot_read: assert property (@(posedge clk) disable iff (!rst_n)
+      slot_read: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         own_select[slot] |-> wb_beat_valid[4*pair + slot]);
     end
 
@@ -617,7 +627,7 @@ module l2_mem_spine (
   end
 
   // The two beats of a line leave on consecutive cycles.
-  wb_beats_together: assert property (@(posedge clk) disable iff (!rst_n)
+  wb_beats_together: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     mem_wb_valid && !mem_wb_beat |=> mem_wb_valid && mem_wb_beat);
 
 endmodule

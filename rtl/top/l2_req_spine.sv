@@ -40,6 +40,16 @@ module l2_req_spine #(
   input  logic [23:0]        other_delivered
 );
 
+  // Simulation only: the assertions below judge this spine once its reset has acted.
+  // From power-up its registers hold any value until the first edge with rst_n low,
+  // and rst_n comes from the reset synchronizer, which also starts at any value. The
+  // flag has no load but the assertions, so synthesis keeps nothing of it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   logic [1:0] half_free;
   logic [2:0] in_tag;
   logic       enabled;
@@ -213,7 +223,7 @@ module l2_req_spine #(
       end
 
       // The registered offer equals the offer worked out from the entry itself.
-      offer_check: assert property (@(posedge clk) disable iff (!rst_n)
+      offer_check: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         |entry_offer[entry] == (valid_q && !(entry_valid[1-entry] && entry_slice[1-entry] == slice_q
                                               && (entry == 0 ? !first_older : first_older))
                                  && other_delivered[3*{half[0], slice_q} +: 3] == tag_q));
@@ -237,8 +247,8 @@ module l2_req_spine #(
     end
 
     // two entries never offer to one slice, and a new item always finds a free entry
-    one_offer: assert property (@(posedge clk) disable iff (!rst_n) !(|(entry_offer[0] & entry_offer[1])));
-    no_overrun: assert property (@(posedge clk) disable iff (!rst_n) load |-> !(&entry_valid));
+    one_offer: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(|(entry_offer[0] & entry_offer[1])));
+    no_overrun: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) load |-> !(&entry_valid));
   end
 
 endmodule

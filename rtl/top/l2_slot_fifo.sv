@@ -16,6 +16,16 @@ module l2_slot_fifo #(
   input  logic               pop
 );
 
+  // Simulation only: the assertions below judge this queue once its reset has acted.
+  // From power-up its registers hold any value until the first edge with rst_n low,
+  // and rst_n comes from the reset synchronizer, which also starts at any value. The
+  // flag has no load but the assertions, so synthesis keeps nothing of it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   logic write_index;
 
   always_ff @(posedge clk) begin
@@ -49,9 +59,9 @@ module l2_slot_fifo #(
     assign slots[slot*WIDTH +: WIDTH] = data;
   end
 
-  overflow: assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> (count != 2'd2 || pop))
+  overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) in_valid |-> (count != 2'd2 || pop))
     else $error("slot queue written while full");
-  underflow: assert property (@(posedge clk) disable iff (!rst_n) pop |-> count != 2'd0)
+  underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pop |-> count != 2'd0)
     else $error("slot queue read while empty");
 
 endmodule
