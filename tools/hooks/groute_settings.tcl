@@ -9,3 +9,7 @@ check_run -allow STA-1122
 # for, and the buffers overflowed the bands. Slew, capacitance and fanout
 # limits are still repaired.
 set_signoff_parts -noise_cures 0
+
+# Both modes are timed at both corners from the tree on, and commands that name
+# no scene take the first (STA-1556): the slow corner of the functional mode.
+check_run -allow STA-1556

@@ -21,3 +21,7 @@ set_signoff_parts -noise_cures 0
 # Where the route leaves shorts, extraction reports the nets that touch
 # (RCX-0572) and goes on; the route's checks at the end still fail the run.
 check_run -allow RCX-0572
+
+# Both modes are timed at both corners from the tree on, and commands that name
+# no scene take the first (STA-1556): the slow corner of the functional mode.
+check_run -allow STA-1556
