@@ -36,20 +36,21 @@ proc read_corner {corner macro_libs} {
 proc read_corners {macro_libs {fast_libs {}}} {
   global platform
   define_corners SS FF
+  set ::corner_libs [dict create SS {} FF {}]
   foreach corner {SS FF} {
     foreach vt {RVT LVT SLVT} {
       foreach group {AO INVBUF OA SIMPLE SEQ} {
-        read_liberty -corner $corner \
+        corner_liberty $corner \
           [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
       }
     }
   }
   if {$fast_libs ne {}} {
     foreach lib $macro_libs {
-      read_liberty -corner SS $lib
+      corner_liberty SS $lib
     }
     foreach lib $fast_libs {
-      read_liberty -corner FF $lib
+      corner_liberty FF $lib
     }
     return
   }
@@ -58,7 +59,7 @@ proc read_corners {macro_libs {fast_libs {}}} {
   global build
   file mkdir $build/corner_libs
   foreach lib $macro_libs {
-    read_liberty -corner SS $lib
+    corner_liberty SS $lib
     set source [open $lib]
     set text [read $source]
     close $source
@@ -67,17 +68,58 @@ proc read_corners {macro_libs {fast_libs {}}} {
     set sink [open $copy w]
     puts -nonewline $sink [regsub {library\s*\(\s*"?[^)"\s]+"?\s*\)} $text "library (${name}_FF)"]
     close $sink
-    read_liberty -corner FF $copy
+    corner_liberty FF $copy
   }
+}
+
+# reads one view for a corner, and keeps its file for the test mode's scenes
+proc corner_liberty {corner lib} {
+  read_liberty -corner $corner $lib
+  dict lappend ::corner_libs $corner $lib
 }
 
 proc read_timing {sdc} {
   global platform
+  # The functional mode is named before anything is set in it, since naming
+  # the first mode drops what the default one holds (see read_modes).
+  set_mode func
   read_sdc $sdc
+  flow_limits
   source $platform/setRC.tcl
   # Clock nets are routed on M4 to M6, whose resistance is well under the
   # platform's clock estimate.
   set_wire_rc -clock -layer M5
+}
+
+# Both modes, for the steps that repair with the tree built: the functional
+# constraints (sdc) and the scan shift constraints beside them, each timed at
+# both corners. Without the shift mode, paths that only shift times (a reset
+# pin that reaches its synchronizer's asynchronous pins, with a hold bound in
+# shift and none in functional mode) get no hold repair.
+proc read_modes {sdc} {
+  global platform
+  set shift [regsub {\.func\.sdc$} $sdc .shift.sdc]
+  # The first mode named takes the place of the default one, with its scenes,
+  # and drops its constraints; the functional ones are read again here.
+  set_mode func
+  read_sdc $sdc
+  flow_limits
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+  if {$shift eq $sdc || ![file exists $shift]} {
+    fail "no shift mode constraints beside $sdc"
+  }
+  set_mode shift
+  foreach corner {SS FF} {
+    if {[scene_missing ${corner}_shift]} {
+      define_scene ${corner}_shift -mode shift -liberty [dict get $::corner_libs $corner]
+    }
+  }
+  read_sdc $shift
+  flow_limits
+  set_propagated_clock [all_clocks]
+  set_mode func
 }
 
 proc hook {name} {
@@ -199,4 +241,45 @@ proc tap_short_rows {tap_cell} {
 proc fail {message} {
   puts "ERROR: $message"
   exit 1
+}
+
+proc scene_missing {name} {
+  foreach scene [get_scenes] {
+    if {[get_name $scene] eq $name} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Every port that switches gets a buffer of its own, kept with dont_touch:
+# setup repair otherwise takes some of them out again (slice cl_snp_rsp_ready,
+# top cl_req_valid and rst_n in the first routed layouts), and sign-off wants a
+# buffer between each port and its logic.
+proc buffer_ports_kept {} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  buffer_ports
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+      incr kept
+    }
+  }
+  puts "port buffers kept: $kept"
+}
+
+# The flow holds itself to a tighter slew limit than the constraints give.
+# Sign-off's extraction read up to 6% more slew than the router's (339.5 ps on
+# the 320 ps limit, at seven pins behind one INVx1 that setup repair had
+# sized), and the routed repair calls repair_design, with its margins, only
+# where a limit is broken in its own reading.
+proc flow_limits {} {
+  if {[info exists ::flow_max_transition]} {
+    set_max_transition $::flow_max_transition [current_design]
+  }
 }

@@ -17,10 +17,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 set_propagated_clock [all_clocks]
 
 # The port budgets count from the mean arrival at the registers, which only
-# exists once the tree is built.
+# exists once the tree is built. From here on both modes are timed.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_modes $::env(SDC_FILE)
 
 estimate_parasitics -placement
 report_clock_skew -setup > $build/cts.skew.rpt

@@ -7,8 +7,7 @@ read_db $build/cts.odb
 read_corners $macro_libs $macro_libs_fast
 hook groute_settings
 set ::clock_tree_built 1
-read_timing $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_modes $::env(SDC_FILE)
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use

@@ -2,6 +2,8 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$::env(BLOCK)/setup.tcl
+# views keep the constraints' own limits
+unset -nocomplain ::flow_max_transition
 
 read_db $build/route.odb
 read_corner SS $macro_libs

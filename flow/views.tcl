@@ -2,6 +2,8 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$::env(BLOCK)/setup.tcl
+# views keep the constraints' own limits
+unset -nocomplain ::flow_max_transition
 
 set corner $::env(CORNER)
 set stage $::env(VIEW_STAGE)

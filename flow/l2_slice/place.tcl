@@ -17,7 +17,7 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # Every port that switches gets a buffer of its own, so that the pin sees one
 # known load and drive whatever logic lies behind it.
-buffer_ports
+buffer_ports_kept
 
 # Repair and legalize. Ports held by case analysis (scan_en, test_mode) are
 # buffered too, since the other mode needs their trees.

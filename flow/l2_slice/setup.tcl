@@ -73,6 +73,8 @@ set hold_margin 10
 # extraction read up to 6% more slew than the router's (339 ps on a 320 ps
 # limit, at seven pins of one net).
 set limit_margins {-slew_margin 15 -cap_margin 10}
+# the flow's own slew limit, in ps (see flow_limits in common.tcl)
+set flow_max_transition 290
 
 # global route: the channel between the macro columns carries the read and
 # write buses on M2 to M4

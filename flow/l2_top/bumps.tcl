@@ -1,9 +1,10 @@
 # Supply bumps of l2_top as sign-off's feed points
 #
-# Each rail has a bump every 50 um along its M9 straps, VSS bumps half a pitch
-# from VDD's. A bump's pad spans 16 um of its strap, and sign-off gets five
-# points along that span, since one point reads M9's spreading resistance
-# under the pad as drop.
+# Each rail has a bump every 50 um along every other of its M9 straps (the
+# mesh has straps at half the bump pitch), VSS bumps half a pitch from VDD's.
+# A bump's pad spans 16 um of its strap, and sign-off gets five points along
+# that span, since one point reads M9's spreading resistance under the pad as
+# drop.
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/l2_top/setup.tcl
@@ -22,20 +23,28 @@ puts $out "\[power\]"
 foreach {net_name shift} {VDD 0.0 VSS 0.5} {
   set net [$block findNet $net_name]
   set points {}
+  # straps run north to south on M9; bumps sit on every stride-th of them
+  set straps {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      # straps run north to south on M9
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set y_low [expr {double([$box yMin]) / $dbu}]
-      set y_high [expr {double([$box yMax]) / $dbu}]
-      set y [expr {$y_low + $bump_edge + $shift * $bump_pitch}]
-      while {$y <= $y_high - $bump_edge} {
-        foreach offset $pad_points {
-          lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
-        }
-        set y [expr {$y + $bump_pitch}]
+      lappend straps [list [$box xMin] $box]
+    }
+  }
+  set stride [expr {round($bump_pitch / $mesh_pitch)}]
+  set index 0
+  foreach strap [lsort -integer -index 0 $straps] {
+    if {[incr index] % $stride != 1 % $stride} continue
+    set box [lindex $strap 1]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y_low [expr {double([$box yMin]) / $dbu}]
+    set y_high [expr {double([$box yMax]) / $dbu}]
+    set y [expr {$y_low + $bump_edge + $shift * $bump_pitch}]
+    while {$y <= $y_high - $bump_edge} {
+      foreach offset $pad_points {
+        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
       }
+      set y [expr {$y + $bump_pitch}]
     }
   }
   if {[llength $points] == 0} {

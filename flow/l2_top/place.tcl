@@ -42,7 +42,7 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # The ports sit in the middle of the short edges, far from some of their flops
 # (the ends of the scan chains, for one), so each gets a buffer that repair
 # can drive the long net from.
-buffer_ports
+buffer_ports_kept
 
 # Repair and legalize. Ports held by case analysis (scan_en, test_mode) are
 # buffered too, since the other mode needs their trees.

@@ -98,9 +98,16 @@ set spine_rules {
 set spine_fill 0.25
 set spine_min_width 10.0
 
-# power grid: the mesh pitch is the bump pitch, VDD and VSS alternating
+# Power grid. Every metal reads about 0.4 ohm a square at sign-off, so the
+# drop follows the width and spacing of the straps: on an M8/M9 mesh of 1.6 um
+# straps at the bump pitch and M7 straps every 10.8 um over the slices, VDD
+# dropped 1.51% in the top's cells and up to 2.21% at the slices' pins
+# (runs/signoff_first.rst). The mesh now has straps of 2.0 um (M8's widest) at
+# half the bump pitch, and the slices' M7 straps come every 5.4 um.
 set m7_pitch 10.8
-set mesh_pitch 50.0
+set slice_m7_pitch 5.4
+set mesh_width 2.0
+set mesh_pitch 25.0
 
 # Repeaters on the band's long wires come from BUFx4 up. With BUFx2 and BUFx3
 # a 210 um run from the ports to a quarter stage took 390 ps.
@@ -120,17 +127,23 @@ set hold_margin 10
 # extraction read up to 6% more slew than the router's (339 ps on a 320 ps
 # limit, at seven pins of one net).
 set limit_margins {-slew_margin 15 -cap_margin 10}
+# the flow's own slew limit, in ps (see flow_limits in common.tcl)
+set flow_max_transition 290
 
 # global route
 set routing_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 
-# The bands are mostly empty rows, and filling them took 5 million cells, whose
-# DEF sign-off could not read within the machine's memory. The top's rows are
-# left unfilled.
-set fill_rows 0
+# Fill. The bands are mostly empty rows: filled with the two filler cells they
+# took 5 million cells, whose DEF sign-off could not read within the machine's
+# memory. Decap cells of up to 22 sites fill them with about a seventh of that,
+# and the filler cells close the last gaps. Each row must be filled, so that
+# every n-well reaches a tap.
+set fill_rows 1
 set filler_cells {}
 foreach flavor {R L SL} {
-  lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$flavor
+  }
 }
 
 # supply bumps: pitch along each rail's M9 straps, and the first bump's distance
