@@ -276,6 +276,70 @@ A write to a set that cannot be allocated (locked, under test, or with every way
 quarantined) is merged over the line fetched from memory and written back whole; it
 is not installed.
 
+Replacement
+-----------
+
+Each set keeps a pseudo-LRU tree of seven bits in its state row, at bits [30:24], with
+even parity over bits [31:24] in bit 31. Bit 0 is the root. Each bit points at the side
+of its ways that was used less recently, 0 for the lower side and 1 for the upper.
+
+===== ============= ============= =====================
+Bit   0 points at   1 points at   Written by a use of
+===== ============= ============= =====================
+0     ways 0 to 3   ways 4 to 7   any way
+1     ways 0 and 1  ways 2 and 3  ways 0 to 3
+2     ways 4 and 5  ways 6 and 7  ways 4 to 7
+3     way 0         way 1         ways 0 and 1
+4     way 2         way 3         ways 2 and 3
+5     way 4         way 5         ways 4 and 5
+6     way 6         way 7         ways 6 and 7
+===== ============= ============= =====================
+
+A use of a way sets the three bits on its path to point away from it and leaves the
+other four as they were. A use of way 5, for example, sets bit 0 to 0, bit 2 to 1 and
+bit 5 to 0. A way is used by a read hit and by every install that writes it, whether
+the install hits or takes a victim: a filled miss, a full line of posted writes or a
+merged partial line. Snoops, the read slot of a partial-line commit, the eviction of a
+Dirty victim, drain and evacuation steps, corrected-tag write-backs, March and every
+operation on a set under test leave the tree alone. Each operation sees the tree left
+by the operations issued before it. The init walk and the reinitialization after MARCH
+and PRODTEST write the tree as zeros.
+
+A victim is chosen only when a line is installed, at the compare of its install. For a
+miss this is after its fill has arrived, not when the miss is accepted. A way is a
+candidate unless it is quarantined by ``ctl_qmask``, pinned by a line buffer (see
+below), has an uncorrectable tag, or fails state parity. No way is a candidate while
+the set is locked or under test. When one or more candidates are Invalid, only the
+Invalid candidates are considered. The walk starts at bit 0 and goes to the side that
+the bit points at if that side holds a candidate, otherwise to the other side, and does
+the same at bit 1 or 2 and then at one of bits 3 to 6. Invalid ways are therefore
+taken in the tree's order, not by number. After the init walk, eight misses to one set
+with no other use of it between them go to ways 0, 4, 2, 6, 1, 5, 3 and 7, and leave
+the tree at zero again.
+
+A Dirty victim is first written back through another buffer, and the line is installed
+in that way by a later slot of its own buffer, which is when the way counts as used. A
+way is pinned from the slot that evicts its Dirty line, or that reads it for a
+partial-line commit, until its buffer is free again. Note that the later install does
+not look at ``ctl_qmask`` again, so a line can go into a way that was quarantined after
+its victim was chosen. It stays there, and hits, until an evacuation or drain step or an
+invalidating snoop removes it.
+
+Quarantine and locking only decide where a new line may go. A valid line in a
+quarantined way still hits, and reads and writes to it are served in that way until it
+is evacuated. ``ctl_qmask`` is registered in the slice and applies to every install
+compared after the edge that samples it.
+
+When a lookup finds the tree's parity wrong, the tree is taken as all zeros for that
+operation, for its victim choice and as the base of its use, and the slice reports an
+LRU parity event with way 0 and the set. The check does not repair the stored bits.
+The next read hit or install in the set writes a new tree with good parity, built from
+zeros with its own way made the most recent. Until then every lookup of the set (a
+read, snoop, commit, drain or evacuation step) reads zeros and reports the event again,
+and a snoop or step that rewrites a way's state writes the bad bits back unchanged. A
+lookup that also finds a way's state field failing parity reports only the state
+parity event.
+
 Ordering on one line
 --------------------
 
@@ -296,7 +360,8 @@ operation, and it is never sent back behind younger requests to its own line.
 Line buffers
 ------------
 
-A slice has ``LINE_BUFFERS`` line buffers (4; 2 to 6 allowed). Each holds one line,
+A slice has ``LINE_BUFFERS`` line buffers (2 in the RTL, 4 planned, 2 to 6 allowed;
+the design plan, section The slice, gives the reason). Each holds one line,
 its line number, its state, a byte mask and one poison bit for each 64-bit word. They
 serve fills, victim write-backs, snoop write-backs, drain and evacuation write-backs
 and posted writes alike. One buffer is reserved for write-backs of victims, snoops,
@@ -380,6 +445,9 @@ Code   Command      Action
                     Dirty and invalidated
 5      PRODTEST     production test: March C- over the whole arrays with March owning
                     every slot, then reinitialization of all 64 sets
+6, 7   none         finished at once, with ``ctl_done`` as for LOCK. The lock, the
+                    range under test and ``ctl_march_fail`` are unchanged. The top
+                    never sends these codes.
 ====== ============ ==================================================================
 
 An operation on a set under test is a forced miss: no array read, no ECC or parity
@@ -418,7 +486,8 @@ Kind   Event                       Cause
 4      state parity                a way's state fails parity; the way is a miss and is not
                                    allocated
 5      dropped fill                a fill beat for no waiting buffer (way and set are 0)
-6      LRU parity                  the pseudo-LRU bits fail parity; they restart from zero
+6      LRU parity                  the pseudo-LRU bits fail parity; the set's tree is read as
+                                   zeros until it is rewritten (see Replacement)
 ====== =========================== =========================================================
 
 AHB registers

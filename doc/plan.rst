@@ -114,11 +114,12 @@ covers one cycle of waiting behind a March slot. A read is accepted only when bo
 its response cycles are free, so a stream of read hits is accepted every second cycle
 and returns one beat every cycle, and the cycles between carry other work.
 
-Line buffers (``LINE_BUFFERS``, 4 planned) hold a whole line with its line number, state,
-byte mask and poison bits, and serve fills, write-backs and posted writes. One is kept
-for write-backs of victims, snoops, drains and evacuations, so that a fill can always
-evict its victim. A request whose line matches a busy buffer waits in that buffer's
-queue and never in the pipeline.
+Line buffers (``LINE_BUFFERS``, 4 planned, 2 in the RTL: two is the allowed value
+nearest the planned slice size, 37,313 cells against 45,544 at four) hold a whole line
+with its line number, state, byte mask and poison bits, and serve fills, write-backs and
+posted writes. One is kept for write-backs of victims, snoops, drains and evacuations,
+so that a fill can always evict its victim. A request whose line matches a busy buffer
+waits in that buffer's queue and never in the pipeline.
 
 Allocation uses pseudo-LRU over the ways that neither the quarantine mask nor a set lock
 removes. A request to a locked set, a set under test, or a set with no way left is
