@@ -270,7 +270,20 @@ proc buffer_ports_kept {} {
       incr kept
     }
   }
-  puts "port buffers kept: $kept"
+  # The wire between a port and its buffer is kept too: logic that repair
+  # remaps may otherwise take the port's own net as an input (slice
+  # cl_rsp_ready and cl_snp_rsp_ready, with the buffer kept beside them).
+  set nets 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && ![dict exists $before [[[lindex $iterms 0] getInst] getName]]} {
+      $net setDoNotTouch 1
+      incr nets
+    }
+  }
+  puts "port buffers kept: $kept, port nets kept: $nets"
 }
 
 # The flow holds itself to a tighter slew limit than the constraints give.
@@ -282,4 +295,34 @@ proc flow_limits {} {
   if {[info exists ::flow_max_transition]} {
     set_max_transition $::flow_max_transition [current_design]
   }
+}
+
+# Logic that setup repair rebuilds can still take an input port's own net as an
+# input, and the port's buffer then goes with its last load (slice
+# cl_rsp_ready). Each input port but the clocks and those held by case
+# analysis (unbuffered_ports) that meets logic with no buffer or inverter
+# between gets a new kept buffer that takes all of its loads. The layout steps
+# call this after their last repair.
+proc mend_port_buffers {buffer_cell} {
+  set block [ord::get_db_block]
+  set mended {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $::unbuffered_ports} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set iterms [$net getITerms]
+    set logic 0
+    foreach iterm $iterms {
+      if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set logic 1
+      }
+    }
+    if {!$logic} continue
+    $net setDoNotTouch 0
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell -buffer_name port_mend]
+    set_dont_touch $buffer
+    $net setDoNotTouch 1
+    lappend mended [$bterm getName]
+  }
+  puts "port buffers mended: [llength $mended] $mended"
 }

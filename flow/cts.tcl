@@ -29,6 +29,7 @@ report_clock_skew -hold >> $build/cts.skew.rpt
 repair_design -max_wire_length $max_wire_length -case_ports {*}$limit_margins
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+mend_port_buffers $port_buffer_cell
 detailed_placement
 check_placement -verbose
 

@@ -25,6 +25,7 @@ global_route -start_incremental
 repair_design -max_wire_length $max_wire_length -case_ports {*}$limit_margins
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+mend_port_buffers $port_buffer_cell
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/groute.congestion.rpt
 check_placement -verbose

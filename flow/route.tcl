@@ -15,8 +15,10 @@ set_dont_use $dont_use
 # route
 detailed_route -output_drc $build/route.drc.rpt -droute_end_iter 64 -verbose 1
 set extraction "-ext_model_file $platform/rcx_patterns.rules"
+# No logic is rebuilt on the routed design, where a port that lost its buffer
+# could no longer be mended.
 repair_routed_timing -extract_args $extraction -setup_margin $setup_margin -hold_margin $hold_margin \
-  -design_args $limit_margins
+  -design_args $limit_margins -repair_args {-skip_remap}
 
 # Fillers go in after the last repair, and carry only the rails.
 if {$fill_rows} {

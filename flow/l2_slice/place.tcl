@@ -31,6 +31,7 @@ repair_timing -setup
 # leaves long wires with slews far over the limit where the target is out of
 # reach. A second pass restores the limits.
 repair_design -max_wire_length $max_wire_length -case_ports
+mend_port_buffers $port_buffer_cell
 detailed_placement
 check_placement -verbose
 

@@ -127,6 +127,10 @@ set hold_margin 10
 # extraction read up to 6% more slew than the router's (339 ps on a 320 ps
 # limit, at seven pins of one net).
 set limit_margins {-slew_margin 15 -cap_margin 10}
+# buffer for input ports whose buffer repair took out (mend_port_buffers)
+set port_buffer_cell BUFx4_ASAP7_75t_R
+# inputs that buffer_ports leaves to the tree builder and to repair_design
+set unbuffered_ports {clk hclk scan_en test_mode}
 # the flow's own slew limit, in ps (see flow_limits in common.tcl)
 set flow_max_transition 290
 
