@@ -342,6 +342,40 @@ Both models must finish within five minutes at four threads, so they are kept sm
   of the current edge rather than the registers one edge ahead.
 * Neither model covers poison (finding 16), because data are kept as version numbers.
 
+Findings after the freeze
+-------------------------
+
+These came from probes of the frozen RTL. Neither is fixed, since each needs an RTL
+change and a new layout of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 25
+     - A Dirty victim is written back through another buffer, and the line is
+       installed in the pinned way later without a new look at ``ctl_qmask``. A way
+       quarantined in between gets the line, and it stays there, hitting, until a drain
+       or an invalidating snoop removes it, because the scheduler does not evacuate a
+       way twice. With ``mem_wb_ack`` held 60 cycles the window is the whole write-back.
+     - medium
+     - Not fixed. The install could take the quarantine mask at its own compare and
+       write the line back instead of installing it, as it does for a set that cannot
+       allocate (interfaces, *Replacement*, states the current behaviour).
+     - a simulation of the slice alone outside the project's benches; no bench case
+   * - 26
+     - A stream of read hits that starts while a range is under test loses one cycle
+       between its second and third read: 999.5 beats per 1,000 cycles against 1,000.
+     - low
+     - Open, listed in signoff/pending since milestone 1; the cause and a patch are
+       being worked out on a copy of the RTL.
+     - ``slice:march``, figure ``hit_beats_per_kcycle``
+
 Model runs
 ----------
 
