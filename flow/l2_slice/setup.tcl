@@ -56,7 +56,10 @@ set place_density 0.60
 set max_wire_length 180
 
 # power grid
-set channel_strap_pitch 5.4
+# M5 straps in the channel every 2.7 um. At 5.4 um a row that starts beside the
+# state macro's edge was fed from one side over 5 um of rail, and two clock
+# buffers at its end dropped 1.13% (limit 1.0%).
+set channel_strap_pitch 2.7
 set macro_strap_pitch 2.16
 
 # clock tree
