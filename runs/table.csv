@@ -79,3 +79,11 @@ l2_top_first_route (write-backs chained),l2_top,place,18.4,0.0,,,,310865.5
 l2_top_first_route (write-backs chained),l2_top,cts,6.8,0.0,10.0,,,310164.9
 l2_top_first_route (write-backs chained),l2_top,groute,25.7,0.0,11.4,0,,310602.4
 l2_top_first_route (write-backs chained),l2_top,route,8.3,0.0,10.0,0,0,453991.0
+signoff_second (both modes timed from the tree; port buffers kept),l2_slice,place,29.8,0.0,15.4,,,21233.2
+signoff_second (both modes timed from the tree; port buffers kept),l2_slice,cts,30.8,0.0,10.0,,,21501.9
+signoff_second (both modes timed from the tree; port buffers kept),l2_slice,groute,7.9,0.0,10.6,0,,21676.3
+signoff_second (both modes timed from the tree; port buffers kept),l2_slice,route,25.7,0.0,13.1,0,0,35909.3
+signoff_second (slice views with wires; denser grid; decap fill),l2_top,place,-9.0,-9.0,8.7,,,310786.7
+signoff_second (slice views with wires; denser grid; decap fill),l2_top,cts,2.6,0.0,10.0,,,309966.7
+signoff_second (slice views with wires; denser grid; decap fill),l2_top,groute,5.5,0.0,9.8,0,,310514.0
+signoff_second (slice views with wires; denser grid; decap fill),l2_top,route,6.4,0.0,10.1,0,0,453991.0

@@ -1,0 +1,37 @@
+name,figure,value
+l2_slice,bench_hit_beats_per_kcycle,1000
+l2_slice,bench_hit_latency_cycles,7
+l2_slice,bench_march_range_cycles,673
+l2_slice,bench_posted_writes_per_kcycle,1000
+l2_slice,bench_prodtest_end_ns,30837
+l2_slice,bench_prodtest_start_ns,28368
+l2_slice,cell_area_um2,7155.76
+l2_slice,core_area_um2,37132.5
+l2_slice,die_area_um2,37337
+l2_slice,excepted_endpoints,0
+l2_slice,exceptions,4
+l2_slice,hold_slack_ns,0.011568
+l2_slice,period_ns,0.938
+l2_slice,power_mw,81.1937
+l2_slice,setup_slack_ns,0.027069
+l2_slice,synth_cells,37201
+l2_slice,timed_endpoints,36301
+l2_slice,wire_length_um,786594
+l2_top,bench_hit_beats_per_kcycle,1000
+l2_top,bench_march_range_cycles,861
+l2_top,bench_test_beats_per_kcycle,1000
+l2_top,bench_virus_end_ns,2668
+l2_top,bench_virus_start_ns,160
+l2_top,cell_area_um2,10795.8
+l2_top,core_area_um2,462793
+l2_top,die_area_um2,464603
+l2_top,excepted_endpoints,759
+l2_top,exceptions,17
+l2_top,hold_slack_ns,0.007324
+l2_top,max_delays_ns,13.438
+l2_top,period_ns,0.938
+l2_top,power_mw,656.243
+l2_top,setup_slack_ns,0.00863
+l2_top,synth_cells,33190
+l2_top,timed_endpoints,64128
+l2_top,wire_length_um,2.30279e+06

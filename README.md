@@ -14,41 +14,45 @@ once and placed eight times.
 
 ## Status
 
-The design is not signed off. Both levels have been taken through clock tree, routing
-and GDS (milestone 2). The slice's whole `signoff run` finished on its first routed
-layout; the top's gave a verdict in 26 of its checks before the session that ran it
-ended, with DRC, levels, goals and record left unjudged. Flat timing across the slices
-misses by 339.8 ps at SS, because the top was built against slice timing views written
-without wires (fixed in the flow, not yet rebuilt).
-Figures below come from the runs named, on the RTL frozen at commit 2e7702b, unless a
-row says otherwise. runs/signoff_first.rst gives both whole runs and what failed.
+The design is not signed off. Both levels were rebuilt from synthesis and run whole a
+second time (runs/signoff_second.rst). The top ends `SIGNOFF OPEN`: 28 checks pass,
+DRC and LVS included, and `levels` is open because the slice's own run on the same GDS
+fails. That slice run passes 26 checks and fails only its static drop (VDD 1.133%
+against 1.0%, at one row end beside the state macro), with the streamed-beats goal
+open. The flow now puts the slice's channel straps twice as close (0.46% on a rebuilt
+slice); the slice's whole run on that layout, then a rebuilt top and its whole run,
+are the next steps. Flat timing across the slices meets at SS and FF in both modes.
+Figures below name their run; "second run" is runs/signoff_second.rst.
 
-**RTL freeze.** The RTL is frozen at commit 2e7702b (the memory spine's write-backs
-chained through a register for each pair of slices). From here an RTL change needs a
-reason from a report, a review or a failing test, and the outline joins the limits:
-slice 94.716 x 394.200 um (core 37,132 um2), top 837.756 x 554.580 um.
+**RTL freeze.** The RTL was frozen at commit 2e7702b. One change since: commit 9b9c1c0
+lets the assertions of the slice and the top's spines start once reset has acted (a
+simulation-only flag; synthesis keeps nothing of it), because the top's gate-level
+runs from random starts failed on the slice's `go_kept` assertion before the slices
+saw reset. An RTL change needs a reason from a report, a review or a failing test, and
+the outline is part of the limits: slice 94.716 x 394.200 um (core 37,132 um2), top
+837.756 x 554.580 um.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| Slice cells | about 26,000 planned (sign-off's cell figure 52,000) | 37,201 at synthesis, off the plan by 43%; 50,352 placed and routed, without fill or taps | runs/l2_slice_size.rst, runs/signoff_first.rst |
-| Top cells, own logic | about 16,000 planned (sign-off's cell figure 32,000) | 33,101 at synthesis after the write-back chain (30,794 before), about twice the plan; sign-off's size check passes; 75,949 routed | runs/l2_top_first_route.rst |
-| Setup and hold, slice, sign-off | no negative slack, every mode and corner | setup +29.3 ps, hold +10.4 ps (36 of 36 items) | runs/signoff_first.rst |
-| Setup and hold, top, sign-off | no negative slack | 45 of 48 items pass; in shift mode the reset pin misses removal at the core reset synchronizer by 85 ps (SS), 66 ps (TT) and 55 ps (FF): **missed**. Timed with the slice views of commit 016b87b, which carry no wires (see flat timing) | runs/signoff_first.rst |
-| Flat timing across the slices | no negative slack | SS func setup -355.3 ps on 1,413 endpoints (slice response queue to the top's response spine); FF hold -16.9 ps on output ports: **missed** | runs/signoff_first.rst |
+| Slice cells | about 26,000 planned (sign-off's cell figure 52,000) | 37,201 at synthesis, off the plan by 43% with `LINE_BUFFERS` at 2 (45,544 at 4); 51,726 placed, without fill | second run |
+| Top cells, own logic | about 16,000 planned (sign-off's cell figure 32,000) | 33,190 at synthesis, about twice the plan; 71,858 placed | second run |
+| Setup and hold, slice, sign-off | no negative slack, every mode and corner | setup +27.1 ps, hold +11.6 ps (36 of 36 items) | second run |
+| Setup and hold, top, sign-off | no negative slack | setup +8.6 ps, hold +7.3 ps (48 of 48 items, shift-mode removal included) | second run |
+| Flat timing across the slices | no negative slack | met in both modes at SS and FF: func SS setup +13.1 ps, func FF hold +1.3 ps (the top's own `mem_wb_data` outputs; +7.3 ps in the top's run); shift SS setup +55.3 ps, hold +18.8 ps | second run |
 | Hit latency at the slice ports | at most 8 cycles | 7, 8 during a March range | slice bench, all runs |
-| Streaming read hits | at least 1,000 beats per 1,000 cycles | 1,000; 999.5 while a range is under test: **missed** | slice bench `hits`, `march`; top bench `stream` |
+| Streaming read hits | at least 1,000 beats per 1,000 cycles | 1,000; 999.5 while a range is under test: **missed** (slice goal open) | slice bench `hits`, `march`; top bench `stream` |
 | One range tested after its drain | at most 1,000 cycles | at most 685 (slice), 861 (top) | slice bench `march`; top bench `schedule` |
 | Posted writes | one request per cycle | 1,000 per 1,000 cycles for bursts to one line | slice bench `writes` |
-| SLVT share | at most 35% | slice 17.2%, top 7.1% (routed) | `make check-slvt` |
-| Utilization | slice about 53% | slice 58.1% (cells and macros over the core); top 76.9% with the slices | `make check-utilization` |
-| Static IR drop, power virus | 1.0% slice, 1.4% top | slice 0.82% at 80.1 mW; top VDD 1.51% in its own cells and 1.67% to 2.21% at the slices' pins, to which the slice's own 0.82% adds: **missed** (VSS not finished) | runs/signoff_first.rst |
+| SLVT share | at most 35% | slice 20.6%, top 14.6% (routed) | `make check-slvt` |
+| Utilization | slice about 53% | slice 58.5% (cells and macros over the core); top 67.1% with the slices | `make check-utilization` |
+| Static IR drop, power virus | 1.0% slice, 1.4% top | slice 1.133% at 81.2 mW: **missed** (0.46% with the denser straps, not yet run whole); top VDD 1.093%, VSS 1.120% at 656.2 mW, 0.66% to 1.12% at the slices' pins | second run; `make ir-by-instance` |
 | Scan | chains of at most 500, one domain each | slice 20 chains of 365 to 380; top 192 chains of 79 to 413; shift passes through all | `make check-chains`, `check-scan-shift` |
 | Four-state reset | no control output unknown | none at either level, RTL and netlist | `make check-reset` |
-| Clock trees (SS) | ports within 30 ps of the mean | slice registers 278 to 320 ps (spread 41.3 ps); top registers 501 to 554 ps, slice clock pins 321 to 336 ps | `make clock-tree` |
+| Clock trees (SS) | ports within 30 ps of the mean | slice registers 297 to 330 ps (spread 32.8 ps), port skew 17.5 ps; top registers 559 to 617 ps, slice clock pins 264 to 281 ps, port skew 26.9 ps | `make clock-tree`; second run |
 | Equivalence of the placed slice with the RTL | proved | EQUIVALENT | `make ci-flow` |
 | Protocol models | pass in under 5 minutes | line protocol 7.2 M states in 203 s; slice pipeline 5.4 M states in 273 to 287 s (2 threads) | `make model` |
-| Coverage | 90% of lines and branches | slice 99.4% and 99.3%, top 99.3% and 98.6% | sign-off `coverage`, in CI |
-| Mutants caught | 85% of all, 70% in control | slice 27 of 30 and 15 of 20; top 27 of 30 and 14 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | slice 99.4% and 99.3%, top 99.3% and 98.6% | second run, in CI |
+| Mutants caught | 85% of all, 70% in control | slice 28 of 30 and 15 of 20; top 27 of 30 and 14 of 20 | second run |
 
 Every miss stands in signoff/pending with its figure. What runs in CI is `make ci`
 (below).
