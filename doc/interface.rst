@@ -211,7 +211,7 @@ mem_rd_id          out   6       ``{slice, buffer}``
 mem_fill_id        in    6       ``{slice, buffer}``
 mem_wb_id          out   6       ``{slice, buffer}``
 mem_wb_ack_id      in    6       ``{slice, buffer}``
-scan_in, scan_out  in/out 192    20 chains of each slice (slice s on bits
+scan_in, scan_out  both  192     20 chains of each slice (slice s on bits
                                  [20s+19:20s]) and 32 chains of the top on [191:160]
 ================== ===== ======= ======================================================
 

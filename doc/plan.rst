@@ -45,19 +45,19 @@ because the kit's data and check models OR each write into the old word and read
 while the enable is low, and the other two ship none. The models take stuck-at faults
 and bit flips from a package of the testbench.
 
-============ ===================== ===== ============== =========================================
-Array        Macro                 Count Row            Contents of a row
-============ ===================== ===== ============== =========================================
+============ ===================== ===== =============== =========================================
+Array        Macro                 Count Row             Contents of a row
+============ ===================== ===== =============== =========================================
 Data         ``fakeram_256x128``   8     {set, way[1:0]} 16 bytes of one line; bank k holds bytes
-                                                        16k to 16k+15, half way[2] picks the macro
+                                                         16k to 16k+15, half way[2] picks the macro
 Check        ``fakeram_256x64``    2     {set, way[1:0]} 8 SEC-DED bits for each of the line's
-                                                        eight 64-bit words, half way[2]
-Tag          ``fakeram7_64x256``   1     set            eight 32-bit codewords, way w on bits
-                                                        [32w+31:32w]
-State        ``fakeregfile_64x64`` 1     set            {parity, state} of way w on bits
-                                                        [3w+2:3w], pseudo-LRU on [30:24], its
-                                                        parity on bit 31
-============ ===================== ===== ============== =========================================
+                                                         eight 64-bit words, half way[2]
+Tag          ``fakeram7_64x256``   1     set             eight 32-bit codewords, way w on bits
+                                                         [32w+31:32w]
+State        ``fakeregfile_64x64`` 1     set             {parity, state} of way w on bits
+                                                         [3w+2:3w], pseudo-LRU on [30:24], its
+                                                         parity on bit 31
+============ ===================== ===== =============== =========================================
 
 One line access reads one data macro in each of the four banks and one check macro, so
 512 data bits and 64 check bits arrive together. Only the state macro has a bit mask.

@@ -59,9 +59,9 @@ Whole run, ``signoff run -j 8 signoff/l2_slice.toml --record`` (79 minutes)::
   OPEN  goals        1 of 2 items passed
         fail bench_min_hit_beats_per_kcycle: 999.5 (at least 1000) [open: ...]
 
-================================= ============================================
-Figure                            Value
-================================= ============================================
+================================== ============================================
+Figure                             Value
+================================== ============================================
 Setup slack, worst mode and corner +27.1 ps (func SS)
 Hold slack, worst                  +11.6 ps (FF)
 Power on the virus window (TT)     81.2 mW
@@ -70,7 +70,7 @@ Cells at synthesis                 37,201 (sign-off's count)
 Clock tree (SS, registers)         297 to 330 ps, spread 32.8 ps
 SLVT share                         20.6%
 Utilization with macros            58.5%
-================================= ============================================
+================================== ============================================
 
 The drop fails at one spot. Rows at y = 330.2 um start at x = 54.70 um, beside the
 state macro's east edge, and the nearest M5 strap of the channel grid is at 59.7 um,
@@ -104,9 +104,9 @@ Every class that the first run left open is closed at the top: the port buffers,
 shift-mode removal at ``u_core_reset`` (hold repair in shift mode now pads it), the
 n-wells (every row filled), the drop and the gate-level runs from random starts.
 
-================================= ============================================
-Figure                            Value
-================================= ============================================
+================================== ============================================
+Figure                             Value
+================================== ============================================
 Setup slack, worst                 +8.6 ps (func SS, ``cl_snp_req_valid`` into
                                    the snoop spine)
 Hold slack, worst                  +7.3 ps (FF)
@@ -118,7 +118,7 @@ Clock tree (SS)                    registers 559 to 617 ps, slice clock pins 264
 Mutants                            27 of 30, 14 of 20
 DRC                                no marker outside the rules that stock
                                    blocks break (522,566 markers in those)
-================================= ============================================
+================================== ============================================
 
 The drop at each slice instance (``make ir-by-instance``) is 0.66% to 1.09% on VDD
 and 0.70% to 1.12% on VSS, highest at the east slices. With the slice's own drop on
