@@ -148,11 +148,38 @@ FF. The slice response queue into the top's response spine, which missed by 339.
 against views without wires, now meets: the top's tree clocks the slices' pins about 315 ps ahead
 of its own registers, the slice's own insertion.
 
+The slice with the denser straps
+--------------------------------
+
+The slice was rebuilt with the channel's M5 straps every 2.7 um (commit 3398841; route
+WNS +20.3 ps, hold +12.1 ps, no router violation) and run whole again, ``signoff run
+-j 12 signoff/l2_slice.toml --record`` (60 minutes)::
+
+  SIGNOFF OPEN l2_slice (not signed off): 27 passed; open: goals;
+  not applicable: frozen, antenna, rebuilt, levels, faults, record
+  PASS  ir           2 of 2 items passed
+        drop/VDD: 0.46486 % (at most 1), 3.25 mV at u_state.u_macro (49.371, 318.192)
+        drop/VSS: 0.48029 % (at most 1), 3.36 mV at u_state.u_macro (49.371, 318.192)
+
+================================= =========================== ===========================
+Figure                            Second layout               Denser channel straps
+================================= =========================== ===========================
+Drop, VDD and VSS                 1.133%, 0.715%              0.465%, 0.480%
+Setup and hold slack, worst       +27.1 ps, +11.6 ps          +23.8 ps, +12.0 ps
+Power (TT, virus window)          81.2 mW                     80.1 mW
+Placed cells, utilization         51,726, 58.5%               51,628, 58.2%
+Mutants                           28 of 30, 15 of 20          28 of 30, 15 of 20
+Verdict                           FAIL (ir), open goals       OPEN (goals)
+================================= =========================== ===========================
+
+runs/signoff.csv now holds this run's slice figures. The picture
+runs/l2_slice_route.png is this layout.
+
 What stays open
 ---------------
 
-* The slice's drop: fixed in the flow by the denser channel straps (0.46% on a
-  rebuilt slice, ``--only power,ir``); its whole run on that layout follows.
+* The top's whole run above read the slice of the second layout; it must be rebuilt
+  on this slice and run again before ``levels`` reads the slice's OPEN.
 * The slice's streamed beats (999.5 per 1,000 cycles): design review finding 26.
 * The top must be rebuilt on the new slice, and run whole again, before ``levels``
   can pass; the top is then judged with the slice of that commit.

@@ -15,13 +15,13 @@ once and placed eight times.
 ## Status
 
 The design is not signed off. Both levels were rebuilt from synthesis and run whole a
-second time (runs/signoff_second.rst). The top ends `SIGNOFF OPEN`: 28 checks pass,
-DRC and LVS included, and `levels` is open because the slice's own run on the same GDS
-fails. That slice run passes 26 checks and fails only its static drop (VDD 1.133%
-against 1.0%, at one row end beside the state macro), with the streamed-beats goal
-open. The flow now puts the slice's channel straps twice as close (0.46% on a rebuilt
-slice); the slice's whole run on that layout, then a rebuilt top and its whole run,
-are the next steps. Flat timing across the slices meets at SS and FF in both modes.
+second time (runs/signoff_second.rst). The slice ends `SIGNOFF OPEN`: 27 checks pass
+and only its streamed-beats goal (999.5 against 1,000) is open. The top ends `SIGNOFF
+OPEN`: 28 checks pass, DRC and LVS included, and `levels` is open, because the top was
+run with the slice's previous layout, whose own run failed its drop (1.133%); the slice
+has since been given denser channel straps (0.465%) and run whole again, and the top
+must be rebuilt on it and run again. Flat timing across the slices meets at SS and FF
+in both modes.
 Figures below name their run; "second run" is runs/signoff_second.rst.
 
 **RTL freeze.** The RTL was frozen at commit 2e7702b. One change since: commit 9b9c1c0
@@ -34,9 +34,9 @@ the outline is part of the limits: slice 94.716 x 394.200 um (core 37,132 um2), 
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| Slice cells | about 26,000 planned (sign-off's cell figure 52,000) | 37,201 at synthesis, off the plan by 43% with `LINE_BUFFERS` at 2 (45,544 at 4); 51,726 placed, without fill | second run |
+| Slice cells | about 26,000 planned (sign-off's cell figure 52,000) | 37,201 at synthesis, off the plan by 43% with `LINE_BUFFERS` at 2 (45,544 at 4); 51,628 placed, without fill | second run, denser straps |
 | Top cells, own logic | about 16,000 planned (sign-off's cell figure 32,000) | 33,190 at synthesis, about twice the plan; 71,858 placed | second run |
-| Setup and hold, slice, sign-off | no negative slack, every mode and corner | setup +27.1 ps, hold +11.6 ps (36 of 36 items) | second run |
+| Setup and hold, slice, sign-off | no negative slack, every mode and corner | setup +23.8 ps, hold +12.0 ps (36 of 36 items) | second run, denser straps |
 | Setup and hold, top, sign-off | no negative slack | setup +8.6 ps, hold +7.3 ps (48 of 48 items, shift-mode removal included) | second run |
 | Flat timing across the slices | no negative slack | met in both modes at SS and FF: func SS setup +13.1 ps, func FF hold +1.3 ps (the top's own `mem_wb_data` outputs; +7.3 ps in the top's run); shift SS setup +55.3 ps, hold +18.8 ps | second run |
 | Hit latency at the slice ports | at most 8 cycles | 7, 8 during a March range | slice bench, all runs |
@@ -44,8 +44,8 @@ the outline is part of the limits: slice 94.716 x 394.200 um (core 37,132 um2), 
 | One range tested after its drain | at most 1,000 cycles | at most 685 (slice), 861 (top) | slice bench `march`; top bench `schedule` |
 | Posted writes | one request per cycle | 1,000 per 1,000 cycles for bursts to one line | slice bench `writes` |
 | SLVT share | at most 35% | slice 20.6%, top 14.6% (routed) | `make check-slvt` |
-| Utilization | slice about 53% | slice 58.5% (cells and macros over the core); top 67.1% with the slices | `make check-utilization` |
-| Static IR drop, power virus | 1.0% slice, 1.4% top | slice 1.133% at 81.2 mW: **missed** (0.46% with the denser straps, not yet run whole); top VDD 1.093%, VSS 1.120% at 656.2 mW, 0.66% to 1.12% at the slices' pins | second run; `make ir-by-instance` |
+| Utilization | slice about 53% | slice 58.2% (cells and macros over the core); top 67.1% with the slices | second run |
+| Static IR drop, power virus | 1.0% slice, 1.4% top | slice VDD 0.465%, VSS 0.480% at 80.1 mW (1.133% before the denser straps); top VDD 1.093%, VSS 1.120% at 656.2 mW, 0.66% to 1.12% at the slices' pins | second run; `make ir-by-instance` |
 | Scan | chains of at most 500, one domain each | slice 20 chains of 365 to 380; top 192 chains of 79 to 413; shift passes through all | `make check-chains`, `check-scan-shift` |
 | Four-state reset | no control output unknown | none at either level, RTL and netlist | `make check-reset` |
 | Clock trees (SS) | ports within 30 ps of the mean | slice registers 297 to 330 ps (spread 32.8 ps), port skew 17.5 ps; top registers 559 to 617 ps, slice clock pins 264 to 281 ps, port skew 26.9 ps | `make clock-tree`; second run |
