@@ -372,8 +372,11 @@ change and a new layout of both levels.
      - A stream of read hits that starts while a range is under test loses one cycle
        between its second and third read: 999.5 beats per 1,000 cycles against 1,000.
      - low
-     - Open, listed in signoff/pending since milestone 1; the cause and a patch are
-       being worked out on a copy of the RTL.
+     - Open, listed in signoff/pending since milestone 1. When MARCH starts during a
+       read stream, March takes its turns in the phase of the stream's own issue
+       slots, so one read waits a cycle. A candidate fix starts ``march_turn`` in the
+       other phase when MARCH starts while a read issues; it has not been run on
+       every bench yet, and it needs both levels rebuilt.
      - ``slice:march``, figure ``hit_beats_per_kcycle``
 
 Model runs
