@@ -175,11 +175,29 @@ Verdict                           FAIL (ir), open goals       OPEN (goals)
 runs/signoff.csv now holds this run's slice figures. The picture
 runs/l2_slice_route.png is this layout.
 
+The top rebuilt on this slice
+-----------------------------
+
+At the end of the session the top was rebuilt on this slice (router WNS +5.6 ps, hold
++10.0 ps, no router violation) and checked with ``--only slack,electrical``; it was
+not run whole::
+
+  PASS  electrical   13 of 13 items passed
+  FAIL  slack        47 of 48 items passed
+        fail setup/func/SS: -0.001269 ns (at least 0), cl_req_addr[8] to
+        u_req_spine.g_half[0].free_count[1]$_SDFF_PP1_/D; 1 of 31211 endpoints miss
+
+Flat timing on the router's netlists and parasitics gives the same picture: every
+path that crosses a slice edge meets (setup +56.1 ps at SS, hold +10.0 ps at FF),
+and the one miss is that input path of the top, by under 0.1 ps.
+
 What stays open
 ---------------
 
-* The top's whole run above read the slice of the second layout; it must be rebuilt
-  on this slice and run again before ``levels`` reads the slice's OPEN.
+* The top's whole run above read the slice of the second layout. The top rebuilt on
+  the final slice misses setup by 1.3 ps on one input-port path, to be mended by an
+  ECO or a little more margin on the request spine's counters, and must then be run
+  whole so that ``levels`` reads the slice's OPEN.
 * The slice's streamed beats (999.5 per 1,000 cycles): design review finding 26.
 * The top must be rebuilt on the new slice, and run whole again, before ``levels``
   can pass; the top is then judged with the slice of that commit.

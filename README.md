@@ -19,9 +19,10 @@ second time (runs/signoff_second.rst). The slice ends `SIGNOFF OPEN`: 27 checks 
 and only its streamed-beats goal (999.5 against 1,000) is open. The top ends `SIGNOFF
 OPEN`: 28 checks pass, DRC and LVS included, and `levels` is open, because the top was
 run with the slice's previous layout, whose own run failed its drop (1.133%); the slice
-has since been given denser channel straps (0.465%) and run whole again, and the top
-must be rebuilt on it and run again. Flat timing across the slices meets at SS and FF
-in both modes.
+has since been given denser channel straps (0.465%) and run whole again. A top rebuilt
+on that slice misses setup by 1.3 ps on one input-port path (sign-off `--only slack`)
+and has not been run whole. Flat timing across the slices meets at SS and FF in both
+modes.
 Figures below name their run; "second run" is runs/signoff_second.rst.
 
 **RTL freeze.** The RTL was frozen at commit 2e7702b. One change since: commit 9b9c1c0
