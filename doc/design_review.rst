@@ -369,14 +369,20 @@ change and a new layout of both levels.
        allocate (interfaces, *Replacement*, states the current behaviour).
      - a simulation of the slice alone outside the project's benches; no bench case
    * - 26
-     - A stream of read hits that starts while a range is under test loses one cycle
-       between its second and third read: 999.5 beats per 1,000 cycles against 1,000.
+     - A stream of read hits that meets the start of a MARCH command loses one cycle
+       (in ``slice:march``, between its third and fourth read): 999.5 beats per 1,000
+       cycles against 1,000.
      - low
-     - Open, listed in signoff/pending since milestone 1. When MARCH starts during a
-       read stream, March takes its turns in the phase of the stream's own issue
-       slots, so one read waits a cycle. A candidate fix starts ``march_turn`` in the
-       other phase when MARCH starts while a read issues; it has not been run on
-       every bench yet, and it needs both levels rebuilt.
+     - Open, listed in signoff/pending since milestone 1. ``march_turn`` always makes
+       the first busy cycle an open slot. When MARCH starts on the edge where a read
+       issues, that slot is lost to the response spacing (``last_response``), and the
+       next one, a March slot, holds the following read back a cycle. The fix starts
+       the alternation with a March slot when a read issues on the start edge
+       (``march_turn <= march_busy ? !march_turn : march_start && issue_kind ==
+       OP_READ``). On a scratch copy every slice and top bench run passed with it, the
+       march run read 1,000.0, and the top's ``schedule`` range fell from 861 to 842
+       cycles. It is not landed, since both levels must be rebuilt and run whole with
+       it, and the bench should then fail the march run when a stream loses a beat.
      - ``slice:march``, figure ``hit_beats_per_kcycle``
 
 Model runs
