@@ -37,3 +37,9 @@ max = 8
 [[goal]]
 figure = "bench_min_hit_beats_per_kcycle"
 min = 1000
+
+# outline at the planned 53% starting utilization: 20,420 um2 of cells and macros at the
+# frozen RTL's floorplan over 0.53 is 38,530 um2 of core, plus the 1.08 um edge strips
+[[goal]]
+figure = "die_area_um2"
+max = 38740

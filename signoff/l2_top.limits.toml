@@ -71,3 +71,8 @@ min = 1000
 [[goal]]
 figure = "bench_max_march_range_cycles"
 max = 1000
+
+# outline at the RTL freeze: eight slices, seven 10 um channels and two 80 um spine bands
+[[goal]]
+figure = "die_area_um2"
+max = 465000
