@@ -19,14 +19,8 @@ sdc = ["constraints/l2_slice.shift.sdc"]
 
 # Port budgets derived from the top's floorplan in *Monchiquite-L2 timing budgets*. Every functional port is
 # registered on both sides, so each budget is the spine register's share of the cycle. Scan data pass the top
-# without a register and get 600 ps in functional mode. Shift keeps the functional budgets for functional ports.
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.22]
-output_ns = [0.0, 0.14]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
+# without a register and get 600 ps in functional mode. The first entry that matches a port binds it, so the scan
+# entries for shift come ahead of the general one, and shift keeps the functional budgets for functional ports.
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
@@ -37,6 +31,14 @@ driver = "BUFx4_ASAP7_75t_R"
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 5.0]
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.22]
+output_ns = [0.0, 0.14]
+driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 # kit macros, simulated by the project's models

@@ -18,14 +18,8 @@ name = "shift"
 sdc = ["constraints/l2_top.shift.sdc"]
 
 # Ports that the specification's budgets leave open: scan data, resets and clocks, and every port in shift. Scan
-# data pass to the slices without a register and get 300 ps in functional mode, which is the floor here.
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.3]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
+# data pass to the slices without a register and get 300 ps in functional mode, which is the floor here. The first
+# entry that matches a port binds it, so the scan entries for shift come ahead of the general one.
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
@@ -36,6 +30,14 @@ driver = "BUFx4_ASAP7_75t_R"
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 # the hardened slice, placed eight times
