@@ -9,20 +9,32 @@ CFLAGS := -std=c11 -O2 -mcx16
 THREADS := 4
 LIMIT_S := 300
 
-MODELS := line_protocol slice_pipeline slice_pipeline_three
+MODELS := line_protocol slice_pipeline slice_pipeline_requests slice_pipeline_range slice_pipeline_three
+
+# The pipeline model itself runs the test range and the snoop with two cluster
+# requests. With a third request as well it took five minutes, mostly in the
+# liveness proof, so the third request is checked in configurations of its own,
+# once with the snoop and once with the test range.
+slice_pipeline_requests_EDITS := s/^  CLUSTER_OPS : 2;/  CLUSTER_OPS : 3;/; s/^  TEST_SET_ONE : true;/  TEST_SET_ONE : false;/
+slice_pipeline_range_EDITS := s/^  CLUSTER_OPS : 2;/  CLUSTER_OPS : 3;/; s/^  SNOOP_OPS : 1;/  SNOOP_OPS : 0;/
 
 # The pipeline once more with two buffers that take fills, so that an install
 # can run while another buffer holds a pinned way. No snoop and no test range
 # keep it small. All three cluster requests stay, because with two the buffer
 # that holds the pin always installs first and the pin is never put to the test.
-THREE_BUFFERS := s/^  BUFFERS : 2;/  BUFFERS : 3;/; s/^  RESERVED_BUFFER : 1;/  RESERVED_BUFFER : 2;/; \
-  s/^  SNOOP_OPS : 1;/  SNOOP_OPS : 0;/; s/^  TEST_SET_ONE : true;/  TEST_SET_ONE : false;/
+slice_pipeline_three_EDITS := s/^  BUFFERS : 2;/  BUFFERS : 3;/; s/^  RESERVED_BUFFER : 1;/  RESERVED_BUFFER : 2;/; \
+  s/^  CLUSTER_OPS : 2;/  CLUSTER_OPS : 3;/; s/^  SNOOP_OPS : 1;/  SNOOP_OPS : 0;/; \
+  s/^  TEST_SET_ONE : true;/  TEST_SET_ONE : false;/
+
+CONFIGURATIONS := slice_pipeline_requests slice_pipeline_range slice_pipeline_three
 
 # Fault switches of each model. Setting one false brings back a fault that the
 # model must report.
 line_protocol_FAULTS := MATCH_AT_COMPARE RESERVE_WB_BUFFER HOLD_UNTIL_ACK RESPONSE_IDS FOLLOW_IN_PIPELINE
-slice_pipeline_FAULTS := STATE_BYPASS TAG_BYPASS BUFFER_BYPASS MATCH_AT_COMPARE SKIP_TEST_SETS WRITE_WAITS \
-  WRITE_LANDS
+slice_pipeline_FAULTS := STATE_BYPASS TAG_BYPASS BUFFER_BYPASS MATCH_AT_COMPARE SKIP_TEST_SETS WRITE_WAITS
+# WRITE_LANDS shows only with three requests and the snoop.
+slice_pipeline_requests_FAULTS := WRITE_LANDS
+slice_pipeline_range_FAULTS := SKIP_TEST_SETS
 slice_pipeline_three_FAULTS := PIN_COMMIT_WAY
 
 .PHONY: all faults clean run-faults $(MODELS) $(foreach m,$(MODELS),$(m)-faults)
@@ -31,11 +43,14 @@ all: $(MODELS)
 
 faults: $(foreach m,$(MODELS),$(m)-faults)
 
-$(OUT)/slice_pipeline_three.m: $(MODEL_DIR)/slice_pipeline.m
+# A substitution that matches no line would leave a configuration unchanged.
+$(CONFIGURATIONS:%=$(OUT)/%.m): $(OUT)/%.m: $(MODEL_DIR)/slice_pipeline.m
 	@mkdir -p $(OUT)
-	sed '$(THREE_BUFFERS)' $< > $@
+	sed '$($*_EDITS)' $< > $@
+	@test $$(diff $< $@ | grep -c '^>') -eq $$(echo '$($*_EDITS)' | grep -o 's/^' | wc -l) \
+	  || { echo "model $*: a substitution matched no line"; rm -f $@; exit 1; }
 
-$(OUT)/slice_pipeline_three: $(OUT)/slice_pipeline_three.m
+$(CONFIGURATIONS:%=$(OUT)/%): %: %.m
 	$(RUMUR) --threads $(THREADS) --deadlock-detection stuck --pack-state off --output $@.c $<
 	$(CC) $(CFLAGS) -o $@ $@.c -lpthread
 
@@ -63,8 +78,8 @@ $(MODELS): %: $(OUT)/%
 line_protocol-faults slice_pipeline-faults: %-faults: $(MODEL_DIR)/%.m
 	@$(MAKE) --no-print-directory SOURCE=$< NAME=$* run-faults
 
-slice_pipeline_three-faults: $(OUT)/slice_pipeline_three.m
-	@$(MAKE) --no-print-directory SOURCE=$< NAME=slice_pipeline_three run-faults
+$(CONFIGURATIONS:%=%-faults): %-faults: $(OUT)/%.m
+	@$(MAKE) --no-print-directory SOURCE=$< NAME=$* run-faults
 
 run-faults:
 	@mkdir -p $(OUT)/faults

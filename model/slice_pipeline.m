@@ -19,7 +19,7 @@ const
   WAIT_READS : 2;
   LINES : 4;
   MAX_VERSION : 3;
-  CLUSTER_OPS : 3;
+  CLUSTER_OPS : 2;
   SNOOP_OPS : 1;
   MARCH_STEPS : 2;
   TEST_SET_ONE : true;
