@@ -13,15 +13,16 @@ MACRO_NAMES := fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_64x64
 MACRO_LIBS := $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 
 COMMON_RTL := rtl/common/l2_pkg.sv $(filter-out rtl/common/l2_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
-SLICE_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
-TOP_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+UNIT_RTL := rtl/slice/l2_slice_pkg.sv $(filter-out rtl/slice/l2_slice_pkg.sv,$(sort $(wildcard rtl/slice/*.sv)))
+SLICE_RTL ?= $(COMMON_RTL) $(UNIT_RTL)
+TOP_RTL ?= $(COMMON_RTL) $(UNIT_RTL) $(sort $(wildcard rtl/top/*.sv))
 SLICE_SDC ?= constraints/l2_slice.func.sdc
 TOP_SDC ?= constraints/l2_top.func.sdc
 
 SLICE := $(BUILD)/l2_slice
 TOP := $(BUILD)/l2_top
 
-.PHONY: all slice slice-views views handoff signoff signoff-slice signoff-top project-checks ir-by-instance check-ir-script top pictures ci ci-signoff ci-flow early check-floorplan check-bumps update-bumps clean-layout model FORCE
+.PHONY: split-equivalence all slice slice-views views handoff signoff signoff-slice signoff-top project-checks ir-by-instance check-ir-script top pictures ci ci-signoff ci-flow early check-floorplan check-bumps update-bumps clean-layout model FORCE
 
 all: slice slice-views top
 
@@ -147,6 +148,27 @@ $(SLICE)/early.ok: $(SLICE)/place.odb
 	touch $@
 
 ci-flow: $(SLICE)/place.odb $(SLICE)/equivalence.ok $(SLICE)/check_floorplan.ok
+
+# The slice's split into units, proved equal to the single module it came from.
+# Both sides come from git. The split's netlist gets the single module's register
+# names back, and the single module's synthesis gives the hints.
+SPLIT_BEFORE ?= 9db7179
+SPLIT_AFTER ?= HEAD
+SPLIT_PROOF := $(BUILD)/split_proof
+
+split-equivalence:
+	rm -rf $(SPLIT_PROOF) && mkdir -p $(SPLIT_PROOF)/before $(SPLIT_PROOF)/after
+	git archive $(SPLIT_BEFORE) rtl/common rtl/slice | tar -x -C $(SPLIT_PROOF)/before
+	git archive $(SPLIT_AFTER) rtl/common rtl/slice | tar -x -C $(SPLIT_PROOF)/after
+	for side in before after; do dir=$(abspath $(SPLIT_PROOF))/$$side/rtl; \
+	  { echo $$dir/common/l2_pkg.sv; ls $$dir/common/*.sv | grep -v /l2_pkg.sv; \
+	    ls $$dir/slice/l2_slice_pkg.sv 2>/dev/null; ls $$dir/slice/*.sv | grep -v /l2_slice_pkg.sv; \
+	  } > $(SPLIT_PROOF)/$$side.f; done
+	$(call synthesize,l2_slice,$(SPLIT_PROOF)/before.f,$(SLICE_SDC),$(SPLIT_PROOF)/before_synth,,rst_n)
+	$(call synthesize,l2_slice,$(SPLIT_PROOF)/after.f,$(SLICE_SDC),$(SPLIT_PROOF)/after_synth,,rst_n)
+	python3 scripts/split_names.py $(SPLIT_PROOF)/after_synth/synth.v $(SPLIT_PROOF)/after_named.v
+	$(call equivalence,l2_slice,$(SPLIT_PROOF)/before.f,$(SPLIT_PROOF)/after_named.v,\
+	  $(SPLIT_PROOF)/before_synth/hints,$(SPLIT_PROOF)/equivalence)
 
 # Continuous integration: sign-off's RTL checks of both levels with coverage, the
 # slice's flow through placement with its checks, sign-off's early checks of both

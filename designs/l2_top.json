@@ -18,13 +18,19 @@
     "rtl/common/l2_tag_ecc_dec.sv",
     "rtl/common/l2_tag_ecc_enc.sv",
     "rtl/common/l2_tag_match.sv",
+    "rtl/slice/l2_slice_pkg.sv",
     "rtl/slice/l2_slice.sv",
     "rtl/slice/l2_slice_beat_decode.sv",
     "rtl/slice/l2_slice_beat_syndrome.sv",
     "rtl/slice/l2_slice_compare.sv",
+    "rtl/slice/l2_slice_datapath.sv",
     "rtl/slice/l2_slice_event_queue.sv",
+    "rtl/slice/l2_slice_line_buffers.sv",
     "rtl/slice/l2_slice_line_encode.sv",
+    "rtl/slice/l2_slice_memory_interface.sv",
+    "rtl/slice/l2_slice_pipeline.sv",
     "rtl/slice/l2_slice_response_queue.sv",
+    "rtl/slice/l2_slice_set_control.sv",
     "rtl/slice/l2_slice_snoop_queue.sv",
     "rtl/slice/l2_slice_wait_queue.sv",
     "rtl/top/l2_ahb_slave.sv",
