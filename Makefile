@@ -151,7 +151,8 @@ ci-flow: $(SLICE)/place.odb $(SLICE)/equivalence.ok $(SLICE)/check_floorplan.ok
 
 # The slice's split into units, proved equal to the single module it came from.
 # Both sides come from git. The split's netlist gets the single module's register
-# names back, and the single module's synthesis gives the hints.
+# names back, and the single module's synthesis gives the hints. Synthesis ends
+# the port list on scan_out, which the job's netlist filter does not take out.
 SPLIT_BEFORE ?= 9db7179
 SPLIT_AFTER ?= HEAD
 SPLIT_PROOF := $(BUILD)/split_proof
@@ -167,6 +168,7 @@ split-equivalence:
 	$(call synthesize,l2_slice,$(SPLIT_PROOF)/before.f,$(SLICE_SDC),$(SPLIT_PROOF)/before_synth,,rst_n)
 	$(call synthesize,l2_slice,$(SPLIT_PROOF)/after.f,$(SLICE_SDC),$(SPLIT_PROOF)/after_synth,,rst_n)
 	python3 scripts/split_names.py $(SPLIT_PROOF)/after_synth/synth.v $(SPLIT_PROOF)/after_named.v
+	sed -i 's/, scan_out);/);/' $(SPLIT_PROOF)/after_named.v
 	$(call equivalence,l2_slice,$(SPLIT_PROOF)/before.f,$(SPLIT_PROOF)/after_named.v,\
 	  $(SPLIT_PROOF)/before_synth/hints,$(SPLIT_PROOF)/equivalence)
 
