@@ -711,7 +711,8 @@ module l2_top (
   // and a request goes first when both are accepted on the same edge.
   l2_req_spine #(
     .WIDTH           (REQ_W),
-    .AFTER_SAME_EDGE (1'b0)
+    .AFTER_SAME_EDGE (1'b0),
+    .ENTRIES         (4)
   ) u_req_spine (
     .clk              (clk),
     .rst_n            (core_rst_n),
@@ -738,7 +739,8 @@ module l2_top (
   // The snoop address is the line address [39:6], so the slice bits are its lowest three.
   l2_req_spine #(
     .WIDTH           (SNP_W),
-    .AFTER_SAME_EDGE (1'b1)
+    .AFTER_SAME_EDGE (1'b1),
+    .ENTRIES         (4)
   ) u_snp_spine (
     .clk              (clk),
     .rst_n            (core_rst_n),
