@@ -29,6 +29,11 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
     lappend parameters -parameter $parameter
   }
 }
+# For the table of cells by unit, the logic is optimised as one but its cells
+# are grouped into the modules that they come from.
+if {[info exists ::env(SYNTH_GROUP_BY_MODULE)] && $::env(SYNTH_GROUP_BY_MODULE)} {
+  set_keep_hierarchy -all -across
+}
 read_rtl -top $top {*}$parameters {*}[split [string trim [read [open $::env(SYNTH_FILE_LIST)]]] "\n"]
 foreach box $::env(SYNTH_BLACKBOXES) {
   read_rtl -blackbox $box
