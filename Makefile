@@ -80,7 +80,7 @@ $(SLICE)/place.odb: $(SLICE)/place.key
 	$(call layout,$(SLICE),flow/l2_slice/place.tcl,$(SLICE_SDC),place)
 
 $(SLICE)/cts.key: $(SLICE)/place.odb $(SLICE_SDC) flow/common.tcl flow/l2_slice/setup.tcl flow/cts.tcl \
-		$(wildcard tools/hooks/cts_*.tcl) FORCE
+		flow/l2_slice/clock.tcl $(wildcard tools/hooks/cts_*.tcl) FORCE
 	$(call key)
 
 $(SLICE)/cts.odb: $(SLICE)/cts.key
@@ -237,7 +237,7 @@ $(TOP)/place.odb: $(TOP)/place.key
 	$(call layout,$(TOP),flow/l2_top/place.tcl,$(TOP_SDC),place)
 
 $(TOP)/cts.key: $(TOP)/place.odb $(TOP_SDC) flow/common.tcl flow/l2_top/setup.tcl flow/cts.tcl \
-		$(wildcard tools/hooks/cts_*.tcl) FORCE
+		flow/l2_top/clock.tcl $(wildcard tools/hooks/cts_*.tcl) FORCE
 	$(call key)
 
 $(TOP)/cts.odb: $(TOP)/cts.key

@@ -67,6 +67,18 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_max_skew 25
 set clock_max_sink_slew 50
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+set clock_gate_reach 10.0
+# halo and hold strip (5.4 um) and four rows more
+set clock_macro_keepout 6.48
+set sram_trunk_buffer BUFx12_ASAP7_75t_SL
+set sram_row_buffer BUFx8_ASAP7_75t_SL
+set sram_row_span 20
+set sram_trunk_span 150
+set sram_branch_delay 100
+set sram_tap_tries 9
+set sram_clock_lead 45
 
 # repair margins, in ps
 set setup_margin 5

@@ -1,0 +1,159 @@
+Clock trees of the slice and the top
+====================================
+
+Until now both levels built their tree with the builder's own settings, from
+the shared tree stage. The tree stage now reads a clock script of each level
+(``flow/l2_slice/clock.tcl``, ``flow/l2_top/clock.tcl``) and keeps only the
+repair part for itself. Figures below are from the tree stage's database,
+timed one corner a session with placement estimates and the functional
+constraints. "Before" is the current build (``build/l2_slice``,
+``build/l2_top``). "After" is, for the slice, the tree stage and global
+route run with the final script on a copy of the slice placed from synthesis,
+and, for the top, the tree stage run again on the current top's placement.
+
+The slice
+---------
+
+The root enters at the ``clk`` pin over the north end of the channel, and the
+builder carries it down the channel to the south band. Leaves take up to 24
+registers within 20 um, which gave 20 ps less insertion than the builder's own
+clusters. A fixed repeater pitch of 60 um added 70 ps and was dropped. Clock
+gates whose registers lie more than 10 um away (61 of 755) are moved to their
+registers before the tree.
+
+Every macro gets a hard keep-out of 6.48 um (its halo, its hold strip and four
+rows) for the length of the tree step. Leaf buffers at the ends of rows that
+start at a macro edge caused the drop at ``clkbuf_leaf_200_clk`` beside the
+state macro in the second sign-off run. The keep-outs are removed before the
+final legalization, so that hold buffers can still use the strips.
+
+The SRAM clock pins are taken off the net before the tree is built, so that
+the tree is balanced over the registers alone, and then get a branch of their
+own. Pins within 20 um of each other share one BUFx8 beside them (the tag and
+the west check macro, the two state clocks), so there are 11 such buffers.
+Those of the north three macro rows hang on one BUFx12 trunk, and those of
+the south two rows on a second. Each trunk taps a net of the tree that feeds
+only buffers, so no leaf net carries an SRAM. The tap is chosen by arrival:
+nine candidate nets are tried with the trunk connected, and the one that
+brings the trunk's pins nearest to 45 ps ahead of the registers is kept. Both
+trunks ended on ``clknet_2_0__f_clk``, at 128 ps, with a branch delay of 117
+to 125 ps.
+
+Clocking the SRAMs ahead saves hold buffers, because their inputs need 50 ps
+of hold. The read data leaves 218 ps after the SRAM clock and crosses the
+slice, so it gains the same time. The critical path at global route in the
+stock tree runs from the tag macro to the tag compare registers (``s2``).
+
+"Before" is the stock tree of the current build (``build/l2_slice``). Figures are from the tree stage's database,
+timed one corner a session with placement estimates and the functional
+constraints, except the last two rows, which come from the flow's own
+figures.
+
+=================================== ============= =============
+Slice                               Before        After
+=================================== ============= =============
+Register insertion, SS (min/max)    279 / 355 ps  285 / 369 ps
+Register insertion, FF (min/max)    185 / 232 ps  185 / 239 ps
+Register spread, SS / FF            29.6 / 19.4   37.0 / 24.4
+Port registers spread, SS / FF      29.6 / 19.3   37.0 / 23.4
+Registers, mean arrival SS          317           322
+SRAM clock pins, SS (mean arrival)  304 to 321    229 to 276
+Clock cells, channel                920           1,092
+Clock cells in macro-edge strips    91            1
+Clock cells in the south band       3             4
+Hold buffers after the tree         1,309         1,063
+of them into SRAM pins directly     149           1
+Setup / hold WNS after the tree     +31.8 / +10.0 +27.8 / +10.0
+Setup / hold WNS at global route    +2.4 / +10.2  +19.6 / +10.3
+=================================== ============= =============
+
+Spread is of the mean arrival at each pin, midway between early and late.
+"Macro-edge strips" are the 6 um beside each macro edge (4 cells beside the
+state macro, 79 beside the SRAM columns and 8 beside the tag macro before).
+The worst path at global route is now again tag macro to ``s2[0]``, with 19.6
+ps to spare::
+
+    Startpoint: u_tag.u_macro (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: s2[0]$_SDFF_PP0_ (rising edge-triggered flip-flop clocked by clk)
+                                     19.58   slack (MET)
+
+How we got there
+~~~~~~~~~~~~~~~~
+
+The first version of the script hung each SRAM clock pin on its own BUFx8,
+whose input joined whichever tree net, leaves included, came nearest by
+arrival. Seven of the thirteen landed on ``clknet_5_0_0_clk``, a net that also
+clocks registers. Its edge slowed to 89 ps and its registers were clocked
+about 20 ps late::
+
+     9   55.46   88.61   66.18  305.81 ^ clkbuf_5_0_0_clk/Y (BUFx8_ASAP7_75t_SL)
+
+Global route then missed setup by 14.8 ps (TNS -140.8 ps). A limit of two
+SRAM buffers a net moved some macros onto leaf nets 20 to 40 ps behind the
+registers and took 1,550 hold buffers. Leaving the SRAM pins to the builder,
+with the keep-outs, was no better: the SRAM pins came 7 ps behind the
+registers and global route missed by 16.4 ps on a register path.
+
+Each run below went through global route. All but the stock tree started from one placement.
+
+================================================== ============== ============
+Slice tree stage, SRAM clocking                    Setup WNS at   Hold buffers
+                                                   global route   after tree
+================================================== ============== ============
+Stock tree, no keep-outs                           +2.4           1,309
+Keep-outs, SRAM pins on the builder's tree         -16.4          1,685
+One buffer a pin on the nearest tree net, lead 30  -14.8          1,259
+One trunk, one buffer a macro row, lead 30         +5.2           1,377
+Two trunks, one buffer a macro row, lead 30        +1.4           1,311
+Two trunks, one buffer a pin or pair, lead 30      -4.7           1,224
+Two trunks, one buffer a pin or pair, lead 45      +19.6          1,063
+================================================== ============== ============
+
+A row buffer that drove both check macros and the tag macro across the
+channel carried 87 fF at global route, and its slew of 133 ps made the tag
+macro 28 ps later than placement had estimated, which cost the tag path. One
+buffer beside each pin (or pair of pins) fixed that. At a lead of 30 ps the
+taps landed one tree level too late (SRAMs 10 to 30 ps ahead), and 45 ps put
+them one level earlier. Tightening ``-max_skew`` to 15 ps raised the
+insertion by 45 ps and was dropped.
+
+The registers' spread grew from 29.6 to 37.0 ps at SS, partly because the
+two trunks load ``clknet_2_0__f_clk`` with their wire. The port registers lie
+between 12 ps before and 25 ps after their mean, inside the 30 ps that the
+ports allow, but the port skew at sign-off has not been measured on the new
+tree.
+
+The top
+-------
+
+The slices' timing views carry the clock pin's insertion as clock-tree path
+arcs, and the builder already clocks each slice pin that much ahead of the
+top's registers. Leaves of 24 registers within 20 um, as in the slice, were
+tried on the current top's placement and dropped.
+
+=================================== ============= ============= =============
+Top (clk)                           Before        Clusters 24,  After
+                                                  20 um
+=================================== ============= ============= =============
+Register insertion, SS (min/max)    611 / 743 ps  618 / 746 ps  611 / 743 ps
+Register insertion, FF (min/max)    388 / 479 ps                388 / 479 ps
+Port registers spread, SS / FF      23.1 / 28.9   12.3          23.2 / 29.2
+Slice clock pins, SS                308 to 334    322 to 358    308 to 334
+Clock cells, north / south band     473 / 416     543 / 597     473 / 416
+Clock cells between slices          12            14            12
+Hold buffers after the tree         3,001         4,215         3,209
+Setup / hold WNS after the tree     +4.4 / +10.0  +6.4 / +9.9   +4.0 / +10.0
+=================================== ============= ============= =============
+
+The top's tree is still the builder's own, with no setting of the top's. A
+slice pin at 322 ps on average plus the slice's own insertion (337 to 368 ps
+late at SS, by its view) meets the top's registers at 678 ps within about
+20 ps.
+
+Not done
+--------
+
+Neither level was routed or signed off with the new scripts, and the slice's
+drop was not analysed again. The top was not rebuilt on a slice with the new
+tree. Its tree is still the builder's own, and has no designed trunk along
+the north band.
