@@ -209,6 +209,10 @@ module l2_top_tb;
   int unsigned stream_beats = 0;
   int unsigned stream_first = 0;
   int unsigned stream_last = 0;
+  bit          write_stream_on = 1'b0;
+  int unsigned write_stream_count = 0;
+  int unsigned write_stream_first = 0;
+  int unsigned write_stream_last = 0;
   bit          prodtest_window = 1'b0;
   int unsigned last_request_accept = 0;
 
@@ -246,6 +250,13 @@ module l2_top_tb;
     line = request.addr[39:6];
     last_request_accept = cycle;
     if (request.write) begin
+      if (write_stream_on) begin
+        if (write_stream_count == 0) begin
+          write_stream_first = cycle;
+        end
+        write_stream_count++;
+        write_stream_last = cycle;
+      end
       model.request_write(line, request.addr[5], request.wdata, request.wstrb);
       return;
     end
@@ -969,11 +980,13 @@ module l2_top_tb;
              all_errors(), errors, model.errors());
     if (all_errors() == 0 && cases_failed == 0) begin
       $display("BENCH PASS");
+      $finish;
     end
     else begin
+      // $fatal, so that the run's exit status reports the failure too
       $display("BENCH FAIL");
+      $fatal(1, "l2_top_tb: %0d cases failed, %0d errors", cases_failed, all_errors());
     end
-    $finish;
   endfunction
 
   // watchdog
@@ -1169,7 +1182,7 @@ module l2_top_tb;
     end
   endtask
 
-  // streaming read hits
+  // streaming read hits and posted writes
 
   task automatic stream_reads(ref line_t lines[$], input int count, output int unsigned misses);
     int unsigned reads_before;
@@ -1184,11 +1197,40 @@ module l2_top_tb;
     misses = mem_reads - reads_before;
   endtask
 
+  // beats per 1,000 cycles, counting the cycles of the first and the last beat
+  function automatic int unsigned stream_rate();
+    return stream_beats == 0 ? 0 : (stream_beats * 1000) / (stream_last - stream_first + 1);
+  endfunction
+
+  // Bursts of posted writes to the given lines in turn, beats alternating. Bit 31 of
+  // every strobe is clear, so that no line fills up and is committed inside a burst.
+  task automatic stream_writes(ref line_t lines[$], input int count, input int burst, output int unsigned rate);
+    logic [31:0] strobes;
+    write_stream_count = 0;
+    write_stream_on = 1'b1;
+    for (int index = 0; index < count; index++) begin
+      strobes = (random32() | 32'h0000_0001) & 32'h7FFF_FFFF;
+      write_request(lines[(index / burst) % lines.size()], index[0], random256(), strobes);
+    end
+    while (write_stream_count < count) begin
+      @(posedge clk);
+    end
+    write_stream_on = 1'b0;
+    wait_quiet();
+    rate = (write_stream_count * 1000) / (write_stream_last - write_stream_first + 1);
+    $display("%0d posted writes to %0d lines accepted from cycle %0d to %0d", write_stream_count, lines.size(),
+             write_stream_first, write_stream_last);
+  endtask
+
   task automatic run_stream();
     line_t       one[$];
     line_t       two[$];
+    line_t       tested[$];
+    line_t       written[$];
     int unsigned misses;
     int unsigned rate;
+    int unsigned worst_rate;
+    int unsigned write_rate;
 
     case_begin("1,000 back-to-back read hits to one slice");
     for (int set = 0; set < 32; set++) begin
@@ -1200,10 +1242,10 @@ module l2_top_tb;
     wait_quiet();
     worst_hit_edges = 0;
     stream_reads(one, 1000, misses);
-    rate = stream_last > stream_first ? (stream_beats * 1000) / (stream_last - stream_first) : 0;
+    rate = stream_rate();
+    worst_rate = rate;
     $display("%0d beats from cycle %0d to %0d, worst read at the top ports %0d cycles", stream_beats, stream_first,
              stream_last, worst_hit_edges);
-    $display("FIGURE hit_beats_per_kcycle %0d", rate);
     if (stream_beats != 2000) begin
       fail($sformatf("%0d beats counted for 1,000 reads", stream_beats));
     end
@@ -1227,11 +1269,110 @@ module l2_top_tb;
       two.insert(2 * set, one[set]);
     end
     stream_reads(two, 1000, misses);
-    rate = stream_last > stream_first ? (stream_beats * 1000) / (stream_last - stream_first) : 0;
+    rate = stream_rate();
     $display("two slices: %0d beats per 1,000 cycles at the port", rate);
     if (misses != 0) begin
       fail($sformatf("%0d of the streamed reads went to memory", misses));
     end
+    if (rate < 1000) begin
+      fail($sformatf("two slices streamed %0d beats per 1,000 cycles, below one a cycle", rate));
+    end
+    expect_empty_log();
+    case_end();
+
+    check_stream_across_ranges(worst_rate);
+    $display("FIGURE hit_beats_per_kcycle %0d", worst_rate);
+
+    // posted writes
+    case_begin("1,000 posted writes streamed to one slice");
+    written.push_back(line_of(6, 9, 25'h0E00));
+    read_request(written[0]);
+    wait_quiet();
+    stream_writes(written, 1000, 1000, write_rate);
+    $display("FIGURE posted_writes_per_kcycle %0d", write_rate);
+    if (write_rate < 1000) begin
+      fail($sformatf("one slice accepted %0d posted writes per 1,000 cycles, below one a cycle", write_rate));
+    end
+    read_request(written[0]);
+    wait_quiet();
+    case_end();
+
+    // bursts of 8 to each slice in turn, so that the spine changes slice every 8 cycles
+    case_begin("1,000 posted writes streamed to the four slices of one half");
+    written.delete();
+    for (int slice = 4; slice < 8; slice++) begin
+      written.push_back(line_of(slice, 12, 25'h0E10 + slice));
+      read_request(written[written.size() - 1]);
+    end
+    wait_quiet();
+    stream_writes(written, 1000, 8, write_rate);
+    $display("FIGURE half_writes_per_kcycle %0d", write_rate);
+    if (write_rate < 1000) begin
+      fail($sformatf("the four slices of one half accepted %0d posted writes per 1,000 cycles, below one a cycle",
+                     write_rate));
+    end
+    foreach (written[index]) begin
+      read_request(written[index]);
+    end
+    wait_quiet();
+    expect_empty_log();
+    case_end();
+  endtask
+
+  // Short streams of read hits to slice 0, each started a cycle later after the
+  // scheduler is enabled for one range, so that they meet the start of its MARCH command
+  // at different reads. The drain of a clean range takes about 135 cycles and the command
+  // starts about 160 cycles after the register write begins. A stream that runs through
+  // the drain always meets the start in the same phase, because the drain steps take the
+  // cycles between reads. The stream reads range 7, and the scheduler tests ranges 0 to 6.
+  task automatic check_stream_across_ranges(inout int unsigned worst_rate);
+    line_t       lines[$];
+    int unsigned misses;
+    int unsigned rate;
+
+    case_begin("read hits to one slice across the start of a range under test");
+    for (int set = 56; set < 64; set++) begin
+      lines.push_back(line_of(0, set, 25'h0A40 + set));
+      lines.push_back(line_of(0, set, 25'h0A80 + set));
+    end
+    foreach (lines[index]) begin
+      read_request(lines[index]);
+    end
+    wait_quiet();
+    sched_gap = 0;
+    ahb_write(REG_SCHED_GAP, 32'd0);
+    for (int shift = 0; shift < 7; shift++) begin
+      fork
+        begin
+          ahb_write(REG_CTRL, 32'h1);
+          ahb_write(REG_CTRL, 32'h0);
+        end
+        begin
+          wait_cycles(140 + shift);
+          stream_reads(lines, 40, misses);
+        end
+      join
+      wait_scheduler_idle(4000);
+      rate = stream_rate();
+      $display("stream %0d: %0d beats from cycle %0d to %0d, %0d beats per 1,000 cycles", shift,
+               stream_beats, stream_first, stream_last, rate);
+      if (rate < worst_rate) begin
+        worst_rate = rate;
+      end
+      if (stream_beats != 80) begin
+        fail($sformatf("%0d beats counted for 40 reads", stream_beats));
+      end
+      if (misses != 0) begin
+        fail($sformatf("%0d of the streamed reads went to memory", misses));
+      end
+      if (rate < 1000) begin
+        fail($sformatf("a stream across the start of a range under test carried %0d beats per 1,000 cycles", rate));
+      end
+    end
+    expect_register(REG_FAIL_LO, '0);
+    expect_register(REG_FAIL_HI, '0);
+    expect_register(REG_QUAR_LO, '0);
+    expect_register(REG_QUAR_HI, '0);
     expect_empty_log();
     case_end();
   endtask
@@ -1508,7 +1649,8 @@ module l2_top_tb;
   // placement model of the reference names the line that each miss evicts, and a Dirty
   // victim must be the one line of that set written back in the step.
   task automatic placement_steps(ref l2_ref_pkg::l2_ref_set placement[8], input bit [7:0] allowed[8],
-                                 input int set, input int steps, ref int unsigned next_tag[8]);
+                                 input int set, input int steps, ref int unsigned next_tag[8],
+                                 input bit tree_lost = 1'b0);
     line_t        line;
     line_t        expected_back[$];
     line_t        seen_back[$];
@@ -1534,7 +1676,7 @@ module l2_top_tb;
           end
         end
         // fill the allowed ways first, then mix hits, rewrites and new lines
-        choice = resident.size() < $countones(allowed[slice]) ? 99 : random_range(0, 99);
+        choice = resident.size() < $countones(allowed[slice]) || tree_lost ? 99 : random_range(0, 99);
         if (choice < 50) begin
           line = resident[random_range(0, resident.size() - 1)];
           write = choice >= 35;
@@ -1544,7 +1686,7 @@ module l2_top_tb;
           next_tag[slice]++;
           write = choice >= 65;
         end
-        way = placement[slice].access(line, write, allowed[slice], 1'b0, write_back, victim);
+        way = placement[slice].access(line, write, allowed[slice], tree_lost, write_back, victim);
         if (way < 0 || !allowed[slice][way]) begin
           fail($sformatf("placement model put line %09h in way %0d outside the allowed ways %02h", line, way,
                          allowed[slice]));
@@ -1609,6 +1751,8 @@ module l2_top_tb;
     line_t        expected_back[$];
     int unsigned  reads_before;
     int unsigned  start;
+    bit           write_back;
+    line_t        victim;
 
     case_begin("pseudo-LRU placement in one set of every slice");
     ahb_read(REG_QUAR_LO, low);
@@ -1620,6 +1764,30 @@ module l2_top_tb;
       next_tag[slice] = 25'h0D00;
     end
     placement_steps(placement, allowed, PLACEMENT_SET, 24, next_tag);
+    case_end();
+
+    // A flipped tree bit fails the parity of set 27 in every slice. The next miss then
+    // takes its victim from a tree of zeros, and its install builds the new tree from
+    // zeros. Every line that the model keeps must still hit afterwards.
+    case_begin("pseudo-LRU placement after the tree of one set fails parity");
+    for (int slice = 0; slice < 8; slice++) begin
+      l2_fault_pkg::flip($sformatf("u_slice%0d.u_state.u_macro", slice), PLACEMENT_SET, 24 + slice % 7);
+    end
+    placement_steps(placement, allowed, PLACEMENT_SET, 1, next_tag, 1'b1);
+    placement_steps(placement, allowed, PLACEMENT_SET, 8, next_tag);
+    reads_before = mem_reads;
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int index = 0; index < 8; index++) begin
+        if (placement[slice].valid[index]) begin
+          void'(placement[slice].access(placement[slice].line[index], 1'b0, allowed[slice], 1'b0, write_back, victim));
+          read_request(placement[slice].line[index]);
+        end
+      end
+    end
+    wait_quiet();
+    if (mem_reads != reads_before) begin
+      fail($sformatf("%0d reads of lines that the placement model keeps went to memory", mem_reads - reads_before));
+    end
     case_end();
 
     case_begin("evacuation and placement with a quarantine mask of its own in every slice");
