@@ -1304,6 +1304,9 @@ module l2_slice_tb;
     end
     rate = real'(stream_beats) * 1000.0 / real'(stream_last - stream_first + 1);
     $display("cycle %0d: %0d streamed beats over %0d cycles", cycle, stream_beats, stream_last - stream_first + 1);
+    if (stream_last - stream_first + 1 > stream_beats) begin
+      error($sformatf("stream of %0d read hits: %0.1f beats per 1,000 cycles, not one beat a cycle", count, rate));
+    end
     if (streams_measured == 0 || rate < worst_stream_rate) begin
       worst_stream_rate = rate;
     end
@@ -1667,6 +1670,80 @@ module l2_slice_tb;
     ack_latency_high = 30;
   endtask
 
+  // Ways 0 to 7 of a set hold Dirty lines and a miss evicts the victim way, which is
+  // quarantined while that write-back waits 60 cycles for its acknowledgement. Late
+  // fills hold every other buffer, so the install waits for the acknowledgement
+  // whatever the number of buffers. It must look at the mask again and evict the next
+  // way of the tree instead (design review, finding 25). A line left in the quarantined
+  // way would hit there until an EVACUATE of the way, so a read after one shows where
+  // the line went.
+  task automatic quarantine_during_write_back(int set, int tag_base, bit is_write);
+    l2_ref_set   set_model;
+    logic [30:0] line;
+    line_t       first_victim;
+    line_t       second_victim;
+    int          way;
+    int          backs;
+    int          reads_before;
+    logic [7:0]  fail;
+    fill_latency_low = 4;
+    fill_latency_high = 8;
+    ack_latency_low = 4;
+    ack_latency_high = 8;
+    set_model = new();
+    for (int index = 0; index < 8; index++) begin
+      placed_request(set_model, make_line(tag_base + index, set), 1'b1);
+    end
+    way = set_model.victim(8'hFF);
+    first_victim = set_model.line[way];
+    second_victim = set_model.line[set_model.victim(~(8'h01 << way))];
+
+    ack_latency_low = 60;
+    ack_latency_high = 60;
+    line = make_line(tag_base + 8, set);
+    backs = write_back_lines.size();
+    reads_before = memory_reads;
+    if (is_write) begin
+      write(line, 1'b1, random256(), 32'h0F0F_0000);
+    end else begin
+      read(line);
+    end
+    while (memory_reads == reads_before) begin
+      @(negedge clk);
+    end
+    occupy_fill_buffers(tag_base + 16);
+    while (write_back_lines.size() == backs) begin
+      @(negedge clk);
+    end
+    ctl_qmask = 8'h01 << way;
+    wait_quiet();
+    if (write_back_lines.size() != backs + 2 || write_back_lines[backs] != first_victim[33:3]
+        || write_back_lines[backs + 1] != second_victim[33:3]) begin
+      error($sformatf("%s miss in set %0d with way %0d quarantined during its victim's write-back: %0d write-backs, expected %s and then %s",
+                      is_write ? "write" : "read", set, way, write_back_lines.size() - backs,
+                      ref_model.line_text(first_victim), ref_model.line_text(second_victim)));
+    end
+
+    reads_before = memory_reads;
+    read(line);
+    wait_quiet();
+    if (memory_reads != reads_before) begin
+      error($sformatf("the line installed after the quarantine of way %0d misses in set %0d", way, set));
+    end
+    command(CMD_EVACUATE, 3'd0, way[2:0], fail);
+    reads_before = memory_reads;
+    read(line);
+    wait_quiet();
+    if (memory_reads != reads_before) begin
+      error($sformatf("the line was installed in way %0d of set %0d, which was quarantined before its install", way, set));
+    end
+    ctl_qmask = 8'h00;
+    fill_latency_low = 20;
+    fill_latency_high = 40;
+    ack_latency_low = 10;
+    ack_latency_high = 30;
+  endtask
+
   task automatic run_ways();
     logic [30:0] line;
     logic [255:0] data;
@@ -1726,6 +1803,8 @@ module l2_slice_tb;
     end
 
     run_placement();
+    quarantine_during_write_back(6, 25'h3200, 1'b0);
+    quarantine_during_write_back(7, 25'h3280, 1'b1);
   endtask
 
   // March over ranges, with traffic
@@ -2236,6 +2315,8 @@ module l2_slice_tb;
     around_write_back_ack();
     $display("cycle %0d: races: a full wait queue leaving", cycle);
     wait_queue_leaving();
+    $display("cycle %0d: races: five wait-queue entries", cycle);
+    five_entry_wait_queue();
     $display("cycle %0d: races: write and read behind a write-back", cycle);
     write_read_behind_write_back();
     $display("cycle %0d: races: reads while the fill buffers are busy", cycle);
@@ -2415,6 +2496,58 @@ module l2_slice_tb;
       wait_accepts(2);
       cycles(2);
       snoop(dirty_line, offset % 2 == 1);
+      wait_quiet();
+    end
+    fill_latency_low = 20;
+    fill_latency_high = 40;
+    ack_latency_low = 10;
+    ack_latency_high = 30;
+  endtask
+
+  // Five wait-queue entries, in this order: a read and a snoop of a line being fetched,
+  // a read and a snoop of a line in write-back, and a snoop of a Dirty line that waits
+  // for any buffer. At the write-back's acknowledgement the read in the middle and the
+  // last snoop leave on consecutive cycles. The snoop between them waits behind the
+  // read, and the entries of the fetched line wait for a fill that comes later.
+  task automatic five_entry_wait_queue();
+    logic [30:0] back_line;
+    logic [30:0] fetch_line;
+    logic [30:0] dirty_line;
+    int          backs;
+    int          snoops_before;
+    for (int round = 0; round < 4; round++) begin
+      back_line = make_line(25'h1F00 + round, 8);
+      fetch_line = make_line(25'h1F10 + round, 9);
+      dirty_line = make_line(25'h1F20 + round, 10);
+      write_line(back_line);
+      write_line(dirty_line);
+      wait_quiet();
+      ack_latency_low = 200 + 2 * round;
+      ack_latency_high = 200 + 2 * round;
+      fill_latency_low = 320;
+      fill_latency_high = 320;
+      backs = write_back_lines.size();
+      snoop(back_line, 1'b0);
+      while (write_back_lines.size() == backs) begin
+        @(negedge clk);
+      end
+      read(fetch_line);
+      wait_accepts(1);
+      cycles(4);
+      read(fetch_line);
+      wait_accepts(1);
+      cycles(4);
+      snoops_before = snoops_accepted;
+      snoop(fetch_line, 1'b0);
+      wait_snoop_accepts(snoops_before + 1);
+      cycles(4);
+      read(back_line);
+      wait_accepts(1);
+      cycles(4);
+      snoop(back_line, round % 2 == 0);
+      wait_snoop_accepts(snoops_before + 2);
+      cycles(4);
+      snoop(dirty_line, round % 2 == 1);
       wait_quiet();
     end
     fill_latency_low = 20;
@@ -2739,11 +2872,23 @@ module l2_slice_tb;
     read(line);
     wait_quiet();
 
-    // full lines written back to back, then read back
+    // Full lines written back to back, then read back. A line whose second beat is
+    // accepted before its gather timer runs out is written whole and needs no memory
+    // read, whichever buffer gathers it.
+    write_accepts.delete();
+    recording_writes = 1'b1;
     for (int set = 24; set < 28; set++) begin
       write_line(make_line(25'h2110, set));
     end
     wait_quiet();
+    recording_writes = 1'b0;
+    for (int index = 0; index < 4; index++) begin
+      line = make_line(25'h2110, 24 + index);
+      if (write_accepts[2 * index + 1] - write_accepts[2 * index] < 4 && reads_of_line.exists(line)) begin
+        error($sformatf("%s, written whole with its beats %0d cycles apart, was read from memory",
+                        ref_model.line_text(full_line(line)), write_accepts[2 * index + 1] - write_accepts[2 * index]));
+      end
+    end
     for (int set = 24; set < 28; set++) begin
       read(make_line(25'h2110, set));
     end
@@ -3070,6 +3215,86 @@ module l2_slice_tb;
     end
   endtask
 
+  // A bad tree looked up by 100 snoops is reported once, since the first lookup writes
+  // it back as zeros with good parity (design review, finding 27).
+  task automatic lru_error_once(int set);
+    int from_cycle;
+    read(make_line(25'h2700, set));
+    read(make_line(25'h2701, set));
+    wait_quiet();
+    l2_fault_pkg::flip("u_state.u_macro", set, LRU_LSB + 2);
+    cycles(2);
+    from_cycle = cycle;
+    for (int index = 0; index < 100; index++) begin
+      while (snoop_queue.size() > 4) begin
+        @(negedge clk);
+      end
+      snoop(index % 4 == 0 ? make_line(25'h2700 + index % 8 / 4, set) : make_line(25'h2710 + index, set), 1'b0);
+    end
+    wait_quiet();
+    if (event_total(from_cycle, ERR_LRU_PAR, set) != 1) begin
+      error($sformatf("a bad pseudo-LRU tree in set %0d looked up by 100 snoops gave %0d LRU parity events, not one", set,
+                      event_total(from_cycle, ERR_LRU_PAR, set)));
+    end
+  endtask
+
+  // Read hits and snoops to a set with a double tag error and a state parity error look
+  // it up once a cycle, and each lookup offers two events where the queue lets one out.
+  // Every tag event must get in, and every event must come out or be counted in an
+  // events-lost event. A read of another set with a double tag error in every way, in
+  // the middle of the flood, must still be reported.
+  localparam logic [2:0] EVENTS_LOST = 3'd7;
+
+  task automatic event_flood(int set, int other_set);
+    logic [30:0] hit_line;
+    logic [30:0] other_line;
+    int          from_cycle;
+    int          lookups;
+    int          seen;
+    int          lost;
+    hit_line = make_line(25'h2780, set);
+    other_line = make_line(25'h2781, other_set);
+    read(hit_line);
+    read(other_line);
+    wait_quiet();
+    l2_fault_pkg::flip("u_tag.u_macro", set, 32 * 2 + 3);
+    l2_fault_pkg::flip("u_tag.u_macro", set, 32 * 2 + 17);
+    l2_fault_pkg::flip("u_state.u_macro", set, 3 * 5 + 1);
+    for (int way = 0; way < 8; way++) begin
+      l2_fault_pkg::flip("u_tag.u_macro", other_set, 32 * way + 6);
+      l2_fault_pkg::flip("u_tag.u_macro", other_set, 32 * way + 21);
+    end
+    cycles(2);
+    from_cycle = cycle;
+    lookups = 0;
+    for (int index = 0; index < 60; index++) begin
+      read(index == 30 ? other_line : hit_line);
+      snoop(make_line(25'h2740 + index, set), index % 2 == 1);
+      lookups += index == 30 ? 1 : 2;
+    end
+    wait_quiet();
+    seen = event_total(from_cycle, ERR_TAG_UNCORR, set) + event_total(from_cycle, ERR_STATE_PAR, set);
+    lost = 0;
+    foreach (events[index]) begin
+      if (events[index].cycle >= from_cycle && events[index].kind == EVENTS_LOST) begin
+        lost += 64 * int'(events[index].way) + int'(events[index].set);
+      end
+    end
+    $display("cycle %0d: event flood: %0d lookups of set %0d, %0d of their events seen, %0d counted as lost", cycle,
+             lookups, set, seen, lost);
+    if (event_total(from_cycle, ERR_TAG_UNCORR, set) != lookups) begin
+      error($sformatf("%0d lookups of set %0d with a double tag error gave %0d tag uncorrectable events", lookups, set,
+                      event_total(from_cycle, ERR_TAG_UNCORR, set)));
+    end
+    if (seen > 2 * lookups || seen + lost < 2 * lookups) begin
+      error($sformatf("%0d lookups offered two events each, and %0d came out and %0d were counted as lost", lookups,
+                      seen, lost));
+    end
+    if (!event_seen(from_cycle, ERR_TAG_UNCORR, 0, other_set)) begin
+      error($sformatf("no tag uncorrectable event for set %0d during the flood of events from set %0d", other_set, set));
+    end
+  endtask
+
   task automatic run_errors();
     logic [30:0] line;
     int from_cycle;
@@ -3200,6 +3425,11 @@ module l2_slice_tb;
     if (!event_seen(from_cycle, 5, 0, 0)) begin
       error("no dropped fill event for a fill to no waiting buffer");
     end
+
+    // floods of events in range 7, which is then tested and reinitialized
+    lru_error_once(60);
+    event_flood(61, 62);
+    test_range(3'd7, 8'h00, "after floods of events");
   endtask
 
   // Core reset alone in mid-traffic
@@ -3304,10 +3534,12 @@ module l2_slice_tb;
              bench_errors, ref_model.errors());
     if (bench_errors == 0 && ref_model.errors() == 0) begin
       $display("BENCH PASS");
+      $finish;
     end else begin
       $display("BENCH FAIL");
+      // a failing run must also end with a non-zero exit status in every simulator
+      $fatal(1, "test %s failed", test_name);
     end
-    $finish;
   endfunction
 
   // Main
