@@ -489,6 +489,7 @@ module l2_slice
     .s1_march_value    (s1_march_value),
     .s1_march_row      (s1_march_row),
     .s1_march_tagstate (s1_march_tagstate),
+    .issue_kind        (issue_kind),
     .s2                (s2),
     .s3                (s3),
     .rsp_count         (rsp_count),

@@ -31,6 +31,7 @@ module l2_slice_set_control
   input  logic                    s1_march_value,
   input  logic [7:0]              s1_march_row,
   input  logic                    s1_march_tagstate,
+  input  op_t                     issue_kind,
   input  stage_t                  s2,
   input  late_t                   s3,
   input  logic [3:0]              rsp_count,
@@ -305,12 +306,15 @@ module l2_slice_set_control
   // ---------------------------------------------------------------------------
   // March
 
+  // A MARCH command that starts while a read issues takes the next slot, in which no
+  // read can issue anyway. With the other phase every March slot would fall on a slot
+  // of the read stream, and the stream would lose a cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       march_turn <= 1'b0;
     end
     else begin
-      march_turn <= march_busy && !march_turn;
+      march_turn <= march_busy ? !march_turn : march_start && issue_kind == OP_READ;
     end
   end
 
