@@ -51,6 +51,7 @@ package l2_pkg;
   localparam logic [2:0] ERR_STATE_PAR  = 3'd4;
   localparam logic [2:0] ERR_FILL_DROP  = 3'd5;
   localparam logic [2:0] ERR_LRU_PAR    = 3'd6;
+  localparam logic [2:0] ERR_LOST       = 3'd7;
 
   // checkerboard background: bit b of row r is (r + b) mod 2, inverted for value 1
   function automatic logic [255:0] checkerboard(input logic [7:0] row, input logic value);

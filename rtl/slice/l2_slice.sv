@@ -117,6 +117,7 @@ module l2_slice
     logic         field_update;
     logic [1:0]   field_state;
     logic         lru_touch;
+    logic         lru_repair;
     logic [6:0]   lru_bits;
     logic         tag_we;
     logic [255:0] tag_row;

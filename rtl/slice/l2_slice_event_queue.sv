@@ -1,4 +1,4 @@
-// Error events of one slice: up to four in a cycle, one out a cycle, newer ones lost when full
+// Error events of one slice: up to four in a cycle, one out a cycle, and a count of those lost
 
 module l2_slice_event_queue
   import l2_pkg::*;
@@ -22,6 +22,11 @@ module l2_slice_event_queue
   logic [DEPTH-1:0]   occupied;
   logic [COUNT_W-1:0] count;
   logic [COUNT_W-1:0] count_next;
+  logic [8:0]         lost;
+  logic [8:0]         lost_next;
+  logic [2:0]         refused;
+  logic               lost_report;
+  logic [9:0]         lost_sum;
 
   always_comb begin
     count = '0;
@@ -36,12 +41,27 @@ module l2_slice_event_queue
       entry_next[i] = (occupied[0] && i < DEPTH - 1) ? entry[(i + 1) % DEPTH] : entry[i];
     end
     count_next = occupied[0] ? count - 1'b1 : count;
+    refused    = '0;
     for (int k = 0; k < 4; k++) begin
       if (in_valid[k] && count_next < COUNT_W'(DEPTH)) begin
         entry_next[count_next[$clog2(DEPTH)-1:0]] = in_event[12 * k +: 12];
         count_next = count_next + 1'b1;
       end
+      else if (in_valid[k]) begin
+        refused = refused + 3'd1;
+      end
     end
+
+    // The count of lost events goes in behind the events of the cycle, only where
+    // there is room, so that it never pushes out an event that counts toward
+    // quarantine. Its way and set fields carry the count.
+    lost_report = lost != '0 && count_next < COUNT_W'(DEPTH);
+    if (lost_report) begin
+      entry_next[count_next[$clog2(DEPTH)-1:0]] = {ERR_LOST, lost};
+      count_next = count_next + 1'b1;
+    end
+    lost_sum  = (lost_report ? 10'd0 : {1'b0, lost}) + {7'd0, refused};
+    lost_next = lost_sum[9] ? 9'h1FF : lost_sum[8:0];
   end
 
   always_ff @(posedge clk) begin
@@ -53,11 +73,13 @@ module l2_slice_event_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupied <= '0;
+      lost     <= '0;
     end
     else begin
       for (int i = 0; i < DEPTH; i++) begin
         occupied[i] <= COUNT_W'(i) < count_next;
       end
+      lost <= lost_next;
     end
   end
 

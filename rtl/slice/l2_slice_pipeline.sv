@@ -807,6 +807,14 @@ module l2_slice_pipeline
   assign hit_any   = lookup && |way_hit;
   assign commit_op = s1_kind == OP_INSTALL || s1_kind == OP_MERGE;
 
+  // A pinned way takes the install only while the set can still allocate and the
+  // way is not quarantined. The drain may have passed the set, or the way may have
+  // been quarantined while the victim was written back, and the install then
+  // chooses again.
+  logic pin_usable;
+
+  assign pin_usable = pin_valid[s1_buffer] && allocatable && !quarantine[pin_way[s1_buffer]];
+
   assign step_line       = {way_tag[TAG_W * s1_way +: TAG_W], s1_set};
   assign step_line_known = way_valid[s1_way] && !way_double[s1_way];
   assign compare_line    = s1_kind == OP_STEP ? step_line : s1_line;
@@ -842,7 +850,7 @@ module l2_slice_pipeline
     else if (hit_any) begin
       target_way = hit_way;
     end
-    else if (s1_kind == OP_INSTALL && pin_valid[s1_buffer] && allocatable) begin
+    else if (s1_kind == OP_INSTALL && pin_usable) begin
       target_way = pin_way[s1_buffer];
     end
     else begin
@@ -861,6 +869,13 @@ module l2_slice_pipeline
   logic          evict;
   logic          wait_behind_hit;
   logic          wait_behind_older_hit;
+  logic          lru_repair;
+
+  // A lookup that reports an LRU parity event (every lookup but a tag fix) writes
+  // the set's tree back as zeros with good parity in its own state write, so the
+  // event is reported once. The state macro has a write port of its own, so the
+  // repair needs no slot.
+  assign lru_repair = lookup && s1_kind != OP_FIX && state_event_valid && state_event_kind == ERR_LRU_PAR;
 
   always_comb begin
     compare_out             = '0;
@@ -990,9 +1005,7 @@ module l2_slice_pipeline
           if (writeback_conflict) begin
             commit_update = 1'b0;
           end
-          else if (hit_any || (pin_valid[s1_buffer] && allocatable)) begin
-            // A pinned way is used only while the set can still allocate, since the
-            // drain may already have passed it.
+          else if (hit_any || pin_usable) begin
             write_way = 1'b1;
           end
           else if (victim_any && way_dirty[victim_way]) begin
@@ -1115,11 +1128,12 @@ module l2_slice_pipeline
     end
 
     // the new state row is built at the data stage
-    compare_out.state_we     = field_update || lru_touch;
+    compare_out.state_we     = field_update || lru_touch || lru_repair;
     compare_out.state_old    = state_row[31:0];
     compare_out.field_update = field_update;
     compare_out.field_state  = field_state;
     compare_out.lru_touch    = lru_touch;
+    compare_out.lru_repair   = lru_repair;
     compare_out.lru_bits     = lru_bits;
 
     rsp_release = s1_valid && s1_response && !compare_out.response;

@@ -140,6 +140,9 @@ module l2_slice_set_control
       s2_state_row[LRU_LSB +: LRU_W] = s2_lru_next;
       s2_state_row[LRU_PARITY]       = ^s2_lru_next;
     end
+    else if (s2.lru_repair) begin
+      s2_state_row[LRU_PARITY:LRU_LSB] = '0;
+    end
     s2_tag_row = s2.tag_row;
     for (int w = 0; w < WAYS; w++) begin
       if (s2.tag_replace && s2.way == 3'(w)) begin

@@ -1,4 +1,4 @@
-// Corrected-error log: counts per way, recent events and dropped fills
+// Corrected-error log: counts per way, recent events, dropped fills and lost events
 
 // Every slice may report one event a cycle, so all eight are taken in the same cycle.
 // Kinds 0 to 4 count toward their way, saturating at 255, and a count that reaches the
@@ -18,6 +18,7 @@ module l2_err_log (
   input  logic         event_pop,
   output logic [31:0]  event_head,
   output logic [15:0]  dropped_fills,
+  output logic [15:0]  lost_events,
   output logic [63:0]  threshold_hit
 );
 
@@ -133,6 +134,42 @@ module l2_err_log (
     else begin
       drop_count    <= drop_events;
       dropped_fills <= drop_sum[15:0] | {16{drop_sum[16]}};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // events lost in the slices' queues
+
+  // A slice reports the events that its queue could not take as one event whose
+  // way and set fields hold their number. Each half of the slices is summed first,
+  // and the two sums are added, saturating, in the next cycle.
+  logic [10:0] lost_arrivals [2];
+  logic [10:0] lost_half [2];
+  logic [16:0] lost_total;
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      lost_arrivals[half] = 11'd0;
+      for (int slice = 4 * half; slice < 4 * half + 4; slice++) begin
+        if (event_valid[slice] && event_kind[3*slice +: 3] == ERR_LOST) begin
+          lost_arrivals[half] = lost_arrivals[half] + {2'd0, event_way[3*slice +: 3], event_set[6*slice +: 6]};
+        end
+      end
+    end
+  end
+
+  assign lost_total = {1'b0, lost_events} + {6'd0, lost_half[0]} + {6'd0, lost_half[1]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      lost_half[0] <= 11'd0;
+      lost_half[1] <= 11'd0;
+      lost_events  <= 16'd0;
+    end
+    else begin
+      lost_half[0] <= lost_arrivals[0];
+      lost_half[1] <= lost_arrivals[1];
+      lost_events  <= lost_total[15:0] | {16{lost_total[16]}};
     end
   end
 

@@ -39,6 +39,7 @@ module l2_reg_file (
   input  logic [63:0]  march_fail,
   input  logic [31:0]  event_head,
   input  logic [15:0]  dropped_fills,
+  input  logic [15:0]  lost_events,
   input  logic [7:0]   count_value
 );
 
@@ -111,7 +112,7 @@ module l2_reg_file (
         REG_FAIL_LO:   read_value = march_fail[31:0];
         REG_FAIL_HI:   read_value = march_fail[63:32];
         REG_ERR_EVENT: read_value = event_head;
-        REG_DROPPED:   read_value[15:0] = dropped_fills;
+        REG_DROPPED:   read_value = {lost_events, dropped_fills};
         default:       read_value = 32'd0;
       endcase
     end

@@ -860,6 +860,7 @@ module l2_top (
   logic [7:0]  count_value;
   logic [31:0] event_head;
   logic [15:0] dropped_fills;
+  logic [15:0] lost_events;
   logic [63:0] threshold_hit;
   logic [63:0] march_fail;
   logic        sched_busy;
@@ -907,6 +908,7 @@ module l2_top (
     .event_pop         (event_pop),
     .event_head        (event_head),
     .dropped_fills     (dropped_fills),
+    .lost_events       (lost_events),
     .threshold_hit     (threshold_hit)
   );
 
@@ -944,6 +946,7 @@ module l2_top (
     .march_fail       (march_fail),
     .event_head       (event_head),
     .dropped_fills    (dropped_fills),
+    .lost_events      (lost_events),
     .count_value      (count_value)
   );
 
