@@ -41,6 +41,20 @@ output_ns = [0.0, 0.14]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# The allowed range of line buffers: the races and writes runs again at 4 and 6 buffers, through the define that
+# sets the slice's default (a bench may not override a parameter). Sign-off counts them in coverage and mutants.
+[[extra_bench]]
+top = "l2_slice_tb"
+files = ["tb/macros/l2_fault_pkg.sv", "tb/macros/fakeram7_64x256.sv", "tb/macros/fakeram_256x128.sv", "tb/macros/fakeram_256x64.sv", "tb/macros/fakeregfile_64x64.sv", "tb/macros/l2_macro_array.sv", "tb/ref/l2_ref_pkg.sv", "tb/l2_slice_tb.sv"]
+plusargs = ["+test=races", "+test=writes"]
+defines = { L2_SLICE_LINE_BUFFERS = "4" }
+
+[[extra_bench]]
+top = "l2_slice_tb"
+files = ["tb/macros/l2_fault_pkg.sv", "tb/macros/fakeram7_64x256.sv", "tb/macros/fakeram_256x128.sv", "tb/macros/fakeram_256x64.sv", "tb/macros/fakeregfile_64x64.sv", "tb/macros/l2_macro_array.sv", "tb/ref/l2_ref_pkg.sv", "tb/l2_slice_tb.sv"]
+plusargs = ["+test=races", "+test=writes"]
+defines = { L2_SLICE_LINE_BUFFERS = "6" }
+
 # kit macros, simulated by the project's models
 [[macro]]
 name = "fakeram_256x128"

@@ -9,11 +9,17 @@
 // compare's changes to them are written one edge later and bypassed until then, and
 // a read or snoop that meets a busy buffer waits in a small queue, not the pipeline.
 
+// The bench's runs at other line-buffer counts set this define, since a bench may
+// not override a parameter of the design.
+`ifndef L2_SLICE_LINE_BUFFERS
+`define L2_SLICE_LINE_BUFFERS 2
+`endif
+
 module l2_slice
   import l2_pkg::*;
   import l2_slice_pkg::*;
 #(
-  parameter int LINE_BUFFERS = 2
+  parameter int LINE_BUFFERS = `L2_SLICE_LINE_BUFFERS
 ) (
   input  logic         clk,
   input  logic         rst_n,
