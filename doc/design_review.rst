@@ -6,8 +6,10 @@ back-to-back requests, mode changes, errors, resets, and the area, timing and po
 budgets. Only faults that could be shown with a failing case were kept. A second check
 of the plan against the port specification found six more, all of them on the line
 buffers and the memory channels. The two Murphi models (``make model``) then checked
-the fixed protocol and the slice pipeline. This document keeps the result: the failing
-case, its severity, the fix or the reason for none, and the test or run that covers it.
+the fixed protocol and the slice pipeline. Probes of the frozen RTL found three more, and
+a review of the built design after the second sign-off run found fifteen. This document
+keeps the result: the failing case, its severity, the fix or the reason for none, and
+the test or run that covers it.
 
 The fixes are written into *Monchiquite-L2 interfaces* and *Slice pipeline*, and the
 table names the section. Bench runs are named as ``slice:NAME`` for the slice bench and
@@ -211,11 +213,13 @@ set 1, with two line buffers (one reserved), one read and one write-back credit,
 cluster requests, two snoops and one drain of set 0. The pipeline model runs the slice
 pipeline edge by edge with the tag row, state row with pseudo-LRU, line buffers, wait
 queue, bypasses, March slots and sets under test, on two sets of two ways and two
-buffers. Its second configuration has three buffers, so that an install can run while
-a commit holds a pinned way. Each sequence below is a counterexample that the checker
-printed with the rule in question switched off, and each is a bench case. The checker
-runs four threads, so another run can print a different counterexample for the same
-fault.
+buffers. It runs in four configurations: two cluster requests with the snoop and the
+test range, three requests with the snoop, three requests with the test range, and three
+requests on three buffers, so that an install can run while a commit holds a pinned way.
+Each sequence below is a counterexample that the checker printed with the rule in
+question switched off, and each is a bench case. The checker runs several threads, and
+the configurations have changed since, so another run can print a different
+counterexample for the same fault.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +256,8 @@ fault.
      - The rule that a missing read goes behind the reads and snoops of its line
        applies to new operations only. An entry taken from the queue is the oldest of
        its line there and takes its buffer (*Slice pipeline*, *Line buffers*).
-     - pipeline model (liveness); ``slice:races``: two reads of one absent
+     - pipeline model, three-request configurations (liveness); ``slice:races``: two
+       reads of one absent
        line while every fill buffer is busy
    * - 20
      - The request and snoop accept registers each wait for an older operation to the
@@ -262,7 +267,8 @@ fault.
      - high
      - The slice keeps one bit that says which accept register was loaded first (the
        request, when both are loaded on one edge).
-     - pipeline model (liveness, with the age bit left out); ``slice:races``: a snoop and then a write to one line on consecutive cycles
+     - pipeline model, configurations with the snoop (liveness, with the age bit left
+       out); ``slice:races``: a snoop and then a write to one line on consecutive cycles
    * - 21
      - Without the state bypass, a write to D installed Dirty into way 0 of set 1 is
        not seen by a snoop of D issued in the next slot. The snoop takes the state row
@@ -325,7 +331,7 @@ checked as stated here, and the specification should say them.
 What the models leave out
 -------------------------
 
-Both models must finish within five minutes at four threads, so they are kept small.
+Both models must finish within five minutes, so they are kept small.
 
 * The line model has one way a set, two snoops and three cluster requests, and no
   quarantine or evacuation. The fill data and the acknowledgement are taken with the
@@ -335,8 +341,16 @@ Both models must finish within five minutes at four threads, so they are kept sm
   ECC, parity, quarantine, evacuation, the init walk and the corrected-tag write-back.
   March is two steps on one set, a background and the reinit. Requests go to three
   lines (A, C, D) and one snoop.
-* Line B of the pipeline model is only a starting occupant, and the three-buffer
-  configuration runs three cluster requests with no snoop and no test range.
+* Line B of the pipeline model is only a starting occupant.
+* No configuration of the pipeline model has a third cluster request in flight while the
+  snoop and the test range are both active. With all three the model took five minutes,
+  almost all of it in the liveness proof, which the checker runs on one thread. Each
+  pair of them is checked, the test range and the snoop with two requests, and the full
+  model passed once before it was split (runs/model_pipeline.rst). The test range
+  touches only set 1 and meets other traffic at the issue slots, the buffers and the tag
+  and state ports, which two requests and the snoop already load.
+* The three-buffer configuration runs three cluster requests with no snoop and no test
+  range.
 * The pipeline model leaves out the prediction behind ``cl_req_ready``, writes with no
   strobe set and the snoop response queue, and its write-hold checks read the state
   of the current edge rather than the registers one edge ahead.
@@ -345,8 +359,9 @@ Both models must finish within five minutes at four threads, so they are kept sm
 Findings after the freeze
 -------------------------
 
-These came from probes of the frozen RTL. Neither is fixed, since each needs an RTL
-change and a new layout of both levels.
+These came from probes of the frozen RTL. All three are fixed in the RTL after the
+freeze, each with a bench case that fails on the RTL before it, and both levels need a
+new layout with them.
 
 .. list-table::
    :header-rows: 1
@@ -364,53 +379,232 @@ change and a new layout of both levels.
        or an invalidating snoop removes it, because the scheduler does not evacuate a
        way twice. With ``mem_wb_ack`` held 60 cycles the window is the whole write-back.
      - medium
-     - Not fixed. The install could take the quarantine mask at its own compare and
-       write the line back instead of installing it, as it does for a set that cannot
-       allocate (interfaces, *Replacement*, states the current behaviour).
-     - a simulation of the slice alone outside the project's benches; no bench case
+     - Fixed (commit 6845948). The install uses its pinned way only while the way is
+       not quarantined and the set can allocate, and otherwise chooses again among the
+       allowed ways (interfaces, *Replacement*). In the case above the line goes into
+       way 1 after a second write-back, and way 0 stays Invalid.
+     - ``slice:ways``: ways 0 to 7 Dirty, a read miss and a write miss evict way 0,
+       which is quarantined while ``mem_wb_ack`` is held 60 cycles. Way 0 must stay
+       Invalid and the line must hit. Fails on the RTL before.
    * - 26
      - A stream of read hits that meets the start of a MARCH command loses one cycle
        (in ``slice:march``, between its third and fourth read): 999.5 beats per 1,000
        cycles against 1,000.
      - low
-     - Open, listed in signoff/pending since milestone 1. ``march_turn`` always makes
-       the first busy cycle an open slot. When MARCH starts on the edge where a read
-       issues, that slot is lost to the response spacing (``last_response``), and the
-       next one, a March slot, holds the following read back a cycle. The fix starts
-       the alternation with a March slot when a read issues on the start edge
-       (``march_turn <= march_busy ? !march_turn : march_start && issue_kind ==
-       OP_READ``). On a scratch copy every slice and top bench run passed with it, the
-       march run read 1,000.0, and the top's ``schedule`` range fell from 861 to 842
-       cycles. It is not landed, since both levels must be rebuilt and run whole with
-       it, and the bench should then fail the march run when a stream loses a beat.
-     - ``slice:march``, figure ``hit_beats_per_kcycle``
+     - Fixed (commit 2b33c46). ``march_turn`` made the first busy cycle an open slot.
+       When MARCH started on the edge where a read issued, that slot was lost to the
+       response spacing, and the next one, a March slot, held the following read back
+       a cycle. A MARCH that starts while a read issues now begins with a March slot,
+       which falls between the stream's reads (*Slice pipeline*, *Arbitration*).
+     - ``slice:march``: 2,000 beats in 2,000 cycles. ``top:stream``: seven streams to
+       slice 0 that meet a MARCH start one cycle apart, 1,000 per 1,000 cycles in each.
+       Both runs fail below 1,000 beats per 1,000 cycles, and both fail on the RTL
+       before.
+   * - 27
+     - An LRU parity error was reported at every lookup of its set until a read hit or
+       an install rewrote the tree, and the slice's queue of four dropped events
+       without a trace. 100 snoops that miss in a set with a bad tree gave 100 kind 6
+       events. With a double tag error and a state parity error in one set looked up
+       once a cycle, the queue lost 105 of 255 events, among them state parity events
+       that count toward quarantine, and nothing showed it.
+     - medium
+     - Fixed (commit 6845948). The lookup that reports the LRU parity event writes the
+       tree back as zeros with good parity in its own state write. Lost events are
+       counted in the slice and reported as a kind 7 event, and the top adds them up in
+       bits [31:16] of ``DROPPED`` (interfaces, *Error events*, *AHB registers*).
+       Events can still be lost in such a flood, and a tag event always gets in, but
+       the loss is now seen.
+     - ``slice:errors``: a bad tree looked up by 100 snoops gives one kind 6 event and
+       leaves a good tree. In the flood above every event offered leaves the queue or
+       is counted in a kind 7 event, and a double tag error in another set reaches the
+       event port. Fails on the RTL before. The top bench does not check the sum in
+       ``DROPPED`` [31:16].
+
+Review of the built design
+--------------------------
+
+After the second sign-off run the RTL, the benches, the flow and the documents as built
+were reviewed against the specification. Fifteen items came out. Three of them are
+findings 25 to 27 above, and the others concern the structure of the RTL, the benches,
+the flow scripts and the budgets. Rows 39, 40 and 42 are answered in the README and
+the run records, which carry the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 28
+     - The slice RTL is one module of 2,721 lines with the request pipeline, the line
+       buffers, set locking and allocation with pseudo-LRU, and the data and check
+       path. No unit that the specification names can be found by hierarchy in
+       placement or floorplan scripts.
+     - low
+     - Fixed (commit 0e81baf). Five unit modules and a package, with the code moved
+       unchanged and the register names kept (plan, *Units of the slice*). The split
+       landed before any other RTL change.
+     - The equivalence checker proved the split equal to the single module
+       (EQUIVALENT, exit 0), and a copy with one output changed gave NOT-EQUIVALENT
+       (runs/l2_slice_split.rst). Both benches pass on the split.
+   * - 29
+     - Finding 26: 999.5 beats per 1,000 cycles while a range is under test, and no
+       bench run failed on it.
+     - low
+     - Fixed (commit 2b33c46), see finding 26. The goal of 1,000 beats per 1,000
+       cycles applies at both levels.
+     - ``slice:march`` (2,000 beats in 2,000 cycles), ``top:stream`` (1,000 in all
+       seven phases); both fail below 1,000.
+   * - 30
+     - Finding 25: a line installed into a way quarantined after its victim was chosen.
+     - medium
+     - Fixed at install (commit 6845948), see finding 25.
+     - ``slice:ways``, with ``mem_wb_ack`` held 60 cycles. Fails on the RTL before.
+   * - 31
+     - A set with a bad pseudo-LRU tree can keep the slice's event queue full, so that
+       tag, data and state events of other ways never reach the counts that quarantine
+       a way (finding 27).
+     - medium
+     - Fixed (commit 6845948), see finding 27: the tree is repaired by the lookup that
+       reports it, and lost events are counted and visible in ``DROPPED``.
+     - ``slice:errors``: one kind 6 event for 100 lookups, and a double tag error in
+       another set during the flood reaches the event port.
+   * - 32
+     - A credit of the request spine goes round four registers, and a stage holds two
+       entries a half. A stream of posted writes to slices 0 to 3 is accepted at one
+       every two cycles, while a slice takes one a cycle.
+     - medium
+     - Fixed (commit 2485c45). Four entries a half on the request and snoop spines
+       (plan, *Request spine depth*), and the top's acceptance rate is stated
+       (interfaces, *Top ports*).
+     - ``top:stream``: ``posted_writes_per_kcycle`` (one slice) and
+       ``half_writes_per_kcycle`` (four slices of one half) are 1,000, against 62 and
+       93 before, and the run fails below 1,000.
+   * - 33
+     - Both benches exit 0 after ``BENCH FAIL``, so a failing run passes any check
+       that reads only the exit status.
+     - medium
+     - Fixed (commits a6662f4, 3da5619). A failing run ends with ``$fatal``, and the
+       simulator and Verilator exit 1.
+     - every run of both benches; ``slice:ways``, ``slice:march`` and
+       ``slice:errors`` fail on the RTL before findings 25 to 27 were fixed
+   * - 34
+     - The pinned way of findings 13 and 23 needs two buffers that take fills, so the
+       runs at the default ``LINE_BUFFERS`` of 2 never reach it, and no run uses
+       another value. The allowed range of 2 to 6 is not verified.
+     - medium
+     - Fixed (commit b1e464c). The slice's sign-off runs ``races`` and ``writes``
+       again at 4 and 6 buffers as extra benches, counted in coverage and mutants. The
+       default comes from a define that only those benches set, so the netlist is
+       unchanged.
+     - the slice's bench check in sign-off; the same runs passed in the simulator at
+       2, 4 and 6
+   * - 35
+     - The general port budget of the slice comes first and has no modes, so it binds
+       ``scan_in`` and ``scan_out`` in shift mode and the scan budgets never apply. The
+       top has the same order.
+     - medium
+     - Fixed (commit 4305301). The scan entries come first at both levels, each with
+       its modes, since the first entry that matches a port binds it.
+     - the sign-off constraint check of the slice (``--only sdc``)
+   * - 36
+     - Both levels build their clock tree from one shared script with stock settings.
+       Leaf buffers sit in the strips beside the macro edges, where the drop failed
+       (``clkbuf_leaf_200_clk`` beside the state macro), and nothing sets the SRAM
+       clock pins' latency against the registers that face them.
+     - medium
+     - Fixed for the slice (commit 282ef5c): clock gates beside their registers, no
+       clock cells within 6.48 um of a macro while the tree is built, and the SRAM
+       clock pins on a branch of their own about 45 ps ahead of the registers (plan,
+       *Clocks*). The top keeps the builder's tree, because the slice views' clock arcs
+       already clock each slice pin ahead by the slice's insertion. A designed tree
+       for the top is open.
+     - runs/clock_trees.rst, with insertion, skew and clock cells by region before and
+       after. Neither level was routed or signed off with the new scripts there.
+   * - 37
+     - The routed top misses setup by 1.3 ps at ``cl_req_addr[8]`` into
+       ``u_req_spine.g_half[0].free_count[1]``, and neither level has a scripted stage
+       that repairs the routed database. The path had 412 ps from pin to register at
+       SS (the cycle less the 420 ps budget, uncertainty, setup, and a capture clock
+       58 ps early). Six hold buffers for the 0 ps minimum input delay took 190 ps of
+       it and the count's decrement 185 ps.
+     - high
+     - Cause fixed in the RTL (commit 2485c45): cluster inputs go into the port
+       register only, and the counts are worked out a cycle later (plan, *Request
+       spine depth*). Each level has an ECO stage on its routed database that sizes,
+       buffers and repairs hold, then extracts and checks again before GDS. See the
+       ECO stage record (runs/eco_stage.rst).
+     - runs/eco_stage.rst (figures in the run record)
+   * - 38
+     - The route step calls a routed-repair command that only the project's layout
+       tool has and OpenROAD lacks, so the flow does not keep to OpenROAD's commands.
+     - low
+     - The route step now only routes, fills and mends the router's markers, and the
+       repair after routing is made in the ECO stage with OpenROAD's commands. See the
+       ECO stage record (runs/eco_stage.rst).
+     - runs/eco_stage.rst (figures in the run record)
+   * - 39
+     - The README compares the routed utilization with the 53% starting figure, which
+       the specification sets for the floorplan.
+     - low
+     - The starting utilization (synthesized cells and macros over the core, at
+       floorplan) is given against 53%, with the routed figure beside it and the
+       reason that the width of the SRAM channel sets the slice's outline.
+     - the README's utilization section, from the floorplan's report
+   * - 40
+     - The plan gives about 26,000 cells a slice and 16,000 at the top, while
+       synthesis gives 37,201 (``LINE_BUFFERS`` at 2) and 33,190.
+     - low
+     - The planned sizes are corrected from a table by unit from synthesis (commits
+       b1160ce and 573ac1d group the cells by module), with the total placed cells
+       against the estimate of about 224,000.
+     - the README's size section
+   * - 41
+     - The pipeline model runs 273 to 287 s against its five-minute bound, and a run
+       on a loaded machine took 303 s.
+     - low
+     - Fixed (commit 9db7179). The model runs as configurations of two of its three
+       features each (*What the models leave out*).
+     - ``make model``; runs/model_pipeline.rst (52 s for the three two-buffer
+       configurations against 303 s)
+   * - 42
+     - CI takes 42 to 55 minutes against its aim of 20.
+     - low
+     - The checks of the two levels run side by side, and work that was run twice is
+       run once.
+     - runs/ci_time.rst
 
 Model runs
 ----------
 
-``make -C model`` (``make model`` at the top) runs the three configurations, and
-``make -C model faults`` turns each fault switch off in turn and expects a
-counterexample. All thirteen switches gave one (five of the line model, eight of the
-pipeline model, with ``BUFFER_BYPASS`` and ``WRITE_LANDS`` added when the pipeline
-model was brought in line with the second RTL round). A run fails past 300 s.
+``make -C model`` (``make model`` at the top) runs the line model and the four pipeline
+configurations, and ``make -C model faults`` turns each fault switch off in turn and
+expects a counterexample. All thirteen switches gave one: five in the line model, six
+in the pipeline model with two requests, ``WRITE_LANDS`` with three requests and the
+snoop (it needs both), and ``PIN_COMMIT_WAY`` with three buffers. ``SKIP_TEST_SETS`` is
+also checked with three requests and the test range. A run fails past 300 s.
 
-====================== ============ ================== =================
-Configuration          States       Time               Result
-====================== ============ ================== =================
-line model             7,201,819    203 s (4 threads)  no error
-pipeline model         5,428,652    273 to 287 s (2)   no error
-pipeline, 3 buffers    74,779       3 s (2 threads)    no error
-====================== ============ ================== =================
+=============================== ============ ================== =================
+Configuration                   States       Time               Result
+=============================== ============ ================== =================
+line model                      7,201,819    203 s (4 threads)  no error
+pipeline, two requests          574,058      26 s (2 threads)   no error
+pipeline, requests and snoop    411,565      16 s (2 threads)   no error
+pipeline, requests and range    253,553      10 s (2 threads)   no error
+pipeline, 3 buffers             74,779       2 s (2 threads)    no error
+=============================== ============ ================== =================
 
-Most of each run is the liveness proof. The pipeline model explores its states in
-about 57 s and then needs nearly four minutes, on one thread, to prove that every
-request completes. At two threads it stays 13 to 27 s under the limit, so it can
-time out on a loaded machine.
+Most of each run is the liveness proof, which the checker runs on one thread after the
+search, so the time follows the state count. The pipeline configurations took 52 s
+together on a loaded machine (load average about 28 on 15 cores), where the single
+configuration with all three features took 303 s. The line model's time was taken on a
+shared, loaded machine, and earlier runs of it took 189 s and 211 s.
 
 The second-round model showed three places where the RTL is stricter than the
 slice pipeline document says: a read issued again from the wait queue still waits
 behind an older snoop of its line, the read slot of a partial commit also waits for
 ``write_lands`` and ``in_flight``, and a queue entry's age condition takes effect on
 the edge, with only the release registered. The model follows the RTL.
-The times were taken on a shared, loaded machine, and earlier runs of the same models
-took 189 s and 211 s, so the margin to the limit is about a minute.

@@ -215,6 +215,14 @@ scan_in, scan_out  both  192     20 chains of each slice (slice s on bits
                                  [20s+19:20s]) and 32 chains of the top on [191:160]
 ================== ===== ======= ======================================================
 
+The top accepts one request a cycle on the cluster request channel, and one snoop a
+cycle on the snoop channel, for any mix of slices while each slice takes its items as
+they arrive. A stream of posted writes to one slice, or to the four slices of one half,
+is accepted at 1,000 per 1,000 cycles. A slice that stops taking items fills the four
+entries of its half, and the channel then accepts nothing, for either half, until one
+of those entries empties. An accepted item is offered at its slice's port two cycles
+after the edge that accepted it.
+
 The top has no ``ctl_`` ports. It has the AHB-Lite slave port on ``hclk``.
 
 ================== ===== ======= ======================================================
@@ -301,9 +309,10 @@ bit 5 to 0. A way is used by a read hit and by every install that writes it, whe
 the install hits or takes a victim: a filled miss, a full line of posted writes or a
 merged partial line. Snoops, the read slot of a partial-line commit, the eviction of a
 Dirty victim, drain and evacuation steps, corrected-tag write-backs, March and every
-operation on a set under test leave the tree alone. Each operation sees the tree left
-by the operations issued before it. The init walk and the reinitialization after MARCH
-and PRODTEST write the tree as zeros.
+operation on a set under test leave the tree alone. The one exception is a lookup that
+finds the tree's parity wrong, which writes the tree back as zeros (below). Each
+operation sees the tree left by the operations issued before it. The init walk and the
+reinitialization after MARCH and PRODTEST write the tree as zeros.
 
 A victim is chosen only when a line is installed, at the compare of its install. For a
 miss this is after its fill has arrived, not when the miss is accepted. A way is a
@@ -320,10 +329,18 @@ the tree at zero again.
 A Dirty victim is first written back through another buffer, and the line is installed
 in that way by a later slot of its own buffer, which is when the way counts as used. A
 way is pinned from the slot that evicts its Dirty line, or that reads it for a
-partial-line commit, until its buffer is free again. Note that the later install does
-not look at ``ctl_qmask`` again, so a line can go into a way that was quarantined after
-its victim was chosen. It stays there, and hits, until an evacuation or drain step or an
-invalidating snoop removes it.
+partial-line commit, until its buffer is free again. The later install takes
+``ctl_qmask`` again at its own compare. It uses the pinned way only while that way is
+not quarantined and the set can still allocate. Otherwise it chooses as any install
+does, either a new victim among the allowed ways (written back first in the same way if
+it is Dirty) or no way at all, and then the line is not installed. A line is therefore
+never installed into a way that is quarantined at its install.
+
+For example, let ways 0 to 7 of a set hold Dirty lines with the tree at zero. A miss
+evicts way 0, and the write-back of way 0 waits 60 cycles for ``mem_wb_ack``. If way 0
+is quarantined meanwhile, the install finds it quarantined and evicts way 1 instead, and
+the line goes into way 1 after the second write-back. Way 0 stays Invalid, and memory
+sees two write-backs.
 
 Quarantine and locking only decide where a new line may go. A valid line in a
 quarantined way still hits, and reads and writes to it are served in that way until it
@@ -332,13 +349,15 @@ compared after the edge that samples it.
 
 When a lookup finds the tree's parity wrong, the tree is taken as all zeros for that
 operation, for its victim choice and as the base of its use, and the slice reports an
-LRU parity event with way 0 and the set. The check does not repair the stored bits.
-The next read hit or install in the set writes a new tree with good parity, built from
-zeros with its own way made the most recent. Until then every lookup of the set (a
-read, snoop, commit, drain or evacuation step) reads zeros and reports the event again,
-and a snoop or step that rewrites a way's state writes the bad bits back unchanged. A
-lookup that also finds a way's state field failing parity reports only the state
-parity event.
+LRU parity event with way 0 and the set. The same operation repairs the tree in its
+own state write. A read hit or an install writes the tree built from zeros with its own
+way made the most recent, as usual. Every other lookup (a read miss, snoop, commit,
+drain or evacuation step) writes the tree as zeros with good parity and leaves the
+ways' state fields as they were. The event is therefore reported once, and the next
+operation on the set sees a good tree. A lookup that also finds a way's state field
+failing parity reports only the state parity event and leaves the tree alone, so the
+LRU parity event comes from the first lookup after that way's state has been
+rewritten.
 
 Ordering on one line
 --------------------
@@ -453,7 +472,9 @@ Code   Command      Action
 An operation on a set under test is a forced miss: no array read, no ECC or parity
 check, no error event and no tag write, and it is served without allocation. While a
 range is under test, March owns every second pipeline slot, so MARCH takes at most
-656 cycles plus the pipeline's depth whatever the traffic.
+656 cycles plus the pipeline's depth whatever the traffic. March slots take the cycles
+that a stream of read hits leaves between its reads, also when MARCH starts in the
+middle of the stream, so the stream keeps its rate of one beat a cycle.
 
 March C- runs the elements up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0),
 up(r0) over the row addresses. The backgrounds are checkerboards: in element value 0
@@ -471,8 +492,12 @@ Error events
 ------------
 
 A slice reports at most one event a cycle on ``ctl_err_*``. Events found together are
-reported in later cycles from a queue of four. When the queue is full, newer events are
-lost.
+reported in later cycles from a queue of four, which they enter in the order tag, state,
+data, dropped fill. One event leaves the queue in every cycle in which it holds one, so
+a tag event always finds room. An event that finds the queue full is lost and counted.
+The count enters the queue as an event of kind 7 in the first cycle that leaves room
+after that cycle's own events, and counting then starts again from zero. While no room
+is left, the count saturates at 511.
 
 ====== =========================== =========================================================
 Kind   Event                       Cause
@@ -486,8 +511,10 @@ Kind   Event                       Cause
 4      state parity                a way's state fails parity; the way is a miss and is not
                                    allocated
 5      dropped fill                a fill beat for no waiting buffer (way and set are 0)
-6      LRU parity                  the pseudo-LRU bits fail parity; the set's tree is read as
-                                   zeros until it is rewritten (see Replacement)
+6      LRU parity                  the pseudo-LRU bits fail parity; the lookup takes the tree
+                                   as zeros and writes it back so (see Replacement)
+7      events lost                 events that found the queue full; ``{ctl_err_way,
+                                   ctl_err_set}`` holds their number, 1 to 511
 ====== =========================== =========================================================
 
 AHB registers
@@ -514,7 +541,9 @@ Offset     Register           Access Fields
 0x020      MARCH_FAIL_HI      RO     slices 4 to 7
 0x024      ERR_EVENT          RO     oldest logged event, removed by the read: [31] valid, [18:16]
                                      kind, [14:12] slice, [10:8] way, [5:0] set
-0x028      DROPPED_FILLS      RO     dropped fills, saturating at 0xFFFF
+0x028      DROPPED            RO     [15:0] dropped fills, [31:16] events lost in the slices'
+                                     queues (the sum of the kind 7 counts), each saturating at
+                                     0xFFFF
 0x100+4i   ERR_COUNT[i]       RO     [7:0] events of way i mod 8 of slice i/8, saturating
 ========== ================== ====== ================================================================
 
@@ -529,4 +558,6 @@ the quarantine and March failure bits of the failing ways.
 
 The error log counts events of kinds 0 to 4 for each way of each slice, and keeps the
 last eight events of every kind in a queue that ``ERR_EVENT`` reads. When the queue is
-full, the oldest event is overwritten.
+full, the oldest event is overwritten. An entry of kind 7 holds in its way and set
+fields ([10:8] and [5:0]) the number of events that its slice lost. Writing CTRL bit 2
+clears the counts per way and both halves of ``DROPPED``.

@@ -140,6 +140,38 @@ plus the pipeline's depth, against the bound of 1,000 cycles after the drain. Th
 and state macros take part in the steps whose data row has way bits 00, so each of
 their rows sees every March element exactly once.
 
+Units of the slice
+~~~~~~~~~~~~~~~~~~
+
+``l2_slice`` keeps the ports, the twelve macro wrappers and the wiring, and each unit
+named above is a module of its own below it. The placement and floorplan scripts find
+the units by their instance names.
+
+================================= ======================= =============================================
+Module                            Instance                Contents
+================================= ======================= =============================================
+``l2_slice_pipeline``             ``u_pipeline``          accept registers, arbiter, row bypasses,
+                                                          compare stage (tag match, tag ECC, state
+                                                          parity, victim), wait queue
+``l2_slice_set_control``          ``u_set_control``       set lock and test ranges, drain and
+                                                          evacuation walk, allocation masks, new tag
+                                                          and state rows with pseudo-LRU, March engine
+                                                          and its checker, init walk
+``l2_slice_line_buffers``         ``u_line_buffers``      line data, byte masks, poison bits and states
+                                                          of the buffers, check bits of a line to install
+``l2_slice_datapath``             ``u_datapath``          data and check macro access, read return,
+                                                          syndromes and correction, response queue,
+                                                          snoop response queue, error event queue
+``l2_slice_memory_interface``     ``u_memory_interface``  registered controller inputs, credits, read
+                                                          requests, fill and acknowledgement matching,
+                                                          write-back beats
+``l2_slice_pkg``                  none                    operation kinds, arbiter sources and buffer
+                                                          states shared by the units
+================================= ======================= =============================================
+
+The units were cut from a single module with their code unchanged, and the equivalence
+checker proved the two equal (runs/l2_slice_split.rst).
+
 The top
 -------
 
@@ -148,7 +180,7 @@ Unit                         Job
 ============================ ===============================================================
 Request spine                requests and snoops from the north ports to the slice chosen by
                              address bits [8:6], one bus a half from the middle of the north
-                             band to a two-entry delivery stage at the quarter point
+                             band to a four-entry delivery stage at the quarter point
 Response spine               responses and snoop responses of eight slices, round robin by
                              line, through a skid stage a half and one at the port, one beat
                              a cycle
@@ -167,10 +199,38 @@ direction in each half of the row. Every path between a port and a slice passes 
 register in the top: the request and response stages sit at the quarter points (the
 channels between slices 1 and 2 and between 5 and 6), so no stage drives more than
 about 220 um of band, and commands, the quarantine mask and error events are
-registered on their way. Each stage holds two entries, and each entry offers its item to
-its own slice, so a slice that does not take a request holds up the others only once
-both entries of its half are full. The fill and write-back spine keeps two read slots
+registered on their way. Each stage holds four entries, and each entry offers its item
+to its own slice, so a slice that does not take a request holds up the others only once
+every entry of its half is full. The fill and write-back spine keeps two read slots
 and one write-back line for each slice, and lends each slice credits for those slots.
+
+Request spine depth
+~~~~~~~~~~~~~~~~~~~
+
+The port cannot tell which half an item is for before it arrives, so it keeps a count
+of free entries for each half and raises ``cl_req_ready`` only when both halves have
+room. An entry is taken when the port accepts an item, and it comes back through four
+registers: the port register beside the pins, the entry at the quarter point (which
+offers the item to its slice), the release register beside the entry, and the count
+beside the port. A credit used on the edge of cycle t can be used again on the edge of
+cycle t + 4, so a half needs four entries to take one item a cycle. With two entries a
+half, a stream of posted writes into one half was accepted at one item every two
+cycles. Both the request and the snoop spine therefore have four entries a stage
+(``ENTRIES`` = 4).
+
+An entry offers its item to its slice once no older entry holds an item for the same
+slice and the other spine has delivered every item accepted before it. Each pair of
+entries keeps one age bit. The order tag counts the other spine's items modulo 8, which
+is enough because at most five items of one slice (the port register and four entries)
+are on a spine at once.
+
+Cluster inputs go into the port register and nowhere else. Every cluster input has a
+minimum delay of 0 ps, and the hold buffers that this needs leave no room at SS for
+logic between the pin and a register. The free-entry counts, the counts of accepted
+items and the order tag are therefore worked out a cycle later from the port register.
+``cl_req_ready`` is selected from three registered cases (port register empty, or
+holding an item for the west or the east half), so it is one multiplexer after flops.
+An item still reaches its slice's port two cycles after its acceptance.
 
 Floorplan
 ---------
@@ -231,6 +291,20 @@ of derate for its typical-only view, 8 ps of uncertainty and a few picoseconds t
 timing adds. With some 1,000 SRAM input pins a slice, that is planned with the floorplan,
 by keep-outs that leave room for delay cells beside the macro pins, rather than left to
 repair.
+
+Each level has a clock script of its own. In the slice the root enters over the north
+end of the channel and the tree runs down the channel to the south band. Clock gates
+are moved next to their registers, and no clock cell may sit within 6.48 um of a macro
+edge while the tree is built, because a leaf buffer beside the state macro had failed
+the drop. The SRAM clock pins are taken off the register tree and hang on a branch of
+their own (a buffer beside each pin or pair of pins, on two trunks), tapped so that the
+SRAMs are clocked about 45 ps ahead of the registers. That saves hold buffers on the
+SRAM inputs, and the read data gains the same time on its way across the slice. The top
+keeps the tree builder's own tree, because the slice's timing views carry the slice's
+insertion delay as clock arcs, so the builder already clocks each slice pin that much
+ahead of the top's registers. A designed trunk along the top's north band is still to
+be written. Insertion, skew and hold buffers before and after are recorded in
+runs/clock_trees.rst.
 
 Every flop that can be scanned has a synchronous reset, since the ASAP7 scan flop has no
 reset pin. Only the reset and crossing synchronizers use asynchronous flops, and they

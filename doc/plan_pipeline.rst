@@ -148,7 +148,11 @@ Slots go to the first operation in this list that can issue:
 
 While a MARCH command runs, the slots alternate between March slots and other slots. In
 a March slot only the March step may issue, and the slot stays empty when the engine
-offers nothing. During PRODTEST every slot is a March slot. A March step that uses the
+offers nothing. The first busy cycle of MARCH is a March slot when a read issues on the
+edge that starts the command, and an open slot otherwise. A stream of read hits issues
+a read every second slot, so the March slots then fall between its reads. With the
+other phase every March slot would hold the next read back, and the stream would lose a
+cycle. During PRODTEST every slot is a March slot. A March step that uses the
 tag and state macros, and a reinit write, wait while another operation writes the tag row
 or the state row on their issue edge.
 
@@ -315,7 +319,8 @@ WB_ACK    The buffer waits for ``mem_wb_ack`` with its ID and is then FREE.
 ========= ================================================================================
 
 An install (commit, full line, or READY) picks its way at compare in this order: the hit
-way, the pinned way while the set can still allocate, a victim. The victim is chosen by
+way, the pinned way while the set can still allocate and the way is not quarantined, a
+victim. The victim is chosen by
 pseudo-LRU among the allowed ways, Invalid ones first. A way is allowed unless it is quarantined, pinned by another buffer,
 has a double tag error or a state parity error. A set that is locked or under test, or
 has no allowed way, is not allocatable. Then the buffer answers its owner read from its
@@ -396,8 +401,15 @@ Error events
 At most four events are offered each cycle: one tag event from the compare stage (the
 lowest way with a double error, else the lowest with a single error) and one state event
 (the lowest way with a parity error, else the LRU parity), both at E+2, one data event at
-E+6 for the line (uncorrectable over corrected), and one dropped fill. They enter a queue of four in that
-order, events that find it full are lost, and the queue presents one event a cycle on
-``ctl_err_*``. A lookup with a single tag error that does not write its tag row
-records its set for the corrected-tag write-back on the edge after its compare, unless
-one is already waiting.
+E+6 for the line (uncorrectable over corrected), and one dropped fill. They enter a
+queue of four in that order, and the queue presents one event a cycle on ``ctl_err_*``.
+Events that find it full are counted in a 9-bit saturating register. The count enters
+the queue as a kind 7 event behind the events of the first cycle that leaves room, so it
+never takes the place of an event that counts toward quarantine.
+
+A lookup with a single tag error that does not write its tag row records its set for the
+corrected-tag write-back on the edge after its compare, unless one is already waiting.
+A lookup that reports an LRU parity event sets its state write at compare, and the data
+stage writes the tree as zeros with good parity unless the operation uses a way. This
+needs no slot, because the state macro is written at E+2 through its own port, and the
+bypass gives the repaired row to the two operations behind it.
