@@ -100,6 +100,15 @@ $(SLICE)/route.key: $(SLICE)/groute.odb $(SLICE_SDC) flow/common.tcl flow/l2_sli
 $(SLICE)/route.odb: $(SLICE)/route.key
 	$(call layout,$(SLICE),flow/route.tcl,$(SLICE_SDC),route,BLOCK=l2_slice)
 
+# The ECO repairs what the route left under the margins, or passes the routed
+# design through unchanged. Everything after it reads its database.
+$(SLICE)/eco.key: $(SLICE)/route.odb $(SLICE_SDC) flow/common.tcl flow/l2_slice/setup.tcl flow/eco.tcl \
+		flow/l2_slice/eco.tcl $(wildcard tools/hooks/route_*.tcl tools/hooks/eco_*.tcl) FORCE
+	$(call key)
+
+$(SLICE)/eco.odb: $(SLICE)/eco.key
+	$(call layout,$(SLICE),flow/l2_slice/eco.tcl,$(SLICE_SDC),eco,BLOCK=l2_slice)
+
 # stream file: the routed DEF with the kit's cells, merged by KLayout
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -115,12 +124,12 @@ define stream
 	tail -1 $(basename $(2)).gds.log
 endef
 
-$(SLICE)/final.gds: $(SLICE)/route.odb flow/gds.py
-	$(call stream,$(SLICE)/route.def,$@,$(CELL_LEFS) $(MACRO_LEFS),$(CELL_GDS))
+$(SLICE)/final.gds: $(SLICE)/eco.odb flow/gds.py
+	$(call stream,$(SLICE)/eco.def,$@,$(CELL_LEFS) $(MACRO_LEFS),$(CELL_GDS))
 
 # abstract and one timing view a corner, each corner in a session of its own,
-# from the routed slice (SLICE_VIEW_STAGE=place gives early views for the top)
-SLICE_VIEW_STAGE ?= route
+# from the slice after its ECO (SLICE_VIEW_STAGE=place gives early views for the top)
+SLICE_VIEW_STAGE ?= eco
 
 $(SLICE)/l2_slice.lef $(SLICE)/l2_slice.SS.lib &: $(SLICE)/$(SLICE_VIEW_STAGE).odb $(SLICE_SDC) flow/views.tcl
 	$(call layout,$(SLICE),flow/views.tcl,$(SLICE_SDC),views_SS,BLOCK=l2_slice CORNER=SS VIEW_STAGE=$(SLICE_VIEW_STAGE))
@@ -196,8 +205,8 @@ runs/l2_slice_place.png: $(SLICE)/place.odb flow/picture.tcl
 	  PICTURE_RESOLUTION=0.25 PICTURE_PNG=$@ openroad -no_init -no_splash -exit flow/picture.tcl > $(SLICE)/picture.log 2>&1
 	convert $@ -colors 32 $@
 
-runs/l2_slice_route.png: $(SLICE)/route.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="" PICTURE_DEF=$(SLICE)/route.def \
+runs/l2_slice_route.png: $(SLICE)/eco.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="" PICTURE_DEF=$(SLICE)/eco.def \
 	  PICTURE_RESOLUTION=0.25 PICTURE_PNG=$@ openroad -no_init -no_splash -exit flow/picture.tcl > $(SLICE)/picture.log 2>&1
 	convert $@ -colors 32 $@
 
@@ -257,8 +266,15 @@ $(TOP)/route.key: $(TOP)/groute.odb $(TOP_SDC) flow/common.tcl flow/l2_top/setup
 $(TOP)/route.odb: $(TOP)/route.key
 	$(call layout,$(TOP),flow/route.tcl,$(TOP_SDC),route,BLOCK=l2_top)
 
-$(TOP)/final.gds: $(TOP)/route.odb $(SLICE)/final.gds flow/gds.py
-	$(call stream,$(TOP)/route.def,$@,$(CELL_LEFS) $(MACRO_LEFS) $(SLICE)/l2_slice.lef,$(CELL_GDS) $(SLICE)/final.gds)
+$(TOP)/eco.key: $(TOP)/route.odb $(TOP_SDC) flow/common.tcl flow/l2_top/setup.tcl flow/eco.tcl \
+		flow/l2_top/eco.tcl $(wildcard tools/hooks/route_*.tcl tools/hooks/eco_*.tcl) FORCE
+	$(call key)
+
+$(TOP)/eco.odb: $(TOP)/eco.key
+	$(call layout,$(TOP),flow/l2_top/eco.tcl,$(TOP_SDC),eco,BLOCK=l2_top)
+
+$(TOP)/final.gds: $(TOP)/eco.odb $(SLICE)/final.gds flow/gds.py
+	$(call stream,$(TOP)/eco.def,$@,$(CELL_LEFS) $(MACRO_LEFS) $(SLICE)/l2_slice.lef,$(CELL_GDS) $(SLICE)/final.gds)
 
 # Sign-off's feed points at the supply bumps, from the top's grid. The file is
 # committed, since sign-off's configuration includes it; the check below fails
@@ -272,21 +288,21 @@ check-bumps: $(TOP)/bumps.toml
 update-bumps: $(TOP)/bumps.toml
 	cp $< signoff/l2_top.bumps.toml
 
-$(TOP)/l2_top.lef $(TOP)/l2_top.SS.lib &: $(TOP)/route.odb $(TOP_SDC) flow/views.tcl
-	$(call layout,$(TOP),flow/views.tcl,$(TOP_SDC),views_SS,BLOCK=l2_top CORNER=SS VIEW_STAGE=route)
+$(TOP)/l2_top.lef $(TOP)/l2_top.SS.lib &: $(TOP)/eco.odb $(TOP_SDC) flow/views.tcl
+	$(call layout,$(TOP),flow/views.tcl,$(TOP_SDC),views_SS,BLOCK=l2_top CORNER=SS VIEW_STAGE=eco)
 
-$(TOP)/l2_top.FF.lib $(TOP)/l2_top.TT.lib: $(TOP)/l2_top.%.lib: $(TOP)/route.odb $(TOP_SDC) flow/views.tcl
-	$(call layout,$(TOP),flow/views.tcl,$(TOP_SDC),views_$*,BLOCK=l2_top CORNER=$* VIEW_STAGE=route)
+$(TOP)/l2_top.FF.lib $(TOP)/l2_top.TT.lib: $(TOP)/l2_top.%.lib: $(TOP)/eco.odb $(TOP_SDC) flow/views.tcl
+	$(call layout,$(TOP),flow/views.tcl,$(TOP_SDC),views_$*,BLOCK=l2_top CORNER=$* VIEW_STAGE=eco)
 
 # hand-off views of both levels: stream, abstract, timing per corner, netlist,
 # parasitics, constraints and the power-virus activity (VCD and SAIF of the
 # final netlist over the virus window), gathered in build/views
 VIEW_FILES = $(1)/final.gds $(1)/$(2).lef $(foreach corner,SS TT FF,$(1)/$(2).$(corner).lib) $(1)/$(2).v $(1)/$(2).spef
 
-$(SLICE)/l2_slice.v $(SLICE)/l2_slice.spef &: $(SLICE)/route.odb $(SLICE_SDC) flow/parasitics.tcl
+$(SLICE)/l2_slice.v $(SLICE)/l2_slice.spef &: $(SLICE)/eco.odb $(SLICE_SDC) flow/parasitics.tcl
 	$(call layout,$(SLICE),flow/parasitics.tcl,$(SLICE_SDC),parasitics,BLOCK=l2_slice)
 
-$(TOP)/l2_top.v $(TOP)/l2_top.spef &: $(TOP)/route.odb $(TOP_SDC) flow/parasitics.tcl
+$(TOP)/l2_top.v $(TOP)/l2_top.spef &: $(TOP)/eco.odb $(TOP_SDC) flow/parasitics.tcl
 	$(call layout,$(TOP),flow/parasitics.tcl,$(TOP_SDC),parasitics,BLOCK=l2_top)
 
 views: $(call VIEW_FILES,$(SLICE),l2_slice) $(call VIEW_FILES,$(TOP),l2_top)
@@ -304,12 +320,12 @@ views: $(call VIEW_FILES,$(SLICE),l2_slice) $(call VIEW_FILES,$(TOP),l2_top)
 # Whole sign-off, slice first: the top's check of levels needs the slice's run.
 # Each run's verdict is kept, so that the top and the project's own checks run
 # after a slice that fails; make fails at the end if any verdict is FAIL.
-signoff-slice: $(SLICE)/final.gds $(SLICE)/route.def slice-views
+signoff-slice: $(SLICE)/final.gds $(SLICE)/eco.odb slice-views
 	@mkdir -p $(BUILD)/verdicts
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/l2_slice.toml > $(BUILD)/signoff.l2_slice.log 2>&1; \
 	  tail -1 $(BUILD)/signoff.l2_slice.log | tee $(BUILD)/verdicts/l2_slice
 
-signoff-top: $(TOP)/final.gds $(TOP)/route.def
+signoff-top: $(TOP)/final.gds $(TOP)/eco.odb
 	@mkdir -p $(BUILD)/verdicts
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/l2_top.toml > $(BUILD)/signoff.l2_top.log 2>&1; \
 	  tail -1 $(BUILD)/signoff.l2_top.log | tee $(BUILD)/verdicts/l2_top
@@ -322,20 +338,20 @@ signoff:
 	cat $(BUILD)/verdicts/*
 	! grep -qE "FAIL|ERROR|project checks: [1-9]" $(BUILD)/verdicts/*
 
-runs/l2_top_route.png: $(TOP)/route.odb flow/picture.tcl
+runs/l2_top_route.png: $(TOP)/eco.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(abspath $(SLICE)/l2_slice.lef)" \
-	  PICTURE_DEF=$(TOP)/route.def PICTURE_RESOLUTION=0.5 PICTURE_PNG=$@ \
+	  PICTURE_DEF=$(TOP)/eco.def PICTURE_RESOLUTION=0.5 PICTURE_PNG=$@ \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(TOP)/picture.log 2>&1
 	convert $@ -colors 32 $@
 
 # The project's own checks of the final layouts, each level and corner in turn.
 # Flat timing records negative slack without stopping; every other miss fails.
 project-checks: $(SLICE)/l2_slice.spef $(TOP)/l2_top.spef
-	$(MAKE) check-netlist LEVEL=l2_slice NETLIST=$(SLICE)/route.v DEF=$(SLICE)/route.def
-	$(MAKE) check-netlist LEVEL=l2_top NETLIST=$(TOP)/route.v DEF=$(TOP)/route.def \
-	  SLICE_NETLIST=$(SLICE)/route.v SLICE_LEF=$(SLICE)/l2_slice.lef
+	$(MAKE) check-netlist LEVEL=l2_slice NETLIST=$(SLICE)/eco.v DEF=$(SLICE)/eco.def
+	$(MAKE) check-netlist LEVEL=l2_top NETLIST=$(TOP)/eco.v DEF=$(TOP)/eco.def \
+	  SLICE_NETLIST=$(SLICE)/eco.v SLICE_LEF=$(SLICE)/l2_slice.lef
 	for level in l2_slice l2_top; do for corner in SS FF; do \
-	  $(MAKE) clock-tree LEVEL=$$level CORNER=$$corner CLOCK_DESIGN=$(BUILD)/$$level/route.odb \
+	  $(MAKE) clock-tree LEVEL=$$level CORNER=$$corner CLOCK_DESIGN=$(BUILD)/$$level/eco.odb \
 	    CLOCK_SPEF=$(BUILD)/$$level/$$level.spef || exit 1; done; done
 	$(MAKE) flat-timing-all FLAT_REPORT_ONLY=1
 	$(MAKE) ir-by-instance

@@ -3,9 +3,9 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$::env(BLOCK)/setup.tcl
 # views keep the constraints' own limits
-unset -nocomplain ::flow_max_transition
+unset -nocomplain ::flow_max_transition ::flow_port_margin
 
-read_db $build/route.odb
+read_db $build/eco.odb
 read_corner SS $macro_libs
 set ::clock_tree_built 1
 read_timing $::env(SDC_FILE)

@@ -1,4 +1,4 @@
-# detailed route, repair on extracted wires, fill
+# detailed route and fill; the ECO step repairs on the extracted wires
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$::env(BLOCK)/setup.tcl
@@ -14,19 +14,19 @@ set_dont_use $dont_use
 
 # route
 detailed_route -output_drc $build/route.drc.rpt -droute_end_iter 64 -verbose 1
-set extraction "-ext_model_file $platform/rcx_patterns.rules"
-# No logic is rebuilt on the routed design, where a port that lost its buffer
-# could no longer be mended.
-repair_routed_timing -extract_args $extraction -setup_margin $setup_margin -hold_margin $hold_margin \
-  -design_args $limit_margins -repair_args {-skip_remap}
 
-# Fillers go in after the last repair, and carry only the rails.
+# Fillers carry only the rails. The ECO takes them out and puts them back
+# around its repairs.
 if {$fill_rows} {
   filler_placement $filler_cells
 }
 global_connect
 check_placement -verbose
-set violations [finish_route]
+set channel [open $build/route.drc.rpt]
+set route_violations [regexp -all {violation type} [read $channel]]
+close $channel
+hook route_finish
+set violations $route_violations
 
 check_antennas -report_file $build/route.antenna.rpt
 
@@ -36,7 +36,10 @@ save_stage route
 write_def $build/route.def
 write_verilog $build/route.v
 
+# Extraction reaches the timer only through SPEF in some layout tools.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route.spef
+read_spef $build/route.spef
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} > $build/route.paths.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \

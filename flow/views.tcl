@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$::env(BLOCK)/setup.tcl
 # views keep the constraints' own limits
-unset -nocomplain ::flow_max_transition
+unset -nocomplain ::flow_max_transition ::flow_port_margin
 
 set corner $::env(CORNER)
 set stage $::env(VIEW_STAGE)
@@ -34,7 +34,7 @@ if {$stage ne "place"} {
 read_timing $build/views.sdc
 # Extraction alone leaves the timer without the wires until they come back
 # through SPEF, and a model written then missed up to 500 ps on output arcs.
-if {$stage eq "route"} {
+if {$stage in {route eco}} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/views_$corner.spef

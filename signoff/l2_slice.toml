@@ -5,7 +5,7 @@ design = "designs/l2_slice.json"
 
 [files]
 synth = "build/l2_slice/synth.v"
-def = "build/l2_slice/route.def"
+def = "build/l2_slice/eco.def"
 gds = "build/l2_slice/final.gds"
 
 # modes

@@ -5,7 +5,7 @@ design = "designs/l2_top.json"
 
 [files]
 synth = "build/l2_top/synth.v"
-def = "build/l2_top/route.def"
+def = "build/l2_top/eco.def"
 gds = "build/l2_top/final.gds"
 
 # modes

@@ -1,0 +1,10 @@
+# l2_slice ECO on the routed database
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/l2_slice/setup.tcl
+
+# A second round takes the few hold ends that the first round's new wires
+# leave just under the margin.
+set eco_rounds 2
+
+source $::env(FLOW_DIR)/eco.tcl
