@@ -29,14 +29,18 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_64x64}
 
 # port budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
+# The flow times ports with a margin of its own (flow_port_margin, in ps), since its
+# mean clock arrival can sit a few ps off the one that sign-off finds. Sign-off and
+# synthesis set none.
+set port_margin [expr {[info exists ::flow_port_margin] ? $::flow_port_margin : 0}]
 set core [at_mean_arrival clk]
 
 # scan chains
 set scan_data_in [get_ports scan_in*]
 set scan_data_out [get_ports scan_out*]
-set_input_delay {*}$core -max 5000 $scan_data_in
+set_input_delay {*}$core -max [expr {5000 + $port_margin}] $scan_data_in
 set_input_delay {*}$core -min 0 $scan_data_in
-set_output_delay {*}$core -max 5000 $scan_data_out
+set_output_delay {*}$core -max [expr {5000 + $port_margin}] $scan_data_out
 set_output_delay {*}$core -min 0 $scan_data_out
 
 # Functional ports keep their functional budgets, which the 10 ns clock meets with room to spare.
@@ -53,7 +57,7 @@ set functional_out [get_ports {cl_req_ready cl_rsp_valid cl_rsp_id* cl_rsp_beat 
   cl_snp_req_ready cl_snp_rsp_valid cl_snp_rsp_id* cl_snp_rsp_hit cl_snp_rsp_dirty
   ctl_cmd_ready ctl_done ctl_march_fail* ctl_err_valid ctl_err_kind* ctl_err_way* ctl_err_set*
   mem_rd_valid mem_rd_id* mem_rd_line* mem_wb_valid mem_wb_id* mem_wb_beat mem_wb_line* mem_wb_data* mem_wb_poison*}]
-set_input_delay {*}$core -max $input_max $functional_in
+set_input_delay {*}$core -max [expr {$input_max + $port_margin}] $functional_in
 set_input_delay {*}$core -min $input_min $functional_in
-set_output_delay {*}$core -max $output_max $functional_out
+set_output_delay {*}$core -max [expr {$output_max + $port_margin}] $functional_out
 set_output_delay {*}$core -min $output_min $functional_out

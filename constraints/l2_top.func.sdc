@@ -26,6 +26,10 @@ set_timing_derate -cell_delay -net_delay -late 1.05
 
 # port budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
+# The flow times ports with a margin of its own (flow_port_margin, in ps), since its
+# mean clock arrival can sit a few ps off the one that sign-off finds. Sign-off and
+# synthesis set none.
+set port_margin [expr {[info exists ::flow_port_margin] ? $::flow_port_margin : 0}]
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
@@ -34,17 +38,17 @@ set cluster_in [get_ports {cl_req_valid cl_req_id* cl_req_write cl_req_addr* cl_
   cl_snp_req_valid cl_snp_req_id* cl_snp_req_addr* cl_snp_req_inv cl_snp_rsp_ready}]
 set cluster_out [get_ports {cl_req_ready cl_rsp_valid cl_rsp_id* cl_rsp_beat cl_rsp_data* cl_rsp_error cl_rsp_test
   cl_snp_req_ready cl_snp_rsp_valid cl_snp_rsp_id* cl_snp_rsp_hit cl_snp_rsp_dirty}]
-set_input_delay {*}$core -max 420 $cluster_in
+set_input_delay {*}$core -max [expr {420 + $port_margin}] $cluster_in
 set_input_delay {*}$core -min 0 $cluster_in
-set_output_delay {*}$core -max 420 $cluster_out
+set_output_delay {*}$core -max [expr {420 + $port_margin}] $cluster_out
 set_output_delay {*}$core -min 0 $cluster_out
 
 # memory side
 set memory_in [get_ports {mem_rd_credit mem_fill_valid mem_fill_id* mem_fill_beat mem_fill_data* mem_wb_credit mem_wb_ack mem_wb_ack_id*}]
 set memory_out [get_ports {mem_rd_valid mem_rd_id* mem_rd_addr* mem_wb_valid mem_wb_id* mem_wb_beat mem_wb_addr* mem_wb_data* mem_wb_poison*}]
-set_input_delay {*}$core -max 375 $memory_in
+set_input_delay {*}$core -max [expr {375 + $port_margin}] $memory_in
 set_input_delay {*}$core -min 0 $memory_in
-set_output_delay {*}$core -max 375 $memory_out
+set_output_delay {*}$core -max [expr {375 + $port_margin}] $memory_out
 set_output_delay {*}$core -min 0 $memory_out
 
 # Scan data ports are timed in functional mode too, so the idle chains need no exception. The slice chains pass
@@ -52,21 +56,21 @@ set_output_delay {*}$core -min 0 $memory_out
 # are core-domain chains (the slices' and the top's own), and bit 191 is the top's AHB-domain chain.
 set scan_data_in [get_ports {scan_in[0:190]}]
 set scan_data_out [get_ports {scan_out[0:190]}]
-set_input_delay {*}$core -max 300 $scan_data_in
+set_input_delay {*}$core -max [expr {300 + $port_margin}] $scan_data_in
 set_input_delay {*}$core -min 0 $scan_data_in
-set_output_delay {*}$core -max 300 $scan_data_out
+set_output_delay {*}$core -max [expr {300 + $port_margin}] $scan_data_out
 set_output_delay {*}$core -min 0 $scan_data_out
-set_input_delay {*}$fabric -max 300 [get_ports {scan_in[191]}]
+set_input_delay {*}$fabric -max [expr {300 + $port_margin}] [get_ports {scan_in[191]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[191]}]
-set_output_delay {*}$fabric -max 300 [get_ports {scan_out[191]}]
+set_output_delay {*}$fabric -max [expr {300 + $port_margin}] [get_ports {scan_out[191]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[191]}]
 
 # AHB-Lite port
 set fabric_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set fabric_out [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
-set_input_delay {*}$fabric -max 1250 $fabric_in
+set_input_delay {*}$fabric -max [expr {1250 + $port_margin}] $fabric_in
 set_input_delay {*}$fabric -min 0 $fabric_in
-set_output_delay {*}$fabric -max 1250 $fabric_out
+set_output_delay {*}$fabric -max [expr {1250 + $port_margin}] $fabric_out
 set_output_delay {*}$fabric -min 0 $fabric_out
 
 # Asynchronous resets. Assertion may come at any time and release is retimed by a two-flop synchronizer, so

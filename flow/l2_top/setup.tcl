@@ -133,6 +133,9 @@ set port_buffer_cell BUFx4_ASAP7_75t_R
 set unbuffered_ports {clk hclk scan_en test_mode}
 # the flow's own slew limit, in ps (see flow_limits in common.tcl)
 set flow_max_transition 290
+# Extra port budget that the flow times against, in ps. Sign-off read the slice's
+# scan_in[16] and the top's cl_req_addr[8] about 6 ps worse than the router did.
+set flow_port_margin 10
 
 # global route
 set routing_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
