@@ -22,7 +22,7 @@ TOP_SDC ?= constraints/l2_top.func.sdc
 SLICE := $(BUILD)/l2_slice
 TOP := $(BUILD)/l2_top
 
-.PHONY: split-equivalence all slice slice-views views handoff signoff signoff-slice signoff-top project-checks ir-by-instance check-ir-script top pictures ci ci-signoff ci-flow early check-floorplan check-bumps update-bumps clean-layout model FORCE
+.PHONY: ci-slice-rtl ci-top-rtl cells-by-unit split-equivalence all slice slice-views views handoff signoff signoff-slice signoff-top project-checks ir-by-instance check-ir-script top pictures ci ci-flow early check-floorplan check-bumps update-bumps clean-layout model FORCE
 
 all: slice slice-views top
 
@@ -181,19 +181,40 @@ split-equivalence:
 	$(call equivalence,l2_slice,$(SPLIT_PROOF)/before.f,$(SPLIT_PROOF)/after_named.v,\
 	  $(SPLIT_PROOF)/before_synth/hints,$(SPLIT_PROOF)/equivalence)
 
-# Continuous integration: sign-off's RTL checks of both levels with coverage, the
-# slice's flow through placement with its checks, sign-off's early checks of both
-# levels (the top's needs the routed slice's timing views), and the tests of the
-# project's own netlist and drop scripts
-ci: ci-signoff ci-flow early check-scripts check-ir-script
+# Continuous integration, the two levels side by side: sign-off's RTL checks of
+# each level (lock, design, bench, coverage), the slice's flow through placement
+# with its checks, sign-off's early checks of both levels (the top's needs the
+# routed slice's timing views), and the tests of the project's own scripts. The
+# mutant check is left to the whole sign-off runs of 'make signoff', which run it
+# anyway, at about an hour a level.
+ci:
+	$(MAKE) -j 4 ci-slice-rtl ci-top-rtl ci-flow early check-scripts check-ir-script
 
-# The mutant runs take most of the time (about 30 minutes for the top at 6 jobs),
-# so they get more jobs than the layout steps.
+# Each level's RTL checks get five jobs, the layout steps their own four threads.
+CI_JOBS ?= 5
 SIGNOFF_JOBS ?= 8
 
-ci-signoff:
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/l2_slice.toml --only lock,design,bench,coverage,mutants
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/l2_top.toml --only lock,design,bench,coverage,mutants
+ci-slice-rtl:
+	$(SIGNOFF) run -j $(CI_JOBS) signoff/l2_slice.toml --only lock,design,bench,coverage \
+	  --out $(BUILD)/signoff/ci_l2_slice > $(BUILD)/ci_l2_slice.log 2>&1 || { tail -40 $(BUILD)/ci_l2_slice.log; exit 1; }
+	tail -1 $(BUILD)/ci_l2_slice.log
+
+ci-top-rtl:
+	@mkdir -p $(BUILD)
+	$(SIGNOFF) run -j $(CI_JOBS) signoff/l2_top.toml --only lock,design,bench,coverage \
+	  --out $(BUILD)/signoff/ci_l2_top > $(BUILD)/ci_l2_top.log 2>&1 || { tail -40 $(BUILD)/ci_l2_top.log; exit 1; }
+	tail -1 $(BUILD)/ci_l2_top.log
+
+# Cells of each unit, from a synthesis that groups the cells into the modules
+# they come from, of the same sources as each level's own synthesis
+UNITS := $(BUILD)/units
+
+cells-by-unit: export SYNTH_GROUP_BY_MODULE := 1
+cells-by-unit: $(SLICE)/synth.v $(TOP)/synth.v
+	$(call synthesize,l2_slice,$(SLICE)/files.f,$(SLICE_SDC),$(UNITS)/l2_slice,,rst_n)
+	$(call synthesize,l2_top,$(TOP)/files.f,$(TOP_SDC),$(UNITS)/l2_top,l2_slice,rst_n hresetn,$(abspath $(SLICE)/l2_slice.SS.lib))
+	python3 scripts/cells_by_unit.py $(UNITS)/l2_slice/synth.cells.rpt l2_slice | tee $(UNITS)/l2_slice.txt
+	python3 scripts/cells_by_unit.py $(UNITS)/l2_top/synth.cells.rpt l2_top | tee $(UNITS)/l2_top.txt
 
 # signoff's early checks: the slice on its placement, the top on its netlist
 early: $(SLICE)/early.ok $(TOP)/early.ok
