@@ -338,17 +338,21 @@ views: $(call VIEW_FILES,$(SLICE),l2_slice) $(call VIEW_FILES,$(TOP),l2_top)
 	  cp $(BUILD)/activity/$$level.vcd $(BUILD)/activity/$$level.saif $(BUILD)/views/$$level/ || exit 1; done
 	ls -l $(BUILD)/views/*
 
+# SIGNOFF_FLAGS=--record writes a run's figures to runs/signoff.csv, which later
+# runs are held to within 2%.
+SIGNOFF_FLAGS ?=
+
 # Whole sign-off, slice first: the top's check of levels needs the slice's run.
 # Each run's verdict is kept, so that the top and the project's own checks run
 # after a slice that fails; make fails at the end if any verdict is FAIL.
 signoff-slice: $(SLICE)/final.gds $(SLICE)/eco.odb slice-views
 	@mkdir -p $(BUILD)/verdicts
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/l2_slice.toml > $(BUILD)/signoff.l2_slice.log 2>&1; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/l2_slice.toml > $(BUILD)/signoff.l2_slice.log 2>&1; \
 	  tail -1 $(BUILD)/signoff.l2_slice.log | tee $(BUILD)/verdicts/l2_slice
 
 signoff-top: $(TOP)/final.gds $(TOP)/eco.odb
 	@mkdir -p $(BUILD)/verdicts
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/l2_top.toml > $(BUILD)/signoff.l2_top.log 2>&1; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/l2_top.toml > $(BUILD)/signoff.l2_top.log 2>&1; \
 	  tail -1 $(BUILD)/signoff.l2_top.log | tee $(BUILD)/verdicts/l2_top
 
 signoff:
