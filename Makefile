@@ -195,6 +195,7 @@ CI_JOBS ?= 5
 SIGNOFF_JOBS ?= 8
 
 ci-slice-rtl:
+	@mkdir -p $(BUILD)
 	$(SIGNOFF) run -j $(CI_JOBS) signoff/l2_slice.toml --only lock,design,bench,coverage \
 	  --out $(BUILD)/signoff/ci_l2_slice > $(BUILD)/ci_l2_slice.log 2>&1 || { tail -40 $(BUILD)/ci_l2_slice.log; exit 1; }
 	tail -1 $(BUILD)/ci_l2_slice.log
