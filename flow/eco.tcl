@@ -9,6 +9,38 @@ read_modes $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
+# Signal nets whose pins span more than eco_wire_span (um) count as over a limit.
+# Sign-off read 352 ps of slew at the end of a 160 um M5 net between two BUFx4
+# repeaters of the top, where this extraction gives 143 ps, so the ECO splits
+# such nets rather than trusting the slew it sees.
+proc long_nets {} {
+  if {![info exists ::eco_wire_span]} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set span [$block micronsToDbu $::eco_wire_span]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] > 1 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $span} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Extraction reaches the timer only through SPEF in some layout tools, so
 # every reading goes out to a file and is read back. The hand-off SPEF comes
 # from the parasitics step.
@@ -19,7 +51,7 @@ proc time_extracted {name} {
   read_spef $build/eco.spef
   file delete $build/eco.spef
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-    + [sta::max_fanout_violation_count]}]
+    + [sta::max_fanout_violation_count] + [long_nets]}]
   foreach scene [get_scenes] {
     set scene_name [get_name $scene]
     puts [format "eco %s: %-9s setup %8.1f ps, hold %6.1f ps" $name $scene_name \
