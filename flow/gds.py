@@ -71,7 +71,11 @@ def main():
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
 
-    layout.write(out_path)
+    # No time stamps, so that the same layout always gives the same bytes: the
+    # top's sign-off judges a slice run on the same stream file.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(out_path, options)
     print(f"GDS written: {out_path} ({top.name}, {layout.cells()} cells)")
 
 
