@@ -426,8 +426,8 @@ Review of the built design
 After the second sign-off run the RTL, the benches, the flow and the documents as built
 were reviewed against the specification. Fifteen items came out. Three of them are
 findings 25 to 27 above, and the others concern the structure of the RTL, the benches,
-the flow scripts and the budgets. Rows 39, 40 and 42 are answered in the README and
-the run records, which carry the figures.
+the flow scripts and the budgets. Rows 39, 40 and 42 give their figures from the plan and
+the run records.
 
 .. list-table::
    :header-rows: 1
@@ -523,7 +523,10 @@ the run records, which carry the figures.
        already clock each slice pin ahead by the slice's insertion. A designed tree
        for the top is open.
      - runs/clock_trees.rst, with insertion, skew and clock cells by region before and
-       after. Neither level was routed or signed off with the new scripts there.
+       after. Open: on the slice rebuilt with the script, the project's clock-tree
+       check fails at SS (registers 232.5 to 377.3 ps, 144.7 ps against 60 ps),
+       because the gated branches after the moved clock gates are not balanced
+       against the rest (runs/signoff_third.rst).
    * - 37
      - The routed top misses setup by 1.3 ps at ``cl_req_addr[8]`` into
        ``u_req_spine.g_half[0].free_count[1]``, and neither level has a scripted stage
@@ -535,9 +538,13 @@ the run records, which carry the figures.
      - Cause fixed in the RTL (commit 2485c45): cluster inputs go into the port
        register only, and the counts are worked out a cycle later (plan, *Request
        spine depth*). Each level has an ECO stage on its routed database that sizes,
-       buffers and repairs hold, then extracts and checks again before GDS. See the
-       ECO stage record (runs/eco_stage.rst).
-     - runs/eco_stage.rst (figures in the run record)
+       buffers and repairs hold, then extracts and checks again before GDS
+       (runs/eco_stage.rst). The flow also times ports with 10 ps of its own, since
+       sign-off read port paths about 6 ps worse than the router, and the top's ECO
+       splits nets longer than 120 um.
+     - sign-off ``--only slack,electrical`` of the top on the new RTL: 48 of 48 and
+       13 of 13; the slice's whole run on commit 494a4dd: slack 36 of 36
+       (runs/signoff_third.rst)
    * - 38
      - The route step calls a routed-repair command that only the project's layout
        tool has and OpenROAD lacks, so the flow does not keep to OpenROAD's commands.
@@ -545,7 +552,8 @@ the run records, which carry the figures.
      - The route step now only routes, fills and mends the router's markers, and the
        repair after routing is made in the ECO stage with OpenROAD's commands. See the
        ECO stage record (runs/eco_stage.rst).
-     - runs/eco_stage.rst (figures in the run record)
+     - runs/eco_stage.rst: the top's ECO took -19.4/+2.6 ps to +8.1/+10.0 ps where
+       the routed repair had left sign-off 1.3 ps short
    * - 39
      - The README compares the routed utilization with the 53% starting figure, which
        the specification sets for the floorplan.
@@ -553,7 +561,8 @@ the run records, which carry the figures.
      - The starting utilization (synthesized cells and macros over the core, at
        floorplan) is given against 53%, with the routed figure beside it and the
        reason that the width of the SRAM channel sets the slice's outline.
-     - the README's utilization section, from the floorplan's report
+     - plan, *Floorplan*, and the README: 55.0% at the floorplan (20,440 of 37,132
+       um2), 58.6% routed
    * - 40
      - The plan gives about 26,000 cells a slice and 16,000 at the top, while
        synthesis gives 37,201 (``LINE_BUFFERS`` at 2) and 33,190.
@@ -561,7 +570,8 @@ the run records, which carry the figures.
      - The planned sizes are corrected from a table by unit from synthesis (commits
        b1160ce and 573ac1d group the cells by module), with the total placed cells
        against the estimate of about 224,000.
-     - the README's size section
+     - plan, *Budgets* (``make cells-by-unit``, runs/cells_by_unit.txt): slice
+       37,370 cells, top 41,259 of its own; 496,447 placed in all
    * - 41
      - The pipeline model runs 273 to 287 s against its five-minute bound, and a run
        on a loaded machine took 303 s.
@@ -573,9 +583,11 @@ the run records, which carry the figures.
    * - 42
      - CI takes 42 to 55 minutes against its aim of 20.
      - low
-     - The checks of the two levels run side by side, and work that was run twice is
-       run once.
-     - runs/ci_time.rst
+     - The checks of the two levels run side by side in one make, and the mutant
+       check, which every whole sign-off run makes, is left out of CI. Open: the
+       slice bench's Verilator builds still take most of an hour on a loaded machine.
+     - runs/ci_time.rst: 54 min 55 s on a loaded machine, all but the slice bench's
+       builds within 11 minutes
 
 Model runs
 ----------

@@ -249,7 +249,14 @@ Total                                                 14,430
 =========================== ======== ================ ============
 
 With about 5,400 um2 of standard cells, the 53% starting utilization gives a core of
-about 37,400 um2, which at the 1:4 aspect is 96 um by 390 um. The data and check macros
+about 37,400 um2, which at the 1:4 aspect is 96 um by 390 um. The macros then set the
+outline: the width is the two macro columns and the SRAM channel between them, and the
+height is one check macro and four data macros with the edge strips. As built, the
+synthesized cells with scan flops take 6,010 um2, so the cells and macros take 20,440
+um2 of the 37,132 um2 core at the floorplan, a starting utilization of 55.0% against
+the planned 53%. The routed slice is at 58.6% (cells with taps and macros, fill aside).
+A wider channel would bring the starting figure to 53% but lengthen every wire across
+it, and the outline (37,337 um2) is already inside the 38,740 um2 that 53% allows. The data and check macros
 form two columns on the west and east edges, each one check macro and four data macros
 tall (42 + 4 x 84 = 378 um), and the logic channel between them is
 96 - 2 x 16.72 = 62.6 um wide before keep-outs. West-column macros are mirrored (MY)
@@ -338,11 +345,50 @@ Budgets
 ================================= ============================== ==================
 Figure                            Plan                           Bound
 ================================= ============================== ==================
-Slice cells                       about 26,000                   52,000 (limits)
-Top cells                         about 16,000                   32,000 (limits)
+Slice cells                       37,400 (26,000 first planned)  52,000 (limits)
+Top cells, own logic              41,300 (16,000 first planned)  32,000 (limits)
 Hit latency at the slice ports    7 edges, 8 behind a March slot 8
 Streaming read hits of one slice  one beat per cycle             1,000 per 1,000
 Test of one range after its drain at most about 656 cycles       1,000
 SLVT cells                        only where repair needs them   35%
 Static drop, slice and top        1.0% and 1.4% at virus power   same
 ================================= ============================== ==================
+
+The first plan put the slice at about 26,000 cells and the top's own logic at about
+16,000, which with eight slices came to about 224,000 placed cells. The RTL as built is
+larger, so the planned sizes above are now the synthesized ones (the limits keep twice
+the first plan, and sign-off's size check allows 1.5 times that). The table gives where
+the cells go, from a synthesis that optimises each level as one and then groups its
+cells into the modules they come from (``make cells-by-unit``, commit 494a4dd). Cells
+that synthesis could not give to one unit stay with the level itself.
+
+=============================== ========= =========== =====================================
+Unit                            Cells     Area (um2)  Holds
+=============================== ========= =========== =====================================
+``l2_slice_datapath``           11,833    1,950       data stage, correction, response queue
+``l2_slice_pipeline``           6,674     1,104       accept, issue, compare, wait queue
+``l2_slice_line_buffers``       5,554     874         two line buffers with their data
+``l2_slice_set_control``        2,449     230         set lock, masks, LRU rows, March
+``l2_slice_memory_interface``   1,519     277         pin registers, fills, write-backs
+macro wrappers (12)             364       14,161      tag and state row logic, macros
+``l2_slice`` itself             8,977     853         wiring logic shared by units
+Slice total                     37,370    19,448      ``LINE_BUFFERS`` at 2
+``l2_mem_spine``                12,194    2,720       fill and write-back spine
+response and snoop-response     5,071     844         merge spines
+spines
+``l2_err_log``                  4,449     656         error counts and event log
+request and snoop spines        5,541     1,228       four entries a half each
+``l2_sched``, ``l2_reg_file``,  2,758     413         test scheduler, registers, AHB port,
+``l2_ahb_slave``, resets                              reset synchronizers
+``l2_top`` itself               11,246    -           wiring logic shared by units
+Top total, own logic            41,259    -           the eight slices aside
+=============================== ========= =========== =====================================
+
+Placed, the slice has 52,010 cells (4,736 taps and the fill aside) and the top's own
+logic 80,367, so the whole cache holds 8 x 52,010 + 80,367 = 496,447 placed cells, about
+2.2 times the first estimate of 224,000. Most of the difference is in the RTL. The
+response queue alone (in the data path) has 5,616 cells, the March checker 2,014 and the
+wait queue 1,675, and the top's spines carry the request and response IDs that the
+second review added. Placement, the clock tree and repair add 39% to the slice's
+synthesized count and almost double the top's own (hold buffers for the 0 ps minimum
+delays of the cluster and memory inputs, scan flops, port buffers).
