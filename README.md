@@ -14,45 +14,55 @@ once and placed eight times.
 
 ## Status
 
-The design is not signed off. Both levels were rebuilt from synthesis and run whole a
-second time (runs/signoff_second.rst). The slice ends `SIGNOFF OPEN`: 27 checks pass
-and only its streamed-beats goal (999.5 against 1,000) is open. The top ends `SIGNOFF
-OPEN`: 28 checks pass, DRC and LVS included, and `levels` is open, because the top was
-run with the slice's previous layout, whose own run failed its drop (1.133%); the slice
-has since been given denser channel straps (0.465%) and run whole again. A top rebuilt
-on that slice misses setup by 1.3 ps on one input-port path (sign-off `--only slack`)
-and has not been run whole. Flat timing across the slices meets at SS and FF in both
-modes.
-Figures below name their run; "second run" is runs/signoff_second.rst.
+The design is not signed off. The third milestone changed the RTL (the slice in unit
+modules, design review findings 25 to 27, a deeper request spine), gave the slice a
+designed clock tree and both levels an ECO stage, and rebuilt both from synthesis
+(runs/signoff_third.rst). The slice's whole run on commit 494a4dd had passed 19 checks
+when this was written, slack (36 of 36) and LVS among them, with DRC, the drop, power,
+mutants and the goals still running. The top, rebuilt on that slice, passes sign-off's
+slack (48 of 48) and electrical (13 of 13) checks, but its worst setup is +0.3 ps at the
+snoop inputs, which leaves none of the margin that the flow aims at, and it has not been
+run whole. The slice's own clock-tree check fails at SS (register skew 144.7 ps against
+60 ps): the gated branches of the designed tree are not balanced. Figures below name
+their run: "second run" is runs/signoff_second.rst and "third build" is
+runs/signoff_third.rst.
 
-**RTL freeze.** The RTL was frozen at commit 2e7702b. One change since: commit 9b9c1c0
-lets the assertions of the slice and the top's spines start once reset has acted (a
-simulation-only flag; synthesis keeps nothing of it), because the top's gate-level
-runs from random starts failed on the slice's `go_kept` assertion before the slices
-saw reset. An RTL change needs a reason from a report, a review or a failing test, and
-the outline is part of the limits: slice 94.716 x 394.200 um (core 37,132 um2), top
-837.756 x 554.580 um.
+**RTL freeze.** The RTL was frozen at commit 2e7702b. Changes since, each with its
+reason in its commit:
+
+| Commit | Change | Reason |
+|---|---|---|
+| 9b9c1c0 | assertions of the slice and the top's spines start once reset has acted (simulation only) | the top's gate-level runs from random starts failed on `go_kept` before the slices saw reset |
+| 0e81baf | the slice in unit modules, no change of function | review finding 1; proved equal to the single module (runs/l2_slice_split.rst) |
+| 2485c45 | request and snoop spines with four entries a half, cluster inputs registered before the credit logic | review finding 5 (one posted write every two cycles into a half) and the top's 1.3 ps miss at `cl_req_addr[8]` |
+| 2b33c46 | March slots start in the phase that a read stream leaves free | design review finding 26 (999.5 beats per 1,000 cycles) |
+| 6845948 | install rechecks the quarantine mask; LRU tree repaired at its parity event; lost events counted in DROPPED | design review findings 25 and 27 |
+| b1e464c | the slice's `LINE_BUFFERS` default taken from a define | review finding 7 (bench runs at 4 and 6 buffers); the netlist is unchanged |
+
+An RTL change needs a reason from a report, a review or a failing test, and the outline
+is part of the limits: slice 94.716 x 394.200 um (core 37,132 um2), top 837.756 x
+554.580 um.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| Slice cells | about 26,000 planned (sign-off's cell figure 52,000) | 37,201 at synthesis, off the plan by 43% with `LINE_BUFFERS` at 2 (45,544 at 4); 51,628 placed, without fill | second run, denser straps |
-| Top cells, own logic | about 16,000 planned (sign-off's cell figure 32,000) | 33,190 at synthesis, about twice the plan; 71,858 placed | second run |
-| Setup and hold, slice, sign-off | no negative slack, every mode and corner | setup +23.8 ps, hold +12.0 ps (36 of 36 items) | second run, denser straps |
-| Setup and hold, top, sign-off | no negative slack | setup +8.6 ps, hold +7.3 ps (48 of 48 items, shift-mode removal included) | second run |
+| Slice cells | about 26,000 first planned (sign-off's cell figure 52,000) | 37,370 at synthesis with `LINE_BUFFERS` at 2, off the first plan by 44% (plan now 37,400, table by unit in the plan); 52,010 placed, without taps and fill | third build |
+| Top cells, own logic | about 16,000 first planned (sign-off's cell figure 32,000) | 41,259 at synthesis (four-entry spines), 2.6 times the first plan; 80,367 placed; 496,447 placed cells in all against the estimate of 224,000 | third build |
+| Setup and hold, slice, sign-off | no negative slack, every mode and corner | 36 of 36 items pass | third build, slice whole run |
+| Setup and hold, top, sign-off | no negative slack | 48 of 48 items pass; setup +0.3 ps (func SS, `cl_snp_req_addr[17]`), hold +9.9 ps (func FF) | third build, `--only slack,electrical` |
 | Flat timing across the slices | no negative slack | met in both modes at SS and FF: func SS setup +13.1 ps, func FF hold +1.3 ps (the top's own `mem_wb_data` outputs; +7.3 ps in the top's run); shift SS setup +55.3 ps, hold +18.8 ps | second run |
 | Hit latency at the slice ports | at most 8 cycles | 7, 8 during a March range | slice bench, all runs |
-| Streaming read hits | at least 1,000 beats per 1,000 cycles | 1,000; 999.5 while a range is under test: **missed** (slice goal open) | slice bench `hits`, `march`; top bench `stream` |
-| One range tested after its drain | at most 1,000 cycles | at most 685 (slice), 861 (top) | slice bench `march`; top bench `schedule` |
-| Posted writes | one request per cycle | 1,000 per 1,000 cycles for bursts to one line | slice bench `writes` |
-| SLVT share | at most 35% | slice 20.6%, top 14.6% (routed) | `make check-slvt` |
-| Utilization | slice about 53% | slice 58.2% (cells and macros over the core); top 67.1% with the slices | second run |
+| Streaming read hits | at least 1,000 beats per 1,000 cycles | 1,000, also while a range is under test (slice `march`: 2,000 beats in 2,000 cycles; top `stream`: seven phases of a March start) | slice and top benches |
+| One range tested after its drain | at most 1,000 cycles | at most 671 (slice), 901 (top) | slice bench `march`; top bench `schedule`, CI run of runs/ci_time.rst |
+| Posted writes | one request per cycle | 1,000 per 1,000 cycles: bursts to one line of a slice, to one slice through the top and to the four slices of one half | slice bench `writes`; top bench `stream` |
+| SLVT share | at most 35% | slice 20.89% (routed); top not yet checked on this build | `make check-slvt`, third build |
+| Utilization | slice 53% at the start | slice 55.0% at the floorplan (synthesized cells with scan flops and macros over the core), 58.6% routed; the macro columns and the SRAM channel set the outline (37,337 um2, goal at most 38,740) | third build |
 | Static IR drop, power virus | 1.0% slice, 1.4% top | slice VDD 0.465%, VSS 0.480% at 80.1 mW (1.133% before the denser straps); top VDD 1.093%, VSS 1.120% at 656.2 mW, 0.66% to 1.12% at the slices' pins | second run; `make ir-by-instance` |
 | Scan | chains of at most 500, one domain each | slice 20 chains of 365 to 380; top 192 chains of 79 to 413; shift passes through all | `make check-chains`, `check-scan-shift` |
 | Four-state reset | no control output unknown | none at either level, RTL and netlist | `make check-reset` |
-| Clock trees (SS) | ports within 30 ps of the mean | slice registers 297 to 330 ps (spread 32.8 ps), port skew 17.5 ps; top registers 559 to 617 ps, slice clock pins 264 to 281 ps, port skew 26.9 ps | `make clock-tree`; second run |
-| Equivalence of the placed slice with the RTL | proved | EQUIVALENT | `make ci-flow` |
-| Protocol models | pass in under 5 minutes | line protocol 7.2 M states in 203 s; slice pipeline 5.4 M states in 273 to 287 s (2 threads) | `make model` |
-| Coverage | 90% of lines and branches | slice 99.4% and 99.3%, top 99.3% and 98.6% | second run, in CI |
+| Clock trees (SS) | ports within 30 ps of the mean; registers within 60 ps (project) | slice registers 232.5 to 377.3 ps (144.7 ps: **missed**, gated branches late), SRAM pins 178 to 200 ps; FF 59.0 ps | `make clock-tree`, third build |
+| Equivalence of the placed slice with the RTL | proved | EQUIVALENT; the split into units EQUIVALENT to the single module | `make ci-flow`, `make split-equivalence` |
+| Protocol models | pass in under 5 minutes | line protocol 7.2 M states in 203 s; slice pipeline in four configurations, 1.31 M states in 54 s (2 threads) | `make model`; runs/model_pipeline.rst |
+| Coverage | 90% of lines and branches | slice 99.4% and 99.1% (with the runs at 4 and 6 buffers), top 99.0% and 98.3% | CI run of runs/ci_time.rst |
 | Mutants caught | 85% of all, 70% in control | slice 28 of 30 and 15 of 20; top 27 of 30 and 14 of 20 | second run |
 
 Every miss stands in signoff/pending with its figure. What runs in CI is `make ci`
@@ -79,8 +89,10 @@ protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its checks and equivalence, the floorplan and scan check, `signoff run --early` at both levels (the top's needs the routed slice's timing views), and the tests of the project's own scripts (`check-scripts`, `check-ir-script`) |
-| `make signoff` | rebuilds both levels to GDS from a clean checkout, runs the whole `signoff run` at the slice and then the top, and the project's own checks (`project-checks`); fails if any verdict is FAIL |
+| `make ci` | the test command, both levels side by side: `signoff run --only lock,design,bench,coverage` at each level, the slice flow through placement with its checks and equivalence, the floorplan and scan check, `signoff run --early` at both levels (the top's needs the routed slice's timing views), and the tests of the project's own scripts (`check-scripts`, `check-ir-script`). The mutant check is made by the whole runs of `make signoff` (runs/ci_time.rst) |
+| `make signoff` | rebuilds both levels to GDS from a clean checkout (ECO stages included), runs the whole `signoff run` at the slice and then the top, and the project's own checks (`project-checks`); fails if any verdict is FAIL. `SIGNOFF_FLAGS=--record` writes the runs' figures |
+| `make split-equivalence` | proves the slice's unit modules equal to the single module they came from |
+| `make cells-by-unit` | synthesizes both levels with the cells grouped by module and tabulates them |
 | `make views` | the hand-off views of both levels in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, and the power-virus activity (VCD and SAIF) |
 | `make project-checks` | chain lengths, scan shift, four-state reset, SLVT share and utilization of both routed netlists; clock-tree insertion and skew per level and corner; flat timing at SS and FF in both modes; the drop at each slice instance; the bump file |
 | `make check-scripts`, `check-timing-scripts`, `check-ir-script` | each project check fed bad inputs that it must fail on |
