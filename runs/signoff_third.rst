@@ -77,7 +77,49 @@ change.
 Slice whole run
 ---------------
 
-See the verdict and excerpts below.
+``make signoff-slice SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` on commit 494a4dd took
+156 min 53 s, most of it in Verilator builds of the slice bench (the bench, coverage,
+the extra benches at four and six buffers, mutants and gate-level runs), on a machine
+that also ran CI and the top's layout::
+
+  SIGNOFF FAIL l2_slice (not signed off): 26 passed; failed: mutants, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  FAIL  mutants      1 of 2 items passed, 9167 s
+          fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+  FAIL  goals        3 of 4 items passed, 0 s
+          fail pending/bench_min_hit_beats_per_kcycle: nothing fails under the pending row l2_slice:goals:bench_min_hit_beats_per_kcycle: remove the row
+  PASS  slack        36 of 36 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+          note: the deck ran on 80 of the die's 400 windows; --seed draws others
+
+The goals check failed on the pending row of the streamed beats alone: the run read
+the pending list before the row was removed (commit efe50a4), and the goal itself
+passes at 1,000. The mutant check drew a new sample, since the RTL is now in units,
+and seven of its 30 mutants survived (3, 5, 7, 10, 19, 28, 29: a March start
+condition, a wait-queue push on a snoop, one pair of a tag-match tree, the read
+credit, and two lost resets). The control set passed, 17 of 20. Better tests for the
+seven are being written; the run must then be repeated.
+
+=============================== =================== ===================
+Slice figure                    Second run          Third build
+=============================== =================== ===================
+setup, func SS                  +23.8 ps            +7.7 ps
+hold, func FF                   +12.0 ps            +12.0 ps
+drop, worst rail                0.480%              0.480%
+power (virus window)            80.1 mW             81.5 mW
+clock skew / port skew          not recorded        41.2 ps / 28.1 ps
+synthesized cells (sign-off)    37,201              37,358
+coverage, lines and branches    99.4% / 99.3%       99.4% / 99.1%
+mutants, all and control        28 of 30, 15 of 20  23 of 30, 17 of 20
+DRC, LVS                        pass                pass
+=============================== =================== ===================
+
+Top whole run
+-------------
+
+Started on commit aeb9148 after the slice's run, with the slice's stream file written
+again without time stamps (sha256 26989b61...). Its ``levels`` item is pending on the
+slice's mutant miss.
 
 Project checks on the same slice
 --------------------------------
