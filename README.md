@@ -17,12 +17,13 @@ once and placed eight times.
 The design is not signed off. The third milestone changed the RTL (the slice in unit
 modules, design review findings 25 to 27, a deeper request spine), gave the slice a
 designed clock tree and both levels an ECO stage, and rebuilt both from synthesis
-(runs/signoff_third.rst). The slice's whole run on commit 494a4dd had passed 19 checks
-when this was written, slack (36 of 36) and LVS among them, with DRC, the drop, power,
-mutants and the goals still running. The top, rebuilt on that slice, passes sign-off's
-slack (48 of 48) and electrical (13 of 13) checks, but its worst setup is +0.3 ps at the
-snoop inputs, which leaves none of the margin that the flow aims at, and it has not been
-run whole. The slice's own clock-tree check fails at SS (register skew 144.7 ps against
+(runs/signoff_third.rst). The slice's whole run on commit 494a4dd ends `SIGNOFF FAIL`:
+26 checks pass (slack, drop, DRC, LVS and power among them) and its mutant check
+catches 23 of a new draw of 30 mutants against 26; its goals item failed only on a
+stale pending row. The top, rebuilt on that slice, passes sign-off's slack (48 of 48)
+and electrical (13 of 13) checks, but its worst setup is +0.3 ps at the snoop inputs,
+which leaves none of the margin that the flow aims at; its whole run was started after
+the slice's. The slice's own clock-tree check fails at SS (register skew 144.7 ps against
 60 ps): the gated branches of the designed tree are not balanced. Figures below name
 their run: "second run" is runs/signoff_second.rst and "third build" is
 runs/signoff_third.rst.
@@ -47,7 +48,7 @@ is part of the limits: slice 94.716 x 394.200 um (core 37,132 um2), top 837.756 
 |---|---|---|---|
 | Slice cells | about 26,000 first planned (sign-off's cell figure 52,000) | 37,370 at synthesis with `LINE_BUFFERS` at 2, off the first plan by 44% (plan now 37,400, table by unit in the plan); 52,010 placed, without taps and fill | third build |
 | Top cells, own logic | about 16,000 first planned (sign-off's cell figure 32,000) | 41,259 at synthesis (four-entry spines), 2.6 times the first plan; 80,367 placed; 496,447 placed cells in all against the estimate of 224,000 | third build |
-| Setup and hold, slice, sign-off | no negative slack, every mode and corner | 36 of 36 items pass | third build, slice whole run |
+| Setup and hold, slice, sign-off | no negative slack, every mode and corner | setup +7.7 ps (func SS), hold +12.0 ps (func FF), 36 of 36 items | third build, slice whole run |
 | Setup and hold, top, sign-off | no negative slack | 48 of 48 items pass; setup +0.3 ps (func SS, `cl_snp_req_addr[17]`), hold +9.9 ps (func FF) | third build, `--only slack,electrical` |
 | Flat timing across the slices | no negative slack | met in both modes at SS and FF: func SS setup +13.1 ps, func FF hold +1.3 ps (the top's own `mem_wb_data` outputs; +7.3 ps in the top's run); shift SS setup +55.3 ps, hold +18.8 ps | second run |
 | Hit latency at the slice ports | at most 8 cycles | 7, 8 during a March range | slice bench, all runs |
@@ -56,14 +57,14 @@ is part of the limits: slice 94.716 x 394.200 um (core 37,132 um2), top 837.756 
 | Posted writes | one request per cycle | 1,000 per 1,000 cycles: bursts to one line of a slice, to one slice through the top and to the four slices of one half | slice bench `writes`; top bench `stream` |
 | SLVT share | at most 35% | slice 20.89% (routed); top not yet checked on this build | `make check-slvt`, third build |
 | Utilization | slice 53% at the start | slice 55.0% at the floorplan (synthesized cells with scan flops and macros over the core), 58.6% routed; the macro columns and the SRAM channel set the outline (37,337 um2, goal at most 38,740) | third build |
-| Static IR drop, power virus | 1.0% slice, 1.4% top | slice VDD 0.465%, VSS 0.480% at 80.1 mW (1.133% before the denser straps); top VDD 1.093%, VSS 1.120% at 656.2 mW, 0.66% to 1.12% at the slices' pins | second run; `make ir-by-instance` |
+| Static IR drop, power virus | 1.0% slice, 1.4% top | slice 0.480% at 81.5 mW (third build); top VDD 1.093%, VSS 1.120% at 656.2 mW, 0.66% to 1.12% at the slices' pins (second run) | slice whole run, third build; second run; `make ir-by-instance` |
 | Scan | chains of at most 500, one domain each | slice 20 chains of 365 to 380; top 192 chains of 79 to 413; shift passes through all | `make check-chains`, `check-scan-shift` |
 | Four-state reset | no control output unknown | none at either level, RTL and netlist | `make check-reset` |
 | Clock trees (SS) | ports within 30 ps of the mean; registers within 60 ps (project) | slice registers 232.5 to 377.3 ps (144.7 ps: **missed**, gated branches late), SRAM pins 178 to 200 ps; FF 59.0 ps | `make clock-tree`, third build |
 | Equivalence of the placed slice with the RTL | proved | EQUIVALENT; the split into units EQUIVALENT to the single module | `make ci-flow`, `make split-equivalence` |
 | Protocol models | pass in under 5 minutes | line protocol 7.2 M states in 203 s; slice pipeline in four configurations, 1.31 M states in 54 s (2 threads) | `make model`; runs/model_pipeline.rst |
 | Coverage | 90% of lines and branches | slice 99.4% and 99.1% (with the runs at 4 and 6 buffers), top 99.0% and 98.3% | CI run of runs/ci_time.rst |
-| Mutants caught | 85% of all, 70% in control | slice 28 of 30 and 15 of 20; top 27 of 30 and 14 of 20 | second run |
+| Mutants caught | 85% of all, 70% in control | slice 23 of 30 (**missed**, new draw after the split) and 17 of 20; top 27 of 30 and 14 of 20 (second run) | slice whole run, third build |
 
 Every miss stands in signoff/pending with its figure. What runs in CI is `make ci`
 (below).
