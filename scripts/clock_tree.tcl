@@ -58,6 +58,11 @@ foreach file $inputs {
   }
 }
 note "constraints: $sdc"
+# Parasitics written before the design are of another netlist, and the timer
+# only warns about the nets they miss.
+if {$spef ne "none" && [file mtime $spef] < [file mtime $design]} {
+  stop 2 "parasitics $spef are older than $design"
+}
 
 if {[file extension $design] eq ".def"} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
