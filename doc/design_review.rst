@@ -523,10 +523,9 @@ the run records.
        already clock each slice pin ahead by the slice's insertion. A designed tree
        for the top is open.
      - runs/clock_trees.rst, with insertion, skew and clock cells by region before and
-       after. Open: on the slice rebuilt with the script, the project's clock-tree
-       check fails at SS (registers 232.5 to 377.3 ps, 144.7 ps against 60 ps),
-       because the gated branches after the moved clock gates are not balanced
-       against the rest (runs/signoff_third.rst).
+       after. On the slice rebuilt with the script the project's clock-tree check
+       passes (registers 296.0 to 340.8 ps at SS, SRAM pins about 40 ps ahead of
+       their mean) and sign-off's port skew is 28.1 ps (runs/signoff_third.rst).
    * - 37
      - The routed top misses setup by 1.3 ps at ``cl_req_addr[8]`` into
        ``u_req_spine.g_half[0].free_count[1]``, and neither level has a scripted stage
