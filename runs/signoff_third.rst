@@ -138,68 +138,3 @@ written this build's yet, and reported registers from 232.5 to 377.3 ps; the tim
 warned about the nets that SPEF missed. The clock-tree script now stops on parasitics
 older than the design it times (seen to fail on such a copy, exit 2).
 
-Slice whole run
----------------
-
-``make signoff-slice SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` on commit 494a4dd took
-156 min 53 s, most of it in Verilator builds of the slice bench (the bench, coverage,
-the extra benches at four and six buffers, mutants and gate-level runs), on a machine
-that also ran CI and the top's layout::
-
-  SIGNOFF FAIL l2_slice (not signed off): 26 passed; failed: mutants, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
-  FAIL  mutants      1 of 2 items passed, 9167 s
-          fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
-  FAIL  goals        3 of 4 items passed, 0 s
-          fail pending/bench_min_hit_beats_per_kcycle: nothing fails under the pending row l2_slice:goals:bench_min_hit_beats_per_kcycle: remove the row
-  PASS  slack        36 of 36 items passed
-  PASS  ir           2 of 2 items passed
-  PASS  drc          3 of 3 items passed
-          note: the deck ran on 80 of the die's 400 windows; --seed draws others
-
-The goals check failed on the pending row of the streamed beats alone: the run read
-the pending list before the row was removed (commit efe50a4), and the goal itself
-passes at 1,000. The mutant check drew a new sample, since the RTL is now in units,
-and seven of its 30 mutants survived (3, 5, 7, 10, 19, 28, 29: a March start
-condition, a wait-queue push on a snoop, one pair of a tag-match tree, the read
-credit, and two lost resets). The control set passed, 17 of 20. Better tests for the
-seven are being written; the run must then be repeated.
-
-=============================== =================== ===================
-Slice figure                    Second run          Third build
-=============================== =================== ===================
-setup, func SS                  +23.8 ps            +7.7 ps
-hold, func FF                   +12.0 ps            +12.0 ps
-drop, worst rail                0.480%              0.480%
-power (virus window)            80.1 mW             81.5 mW
-clock skew / port skew          not recorded        41.2 ps / 28.1 ps
-synthesized cells (sign-off)    37,201              37,358
-coverage, lines and branches    99.4% / 99.3%       99.4% / 99.1%
-mutants, all and control        28 of 30, 15 of 20  23 of 30, 17 of 20
-DRC, LVS                        pass                pass
-=============================== =================== ===================
-
-Top whole run
--------------
-
-Started on commit aeb9148 after the slice's run, with the slice's stream file written
-again without time stamps (sha256 26989b61...). Its ``levels`` item is pending on the
-slice's mutant miss.
-
-Project checks on the same slice
---------------------------------
-
-``make check-netlist`` on the slice's ECO netlist: 20 chains of 375 to 380 flops, one
-clock domain, scan shift through every chain (2,565 bits, 0 chains failing), the
-four-state reset of the netlist and the RTL (no control output unknown), SLVT 20.89%
-(limit 35%), utilization 58.58% (cells with taps and macros over the core). All pass.
-
-``make clock-tree`` fails at SS: register arrivals 232.5 to 377.3 ps, a spread of
-144.7 ps against the project's 60 ps (FF passes, 59.0 ps). The 16 latest registers
-are line-buffer data behind a clock gate (``g_line[1].g_half[1].data_q``, on
-``clkbuf_0__09824_``), about 113 ps after the mean of 263.8 ps. The designed tree moves
-clock gates onto their registers and builds the gated branches after the gate, and the
-builder does not balance those branches against the ungated ones. The earlier stock
-tree had 278 to 320 ps (41.3 ps). The clock-tree record gave a spread of 37.0 ps for
-this script, which was a different measure, and its insertion of 285 to 369 ps already
-showed the late branches. This is open: the gated branches need balancing in
-``flow/l2_slice/clock.tcl``, and the slice and the top must then be built and run again.
