@@ -138,3 +138,19 @@ written this build's yet, and reported registers from 232.5 to 377.3 ps; the tim
 warned about the nets that SPEF missed. The clock-tree script now stops on parasitics
 older than the design it times (seen to fail on such a copy, exit 2).
 
+
+Project checks on the top
+-------------------------
+
+``make check-netlist`` on the top's ECO netlist with the slice's: 192 chains of 79 to
+466 flops (191 of ``clk``, one of ``hclk``), scan shift through every chain (38,770 bits,
+0 chains failing), the four-state reset of netlist and RTL, SLVT 17.42%, utilization
+67.38% with the slices. All pass.
+
+``make clock-tree`` with the top's own parasitics passes at FF (registers 357.8 to
+397.4 ps, 39.7 ps) and fails at SS: registers 568.5 to 637.2 ps, a spread of 68.7 ps
+against the project's 60 ps (the second run had 559 to 617 ps). The slice clock pins sit
+at 277.7 to 293.7 ps, about 315 ps ahead of the top's registers, for the slice's own
+insertion. The top keeps the builder's tree, now with level balancing and obstruction
+awareness, and that tree is open. Flat timing across the slices and the drop at each
+slice instance read the top's whole run, which had not ended when this was written.
