@@ -23,7 +23,8 @@ catches 23 of a new draw of 30 mutants against 26; its goals item failed only on
 stale pending row. The top, rebuilt on that slice, passes sign-off's slack (48 of 48)
 and electrical (13 of 13) checks, but its worst setup is +0.3 ps at the snoop inputs,
 which leaves none of the margin that the flow aims at; its whole run was started after
-the slice's. Figures below name
+the slice's. The top's own clock-tree check fails at SS (register spread 68.7 ps
+against 60 ps); the slice's passes. Figures below name
 their run: "second run" is runs/signoff_second.rst and "third build" is
 runs/signoff_third.rst.
 
@@ -59,7 +60,7 @@ is part of the limits: slice 94.716 x 394.200 um (core 37,132 um2), top 837.756 
 | Static IR drop, power virus | 1.0% slice, 1.4% top | slice 0.480% at 81.5 mW (third build); top VDD 1.093%, VSS 1.120% at 656.2 mW, 0.66% to 1.12% at the slices' pins (second run) | slice whole run, third build; second run; `make ir-by-instance` |
 | Scan | chains of at most 500, one domain each | slice 20 chains of 365 to 380; top 192 chains of 79 to 413; shift passes through all | `make check-chains`, `check-scan-shift` |
 | Four-state reset | no control output unknown | none at either level, RTL and netlist | `make check-reset` |
-| Clock trees (SS) | ports within 30 ps of the mean; registers within 60 ps (project) | slice registers 296.0 to 340.8 ps (44.8 ps), SRAM clock pins 257.8 to 281.5 ps, port skew 28.1 ps (sign-off); FF 39.9 ps | `make clock-tree`, slice whole run, third build |
+| Clock trees (SS) | ports within 30 ps of the mean; registers within 60 ps (project) | slice registers 296.0 to 340.8 ps (44.8 ps), SRAM clock pins 257.8 to 281.5 ps, port skew 28.1 ps (sign-off); FF 39.9 ps ; top registers 568.5 to 637.2 ps (68.7 ps: **missed**), slice clock pins 277.7 to 293.7 ps | `make clock-tree`, slice whole run, third build |
 | Equivalence of the placed slice with the RTL | proved | EQUIVALENT; the split into units EQUIVALENT to the single module | `make ci-flow`, `make split-equivalence` |
 | Protocol models | pass in under 5 minutes | line protocol 7.2 M states in 203 s; slice pipeline in four configurations, 1.31 M states in 54 s (2 threads) | `make model`; runs/model_pipeline.rst |
 | Coverage | 90% of lines and branches | slice 99.4% and 99.1% (with the runs at 4 and 6 buffers), top 99.0% and 98.3% | CI run of runs/ci_time.rst |
