@@ -225,6 +225,7 @@ module l2_slice_tb;
   int           requests_accepted;
   int           request_present_cycle;
   int           write_accept_cycle;
+  int           read_accept_last;
   bit           recording_writes;
   int           write_accepts[$];
 
@@ -262,6 +263,8 @@ module l2_slice_tb;
   int           hits_measured;
   int           test_beats;
   int           test_beats_bad;
+  int           first_test_beat_cycle;
+  int           last_response_cycle;
   bit           beat_open;
   logic [5:0]   beat_open_id;
   int           beat_open_cycle;
@@ -681,6 +684,7 @@ module l2_slice_tb;
       id = int'(cl_req_id);
       ref_model.request_read(full_line(request_now.line), cl_req_id);
       read_accept_cycle[id] = cycle;
+      read_accept_last = cycle;
       read_expect_hit[id] = request_now.expect_hit;
       read_stream[id] = request_now.stream;
       read_ready_mark[id] = ready_low_cycles;
@@ -718,6 +722,9 @@ module l2_slice_tb;
 
     // test beats do not wait for ready
     if (cl_rsp_valid === 1'b1 && cl_rsp_test === 1'b1) begin
+      if (first_test_beat_cycle < 0) begin
+        first_test_beat_cycle = cycle;
+      end
       test_beats++;
       last_progress = cycle;
       if (!prodtest_active) begin
@@ -733,6 +740,7 @@ module l2_slice_tb;
       return;
     end
     last_progress = cycle;
+    last_response_cycle = cycle;
 
     id = int'(cl_rsp_id);
     if (beat_open && (cl_rsp_id != beat_open_id || cl_rsp_beat != 1'b1)) begin
@@ -1453,18 +1461,36 @@ module l2_slice_tb;
   endtask
 
   // Production test over the whole arrays: one test beat for each March read (five a row)
-  task automatic production_test(int ready_percent);
+  task automatic production_test(int ready_percent, logic [30:0] reads_ahead[$]);
     logic [7:0] fail;
     int beats_before;
     int bad_before;
     wait_quiet();
     beats_before = test_beats;
     bad_before = test_beats_bad;
-    hold_requests = 1'b1;
     prodtest_active = 1'b1;
     rsp_ready_percent = ready_percent;
+
+    // Reads still in the pipeline when PRODTEST is taken are answered before March starts.
+    foreach (reads_ahead[index]) begin
+      read(reads_ahead[index], 1'b1);
+    end
+    while (request_queue.size() > 0 || request_busy) begin
+      @(negedge clk);
+    end
+    hold_requests = 1'b1;
+    first_test_beat_cycle = -1;
     $display("FIGURE prodtest_start_ns %0d", int'($realtime));
     command(CMD_PRODTEST, 3'd0, 3'd0, fail);
+    if (reads_ahead.size() > 0) begin
+      if (last_response_cycle <= command_accept_cycle) begin
+        error("the reads ahead of PRODTEST were all answered before it was taken");
+      end
+      if (first_test_beat_cycle >= 0 && first_test_beat_cycle <= last_response_cycle) begin
+        error($sformatf("a test beat at cycle %0d came before the last response at cycle %0d", first_test_beat_cycle,
+                        last_response_cycle));
+      end
+    end
     $display("FIGURE prodtest_end_ns %0d", int'($realtime));
     cycles(2);
     prodtest_active = 1'b0;
@@ -1488,13 +1514,14 @@ module l2_slice_tb;
 
   task automatic run_workload();
     logic [30:0] lines[$];
+    logic [30:0] none[$];
     install_lines(lines, -1, -1);
     stream_reads(lines, 1000);
     make_pool(8, 12, 25'h2000);
     traffic(1000, 40, 20);
     wait_quiet();
 
-    production_test(100);
+    production_test(100, none);
 
     install_lines(lines, -1, -1);
     stream_reads(lines, 1000);
@@ -1931,6 +1958,7 @@ module l2_slice_tb;
 
   task automatic run_march();
     logic [30:0] lines[$];
+    logic [30:0] ahead[$];
     logic [7:0] fail;
     int events_before;
     int accepted_before;
@@ -2014,11 +2042,12 @@ module l2_slice_tb;
     command(CMD_RELEASE, 3'd3, 3'd0, fail);
     for (int set = 24; set < 32; set++) begin
       read(make_line(25'h0680, set));
+      ahead.push_back(make_line(25'h0680, set));
     end
     wait_quiet();
 
-    // whole arrays, with ready low half the time
-    production_test(50);
+    // whole arrays, with ready low half the time and read hits still in flight
+    production_test(50, ahead);
     read_back_set(20, 25'h0700, 3);
   endtask
 
@@ -2325,6 +2354,10 @@ module l2_slice_tb;
     snoop_and_write_together();
     $display("cycle %0d: races: writes beside an evicting fill", cycle);
     writes_beside_evicting_fill();
+    $display("cycle %0d: races: read and snoop of one line together", cycle);
+    read_and_snoop_together();
+    $display("cycle %0d: races: a snoop behind a slow fill beside a hit stream", cycle);
+    snoop_behind_fill_beside_stream();
     $display("cycle %0d: races: traffic under back-pressure", cycle);
 
     // responses and IDs under back-pressure
@@ -2335,6 +2368,64 @@ module l2_slice_tb;
     wait_quiet();
     rsp_ready_percent = 100;
     snp_rsp_ready_percent = 100;
+  endtask
+
+  // A read miss and a snoop of its line, offered together or with the snoop a cycle
+  // later. The read is accepted first or on the same edge, so it takes effect first and
+  // the snoop finds the line it installed (Clean, as nothing wrote it).
+  task automatic read_and_snoop_together();
+    logic [30:0] line;
+    int hits_before;
+    int dirty_before;
+    int together;
+    together = 0;
+    for (int index = 0; index < 16; index++) begin
+      line = make_line(25'h3400 + index, 40 + index % 8);
+      hits_before = snoop_hits;
+      dirty_before = snoop_dirty;
+      read(line);
+      if (index >= 8) begin
+        cycles(1);
+      end
+      snoop(line, index % 2 == 1);
+      wait_quiet();
+      if (snoop_accept_last < read_accept_last) begin
+        continue;
+      end
+      together += int'(snoop_accept_last == read_accept_last);
+      if (snoop_hits != hits_before + 1 || snoop_dirty != dirty_before) begin
+        error($sformatf("read of %s accepted %0d cycles before a snoop of it: the snoop gave hit %0d dirty %0d",
+                        ref_model.line_text(full_line(line)), snoop_accept_last - read_accept_last,
+                        snoop_hits - hits_before, snoop_dirty - dirty_before));
+      end
+    end
+    $display("read and snoop of one line: %0d of 16 pairs accepted on one edge", together);
+    if (together == 0) begin
+      error("no read and snoop of one line were accepted on one edge");
+    end
+  endtask
+
+  // A snoop that waits for a slow fill of its line must leave a stream of read hits
+  // beside it at one beat a cycle, each hit within the latency bound.
+  task automatic snoop_behind_fill_beside_stream();
+    logic [30:0] lines[$];
+    logic [30:0] line;
+    for (int index = 0; index < 16; index++) begin
+      lines.push_back(make_line(25'h3500 + index, 48 + index % 8));
+      read(lines[index]);
+    end
+    wait_quiet();
+    line = make_line(25'h3580, 33);
+    fill_latency_low = 400;
+    fill_latency_high = 400;
+    read(line);
+    cycles(4);
+    snoop(line, 1'b0);
+    cycles(20);
+    stream_reads(lines, 120);
+    wait_quiet();
+    fill_latency_low = 20;
+    fill_latency_high = 40;
   endtask
 
   // Cases that the protocol models found
@@ -3052,7 +3143,7 @@ module l2_slice_tb;
     end
   endtask
 
-  // Every position of the tag code, each in one way, still hits and gives a tag corrected
+  // Every position of the tag code, in every way, still hits and gives a tag corrected
   // event for that way, and the corrected row written back leaves no error behind. The
   // same double error in every way makes every way a miss that allocates nothing.
   task automatic tag_code_sweep(int set);
@@ -3072,25 +3163,29 @@ module l2_slice_tb;
     end
 
     for (int position = 0; position < 32; position++) begin
-      way = (position + position / 8) % 8;
-      line = set_model.line[way][33:3];
-      l2_fault_pkg::flip("u_tag.u_macro", set, 32 * way + position);
-      cycles(2);
-      reads_before = memory_reads;
-      from_cycle = cycle;
-      read(line, 1'b1);
-      wait_quiet();
-      if (memory_reads != reads_before || !event_seen(from_cycle, ERR_TAG_CORR, way, set)) begin
-        error($sformatf("tag bit %0d of way %0d flipped: %0d memory reads, tag corrected event %0b", position, way,
-                        memory_reads - reads_before, event_seen(from_cycle, ERR_TAG_CORR, way, set)));
+      for (int step = 0; step < 8; step++) begin
+        way = (position + position / 8 + step) % 8;
+        line = set_model.line[way][33:3];
+        l2_fault_pkg::flip("u_tag.u_macro", set, 32 * way + position);
+        cycles(2);
+        reads_before = memory_reads;
+        from_cycle = cycle;
+        read(line, 1'b1);
+        wait_quiet(6);
+        if (memory_reads != reads_before || !event_seen(from_cycle, ERR_TAG_CORR, way, set)) begin
+          error($sformatf("tag bit %0d of way %0d flipped: %0d memory reads, tag corrected event %0b", position, way,
+                          memory_reads - reads_before, event_seen(from_cycle, ERR_TAG_CORR, way, set)));
+        end
+        if (step == 0) begin
+          from_cycle = cycle;
+          read(line, 1'b1);
+          wait_quiet();
+          if (event_seen(from_cycle, ERR_TAG_CORR, -1, set) || event_seen(from_cycle, ERR_TAG_UNCORR, -1, set)) begin
+            error($sformatf("tag bit %0d of way %0d: the corrected row was not written back", position, way));
+          end
+        end
+        l2_fault_pkg::clear_faults();
       end
-      from_cycle = cycle;
-      read(line, 1'b1);
-      wait_quiet();
-      if (event_seen(from_cycle, ERR_TAG_CORR, -1, set) || event_seen(from_cycle, ERR_TAG_UNCORR, -1, set)) begin
-        error($sformatf("tag bit %0d of way %0d: the corrected row was not written back", position, way));
-      end
-      l2_fault_pkg::clear_faults();
     end
 
     // A flip in every way at once, at a different position in each: the lowest way is
@@ -3457,6 +3552,29 @@ module l2_slice_tb;
       $display("cycle %0d: reset %0d done, %0d stale fill beats came after it, %0d dropped fill events", cycle,
                round + 1, stale_fill_beats_after_reset, event_count[5]);
     end
+
+    // A reset of one edge in the middle of MARCH must leave no March result behind, so the
+    // next MARCH ends in time and clean. Eight offsets make sure that some reset lands
+    // while a March read is in flight.
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      int errors_before;
+      errors_before = bench_errors;
+      fork
+        test_range(3'd6, 8'h00, "cut by a one-edge reset");
+      join_none
+      while (!(command_op == CMD_MARCH && command_outstanding)) begin
+        @(negedge clk);
+      end
+      cycles(100 + 41 * attempt);
+      core_reset(1);
+      while (cl_req_ready !== 1'b1 || ctl_cmd_ready !== 1'b1) begin
+        @(negedge clk);
+      end
+      test_range(3'd6, 8'h00, "after a one-edge reset");
+      if (bench_errors != errors_before) begin
+        break;
+      end
+    end
     flush_and_read_back();
     if (stale_fill_beats_after_reset > 0 && event_count[5] == 0) begin
       error("stale fills after reset raised no dropped fill event");
@@ -3619,7 +3737,10 @@ module l2_slice_tb;
     fill_driven = -1;
     test_beats = 0;
     test_beats_bad = 0;
+    first_test_beat_cycle = -1;
+    last_response_cycle = -1;
     write_accept_cycle = -1;
+    read_accept_last = -1;
     snoop_accept_last = -1;
     recording_writes = 1'b0;
     write_bursts = 0;
