@@ -97,8 +97,13 @@ the pending list before the row was removed (commit efe50a4), and the goal itsel
 passes at 1,000. The mutant check drew a new sample, since the RTL is now in units,
 and seven of its 30 mutants survived (3, 5, 7, 10, 19, 28, 29: a March start
 condition, a wait-queue push on a snoop, one pair of a tag-match tree, the read
-credit, and two lost resets). The control set passed, 17 of 20. Better tests for the
-seven are being written; the run must then be repeated.
+credit, and two lost resets). The control set passed, 17 of 20. The bench then gained tests for them (commit 5e9a679): run
+against sign-off's own mutated netlist of this run (Verilator -O0), they catch 3, 7,
+19 and 29, which would make 27 of 30. Survivors 5, 10 and 28 are argued unobservable at
+two line buffers (an early release from the wait queue that only costs slots, a read
+request of the reserved buffer, which never fetches, and the reset of an owner ID that
+every claim writes first). Sign-off has not judged the new bench yet: the slice must be
+run whole again.
 
 =============================== =================== ===================
 Slice figure                    Second run          Third build

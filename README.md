@@ -64,7 +64,7 @@ is part of the limits: slice 94.716 x 394.200 um (core 37,132 um2), top 837.756 
 | Equivalence of the placed slice with the RTL | proved | EQUIVALENT; the split into units EQUIVALENT to the single module | `make ci-flow`, `make split-equivalence` |
 | Protocol models | pass in under 5 minutes | line protocol 7.2 M states in 203 s; slice pipeline in four configurations, 1.31 M states in 54 s (2 threads) | `make model`; runs/model_pipeline.rst |
 | Coverage | 90% of lines and branches | slice 99.4% and 99.1% (with the runs at 4 and 6 buffers), top 99.0% and 98.3% | CI run of runs/ci_time.rst |
-| Mutants caught | 85% of all, 70% in control | slice 23 of 30 (**missed**, new draw after the split) and 17 of 20; top 27 of 30 and 14 of 20 (second run) | slice whole run, third build |
+| Mutants caught | 85% of all, 70% in control | slice 23 of 30 (**missed**, new draw after the split) and 17 of 20; the bench since catches four more on sign-off's mutated netlist (27 expected, not yet judged by sign-off); top 27 of 30 and 14 of 20 (second run) | slice whole run, third build; commit 5e9a679 |
 
 Every miss stands in signoff/pending with its figure. What runs in CI is `make ci`
 (below).
