@@ -124,7 +124,10 @@ Top whole run
 
 Started on commit aeb9148 after the slice's run, with the slice's stream file written
 again without time stamps (sha256 26989b61...). Its ``levels`` item is pending on the
-slice's mutant miss.
+slice's mutant miss. When this record last changed the run had judged 21 checks with
+none failed: 18 passed (slack 48 of 48, electrical, power, grid, gate-level runs,
+coverage, bench, equivalence among them) and three were not applicable. DRC, LVS, the
+drop, mutants, levels, goals and record were still running.
 
 Project checks on the same slice
 --------------------------------
