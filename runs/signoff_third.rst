@@ -162,3 +162,15 @@ at 277.7 to 293.7 ps, about 315 ps ahead of the top's registers, for the slice's
 insertion. The top keeps the builder's tree, now with level balancing and obstruction
 awareness, and that tree is open. Flat timing across the slices and the drop at each
 slice instance read the top's whole run, which had not ended when this was written.
+
+Flat timing of the two levels together (``make flat-timing-all``, on the netlists and
+parasitics of both whole runs) meets in both modes at both corners:
+
+======= ====== ============ ==========
+Mode    Corner Setup WNS    Hold WNS
+======= ====== ============ ==========
+func    SS     +8.4 ps      +25.4 ps
+shift   SS     +61.1 ps     +25.4 ps
+func    FF     +238.4 ps    +9.8 ps
+shift   FF     +493.3 ps    +9.8 ps
+======= ====== ============ ==========
