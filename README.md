@@ -50,7 +50,7 @@ is part of the limits: slice 94.716 x 394.200 um (core 37,132 um2), top 837.756 
 | Top cells, own logic | about 16,000 first planned (sign-off's cell figure 32,000) | 41,259 at synthesis (four-entry spines), 2.6 times the first plan; 80,367 placed; 496,447 placed cells in all against the estimate of 224,000 | third build |
 | Setup and hold, slice, sign-off | no negative slack, every mode and corner | setup +7.7 ps (func SS), hold +12.0 ps (func FF), 36 of 36 items | third build, slice whole run |
 | Setup and hold, top, sign-off | no negative slack | 48 of 48 items pass; setup +0.3 ps (func SS, `cl_snp_req_addr[17]`), hold +9.9 ps (func FF) | third build, `--only slack,electrical` |
-| Flat timing across the slices | no negative slack | met in both modes at SS and FF: func SS setup +13.1 ps, func FF hold +1.3 ps (the top's own `mem_wb_data` outputs; +7.3 ps in the top's run); shift SS setup +55.3 ps, hold +18.8 ps | second run |
+| Flat timing across the slices | no negative slack | met in both modes at SS and FF: func SS setup +8.4 ps, hold +25.4 ps; func FF hold +9.8 ps; shift SS setup +61.1 ps | third build (`make flat-timing-all`) |
 | Hit latency at the slice ports | at most 8 cycles | 7, 8 during a March range | slice bench, all runs |
 | Streaming read hits | at least 1,000 beats per 1,000 cycles | 1,000, also while a range is under test (slice `march`: 2,000 beats in 2,000 cycles; top `stream`: seven phases of a March start) | slice and top benches |
 | One range tested after its drain | at most 1,000 cycles | at most 671 (slice), 901 (top) | slice bench `march`; top bench `schedule`, CI run of runs/ci_time.rst |
