@@ -174,3 +174,13 @@ shift   SS     +61.1 ps     +25.4 ps
 func    FF     +238.4 ps    +9.8 ps
 shift   FF     +493.3 ps    +9.8 ps
 ======= ====== ============ ==========
+
+The top's worst setup path in sign-off, ``cl_snp_req_addr[17]`` into the snoop
+spine's port register (+0.3 ps at SS), carries nine hold buffers (about 370 ps at SS).
+Timed the way sign-off times it (its netlist, parasitics and constraints, our own
+session), the same path has +107.8 ps of hold at FF and +219.6 ps at SS, so the flow's
+hold repair added about two buffers more than sign-off needs there. The flow times its
+ports against a mean clock arrival found in a session with both corners loaded, and
+sign-off finds it one corner at a time; that is the likely cause of the difference, and
+the next step is to compare the two reference pins and let the ECO give back hold
+buffers on port paths whose hold is far over its margin.
