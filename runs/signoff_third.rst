@@ -184,3 +184,9 @@ ports against a mean clock arrival found in a session with both corners loaded, 
 sign-off finds it one corner at a time; that is the likely cause of the difference, and
 the next step is to compare the two reference pins and let the ECO give back hold
 buffers on port paths whose hold is far over its margin.
+
+Drop at each slice instance of the top (``make ir-by-instance``, from the top's whole
+run): VDD 0.66% to 1.09% and VSS 0.70% to 1.12% at the slices' pins (the worst at
+``u_slice5`` to ``u_slice7``), and 0.90% / 0.91% in the top's own cells, against 1.4%;
+the slice's own 0.48% comes on top of it, which stays under the 2.4% shared. The top's
+``ir`` check passes.
