@@ -124,10 +124,12 @@ Top whole run
 
 Started on commit aeb9148 after the slice's run, with the slice's stream file written
 again without time stamps (sha256 26989b61...). Its ``levels`` item is pending on the
-slice's mutant miss. When this record last changed the run had judged 21 checks with
-none failed: 18 passed (slack 48 of 48, electrical, power, grid, gate-level runs,
-coverage, bench, equivalence among them) and three were not applicable. DRC, LVS, the
-drop, mutants, levels, goals and record were still running.
+slice's mutant miss. At 07:25 the run had judged 28 checks with none failed: 25
+passed (among them slack 48 of 48, electrical, power, grid, LVS, the drop, mutants,
+gate-level runs, coverage, bench, equivalence, clocks and the constraint checks) and
+three were not applicable. DRC had done 163 of its 941 windows in 30 minutes, with four
+windows at a time, so it would end after this session, and levels, goals, routing and
+record come after it. The run is lost when the session ends and has to be repeated.
 
 Project checks on the same slice
 --------------------------------
