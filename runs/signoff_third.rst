@@ -192,3 +192,14 @@ run): VDD 0.66% to 1.09% and VSS 0.70% to 1.12% at the slices' pins (the worst a
 ``u_slice5`` to ``u_slice7``), and 0.90% / 0.91% in the top's own cells, against 1.4%;
 the slice's own 0.48% comes on top of it, which stays under the 2.4% shared. The top's
 ``ir`` check passes.
+
+Slice whole run on the new bench
+--------------------------------
+
+``make signoff-slice SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on commit 301eaf5 (the
+same layout, the bench of commit 5e9a679), 110 minutes::
+
+  SIGNOFF PASS l2_slice
+
+Mutants 27 of 30 (90.0%) and the control set passed; every other check as in the run
+above. The top has still to be run whole on this slice.

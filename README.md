@@ -17,7 +17,7 @@ once and placed eight times.
 The design is not signed off. The third milestone changed the RTL (the slice in unit
 modules, design review findings 25 to 27, a deeper request spine), gave the slice a
 designed clock tree and both levels an ECO stage, and rebuilt both from synthesis
-(runs/signoff_third.rst). The slice's whole run on commit 494a4dd ends `SIGNOFF FAIL`:
+(runs/signoff_third.rst). The slice's whole run on commit 301eaf5, with the bench that answers the new mutant draw, ends `SIGNOFF PASS` (runs/signoff_third.rst). Its first whole run on commit 494a4dd ended `SIGNOFF FAIL`:
 26 checks pass (slack, drop, DRC, LVS and power among them) and its mutant check
 catches 23 of a new draw of 30 mutants against 26; its goals item failed only on a
 stale pending row. The top, rebuilt on that slice, passes sign-off's slack (48 of 48)
