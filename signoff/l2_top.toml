@@ -121,12 +121,12 @@ from = ["u_reg_file*access_rdata"]
 reason = "read data are loaded before the acknowledge rises and held until the request falls, and the AHB side takes them only once the synchronized acknowledge is seen"
 
 # Power on the power virus, which is the production test window of the workload run, with the slices simulated
-# as RTL. The SRAMs lie inside the slices, so their added power comes with the slice's own figure: 80.1 mW from
-# the slice's sign-off run of its port-buffer layout (runs/signoff_first.rst), given here because no whole run
-# of the final slice layout has finished. The feed points are the supply bumps (signoff/l2_top.bumps.toml).
+# as RTL. The SRAMs lie inside the slices, so their added power comes with the slice's own figure: 81.5 mW from
+# the slice's whole sign-off run of its third build (runs/signoff_third.rst). The feed points are the supply
+# bumps (signoff/l2_top.bumps.toml).
 [power]
 mode = "func"
 workload = "test=workload"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
-macro_mw.l2_slice = 80.1
+macro_mw.l2_slice = 81.5
