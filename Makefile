@@ -43,10 +43,12 @@ endef
 
 # Stage keys. A stage reruns when the content of its inputs changes, not their
 # dates: its key is rewritten only when the sums of its inputs and settings differ.
+# Two makes may check one key at once (the top's make checks the slice's), so
+# each writes its own temporary file.
 define key
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 # l2_slice
