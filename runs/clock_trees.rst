@@ -150,10 +150,71 @@ slice pin at 322 ps on average plus the slice's own insertion (337 to 368 ps
 late at SS, by its view) meets the top's registers at 678 ps within about
 20 ps.
 
+The top's clock gates
+---------------------
+
+The top rebuilt on the third slice (runs/signoff_third.rst) failed the
+project's clock-tree check at SS: its registers spread over 68.7 ps (568.5 to
+637.2 ps) against 60 ps. The builder balances gated branches against the free
+tree only coarsely. At the tree's estimate the registers behind the memory
+spine's read-queue gates came 35 ps before the mean, and those of the snoop
+response skid 31 ps after it.
+
+``flow/l2_top/clock.tcl`` now evens out each clock gate after the builder's
+tree. It finds the registers of each gate through the buffers of its branch
+and compares their mean arrival with that of every register of the top. A gate
+more than 6 ps early gets a BUFx4 (SLVT) ahead of its clock input, one at a
+time and at most four, and a buffer is kept only if it brings the registers
+nearer to the mean. A gate more than 6 ps late tries the faster ICG cells and
+keeps the best. Two passes run, since the mean moves with the first. On this
+build the script delayed 8 gates and resized 21 (``build/l2_top/cts.log``)::
+
+    clock gate u_mem_spine.g_queue\[0\].u_rd_queue.g_slot\[0\].u_slot_gate.u_icg: 34 registers at 654.9 ps, 676.7 ps behind 1 delay buffers (target 676.1)
+    clock gate u_rsp_spine.g_half\[0\].u_stage.u_skid_gate.u_icg: 266 registers at 684.0 ps, 668.9 ps as ICGx1_ASAP7_75t_SL (target 676.1)
+    clock gates delayed 8, resized 21, registers at 672.3 ps
+
+Three other ways were tried on the third build's placement and dropped. The
+builder's own skew setting at 0 and at 15 ps, and its tree-evening command,
+gave wider spreads than its default of 25 ps. Moving a gate's clock input to
+another net of the tree, nearer in arrival, loaded that net and moved up to
+50 ps on the registers below it.
+
+"Before" is the third build and "after" this build, both from synthesis with
+the same RTL and slice. The routed rows come from ``make clock-tree`` on the
+ECO database with the top's extracted parasitics (``build/l2_top/l2_top.spef``),
+one corner a session, the other rows from the flow's logs.
+
+=================================== ================= =================
+Top (clk)                           Third build       Gates evened out
+=================================== ================= =================
+Register spread at the tree, SS     54.4 ps           31.7 ps
+(placement estimate)
+Registers routed, SS (min/max)      568.5 / 637.2 ps  572.4 / 627.5 ps
+Register spread routed, SS / FF     68.7 / 39.7 ps    55.1 / 30.6 ps
+Slice clock pins routed, SS         277.7 to 293.7    280.3 to 294.0
+Clock cells, north / south band     not recorded      571 / 452
+Clock cells between the bands       not recorded      15
+Clock gates, north / south band     not recorded      50 / 45
+Delay buffers ahead of gates        0                 8 (4 north, 4 south)
+Hold buffers at the tree            4,675             3,740
+Setup / hold WNS after the tree     -7.5 / +9.9 ps    -5.1 / +9.5 ps
+Setup / hold WNS at global route    +3.0 / +10.1 ps   -0.7 / +10.2 ps
+Setup / hold WNS routed             -28.1 / +5.8 ps   -23.2 / +3.3 ps
+Setup / hold WNS after the ECO      +5.0 / +10.2 ps   +5.1 / +10.0 ps
+=================================== ================= =================
+
+The check now passes at both corners, with 4.9 ps to spare at SS. Routing
+widens the spread more than before, by 23.4 ps over the estimate at the tree
+against 14.3 ps on the third build, and the cause of that was not looked into.
+The slice clock pins
+stay about 315 ps ahead of the registers' mean (286.5 against 600.4 ps at SS),
+which the slice's own insertion takes up.
+
 Not done
 --------
 
-Neither level was routed or signed off with the new scripts, and the slice's
-drop was not analysed again. The top was not rebuilt on a slice with the new
-tree. Its tree is still the builder's own, and has no designed trunk along
-the north band.
+The slices were routed and signed off with their script (runs/signoff_third.rst).
+The top's tree below and between its clock gates is still the builder's own,
+with no designed trunk along the north band. Nothing in the top's script looks
+at the routed arrivals, so the 4.9 ps left at SS rests on the estimate at the
+tree and on routing that widens the spread by about 23 ps.
