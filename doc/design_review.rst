@@ -519,13 +519,17 @@ the run records.
      - Fixed for the slice (commit 282ef5c): clock gates beside their registers, no
        clock cells within 6.48 um of a macro while the tree is built, and the SRAM
        clock pins on a branch of their own about 45 ps ahead of the registers (plan,
-       *Clocks*). The top keeps the builder's tree, because the slice views' clock arcs
-       already clock each slice pin ahead by the slice's insertion. A designed tree
-       for the top is open.
+       *Clocks*). At the top (commit 6f90ef7) the builder's tree stays, because the
+       slice views' clock arcs already clock each slice pin ahead by the slice's
+       insertion, and each clock gate is then evened out against the mean arrival
+       of the top's registers: delay buffers ahead of an early gate, a faster ICG
+       for a late one. The top has no designed trunk along its north band.
      - runs/clock_trees.rst, with insertion, skew and clock cells by region before and
        after. On the slice rebuilt with the script the project's clock-tree check
        passes (registers 296.0 to 340.8 ps at SS, SRAM pins about 40 ps ahead of
        their mean) and sign-off's port skew is 28.1 ps (runs/signoff_third.rst).
+       At the top the routed register spread fell from 68.7 to 55.1 ps at SS and
+       from 39.7 to 30.6 ps at FF, so its check passes (runs/clock_trees.rst).
    * - 37
      - The routed top misses setup by 1.3 ps at ``cl_req_addr[8]`` into
        ``u_req_spine.g_half[0].free_count[1]``, and neither level has a scripted stage
