@@ -312,11 +312,12 @@ check-bumps: $(TOP)/bumps.toml
 update-bumps: $(TOP)/bumps.toml
 	cp $< signoff/l2_top.bumps.toml
 
-$(TOP)/l2_top.lef $(TOP)/l2_top.SS.lib &: $(TOP)/eco.odb $(TOP_SDC) flow/views.tcl
-	$(call layout,$(TOP),flow/views.tcl,$(TOP_SDC),views_SS,BLOCK=l2_top CORNER=SS VIEW_STAGE=eco)
+$(TOP)/l2_top.lef $(TOP)/l2_top.SS.lib &: $(TOP)/eco.odb $(TOP_SDC) flow/views.tcl flow/l2_top/views.tcl
+	$(call layout,$(TOP),flow/l2_top/views.tcl,$(TOP_SDC),views_SS,BLOCK=l2_top CORNER=SS VIEW_STAGE=eco)
 
-$(TOP)/l2_top.FF.lib $(TOP)/l2_top.TT.lib: $(TOP)/l2_top.%.lib: $(TOP)/eco.odb $(TOP_SDC) flow/views.tcl
-	$(call layout,$(TOP),flow/views.tcl,$(TOP_SDC),views_$*,BLOCK=l2_top CORNER=$* VIEW_STAGE=eco)
+$(TOP)/l2_top.FF.lib $(TOP)/l2_top.TT.lib: $(TOP)/l2_top.%.lib: $(TOP)/eco.odb $(TOP_SDC) flow/views.tcl \
+		flow/l2_top/views.tcl
+	$(call layout,$(TOP),flow/l2_top/views.tcl,$(TOP_SDC),views_$*,BLOCK=l2_top CORNER=$* VIEW_STAGE=eco)
 
 # hand-off views of both levels: stream, abstract, timing per corner, netlist,
 # parasitics, constraints and the power-virus activity (VCD and SAIF of the
