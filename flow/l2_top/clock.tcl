@@ -64,6 +64,11 @@ foreach pass {1 2} {
     if {$pins eq {}} continue
     set before [mean_arrival $pins]
     set name [$gate getName]
+
+    # The gate's name holds escaped brackets. Sign-off's extraction writes them
+    # into its SPEF in a form that its own reader refuses, so new cells and nets
+    # take a plain name.
+    regsub -all {[^A-Za-z0-9]+} $name _ plain
     set box [$gate getBBox]
     set place [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 
@@ -74,7 +79,7 @@ foreach pass {1 2} {
     while {$arrival < $target - $gate_tolerance && $count < $gate_delay_most} {
       set feed [[$gate findITerm CLK] getNet]
       set buffer [insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell $gate_delay_cell -location $place \
-        -buffer_name ${name}_clock_delay_${pass}_$count -net_name ${name}_clock_delay_${pass}_$count]
+        -buffer_name ${plain}_clock_delay_${pass}_$count -net_name ${plain}_clock_delay_${pass}_$count]
       estimate_parasitics -placement
       set delayed_arrival [mean_arrival $pins]
       if {abs($delayed_arrival - $target) >= abs($arrival - $target)} {
