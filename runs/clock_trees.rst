@@ -189,9 +189,9 @@ Top (clk)                           Third build       Gates evened out
 =================================== ================= =================
 Register spread at the tree, SS     54.4 ps           31.7 ps
 (placement estimate)
-Registers routed, SS (min/max)      568.5 / 637.2 ps  572.4 / 627.5 ps
-Register spread routed, SS / FF     68.7 / 39.7 ps    55.1 / 30.6 ps
-Slice clock pins routed, SS         277.7 to 293.7    280.3 to 294.0
+Registers routed, SS (min/max)      568.5 / 637.2 ps  572.4 / 627.4 ps
+Register spread routed, SS / FF     68.7 / 39.7 ps    55.0 / 30.6 ps
+Slice clock pins routed, SS         277.7 to 293.7    280.3 to 293.9
 Clock cells, north / south band     not recorded      571 / 452
 Clock cells between the bands       not recorded      15
 Clock gates, north / south band     not recorded      50 / 45
@@ -201,9 +201,13 @@ Setup / hold WNS after the tree     -7.5 / +9.9 ps    -5.1 / +9.5 ps
 Setup / hold WNS at global route    +3.0 / +10.1 ps   -0.7 / +10.2 ps
 Setup / hold WNS routed             -28.1 / +5.8 ps   -23.2 / +3.3 ps
 Setup / hold WNS after the ECO      +5.0 / +10.2 ps   +5.1 / +10.0 ps
+(same ECO settings)
 =================================== ================= =================
 
-The check now passes at both corners, with 4.9 ps to spare at SS. Routing
+The routed rows are from the final build, whose ECO aims at more setup
+margin (commit 1675f2f, runs/signoff_fourth.rst); the tree is the same, and
+the first ECO of this tree gave a routed spread of 55.1 ps. The check now
+passes at both corners, with 5.0 ps to spare at SS. Routing
 widens the spread more than before, by 23.4 ps over the estimate at the tree
 against 14.3 ps on the third build, and the cause of that was not looked into.
 The slice clock pins
@@ -216,5 +220,5 @@ Not done
 The slices were routed and signed off with their script (runs/signoff_third.rst).
 The top's tree below and between its clock gates is still the builder's own,
 with no designed trunk along the north band. Nothing in the top's script looks
-at the routed arrivals, so the 4.9 ps left at SS rests on the estimate at the
+at the routed arrivals, so the 5.0 ps left at SS rests on the estimate at the
 tree and on routing that widens the spread by about 23 ps.

@@ -99,3 +99,15 @@ signoff_third (milestone 3 RTL; designed slice tree; ECO stage),l2_top,cts,-7.5,
 signoff_third (milestone 3 RTL; designed slice tree; ECO stage),l2_top,groute,3.0,0.0,10.1,,,311720.3
 signoff_third (milestone 3 RTL; designed slice tree; ECO stage),l2_top,route,-28.1,-171.3,5.8,,0,453991.0
 signoff_third (milestone 3 RTL; designed slice tree; ECO stage),l2_top,eco,5.0,0.0,10.2,,0,453991.0
+signoff_fourth (clock gates evened out at the top; ECO aims 10 ps there),l2_slice,floorplan,-115.4,-423.9,-7.9,,,20439.7
+signoff_fourth (clock gates evened out at the top; ECO aims 10 ps there),l2_slice,place,31.7,0.0,18.6,,,21233.0
+signoff_fourth (clock gates evened out at the top; ECO aims 10 ps there),l2_slice,cts,33.6,0.0,10.0,,,21463.3
+signoff_fourth (clock gates evened out at the top; ECO aims 10 ps there),l2_slice,groute,7.8,0.0,10.0,,,21697.2
+signoff_fourth (clock gates evened out at the top; ECO aims 10 ps there),l2_slice,route,5.8,0.0,8.4,,0,35909.3
+signoff_fourth (clock gates evened out at the top; ECO aims 10 ps there),l2_slice,eco,5.7,0.0,12.5,,0,35909.3
+signoff_fourth (clock gates evened out at the top; ECO aims 10 ps there),l2_top,floorplan,-198.3,-1262.1,-7.1,,,307793.7
+signoff_fourth (clock gates evened out at the top; ECO aims 10 ps there),l2_top,place,-52.1,-422.7,8.4,,,312195.3
+signoff_fourth (clock gates evened out at the top; ECO aims 10 ps there),l2_top,cts,-5.1,-11.6,9.5,,,311169.2
+signoff_fourth (clock gates evened out at the top; ECO aims 10 ps there),l2_top,groute,-0.7,-0.7,10.2,,,312116.0
+signoff_fourth (clock gates evened out at the top; ECO aims 10 ps there),l2_top,route,-23.2,-288.0,3.3,,0,453991.0
+signoff_fourth (clock gates evened out at the top; ECO aims 10 ps there),l2_top,eco,9.6,0.0,10.0,,0,453991.0
