@@ -29,6 +29,7 @@ all: slice slice-views top
 include scripts/checks.mk
 include scripts/activity.mk
 include scripts/timing.mk
+include scripts/netlist_sims.mk
 
 slice: $(SLICE)/place.odb
 slice-views: $(SLICE)/l2_slice.lef $(foreach corner,SS TT FF,$(SLICE)/l2_slice.$(corner).lib)
