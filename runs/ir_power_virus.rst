@@ -13,7 +13,7 @@ of it and the top 1.4%, and a cell inside a slice sees the sum of the two.
 Both levels were rebuilt after the build folder was lost, and every figure below was
 read from sign-off's reports and tables of the two whole runs on the rebuilt layouts:
 the slice's, ``make signoff-slice SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`` on commit
-2a6758a, which ended ``SIGNOFF PASS`` (28 checks passed) after 116 minutes, and the
+d4933f2, which ended ``SIGNOFF PASS`` (28 checks passed) after 115 minutes, and the
 top's, ``make signoff-top SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on commit 1675f2f.
 When this record was written the top's run had passed 24 checks (slack, power and the
 drop among them) and failed none, and its DRC had done 242 of 941 windows, so its
