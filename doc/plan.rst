@@ -384,9 +384,9 @@ request and snoop spines        5,541     1,228       four entries a half each
 Top total, own logic            41,259    -           the eight slices aside
 =============================== ========= =========== =====================================
 
-Placed, the slice has 52,010 cells (4,736 taps and the fill aside) and the top's own
-logic 80,367, so the whole cache holds 8 x 52,010 + 80,367 = 496,447 placed cells, about
-2.2 times the first estimate of 224,000. Most of the difference is in the RTL. The
+Routed, the slice has 52,010 cells (4,736 taps and the fill aside) and the top's own
+logic 84,582, so the whole cache holds 8 x 52,010 + 84,582 = 500,662 cells, about 2.2
+times the first estimate of 224,000 (fourth build, runs/signoff_fourth.rst). Most of the difference is in the RTL. The
 response queue alone (in the data path) has 5,616 cells, the March checker 2,014 and the
 wait queue 1,675, and the top's spines carry the request and response IDs that the
 second review added. Placement, the clock tree and repair add 39% to the slice's

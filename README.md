@@ -14,19 +14,18 @@ once and placed eight times.
 
 ## Status
 
-The design is not signed off. The third milestone changed the RTL (the slice in unit
-modules, design review findings 25 to 27, a deeper request spine), gave the slice a
-designed clock tree and both levels an ECO stage, and rebuilt both from synthesis
-(runs/signoff_third.rst). The slice's whole run on commit 301eaf5, with the bench that answers the new mutant draw, ends `SIGNOFF PASS` (runs/signoff_third.rst). Its first whole run on commit 494a4dd ended `SIGNOFF FAIL`:
-26 checks pass (slack, drop, DRC, LVS and power among them) and its mutant check
-catches 23 of a new draw of 30 mutants against 26; its goals item failed only on a
-stale pending row. The top, rebuilt on that slice, passes sign-off's slack (48 of 48)
-and electrical (13 of 13) checks, but its worst setup is +0.3 ps at the snoop inputs,
-which leaves none of the margin that the flow aims at; its whole run was started after
-the slice's. The top's own clock-tree check fails at SS (register spread 68.7 ps
-against 60 ps); the slice's passes. Figures below name
-their run: "second run" is runs/signoff_second.rst and "third build" is
-runs/signoff_third.rst.
+The slice is signed off and the top's whole run was still in its DRC check at the
+landing. Both levels were rebuilt from synthesis for the fourth whole runs
+(runs/signoff_fourth.rst). The slice's layout came out identical to the third build's,
+and its whole run on commit d4933f2 ends `SIGNOFF PASS` (28 checks passed). The top's
+whole run on commit 1675f2f, built on that slice, had passed 27 checks with none failed when DRC, routing, levels, goals and record were
+still running. No commit after
+1675f2f changes a file that either run read. The top's clock gates are now evened out
+against the mean arrival of its registers, so its routed register spread is 55.0 ps at
+SS (was 68.7 ps) and the project's clock-tree check passes at both levels. The top's
+ECO aims at 10 ps of setup with 25 ps of port margin, since sign-off's port reference
+register is clocked 24 ps later than the ECO's. Figures below name their run: "fourth
+build" is runs/signoff_fourth.rst and "third build" is runs/signoff_third.rst.
 
 **RTL freeze.** The RTL was frozen at commit 2e7702b. Changes since, each with its
 reason in its commit:
@@ -46,25 +45,26 @@ is part of the limits: slice 94.716 x 394.200 um (core 37,132 um2), top 837.756 
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| Slice cells | about 26,000 first planned (sign-off's cell figure 52,000) | 37,370 at synthesis with `LINE_BUFFERS` at 2, off the first plan by 44% (plan now 37,400, table by unit in the plan); 52,010 placed, without taps and fill | third build |
-| Top cells, own logic | about 16,000 first planned (sign-off's cell figure 32,000) | 41,259 at synthesis (four-entry spines), 2.6 times the first plan; 80,367 placed; 496,447 placed cells in all against the estimate of 224,000 | third build |
-| Setup and hold, slice, sign-off | no negative slack, every mode and corner | setup +7.7 ps (func SS), hold +12.0 ps (func FF), 36 of 36 items | third build, slice whole run |
-| Setup and hold, top, sign-off | no negative slack | 48 of 48 items pass; setup +0.3 ps (func SS, `cl_snp_req_addr[17]`), hold +9.9 ps (func FF) | third build, `--only slack,electrical` |
-| Flat timing across the slices | no negative slack | met in both modes at SS and FF: func SS setup +8.4 ps, hold +25.4 ps; func FF hold +9.8 ps; shift SS setup +61.1 ps | third build (`make flat-timing-all`) |
+| Slice cells | about 26,000 first planned (sign-off's cell figure 52,000) | 37,358 at synthesis with `LINE_BUFFERS` at 2, off the first plan by 44% (plan now 37,400, table by unit in the plan); 52,010 placed, without taps and fill | fourth build |
+| Top cells, own logic | about 16,000 first planned (sign-off's cell figure 32,000) | 41,267 at synthesis (four-entry spines), 2.6 times the first plan; 84,582 routed; 500,662 routed cells in all against the estimate of 224,000 | fourth build |
+| Setup and hold, slice, sign-off | no negative slack, every mode and corner | setup +7.7 ps (func SS), hold +12.0 ps (func FF), 36 of 36 items | fourth build, slice whole run |
+| Setup and hold, top, sign-off | no negative slack | setup +18.1 ps (func SS, `cl_req_wdata[72]`), hold +8.6 ps (func FF), 48 of 48 items | fourth build, top whole run |
+| Flat timing across the slices | no negative slack | met in both modes at SS and FF: func SS setup +21.2 ps, hold +22.9 ps; func FF hold +8.6 ps; shift SS setup +87.7 ps | fourth build (`make flat-timing-all`) |
 | Hit latency at the slice ports | at most 8 cycles | 7, 8 during a March range | slice bench, all runs |
 | Streaming read hits | at least 1,000 beats per 1,000 cycles | 1,000, also while a range is under test (slice `march`: 2,000 beats in 2,000 cycles; top `stream`: seven phases of a March start) | slice and top benches |
-| One range tested after its drain | at most 1,000 cycles | at most 671 (slice), 901 (top) | slice bench `march`; top bench `schedule`, CI run of runs/ci_time.rst |
+| One range tested after its drain | at most 1,000 cycles | at most 683 (slice), 901 (top) | slice bench `march`; top bench `schedule`, CI run of runs/ci_time.rst |
 | Posted writes | one request per cycle | 1,000 per 1,000 cycles: bursts to one line of a slice, to one slice through the top and to the four slices of one half | slice bench `writes`; top bench `stream` |
-| SLVT share | at most 35% | slice 20.89% (routed); top not yet checked on this build | `make check-slvt`, third build |
-| Utilization | slice 53% at the start | slice 55.0% at the floorplan (synthesized cells with scan flops and macros over the core), 58.6% routed; the macro columns and the SRAM channel set the outline (37,337 um2, goal at most 38,740) | third build |
-| Static IR drop, power virus | 1.0% slice, 1.4% top | slice 0.480% at 81.5 mW (third build); top VDD 1.093%, VSS 1.120% at 656.2 mW, 0.66% to 1.12% at the slices' pins (second run) | slice whole run, third build; second run; `make ir-by-instance` |
-| Scan | chains of at most 500, one domain each | slice 20 chains of 365 to 380; top 192 chains of 79 to 413; shift passes through all | `make check-chains`, `check-scan-shift` |
-| Four-state reset | no control output unknown | none at either level, RTL and netlist | `make check-reset` |
-| Clock trees (SS) | ports within 30 ps of the mean; registers within 60 ps (project) | slice registers 296.0 to 340.8 ps (44.8 ps), SRAM clock pins 257.8 to 281.5 ps, port skew 28.1 ps (sign-off); FF 39.9 ps ; top registers 568.5 to 637.2 ps (68.7 ps: **missed**), slice clock pins 277.7 to 293.7 ps | `make clock-tree`, slice whole run, third build |
+| SLVT share | at most 35% | slice 20.89%, top 20.08% (routed) | `make check-slvt`, fourth build |
+| Utilization | slice 53% at the start | slice 55.0% at the floorplan (synthesized cells with scan flops and macros over the core), 58.6% routed; the macro columns and the SRAM channel set the outline (37,337 um2, goal at most 38,740); top 67.47% routed with the slices | fourth build |
+| Static IR drop, power virus | 1.0% slice, 1.4% top | slice 0.480% at 81.5 mW; top VDD 1.164% and VSS 1.140% at 669.4 mW (own cells and slice pins), 0.67% to 1.14% at the slices' pins; with the slice's own drop the worst slice sees 1.62% (2.03% at 1.25 times the power, against 3%) | slice and top whole runs, fourth build; `make ir-by-instance` |
+| Scan | chains of at most 500, one domain each | slice 20 chains of 375 to 380; top 192 chains of 79 to 466; shift passes through all | `make check-chains`, `check-scan-shift`, fourth build |
+| Four-state reset | no control output unknown | none at either level, RTL and netlist | `make check-reset`, fourth build |
+| Clock trees (SS) | ports within 30 ps of the mean; registers within 60 ps (project) | slice registers 296.0 to 340.8 ps (44.8 ps), SRAM clock pins 257.8 to 281.5 ps, port skew 28.1 ps (sign-off); FF 39.9 ps; top registers 572.4 to 627.4 ps (55.0 ps), FF 30.6 ps, slice clock pins 280.3 to 293.9 ps | `make clock-tree`, fourth build |
 | Equivalence of the placed slice with the RTL | proved | EQUIVALENT; the split into units EQUIVALENT to the single module | `make ci-flow`, `make split-equivalence` |
 | Protocol models | pass in under 5 minutes | line protocol 7.2 M states in 203 s; slice pipeline in four configurations, 1.31 M states in 54 s (2 threads) | `make model`; runs/model_pipeline.rst |
-| Coverage | 90% of lines and branches | slice 99.4% and 99.1% (with the runs at 4 and 6 buffers), top 99.0% and 98.3% | CI run of runs/ci_time.rst |
-| Mutants caught | 85% of all, 70% in control | slice 23 of 30 (**missed**, new draw after the split) and 17 of 20; the bench since catches four more on sign-off's mutated netlist (27 expected, not yet judged by sign-off); top 27 of 30 and 14 of 20 (second run) | slice whole run, third build; commit 5e9a679 |
+| Coverage | 90% of lines and branches | slice 99.44% and 99.13% (with the runs at 4 and 6 buffers), top: the coverage check passes (figure in the top's report) | slice and top whole runs, fourth build |
+| Mutants caught | 85% of all, 70% in control | slice 27 of 30 and 17 of 20; top 26 of 30 and 16 of 20 (four survivors in each draw, listed in runs/signoff_fourth.rst) | slice and top whole runs, fourth build |
+| Netlist simulations | March, quarantine, production test and scan on the final netlists | all seven runs pass (slice with SDF at SS and FF, top at zero delay) | `make netlist-sims`, runs/netlist_sims.rst |
 
 Every miss stands in signoff/pending with its figure. What runs in CI is `make ci`
 (below).
@@ -77,6 +77,7 @@ Every miss stands in signoff/pending with its figure. What runs in CI is `make c
 | doc/interface.rst | every port and register of both levels, and the outcome where requests meet |
 | doc/design_review.rst | the faults found in the plan, their fixes and the tests that cover them |
 | doc/budgets.rst | port budgets of the slice, derived from the top's floorplan |
+| doc/integration.rst | what a chip integrator needs: outlines, pins, power and bumps, clocks and resets, port budgets, scan, production test, the drop budget, sizes and open items |
 | runs/ | a record of each run that decided something, with pictures and the run table |
 | tools/README.rst | the tools, their versions and which one runs each step |
 
@@ -95,6 +96,7 @@ protocol models.
 | `make split-equivalence` | proves the slice's unit modules equal to the single module they came from |
 | `make cells-by-unit` | synthesizes both levels with the cells grouped by module and tabulates them |
 | `make views` | the hand-off views of both levels in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, and the power-virus activity (VCD and SAIF) |
+| `make netlist-sims` | the slice's March fault run with the routed slice's SDF at SS and FF, the top's production test, quarantine and threshold runs, and the scan shift of both levels, on the routed netlists (runs/netlist_sims.rst) |
 | `make project-checks` | chain lengths, scan shift, four-state reset, SLVT share and utilization of both routed netlists; clock-tree insertion and skew per level and corner; flat timing at SS and FF in both modes; the drop at each slice instance; the bump file |
 | `make check-scripts`, `check-timing-scripts`, `check-ir-script` | each project check fed bad inputs that it must fail on |
 | `make model` | the two Murphi models (outside CI) |
