@@ -448,14 +448,12 @@ and the power-virus activity as VCD and SAIF.
 Open items
 ----------
 
-The block is not signed off until the top's whole run of the fourth build ends. These
-are open at the fourth build.
+Both levels end ``SIGNOFF PASS`` on the fourth build (slice on commit d4933f2, top on
+commit 1675f2f). These items are open.
 
 =========================================== ==================================================
 Item                                        State
 =========================================== ==================================================
-top whole run                               on commit 1675f2f: 27 checks passed and none
-                                            failed when this was written, DRC running
 top hold margin                             +8.6 ps at FF at sign-off, on a register path of
                                             the memory spine, under the flow's own 10 ps
 top port reference                          the flow picks its port reference register before

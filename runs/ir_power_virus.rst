@@ -15,9 +15,8 @@ read from sign-off's reports and tables of the two whole runs on the rebuilt lay
 the slice's, ``make signoff-slice SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`` on commit
 d4933f2, which ended ``SIGNOFF PASS`` (28 checks passed) after 115 minutes, and the
 top's, ``make signoff-top SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on commit 1675f2f.
-When this record was written the top's run had passed 24 checks (slack, power and the
-drop among them) and failed none, and its DRC had done 242 of 941 windows, so its
-verdict is not part of this record. The slice's stream file has the same sha256 as the
+The top's run ended ``SIGNOFF PASS`` (29 checks passed), after this record's figures
+were read from its finished ``power`` and ``ir`` checks. The slice's stream file has the same sha256 as the
 third build's (26989b61...), and its routed DEF, written again from the ECO database in
 a session of our own, is the same file as the flow's. The top carries the evened-out
 clock gates of runs/clock_trees.rst. No layout stage and no sign-off check was run for
@@ -302,5 +301,3 @@ What this record does not cover
   build's own tables were lost, so they were compared only through their picture and
   the figures recorded from them.
 * The new VDD spot at the top was not traced to the clock-gate change or to the ECO.
-* The top's whole run had not ended when this record was written. DRC, levels, goals,
-  routing and record were still to come.

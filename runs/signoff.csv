@@ -17,21 +17,23 @@ l2_slice,setup_slack_ns,0.007735
 l2_slice,synth_cells,37358
 l2_slice,timed_endpoints,36351
 l2_slice,wire_length_um,795714
+l2_top,bench_half_writes_per_kcycle,1000
 l2_top,bench_hit_beats_per_kcycle,1000
-l2_top,bench_march_range_cycles,861
+l2_top,bench_march_range_cycles,901
+l2_top,bench_posted_writes_per_kcycle,1000
 l2_top,bench_test_beats_per_kcycle,1000
 l2_top,bench_virus_end_ns,2668
 l2_top,bench_virus_start_ns,160
-l2_top,cell_area_um2,10795.8
+l2_top,cell_area_um2,12465.8
 l2_top,core_area_um2,462793
 l2_top,die_area_um2,464603
 l2_top,excepted_endpoints,759
 l2_top,exceptions,17
-l2_top,hold_slack_ns,0.007324
+l2_top,hold_slack_ns,0.008602
 l2_top,max_delays_ns,13.438
 l2_top,period_ns,0.938
-l2_top,power_mw,656.243
-l2_top,setup_slack_ns,0.00863
-l2_top,synth_cells,33190
-l2_top,timed_endpoints,64128
-l2_top,wire_length_um,2.30279e+06
+l2_top,power_mw,669.426
+l2_top,setup_slack_ns,0.018106
+l2_top,synth_cells,41259
+l2_top,timed_endpoints,70736
+l2_top,wire_length_um,2.47068e+06

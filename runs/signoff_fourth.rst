@@ -97,13 +97,22 @@ also rebuild the signed-off slice, so it was left for a later build.
 Top whole run
 -------------
 
-``make signoff-top SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on commit 1675f2f, started
-at 14:46 on the layout whose slack check is the third row above.
+``make signoff-top SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on commit 1675f2f, on the
+layout whose slack check is the third row above, took 135 minutes, 81 of them in DRC
+over 941 windows::
 
-At 16:25 it had passed 27 checks and failed none (slack 48 of 48, electrical
-13 of 13, power, ir, LVS 7 of 7, mutants, gate-level runs, coverage, bench,
-equivalence, clocks and the constraint checks), and DRC had done 422 of its 941
-windows at about eight windows a minute.
+  SIGNOFF PASS l2_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  PASS  slack        48 of 48 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+          note: the deck ran on 941 of the die's 4704 windows; --seed draws others
+  PASS  levels       1 of 1 items passed
+  PASS  mutants      2 of 2 items passed
+
+``levels`` reads the slice's report of the run above. The recorded figures changed
+where the build changed (setup 0.00863 to 0.018106 ns, power 656.2 to 669.4 mW,
+cells at synthesis 33,190 to 41,259 since the last recorded top run), and the
+record check compares none at this run.
 
 =============================== ===================== =====================
 Top figure                      Third build           Fourth build
@@ -119,6 +128,8 @@ power (virus window)            656.2 mW (slices at   669.4 mW (slices at
 register spread SS / FF         68.7 / 39.7 ps        55.0 / 30.6 ps
 cells routed, own               80,561                84,582
 mutants, all and control        not judged (lost)     26 of 30, 16 of 20
+coverage, lines and branches    99.3% / 98.6%         98.95% / 98.29%
+                                (second run)
 =============================== ===================== =====================
 
 The top's mutant draw is new, since the bench changed. Its survivors are 1 (a
@@ -139,7 +150,7 @@ Project checks
 --------------
 
 ``make project-checks`` on the two ECO databases and netlists of this build:
-it passes (exit 0) in about ten minutes, beside the top's whole run::
+it passes (exit 0) in about eight minutes, beside the top's whole run::
 
   scan chains PASS / scan shift PASS / reset of the netlist PASS / reset of the rtl PASS
   SLVT share 20.89% (limit 35%): PASS          (slice; top 20.08%)

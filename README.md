@@ -14,13 +14,12 @@ once and placed eight times.
 
 ## Status
 
-The slice is signed off and the top's whole run was still in its DRC check at the
-landing. Both levels were rebuilt from synthesis for the fourth whole runs
+Both levels are signed off: one whole `signoff run --record` at each level ends
+`SIGNOFF PASS`, and `make project-checks` passes on the same builds. Both levels were rebuilt from synthesis for the fourth whole runs
 (runs/signoff_fourth.rst). The slice's layout came out identical to the third build's,
 and its whole run on commit d4933f2 ends `SIGNOFF PASS` (28 checks passed). The top's
-whole run on commit 1675f2f, built on that slice, had passed 27 checks with none failed when DRC, routing, levels, goals and record were
-still running. No commit after
-1675f2f changes a file that either run read. The top's clock gates are now evened out
+whole run on commit 1675f2f, built on that slice, ends `SIGNOFF PASS` (29 checks
+passed, 135 minutes at 12 jobs). No commit after 1675f2f changes a file that either run read. The top's clock gates are now evened out
 against the mean arrival of its registers, so its routed register spread is 55.0 ps at
 SS (was 68.7 ps) and the project's clock-tree check passes at both levels. The top's
 ECO aims at 10 ps of setup with 25 ps of port margin, since sign-off's port reference
@@ -46,7 +45,7 @@ is part of the limits: slice 94.716 x 394.200 um (core 37,132 um2), top 837.756 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
 | Slice cells | about 26,000 first planned (sign-off's cell figure 52,000) | 37,358 at synthesis with `LINE_BUFFERS` at 2, off the first plan by 44% (plan now 37,400, table by unit in the plan); 52,010 placed, without taps and fill | fourth build |
-| Top cells, own logic | about 16,000 first planned (sign-off's cell figure 32,000) | 41,267 at synthesis (four-entry spines), 2.6 times the first plan; 84,582 routed; 500,662 routed cells in all against the estimate of 224,000 | fourth build |
+| Top cells, own logic | about 16,000 first planned (sign-off's cell figure 32,000) | 41,259 at synthesis (four-entry spines), 2.6 times the first plan; 84,582 routed; 500,662 routed cells in all against the estimate of 224,000 | fourth build |
 | Setup and hold, slice, sign-off | no negative slack, every mode and corner | setup +7.7 ps (func SS), hold +12.0 ps (func FF), 36 of 36 items | fourth build, slice whole run |
 | Setup and hold, top, sign-off | no negative slack | setup +18.1 ps (func SS, `cl_req_wdata[72]`), hold +8.6 ps (func FF), 48 of 48 items | fourth build, top whole run |
 | Flat timing across the slices | no negative slack | met in both modes at SS and FF: func SS setup +21.2 ps, hold +22.9 ps; func FF hold +8.6 ps; shift SS setup +87.7 ps | fourth build (`make flat-timing-all`) |
@@ -62,8 +61,8 @@ is part of the limits: slice 94.716 x 394.200 um (core 37,132 um2), top 837.756 
 | Clock trees (SS) | ports within 30 ps of the mean; registers within 60 ps (project) | slice registers 296.0 to 340.8 ps (44.8 ps), SRAM clock pins 257.8 to 281.5 ps, port skew 28.1 ps (sign-off); FF 39.9 ps; top registers 572.4 to 627.4 ps (55.0 ps), FF 30.6 ps, slice clock pins 280.3 to 293.9 ps | `make clock-tree`, fourth build |
 | Equivalence of the placed slice with the RTL | proved | EQUIVALENT; the split into units EQUIVALENT to the single module | `make ci-flow`, `make split-equivalence` |
 | Protocol models | pass in under 5 minutes | line protocol 7.2 M states in 203 s; slice pipeline in four configurations, 1.31 M states in 54 s (2 threads) | `make model`; runs/model_pipeline.rst |
-| Coverage | 90% of lines and branches | slice 99.44% and 99.13% (with the runs at 4 and 6 buffers), top: the coverage check passes (figure in the top's report) | slice and top whole runs, fourth build |
-| Mutants caught | 85% of all, 70% in control | slice 27 of 30 and 17 of 20; top 26 of 30 and 16 of 20 (four survivors in each draw, listed in runs/signoff_fourth.rst) | slice and top whole runs, fourth build |
+| Coverage | 90% of lines and branches | slice 99.44% and 99.13% (with the runs at 4 and 6 buffers), top 98.95% and 98.29% | slice and top whole runs, fourth build |
+| Mutants caught | 85% of all, 70% in control | slice 27 of 30 and 17 of 20; top 26 of 30 and 16 of 20 on a new draw (four survivors in each, listed in runs/signoff_fourth.rst, without new tests yet) | slice and top whole runs, fourth build |
 | Netlist simulations | March, quarantine, production test and scan on the final netlists | all seven runs pass (slice with SDF at SS and FF, top at zero delay) | `make netlist-sims`, runs/netlist_sims.rst |
 
 Every miss stands in signoff/pending with its figure. What runs in CI is `make ci`
