@@ -29,6 +29,7 @@ all: slice slice-views top
 include scripts/checks.mk
 include scripts/activity.mk
 include scripts/timing.mk
+include scripts/views.mk
 include scripts/netlist_sims.mk
 
 slice: $(SLICE)/place.odb
@@ -320,9 +321,11 @@ $(TOP)/l2_top.FF.lib $(TOP)/l2_top.TT.lib: $(TOP)/l2_top.%.lib: $(TOP)/eco.odb $
 		flow/l2_top/views.tcl
 	$(call layout,$(TOP),flow/l2_top/views.tcl,$(TOP_SDC),views_$*,BLOCK=l2_top CORNER=$* VIEW_STAGE=eco)
 
-# hand-off views of both levels: stream, abstract, timing per corner, netlist,
-# parasitics, constraints and the power-virus activity (VCD and SAIF of the
-# final netlist over the virus window), gathered in build/views
+# Hand-off views of both levels, gathered in build/views: stream, abstract,
+# timing per corner, netlist, parasitics, standalone constraints of each mode
+# and corner, sign-off's timing and drop reports and the power-virus activity
+# (VCD and SAIF of the final netlist over the virus window). The gathering and
+# the read-back of the views are in scripts/views.mk.
 VIEW_FILES = $(1)/final.gds $(1)/$(2).lef $(foreach corner,SS TT FF,$(1)/$(2).$(corner).lib) $(1)/$(2).v $(1)/$(2).spef
 
 $(SLICE)/l2_slice.v $(SLICE)/l2_slice.spef &: $(SLICE)/eco.odb $(SLICE_SDC) flow/parasitics.tcl
@@ -332,16 +335,10 @@ $(TOP)/l2_top.v $(TOP)/l2_top.spef &: $(TOP)/eco.odb $(TOP_SDC) flow/parasitics.
 	$(call layout,$(TOP),flow/parasitics.tcl,$(TOP_SDC),parasitics,BLOCK=l2_top)
 
 views: $(call VIEW_FILES,$(SLICE),l2_slice) $(call VIEW_FILES,$(TOP),l2_top)
-	rm -rf $(BUILD)/views && mkdir -p $(BUILD)/views/l2_slice $(BUILD)/views/l2_top
-	cp $(call VIEW_FILES,$(SLICE),l2_slice) constraints/l2_slice.*.sdc $(BUILD)/views/l2_slice/
-	cp $(call VIEW_FILES,$(TOP),l2_top) constraints/l2_top.*.sdc $(BUILD)/views/l2_top/
-	mv $(BUILD)/views/l2_slice/final.gds $(BUILD)/views/l2_slice/l2_slice.gds
-	mv $(BUILD)/views/l2_top/final.gds $(BUILD)/views/l2_top/l2_top.gds
 	$(MAKE) activity LEVEL=l2_slice
 	$(MAKE) activity LEVEL=l2_top
-	for level in l2_slice l2_top; do \
-	  cp $(BUILD)/activity/$$level.vcd $(BUILD)/activity/$$level.saif $(BUILD)/views/$$level/ || exit 1; done
-	ls -l $(BUILD)/views/*
+	$(MAKE) views-collect
+	$(MAKE) check-views
 
 # SIGNOFF_FLAGS=--record writes a run's figures to runs/signoff.csv, which later
 # runs are held to within 2%.

@@ -77,6 +77,7 @@ Every miss stands in signoff/pending with its figure. What runs in CI is `make c
 | doc/design_review.rst | the faults found in the plan, their fixes and the tests that cover them |
 | doc/budgets.rst | port budgets of the slice, derived from the top's floorplan |
 | doc/integration.rst | what a chip integrator needs: outlines, pins, power and bumps, clocks and resets, port budgets, scan, production test, the drop budget, sizes and open items |
+| doc/handoff_views.rst | the hand-off views, what each file is and how it is read back (also the README of build/views) |
 | runs/ | a record of each run that decided something, with pictures and the run table |
 | tools/README.rst | the tools, their versions and which one runs each step |
 
@@ -94,7 +95,7 @@ protocol models.
 | `make signoff` | rebuilds both levels to GDS from a clean checkout (ECO stages included), runs the whole `signoff run` at the slice and then the top, and the project's own checks (`project-checks`); fails if any verdict is FAIL. `SIGNOFF_FLAGS=--record` writes the runs' figures |
 | `make split-equivalence` | proves the slice's unit modules equal to the single module they came from |
 | `make cells-by-unit` | synthesizes both levels with the cells grouped by module and tabulates them |
-| `make views` | the hand-off views of both levels in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, and the power-virus activity (VCD and SAIF) |
+| `make views` | the hand-off views of both levels in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC of each mode and corner, sign-off's timing and drop reports, and the power-virus activity (VCD and SAIF); then `check-views` reads the slice's LEF and Liberty back in a fresh session and each SDC against its netlist (doc/handoff_views.rst). `check-views-tests` feeds the read-back bad views |
 | `make netlist-sims` | the slice's March fault run with the routed slice's SDF at SS and FF, the top's production test, quarantine and threshold runs, and the scan shift of both levels, on the routed netlists (runs/netlist_sims.rst) |
 | `make project-checks` | chain lengths, scan shift, four-state reset, SLVT share and utilization of both routed netlists; clock-tree insertion and skew per level and corner; flat timing at SS and FF in both modes; the drop at each slice instance; the bump file |
 | `make check-scripts`, `check-timing-scripts`, `check-ir-script` | each project check fed bad inputs that it must fail on |
