@@ -442,8 +442,10 @@ Hand-off views
 --------------
 
 ``make views`` gathers the views of both levels in ``build/views``: the GDS, the LEF
-abstract, Liberty at SS, TT and FF, the netlist, the SPEF, the constraints of both modes,
-and the power-virus activity as VCD and SAIF.
+abstract, Liberty at SS, TT and FF, the netlist, the SPEF, standalone constraints of each
+mode and corner, sign-off's timing and drop reports, and the power-virus activity as VCD
+and SAIF. The slice's abstract and models are read back in a fresh session and each
+constraint file against its netlist (*Monchiquite-L2 hand-off views*).
 
 Open items
 ----------
