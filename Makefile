@@ -357,9 +357,16 @@ signoff-top: $(TOP)/final.gds $(TOP)/eco.odb
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/l2_top.toml > $(BUILD)/signoff.l2_top.log 2>&1; \
 	  tail -1 $(BUILD)/signoff.l2_top.log | tee $(BUILD)/verdicts/l2_top
 
+# The top's layout is built while the slice's run goes on: it reads only the
+# slice's views, and the slice's run reads nothing of the top.
 signoff:
 	rm -rf $(BUILD)/verdicts && mkdir -p $(BUILD)/verdicts
-	$(MAKE) signoff-slice
+	$(MAKE) $(SLICE)/final.gds $(SLICE)/eco.odb slice-views
+	$(MAKE) signoff-slice & slice_run=$$!; \
+	  $(MAKE) $(TOP)/final.gds $(TOP)/eco.odb > $(BUILD)/make_top_layout.log 2>&1; top_layout=$$?; \
+	  wait $$slice_run; slice_status=$$?; \
+	  test $$top_layout -eq 0 || { tail -30 $(BUILD)/make_top_layout.log; exit 1; }; \
+	  test $$slice_status -eq 0
 	$(MAKE) signoff-top
 	$(MAKE) -k project-checks; echo "project checks: $$?" > $(BUILD)/verdicts/project
 	cat $(BUILD)/verdicts/*
