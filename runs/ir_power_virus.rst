@@ -19,8 +19,9 @@ The top's run ended ``SIGNOFF PASS`` (29 checks passed), after this record's fig
 were read from its finished ``power`` and ``ir`` checks. The slice's stream file has the same sha256 as the
 third build's (26989b61...), and its routed DEF, written again from the ECO database in
 a session of our own, is the same file as the flow's. The top carries the evened-out
-clock gates of runs/clock_trees.rst. No layout stage and no sign-off check was run for
-this record.
+clock gates of runs/clock_trees.rst. The section on the channel's tracks adds one
+rebuild of the slice with its channel straps at 5.4 um, with sign-off's timing and drop
+checks on it, for the before column of that grid change.
 
 Window and power
 ----------------
@@ -166,36 +167,74 @@ top's straps over the slice, read from the top's DEF at ``u_slice5``. Over ``u_s
 and ``u_slice3`` the same straps take 267 M7 tracks, one fewer, because the slices sit
 at different offsets from the top's track grid.
 
-====== =========== ======= ======== ================ ================ =========================
-Layer  Direction   Tracks  Supply   Signal, busiest  Signal, average  Free at the busiest cut
-====== =========== ======= ======== ================ ================ =========================
-M2     horizontal  7,547   1,078    1,332            937              5,137
-M3     vertical    1,702   220      1,189            636              293
-M4     horizontal  6,065   0        1,887            1,489            4,178
-M5     vertical    1,276   202      925              743              149
-M6     horizontal  4,549   697      972              738              2,880
-M7     vertical    958     268      0                0                690
-====== =========== ======= ======== ================ ================ =========================
+Each count is given for the channel straps at 5.4 um and at 2.7 um, on the two layouts
+that the next section compares. The top's M7 straps are the same over both.
+
+====== =========== ======= ============== ================ ================ ==============
+Layer  Direction   Tracks  Supply         Signal, busiest  Signal, average  Free, busiest
+                           5.4 / 2.7 um   5.4 / 2.7 um     5.4 / 2.7 um     5.4 / 2.7 um
+====== =========== ======= ============== ================ ================ ==============
+M2     horizontal  7,547   1,078 / 1,078  1,332 / 1,332    896 / 937        5,137 / 5,137
+M3     vertical    1,702   110 / 220      1,153 / 1,189    598 / 636        439 / 293
+M4     horizontal  6,065   0 / 0          1,942 / 1,887    1,498 / 1,489    4,123 / 4,178
+M5     vertical    1,276   101 / 202      1,012 / 925      772 / 743        163 / 149
+M6     horizontal  4,549   697 / 697      945 / 972        692 / 738        2,907 / 2,880
+M7     vertical    958     268 / 268      0 / 0            0 / 0            690 / 690
+====== =========== ======= ============== ================ ================ ==============
 
 M2's supply tracks are the followpin rails, one a row. On M3 they are the via stacks
-from the rails up to the M5 straps, which sit under every strap. M4 shows none because
-the script counts only supply wires, not the landing pads of vias. On M5 the 22 strap
-pairs at 2.7 um take 202 tracks (16%), and at the busiest cut signals use 925 of the
-1,074 that are left. M3 and M5 together keep 442 free vertical tracks at their busiest
-cuts, so another halving of the channel strap pitch, which would take some 200 more M5
-tracks, fits only if the read bus gives up M5 tracks to M3.
+from the rails up to the M5 straps, which sit under every strap, so halving the pitch
+took 110 more M3 tracks as well as 101 more M5 tracks. M4 shows none because the script
+counts only supply wires, not the landing pads of vias. At 2.7 um the 22 strap pairs
+take 202 M5 tracks (16%). The router made room for them by moving signal wire off M5:
+at the busiest cut signals use 925 M5 tracks instead of 1,012, and 1,189 M3 tracks
+instead of 1,153, so the free M5 tracks fell only from 163 to 149. M3 and M5 together
+keep 442 free vertical tracks at their busiest cuts, against 602 at 5.4 um. Another
+halving of the pitch would take about 200 more M5 tracks and 220 more M3 tracks. M5
+cannot give them, so it fits only if the read bus gives up M5 tracks to M3, and then
+with some 20 vertical tracks to spare.
 
-The read path's setup slack was recorded at neither end of the channel strap change
-from 5.4 to 2.7 um. Both layouts are gone, and their records give only each run's worst
-path (+27.1 ps before and +23.8 ps after, func SS), which is not on the read bus. The
-layout with the 5.4 um straps was not kept either, so there is no before figure for the
-track table. At the final grid, sign-off's slack report of the slice's run above gives
-the read bus +102.2 ps of setup slack at func SS, over the 1,752 registers that take
-beat 0 at the north end and beat 1 in the middle and at the north end
-(``u_datapath.beat0_syndrome[2]``, from the half select ``return_half[0]``). The worst
-of those registers whose worst path starts at a data macro's read port has +134.8 ps
-(``u_data_b1_h0`` ``rd_out[58]`` into ``beat0_syndrome[21]``). Sign-off marks every path
-that touches a macro as an estimate, since the macros' timing views are typical only.
+The read path is every path that starts at a read data pin (``rd_out``) of the eight
+data macros, 1,024 pins in all, and so runs over the read bus through the channel.
+``make read-path`` (``scripts/read_path.tcl``) times it on sign-off's netlist and parasitics of
+each layout, with the slice's functional constraints, and prints the worst setup slack:
+
+======== ============================================= =============================================
+Corner   5.4 um                                        2.7 um
+======== ============================================= =============================================
+func SS  +120.7 ps, ``u_data_b0_h0`` ``rd_out[121]``   +133.7 ps, ``u_data_b0_h1`` ``rd_out[32]``
+         into ``beat0_syndrome[10]``                   into ``beat0_syndrome[0]``
+func FF  +359.5 ps, ``u_data_b1_h0`` ``rd_out[54]``    +366.9 ps, ``u_data_b1_h0`` ``rd_out[58]``
+         into ``beat0_syndrome[19]``                   into ``beat0_syndrome[21]``
+======== ============================================= =============================================
+
+Every worst path ends at a syndrome register of beat 0 in ``u_datapath``. The denser
+straps did not cost the read bus its slack: it has 13.0 ps more at 2.7 um. Both layouts
+were placed and routed anew, and the slice's worst setup path, at a scan input, moved
+by 12.6 ps the other way, so we take neither change as the straps' own. Sign-off's
+slack report of the 2.7 um run gives the registers of the read bus +102.2 ps at func
+SS, on a path from the half select ``return_half[0]`` into
+``u_datapath.beat0_syndrome[2]`` rather than from a macro. Sign-off marks every path
+that touches a macro as an estimate, since the macros' timing views are typical only,
+and the script reads those same typical views at both corners. Sign-off extracts the
+parasitics once, with one set of RC rules for both corners.
+
+The figures above come from these runs, on each layout and at SS and FF::
+
+  make read-path CORNER=SS
+  make read-path CORNER=SS READ_PATH_RUN=OUT
+
+where ``OUT`` is the output folder of the 5.4 um layout's sign-off run, and the same at
+FF. Each run took about 6 seconds, and parasitics annotated 98.6% of the nets in each.
+The same script in OpenSTA itself gave figures within 0.5 ps of these (+121.4 and
++133.9 ps at SS). The script stops with exit 2 and a ``FAIL`` line when an input is
+missing, when parasitics annotate under 95% of the nets, or when no path passes a read
+pin. It was seen to fail on a SPEF that does not exist (``FAIL missing input
+build/signoff/l2_slice/parasitics/absent.spef``) and on a macro that the netlist lacks
+(``READ_MACRO=fakeram_256x96``, ``FAIL no instance of fakeram_256x96 in
+build/signoff/l2_slice/layout/final.v``). The 5.4 um track counts are
+``scripts/channel_tracks.py``, as given in the last section, on that layout's
+``build/l2_slice/eco.def``, with the same top DEF.
 
 Grid changes
 ------------
@@ -203,9 +242,10 @@ Grid changes
 runs/grid_changes.csv keeps one row per change to the supply grid or to the clock
 cells that load it, with the drop on each rail, setup and hold in both modes at SS and
 FF before and after, and the runs that gave them. Every figure comes from the run
-records, from runs/signoff.csv as each run recorded it, or from the sign-off report
-read for this record. Where a record never gave a figure, the table says "not
-recorded". The table below is its summary, with the worst setup and hold of each level.
+records, from runs/signoff.csv as each run recorded it, or from the sign-off reports
+read for this record, of the slice's whole run and of the 5.4 um rebuild below. Where a
+record never gave a figure, the table says "not recorded". The table below is its
+summary, with the worst setup and hold of each level.
 
 =============================================== ======== ================ ================ ================ ================
 Change                                          Level    VDD drop (%)     VSS drop (%)     Setup, func SS   Hold, func FF
@@ -213,8 +253,7 @@ Change                                          Level    VDD drop (%)     VSS dr
 =============================================== ======== ================ ================ ================ ================
 Top M8 and M9 straps 2.0 um every 25 um, and    l2_top   2.212, 1.093     not recorded,    -339.8, +13.1    -18.0, +1.3
 the slice's M7 straps at 5.4 um (one rebuild)                             1.120            (flat timing)    (flat timing)
-Slice channel M5 straps every 2.7 um            l2_slice 1.133, 0.465     0.715, 0.480     +27.1, +23.8     not recorded,
-                                                                                                            +12.0
+Slice channel M5 straps every 2.7 um            l2_slice 0.517, 0.465     0.486, 0.480     +20.3, +7.7      +12.0, +12.0
 Slice clock buffers kept 6.48 um from macros    l2_slice 0.465, 0.465     0.480, 0.480     +23.8, +7.7      +12.0, +12.0
 Top clock gates evened out                      l2_top   1.09, 1.164      1.12, 1.140      +0.3, +18.1      +9.9, +8.6
 =============================================== ======== ================ ================ ================ ================
@@ -224,6 +263,57 @@ views with wires, repair in both modes and decap fill, so their drop is of both 
 and their timing belongs mostly to the other changes. Their timing columns in the CSV
 are from flat timing of both levels, because the top's first whole run recorded setup
 only as passing. The first run's VSS table had not finished when its record was written.
+
+The channel strap change was first measured on the second build, and both of its
+layouts are gone. Its row now compares two layouts of the current design. Before is the
+slice built again from commit ef0a37a with only ``channel_strap_pitch`` set to 5.4 in
+``flow/l2_slice/setup.tcl``, in a checkout and build folder of its own, at four threads
+as the fourth build was made, and checked by sign-off in an output folder of its own::
+
+  make THREADS=4 build/l2_slice/final.gds build/l2_slice/eco.odb slice-views
+  signoff run signoff/l2_slice.toml --only timing,ir --out OUT -j 4
+
+The build took 8.5 minutes and the sign-off run 51, most of it in the workload
+simulation and power analysis that ``ir`` needs. The run passed its 9 checks (``slack``
+36 of 36 items, ``ir`` 2 of 2) and ended ``SIGNOFF PARTIAL``, since the others were not
+run. After is the slice whole run of the fourth build on commit d4933f2
+(runs/signoff_fourth.rst), whose slice inputs are those of ef0a37a.
+
+Both builds have the same synthesized netlist and floorplan, file for file. From the
+power grid on, placement, clock tree and routes were made anew around the other straps,
+so the 5.4 um layout differs throughout and is not the 2.7 um one with half its straps
+taken out. It has 52,286 cells against 52,010, and 781,196 um of wire against 795,288.
+
+================================== ============================== ==============================
+Figure                             5.4 um                         2.7 um
+================================== ============================== ==============================
+Drop, VDD                          0.517% (3.62 mV, port buffer   0.465% (3.25 mV, state macro)
+                                   ``output10092``)
+Drop, VSS                          0.486% (3.40 mV, port buffer   0.480% (3.36 mV, state macro)
+                                   ``output10085``)
+Drop beside the data banks, VDD    2.86 mV                        1.26 mV
+Drop of the top core row, VDD      3.62 mV                        1.59 mV
+Setup, func SS and FF              +20.3 ps, +158.1 ps            +7.7 ps, +162.3 ps
+Setup, shift SS and FF             +4,410.5 ps, +4,548.3 ps       +4,397.9 ps, +4,552.5 ps
+Hold, SS and FF (both modes)       +29.3 ps, +12.0 ps             +31.1 ps, +12.0 ps
+Read path, func SS and FF          +120.7 ps, +359.5 ps           +133.7 ps, +366.9 ps
+================================== ============================== ==============================
+
+With the straps at 5.4 um the slice still meets its 1.0% share on the current design.
+Its worst nodes are then port buffers in the top core row, above the last M6 strap
+(``output10092`` at (68.2, 392.9) um on VDD), and that row is fed through the M5 straps
+whose pitch ``channel_strap_pitch`` sets. Beside the data banks the denser straps more
+than halve the drop. The state macro's own node is 3.25 mV on VDD and 3.36 mV on VSS in
+both layouts, so the straps do not change its drop. The second build's 1.13% spot, a
+leaf buffer at the end of a row beside the state macro, has no counterpart in the
+rebuild, whose clock buffers are kept 6.48 um from every macro. The worst hold is on a
+path into a scan input in both layouts, which both modes time alike, so one figure
+stands for both modes at each corner. The worst setup at func SS is from a scan input
+port in both layouts, and at func FF on 5.4 um it is an output path (``scan_out[9]``).
+Timing moves by 12.6 ps at most between the two layouts, in both directions. The
+figures that the row held before, from the second build on an older RTL, stay in its
+note.
+
 The third build changed the RTL, the SRAM clock branch and the ECO stage together with
 the keep-outs, so the fall of setup to +7.7 ps is not the keep-outs'. On one placement
 through global route the keep-outs took the clock cells in the 6 um strips beside the
@@ -301,3 +391,10 @@ What this record does not cover
   build's own tables were lost, so they were compared only through their picture and
   the figures recorded from them.
 * The new VDD spot at the top was not traced to the clock-gate change or to the ECO.
+* The slice with 5.4 um channel straps was checked only for timing and drop. Its DRC,
+  LVS, routing and the other checks were not run, and no top was built on it.
+* The read path at FF uses the same extraction as at SS, and the macros' typical-only
+  timing views at both corners, so its figures are estimates.
+* The comment in the slice's grid settings still gives the second build's 1.13% as the
+  reason for 2.7 um. On the current design 5.4 um gives 0.517%, also within the 1.0%
+  share. The comment was left, since any edit of that file rebuilds the slice.

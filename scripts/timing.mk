@@ -138,3 +138,23 @@ check-timing-scripts:
 	@missed=$$(ls $(TIMING_TEST)/*.missed 2>/dev/null | wc -l); \
 	  if [ $$missed -gt 0 ]; then echo "timing script tests: $$missed of 9 missed"; exit 1; fi; \
 	  echo "timing script tests: all 9 as expected"
+
+# Worst setup slack of the paths from the data macros' read ports, on a sign-off
+# run's netlist and parasitics of the slice (runs/ir_power_virus.rst)
+READ_PATH_RUN ?= $(BUILD)/signoff/l2_slice
+READ_PATH_DIR = $(TIMING_OUT)/read_path
+READ_PATH_TIMER ?= $(TIMER)
+
+read-path:
+	@mkdir -p $(READ_PATH_DIR)
+	@CORNER=$(CORNER) NETLIST=$(READ_PATH_RUN)/layout/final.v SPEF=$(READ_PATH_RUN)/parasitics/$(CORNER).spef \
+	  SDC_FILE=constraints/l2_slice.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACRO_NAMES)" \
+	  $(READ_PATH_TIMER) scripts/read_path.tcl > $(READ_PATH_DIR)/l2_slice.$(CORNER).rpt 2>&1; \
+	status=$$?; cat $(READ_PATH_DIR)/l2_slice.$(CORNER).rpt; exit $$status
+
+check-read-path:
+	@mkdir -p $(READ_PATH_DIR)
+	@if $(TIMING_MAKE) --no-print-directory read-path CORNER=SS READ_PATH_RUN=$(BUILD)/absent > $(READ_PATH_DIR)/test.log 2>&1; then \
+	  echo "read path script passed on a missing netlist"; exit 1; fi
+	@grep -q "^FAIL missing input" $(READ_PATH_DIR)/test.log || { cat $(READ_PATH_DIR)/test.log; exit 1; }
+	@echo "read path script: fails as expected on a missing netlist"
