@@ -137,7 +137,9 @@ constant in the wait queue's release), 10 (a tag double-error bit of way 5),
 13 (a snoop queue shift), 19 (a ready of the snoop response merge), and in the
 control draw 91 (the March row at the last element), 102 (the March guard on a
 state write), 106 (a line buffer's poison reset) and 109 (a half mask of a
-line buffer's data). None has a new test yet.
+line buffer's data). After the release, the bench got checks that catch six of
+them on this run's mutated netlist, and 19 and 109 are argued unobservable at
+the top's ports (runs/mutants_top_fourth.rst).
 
 The top's VDD drop now peaks in its own cells, at ``rebuffer95778`` at the
 north mouth of the channel between ``u_slice4`` and ``u_slice5``, where two

@@ -845,6 +845,7 @@ module l2_top_tb;
   int          tested_slice [$];
   int          tested_range [$];
   int unsigned sched_gap = 256;
+  int          status_key = -1;
 
   task automatic watch_ranges(input int wanted, input int limit_cycles);
     logic [31:0] status;
@@ -863,6 +864,7 @@ module l2_top_tb;
       ahb_read(REG_STATUS, status);
       // range in bits [6:4] above the slice in [3:1]
       key = status[0] ? int'(status[6:1]) : -1;
+      status_key = key;
       if (key != current) begin
         if (current >= 0) begin
           length = cycle - range_start;
@@ -897,6 +899,7 @@ module l2_top_tb;
     status = 32'h1;
     while (status[0] && cycle - start < limit_cycles) begin
       ahb_read(REG_STATUS, status);
+      status_key = status[0] ? int'(status[6:1]) : -1;
     end
     if (status[0]) begin
       fail("scheduler still busy after it was disabled");
@@ -1083,6 +1086,14 @@ module l2_top_tb;
   // halves. In the second round, after a core reset, every way but one has one in its
   // tag entry or state field, and the way left out has one in the pseudo-LRU bits,
   // which mark no way. MARCH_FAIL and QUARANTINE must name exactly the ways planted.
+  //
+  // In the first round way s + 1 of slice s gets its cell late, in the top 32 rows, at
+  // the bit of background 0. Only the read of down(r1,w0) can find it, so the case
+  // also checks that both downward elements start at the last row. The first test beat
+  // comes with the first read of up(r0,w1), 256 cycles into the test. March takes
+  // every slot then, so up(r1,w0) passes the last row about 1,020 cycles after that
+  // beat and down(r1,w0) reaches it about 1,530 cycles after it, and the cells are
+  // planted in between, 1,280 cycles after the beat.
   task automatic check_production_faults();
     logic [63:0] expected;
     logic [31:0] status;
@@ -1093,8 +1104,13 @@ module l2_top_tb;
     int          row;
     int unsigned start;
     int unsigned reads_before;
+    int unsigned beats_before;
     line_t       first;
     line_t       second;
+    string       late_where[$];
+    int          late_row[$];
+    int          late_bit[$];
+    bit          late_value[$];
 
     for (int round = 0; round < 2; round++) begin
       case_begin(round == 0 ? "production test with a stuck cell of every way in the data and check macros"
@@ -1111,6 +1127,14 @@ module l2_top_tb;
           if (round == 0 && way % 4 == slice % 4) begin
             l2_fault_pkg::add_stuck($sformatf("u_slice%0d.u_check_h%0d.u_macro", slice, way / 4), row,
                                     draw[13:8] % 64, draw[0]);
+            expected[8 * slice + way] = 1'b1;
+          end
+          else if (round == 0 && way == (slice + 1) % 8) begin
+            late_where.push_back($sformatf("u_slice%0d.u_data_b%0d_h%0d.u_macro", slice, (way + slice) % 4, way / 4));
+            row = 4 * (56 + slice) + way % 4;
+            late_row.push_back(row);
+            late_bit.push_back(draw[14:8]);
+            late_value.push_back(row[0] ^ draw[8]);
             expected[8 * slice + way] = 1'b1;
           end
           else if (round == 0) begin
@@ -1135,15 +1159,35 @@ module l2_top_tb;
       end
 
       prodtest_window = 1'b1;
+      beats_before = test_beats;
       ahb_write(REG_CTRL, 32'h2);
       for (int slice = 0; slice < 8; slice++) begin
         model.lose_slice(slice[2:0]);
       end
       start = cycle;
       status = '0;
-      while (!status[8] && cycle - start < 12000) begin
-        ahb_read(REG_STATUS, status);
-      end
+      fork
+        begin
+          while (!status[8] && cycle - start < 12000) begin
+            ahb_read(REG_STATUS, status);
+          end
+        end
+        begin
+          if (late_where.size() > 0) begin
+            while (test_beats == beats_before && cycle - start < 12000) begin
+              @(posedge clk);
+            end
+            wait_cycles(1280);
+            foreach (late_where[index]) begin
+              l2_fault_pkg::add_stuck(late_where[index], late_row[index], late_bit[index], late_value[index]);
+            end
+            late_where.delete();
+            late_row.delete();
+            late_bit.delete();
+            late_value.delete();
+          end
+        end
+      join
       if (!status[8] || status[7]) begin
         fail($sformatf("production test not done after %0d cycles, STATUS %08h", cycle - start, status));
       end
@@ -1462,29 +1506,96 @@ module l2_top_tb;
 
   // With no gap the scheduler runs the remaining ranges of slice 0 and goes on to
   // range 0 of slice 1, and every range seen is the one after the last.
+  //
+  // From the first STATUS poll that shows a range of slice 1, for 500 cycles, read hits
+  // take every other slot of slice 1, and snoops to sets 59 and 60, whose pseudo-LRU bits
+  // fail parity so that every lookup of theirs writes the state row, take about every
+  // second slot between them. The drain gets the slots left over. The first March step,
+  // a write of the tag and state rows, then usually finds a snoop's state write two
+  // stages ahead of it and must wait for it, or March fails every way of the slice.
+  // Whether it meets one depends on where the drain ends, so ranges 0 and 1 of slice 1
+  // both get the traffic.
   task automatic check_range_order();
-    int first;
-    int limit;
-    int previous;
-    int current;
-    bit slice_one;
+    int          first;
+    int          limit;
+    int          previous;
+    int          current;
+    bit          slice_one;
+    bit          scheduler_stopped;
+    int          streamed_key;
+    int unsigned start;
+    int unsigned count;
+    logic [3:0]  snoop_id;
+    line_t       resident[$];
 
     case_begin("ranges in order from slice 0 into slice 1, with no gap");
+    for (int index = 0; index < 6; index++) begin
+      resident.push_back(line_of(1, 61 + index % 2, 25'h0BB0 + index));
+      read_request(resident[index]);
+    end
+    wait_quiet();
+    l2_fault_pkg::add_stuck("u_slice1.u_state.u_macro", 59, 24, 1'b1);
+    l2_fault_pkg::add_stuck("u_slice1.u_state.u_macro", 60, 24, 1'b1);
+    status_key = -1;
     sched_gap = 0;
     ahb_write(REG_SCHED_GAP, 32'd0);
     ahb_write(REG_CTRL, 32'h1);
     first = tested_slice.size();
     limit = cycle + 9000;
     slice_one = 1'b0;
-    while (!slice_one && cycle < limit) begin
-      watch_ranges(ranges_seen + 1, limit);
-      slice_one = tested_slice.size() > first && tested_slice[tested_slice.size() - 1] == 1;
-    end
-    ahb_write(REG_CTRL, 32'h0);
-    wait_scheduler_idle(4000);
+    scheduler_stopped = 1'b0;
+    fork
+      begin
+        while (!slice_one && cycle < limit) begin
+          watch_ranges(ranges_seen + 1, limit);
+          slice_one = tested_slice.size() > first && tested_slice[tested_slice.size() - 1] == 1;
+        end
+        ahb_write(REG_CTRL, 32'h0);
+        wait_scheduler_idle(4000);
+        scheduler_stopped = 1'b1;
+      end
+      begin
+        streamed_key = -1;
+        count = 0;
+        while (!scheduler_stopped) begin
+          @(posedge clk);
+          if (status_key >= 0 && status_key % 8 == 1 && status_key != streamed_key) begin
+            streamed_key = status_key;
+            start = cycle;
+            fork
+              begin
+                while (cycle - start < 500) begin
+                  read_request(resident[count % resident.size()]);
+                  while (request_queue.size() > 0) begin
+                    @(posedge clk);
+                  end
+                end
+              end
+              begin
+                while (cycle - start < 500) begin
+                  snoop_request(line_of(1, 59 + count % 2, 25'h0BC0 + count % 32), count[1], snoop_id);
+                  count++;
+                  while (snoop_queue.size() > 0 || snoop_up) begin
+                    @(posedge clk);
+                  end
+                  wait_cycles(2);
+                end
+              end
+            join
+          end
+        end
+      end
+    join
+    wait_quiet();
+    l2_fault_pkg::clear_faults();
     if (!slice_one) begin
       fail("no range of slice 1 seen after the ranges of slice 0");
     end
+    expect_register(REG_FAIL_LO, '0);
+    expect_register(REG_FAIL_HI, '0);
+    expect_register(REG_QUAR_LO, '0);
+    expect_register(REG_QUAR_HI, '0);
+    ahb_write(REG_CTRL, 32'h4);
     for (int index = first + 1; index < tested_slice.size(); index++) begin
       previous = 8 * tested_slice[index - 1] + tested_range[index - 1];
       current = 8 * tested_slice[index] + tested_range[index];
@@ -2087,8 +2198,9 @@ module l2_top_tb;
   endtask
 
   // An uncorrectable word in each beat of one Dirty line of every slice, read with the
-  // error bit and written back with its poison marks by a snoop. A second Dirty line
-  // with no fault is then written back with none.
+  // error bit, kept poisoned by a partial write to another word of the line, which the
+  // fill buffer merges over the array's copy, and written back with its poison marks by
+  // a snoop. A second Dirty line with no fault is then written back with none.
   task automatic check_poison_every_slice();
     line_t        bad[8];
     line_t        good[8];
@@ -2124,6 +2236,11 @@ module l2_top_tb;
       end
     end
     for (int slice = 0; slice < 8; slice++) begin
+      read_request(bad[slice]);
+    end
+    wait_quiet();
+    for (int slice = 0; slice < 8; slice++) begin
+      write_request(bad[slice], 1'b0, random256(), 32'h0000_000F << (8 * ((slice + 2) % 4)));
       read_request(bad[slice]);
     end
     wait_quiet();
@@ -2669,6 +2786,7 @@ module l2_top_tb;
     case_end();
 
     check_read_behind_write();
+    check_snoop_behind_taken_buffer();
   endtask
 
   // A resident line in every slice gets a partial write and then a read of the same
@@ -2708,6 +2826,134 @@ module l2_top_tb;
       requests_paused = 1'b0;
       wait_quiet();
     end
+    case_end();
+  endtask
+
+  // A snoop that finds no free buffer for its write-back waits in the wait queue, here
+  // behind two reads and a snoop of the line whose write-back holds the reserved buffer,
+  // so that it takes the fourth entry. The fill buffer holds an older write-back, which
+  // the controller acknowledges first, and a posted write waits for that buffer at the
+  // accept register. The write takes the buffer on the edge that releases the snoop, so
+  // the snoop is looked up in vain once and then waits for the reserved buffer. Its set
+  // has a double tag error in way 7, and every lookup of the set counts it, so ERR_COUNT
+  // must show three lookups of the snoop: on arrival, after its release and when it
+  // takes the reserved buffer. A snoop that retried while no buffer was free would count
+  // more before the write's merge takes its slot.
+  //
+  // The controller acknowledges in order. So the reserved buffer first holds a
+  // write-back with a short latency, the fill buffer then takes one with a long latency,
+  // and the reserved buffer takes the third. Two slices take part at a time, so that
+  // their write-backs fit the controller's four credits.
+  //
+  // A snoop of a line in set 54, which has a double tag error in way s of slice s, then
+  // logs one uncorrectable tag event in each slice.
+  task automatic check_snoop_behind_taken_buffer();
+    line_t       first[8];
+    line_t       older[8];
+    line_t       held[8];
+    line_t       dirty[8];
+    logic [3:0]  snoop_id;
+    logic [31:0] value;
+    logic [31:0] events[$];
+    bit [7:0]    slices_seen;
+    int unsigned write_backs_before;
+
+    case_begin("a snoop in the fourth wait-queue entry that loses its buffer to a posted write");
+    ahb_write(REG_THRESHOLD, 32'd0);
+    for (int slice = 0; slice < 8; slice++) begin
+      first[slice] = line_of(slice, 58, 25'h0730);
+      older[slice] = line_of(slice, 59, 25'h0731);
+      held[slice] = line_of(slice, 60, 25'h0732);
+      dirty[slice] = line_of(slice, 56, 25'h0733);
+      for (int position = 0; position < 2; position++) begin
+        l2_fault_pkg::add_stuck($sformatf("u_slice%0d.u_tag.u_macro", slice), 56, 32 * 7 + 5 * position, 1'b1);
+        l2_fault_pkg::add_stuck($sformatf("u_slice%0d.u_tag.u_macro", slice), 54, 32 * slice + 5 * position, 1'b1);
+      end
+      write_full_line(dirty[slice], {random256(), random256()});
+      write_full_line(first[slice], {random256(), random256()});
+      write_full_line(older[slice], {random256(), random256()});
+      write_full_line(held[slice], {random256(), random256()});
+    end
+
+    // Posted writes leave no trace at the ports, so the last ones get time to commit
+    // before the log is cleared.
+    wait_quiet();
+    wait_cycles(40);
+    ahb_write(REG_CTRL, 32'h4);
+
+    for (int pair = 0; pair < 4; pair++) begin
+      write_backs_before = mem_write_backs;
+      ack_latency_min = 20;
+      ack_latency_max = 20;
+      for (int slice = pair; slice < 8; slice += 4) begin
+        snoop_request(first[slice], 1'b0, snoop_id);
+      end
+      while (mem_write_backs - write_backs_before < 2 && cycle < 60000) begin
+        @(posedge clk);
+      end
+      ack_latency_min = 100;
+      ack_latency_max = 100;
+      for (int slice = pair; slice < 8; slice += 4) begin
+        snoop_request(older[slice], 1'b0, snoop_id);
+      end
+      while (mem_write_backs - write_backs_before < 4 && cycle < 60000) begin
+        @(posedge clk);
+      end
+      for (int slice = pair; slice < 8; slice += 4) begin
+        snoop_request(held[slice], 1'b0, snoop_id);
+      end
+      while (mem_write_backs - write_backs_before < 6 && cycle < 60000) begin
+        @(posedge clk);
+      end
+      ack_latency_min = 6;
+      ack_latency_max = 30;
+
+      // two reads of the line in the reserved buffer, then the posted write at the accept register
+      for (int slice = pair; slice < 8; slice += 4) begin
+        read_request(held[slice]);
+        read_request(held[slice]);
+        write_request(line_of(slice, 57, 25'h0734), 1'b0, random256(), 32'h0000_0FF0);
+      end
+      while ((request_queue.size() > 0 || request_up) && cycle < 60000) begin
+        @(posedge clk);
+      end
+      wait_cycles(12);
+
+      // a snoop of that line again, then the snoop that must wait for a buffer
+      for (int slice = pair; slice < 8; slice += 4) begin
+        snoop_request(held[slice], 1'b1, snoop_id);
+        snoop_request(dirty[slice], 1'b0, snoop_id);
+      end
+      wait_quiet();
+    end
+
+    for (int slice = 0; slice < 8; slice++) begin
+      ahb_read(REG_ERR_COUNT + 4 * (8 * slice + 7), value);
+      $display("slice %0d: ERR_COUNT of way 7 is %0d", slice, value[7:0]);
+      if (value[7:0] != 8'd3) begin
+        fail($sformatf("slice %0d: the snoop of set 56 counted %0d tag errors, expected 3 lookups", slice, value[7:0]));
+      end
+    end
+
+    ahb_write(REG_CTRL, 32'h4);
+    for (int slice = 0; slice < 8; slice++) begin
+      snoop_request(line_of(slice, 54, 25'h0735), 1'b0, snoop_id);
+    end
+    wait_quiet();
+    drain_events(events);
+    slices_seen = '0;
+    foreach (events[index]) begin
+      value = events[index];
+      if (value[18:16] != 3'd1 || value[10:8] != value[14:12] || value[5:0] != 6'd54) begin
+        fail($sformatf("ERR_EVENT %08h, expected an uncorrectable tag in set 54 of way s in slice s", value));
+      end
+      slices_seen[value[14:12]] = 1'b1;
+    end
+    if (events.size() != 8 || slices_seen != 8'hFF) begin
+      fail($sformatf("%0d events from slices %02h after one snoop of set 54 in every slice", events.size(), slices_seen));
+    end
+    l2_fault_pkg::clear_faults();
+    ahb_write(REG_THRESHOLD, 32'd16);
     case_end();
   endtask
 
@@ -2787,6 +3033,39 @@ module l2_top_tb;
     fill_latency_min = 10;
     fill_latency_max = 40;
     expect_snoop(pending, 1'b1, 1'b1, 1'b0, "line being filled, invalidate");
+    case_end();
+
+    check_held_snoop_responses();
+  endtask
+
+  // With cl_snp_rsp_ready low, eight snoops to one slice of each half fill the spine's
+  // stages and then the slices' own response queues, which hold four. Half of each
+  // slice's snoops find a Clean line and half find none, and the answers must survive
+  // the wait in the queues when ready rises again.
+  task automatic check_held_snoop_responses();
+    line_t      clean[8][4];
+    logic [3:0] snoop_id;
+
+    case_begin("snoop responses held back at the port, one slice of each half at a time");
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int line = 0; line < 4; line++) begin
+        clean[slice][line] = line_of(slice, 52 + line, 25'h0790);
+        read_request(clean[slice][line]);
+      end
+    end
+    wait_quiet();
+    for (int pair = 0; pair < 4; pair++) begin
+      snp_rsp_ready_percent = 0;
+      for (int line = 0; line < 4; line++) begin
+        for (int slice = pair; slice < 8; slice += 4) begin
+          snoop_request(clean[slice][line], 1'b0, snoop_id);
+          snoop_request(line_of(slice, 56 + line, 25'h0798), 1'b1, snoop_id);
+        end
+      end
+      wait_cycles(50);
+      snp_rsp_ready_percent = 100;
+      wait_quiet();
+    end
     case_end();
   endtask
 
