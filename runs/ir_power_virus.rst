@@ -152,6 +152,21 @@ third build. The third build's top layout is gone, so it was not found whether t
 evened-out clock gates or the top's new ECO (25 ps of port margin in three rounds,
 commit 1675f2f) placed these cells there. It is 0.24% below the top's limit.
 
+The top's grid, read from its routed DEF, shows why the spot sits there. Rows of the
+north band, from y = 475.47 um up, reach the M5 straps through via stacks every 5.4 um
+(x = 508.1, 513.5, 518.9, 524.3 and 529.7 um). The rows in the 10 um channel between
+the two slices, which end at y = 474.93 um, are only 7.8 um long (x = 519.75 to
+527.53 um) and have a single column of stacks, at the channel's M5 strap at x =
+524.29 um. The rebuffer (at x = 519.86 um) and both clock buffers (BUFx8 at 521.26 um
+and BUFx4 at 520.24 um, SLVT) stand at the west end of the channel's last rows, 3 to
+4.4 um of M1 and M2 rail from that column, and the rail there carries their current
+alone. The 1.1 mV along the rail comes on top of the grid's drop at that place, which
+the slices' own pins there show (7.48 and 6.93 mV on VDD at ``u_slice5`` and
+``u_slice4``). A second stack column at the channel's west end, or a keep-out for
+clock buffers at the ends of the channel's rows, should bring the spot down to about the
+slices' level. Neither was made, since the drop meets its limit and either change
+needs the top built and signed off again.
+
 Tracks in the SRAM channel
 --------------------------
 
@@ -390,7 +405,8 @@ What this record does not cover
 * The slice's figures come from a run on a layout identical to the third build's. That
   build's own tables were lost, so they were compared only through their picture and
   the figures recorded from them.
-* The new VDD spot at the top was not traced to the clock-gate change or to the ECO.
+* The new VDD spot at the top was traced to the channel rows' single via column, but
+  not to the clock-gate change or to the ECO that placed the cells there.
 * The slice with 5.4 um channel straps was checked only for timing and drop. Its DRC,
   LVS, routing and the other checks were not run, and no top was built on it.
 * The read path at FF uses the same extraction as at SS, and the macros' typical-only
