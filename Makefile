@@ -22,7 +22,7 @@ TOP_SDC ?= constraints/l2_top.func.sdc
 SLICE := $(BUILD)/l2_slice
 TOP := $(BUILD)/l2_top
 
-.PHONY: ci-slice-rtl ci-top-rtl cells-by-unit split-equivalence all slice slice-views views handoff signoff signoff-slice signoff-top project-checks ir-by-instance check-ir-script top pictures ci ci-flow early check-floorplan check-bumps update-bumps clean-layout model FORCE
+.PHONY: read-path check-read-path ci-slice-rtl ci-top-rtl cells-by-unit split-equivalence all slice slice-views views handoff signoff signoff-slice signoff-top project-checks ir-by-instance check-ir-script top pictures ci ci-flow early check-floorplan check-bumps update-bumps clean-layout model FORCE
 
 all: slice slice-views top
 
@@ -192,7 +192,7 @@ split-equivalence:
 # mutant check is left to the whole sign-off runs of 'make signoff', which run it
 # anyway, at about an hour a level.
 ci:
-	$(MAKE) -j 4 ci-slice-rtl ci-top-rtl ci-flow early check-scripts check-ir-script
+	$(MAKE) -j 4 ci-slice-rtl ci-top-rtl ci-flow early check-scripts check-ir-script check-read-path
 
 # Each level's RTL checks get five jobs, the layout steps their own four threads.
 CI_JOBS ?= 5
