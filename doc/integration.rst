@@ -17,6 +17,11 @@ were read from that build's slice abstract and routed top. Timing figures that i
 an SRAM rest on the macros' typical-only Liberty with a 10% derate, and power and drop
 figures rest on the specification's estimated macro power, so both are estimates.
 
+Release 1.0 is commit ef0a37a. Its clean rebuild gave both layouts file for file as the
+fourth build's, and sign-off passed both levels with its release bars (*Release 1.0*,
+in the run records), so every figure here named for the fourth build holds for the
+release.
+
 Outlines and placement
 ----------------------
 

@@ -111,3 +111,8 @@ signoff_fourth (clock gates evened out at the top; ECO aims 10 ps there),l2_top,
 signoff_fourth (clock gates evened out at the top; ECO aims 10 ps there),l2_top,groute,-0.7,-0.7,10.2,,,312116.0
 signoff_fourth (clock gates evened out at the top; ECO aims 10 ps there),l2_top,route,-23.2,-288.0,3.3,,0,453991.0
 signoff_fourth (clock gates evened out at the top; ECO aims 10 ps there),l2_top,eco,9.6,0.0,10.0,,0,453991.0
+release_1.0 (commit ef0a37a; clean clone),l2_slice,route,5.8,0.0,8.4,,0,35909.3
+release_1.0 (commit ef0a37a; clean clone),l2_slice,eco,5.7,0.0,12.5,,0,35909.3
+release_1.0 (commit ef0a37a; clean clone),l2_top,groute,-0.7,-0.7,10.2,,,312116.0
+release_1.0 (commit ef0a37a; clean clone),l2_top,route,-23.2,-288.0,3.3,,0,453991.0
+release_1.0 (commit ef0a37a; clean clone),l2_top,eco,9.6,0.0,10.0,,0,453991.0

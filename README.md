@@ -14,17 +14,23 @@ once and placed eight times.
 
 ## Status
 
-Both levels are signed off: one whole `signoff run --record` at each level ends
-`SIGNOFF PASS`, and `make project-checks` passes on the same builds. Both levels were rebuilt from synthesis for the fourth whole runs
-(runs/signoff_fourth.rst). The slice's layout came out identical to the third build's,
-and its whole run on commit d4933f2 ends `SIGNOFF PASS` (28 checks passed). The top's
-whole run on commit 1675f2f, built on that slice, ends `SIGNOFF PASS` (29 checks
-passed, 135 minutes at 12 jobs). No commit after 1675f2f changes a file that either run read. The top's clock gates are now evened out
-against the mean arrival of its registers, so its routed register spread is 55.0 ps at
-SS (was 68.7 ps) and the project's clock-tree check passes at both levels. The top's
-ECO aims at 10 ps of setup with 25 ps of port margin, since sign-off's port reference
-register is clocked 24 ps later than the ECO's. Figures below name their run: "fourth
-build" is runs/signoff_fourth.rst and "third build" is runs/signoff_third.rst.
+Release 1.0 is commit ef0a37a. From a new clone of that commit with an empty build
+folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels from synthesis to
+their stream files, ECO stages included, and judged each with sign-off's release bars.
+Both levels end `SIGNOFF PASS` (slice 29 checks passed, top 30 checks passed), with
+`"release": true` in each report, and `make project-checks` passes on the same build
+(runs/release_1.0.rst). Both layouts came out file for file as the fourth build's
+(runs/signoff_fourth.rst), so the figures below hold for the release. The commits after
+ef0a37a add records, the read-path timing script and the top bench's checks for its
+mutant survivors (runs/mutants_top_fourth.rst), and change no input of a layout.
+Sign-off has judged the new bench only with `--only bench,coverage,gatesim`.
+
+The top's clock gates are evened out against the mean arrival of its registers, so its
+routed register spread is 55.0 ps at SS and the project's clock-tree check passes at
+both levels. The top's ECO aims at 10 ps of setup with 25 ps of port margin, since
+sign-off's port reference register is clocked 24 ps later than the ECO's. Figures below
+name their run: "fourth build" is runs/signoff_fourth.rst, whose layouts the release
+rebuilt.
 
 **RTL freeze.** The RTL was frozen at commit 2e7702b. Changes since, each with its
 reason in its commit:
@@ -46,8 +52,8 @@ is part of the limits: slice 94.716 x 394.200 um (core 37,132 um2), top 837.756 
 |---|---|---|---|
 | Slice cells | about 26,000 first planned (sign-off's cell figure 52,000) | 37,358 at synthesis with `LINE_BUFFERS` at 2, off the first plan by 44% (plan now 37,400, table by unit in the plan); 52,010 placed, without taps and fill | fourth build |
 | Top cells, own logic | about 16,000 first planned (sign-off's cell figure 32,000) | 41,259 at synthesis (four-entry spines), 2.6 times the first plan; 84,582 routed; 500,662 routed cells in all against the estimate of 224,000 | fourth build |
-| Setup and hold, slice, sign-off | no negative slack, every mode and corner | setup +7.7 ps (func SS), hold +12.0 ps (func FF), 36 of 36 items | fourth build, slice whole run |
-| Setup and hold, top, sign-off | no negative slack | setup +18.1 ps (func SS, `cl_req_wdata[72]`), hold +8.6 ps (func FF), 48 of 48 items | fourth build, top whole run |
+| Setup and hold, slice, sign-off | no negative slack, every mode and corner | setup +7.7 ps (func SS), hold +12.0 ps (func FF), 36 of 36 items | release run of the slice (fourth build's layout) |
+| Setup and hold, top, sign-off | no negative slack | setup +18.1 ps (func SS, `cl_req_wdata[72]`), hold +8.6 ps (func FF), 48 of 48 items | release run of the top (fourth build's layout) |
 | Flat timing across the slices | no negative slack | met in both modes at SS and FF: func SS setup +21.2 ps, hold +22.9 ps; func FF hold +8.6 ps; shift SS setup +87.7 ps | fourth build (`make flat-timing-all`) |
 | Hit latency at the slice ports | at most 8 cycles | 7, 8 during a March range | slice bench, all runs |
 | Streaming read hits | at least 1,000 beats per 1,000 cycles | 1,000, also while a range is under test (slice `march`: 2,000 beats in 2,000 cycles; top `stream`: seven phases of a March start) | slice and top benches |
@@ -61,12 +67,31 @@ is part of the limits: slice 94.716 x 394.200 um (core 37,132 um2), top 837.756 
 | Clock trees (SS) | ports within 30 ps of the mean; registers within 60 ps (project) | slice registers 296.0 to 340.8 ps (44.8 ps), SRAM clock pins 257.8 to 281.5 ps, port skew 28.1 ps (sign-off); FF 39.9 ps; top registers 572.4 to 627.4 ps (55.0 ps), FF 30.6 ps, slice clock pins 280.3 to 293.9 ps | `make clock-tree`, fourth build |
 | Equivalence of the placed slice with the RTL | proved | EQUIVALENT; the split into units EQUIVALENT to the single module | `make ci-flow`, `make split-equivalence` |
 | Protocol models | pass in under 5 minutes | line protocol 7.2 M states in 203 s; slice pipeline in four configurations, 1.31 M states in 54 s (2 threads) | `make model`; runs/model_pipeline.rst |
-| Coverage | 90% of lines and branches | slice 99.44% and 99.13% (with the runs at 4 and 6 buffers), top 98.95% and 98.29% | slice and top whole runs, fourth build |
-| Mutants caught | 85% of all, 70% in control | slice 27 of 30 and 17 of 20; top 26 of 30 and 16 of 20 on a new draw (four survivors in each, listed in runs/signoff_fourth.rst, without new tests yet) | slice and top whole runs, fourth build |
+| Coverage | 90% of lines and branches | slice 99.44% and 99.13% (the slice bench alone, as a release counts), top 98.95% and 98.29% (98.43% of branches with the checks added after the release) | slice and top whole runs, fourth build |
+| Mutants caught | 85% of all, 70% in control | slice 27 of 30 and 17 of 20 (the slice bench alone, as a release counts); top 26 of 30 and 16 of 20. Of the top's eight survivors, six are caught by checks added after the release, on that draw's mutated netlist, and two are argued unobservable (runs/mutants_top_fourth.rst) | slice and top release runs |
 | Netlist simulations | March, quarantine, production test and scan on the final netlists | all seven runs pass (slice with SDF at SS and FF, top at zero delay) | `make netlist-sims`, runs/netlist_sims.rst |
 
-Every miss stands in signoff/pending with its figure. What runs in CI is `make ci`
-(below).
+signoff/pending is empty. What runs in CI is `make ci` (below).
+
+**Open.** None of these fails a bar, and each is described in the record named:
+
+- The top's hold at FF is +8.6 ps at sign-off, below the flow's own 10 ps aim, on a
+  register path of the memory spine (runs/signoff_fourth.rst).
+- The ECO picks its port reference register before the routed wires are extracted; the
+  top's 25 ps port margin stands in for a fix at that cause, which would change the ECO
+  script that the slice shares and so rebuild the slice.
+- CI takes about 56 minutes against its 20-minute aim, mostly the slice bench's builds
+  (runs/ci_time.rst).
+- The top's worst VDD drop (1.164%) is in two clock buffers and a repeater at the west
+  end of the last rows of the channel between `u_slice4` and `u_slice5`, whose rows
+  have one via column to the M5 strap. Left as it is, since it meets its limit
+  (runs/ir_power_virus.rst).
+- DRC is judged on sign-off's sample of windows: 80 of 400 at the slice, 941 of 4,704 at
+  the top.
+- The top bench's new checks are judged by sign-off's mutant check only in the next whole
+  run, and three of them rest on the pipeline's timing (runs/mutants_top_fourth.rst).
+- The slice's mutant survivors 5, 10 and 28 are argued unobservable at two line buffers
+  (runs/signoff_third.rst).
 
 ## Documents
 
@@ -91,14 +116,15 @@ protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, both levels side by side: `signoff run --only lock,design,bench,coverage` at each level, the slice flow through placement with its checks and equivalence, the floorplan and scan check, `signoff run --early` at both levels (the top's needs the routed slice's timing views), and the tests of the project's own scripts (`check-scripts`, `check-ir-script`). The mutant check is made by the whole runs of `make signoff` (runs/ci_time.rst) |
-| `make signoff` | rebuilds both levels to GDS from a clean checkout (ECO stages included), runs the whole `signoff run` at the slice and then the top, and the project's own checks (`project-checks`); fails if any verdict is FAIL. `SIGNOFF_FLAGS=--record` writes the runs' figures |
+| `make ci` | the test command, both levels side by side: `signoff run --only lock,design,bench,coverage` at each level, the slice flow through placement with its checks and equivalence, the floorplan and scan check, `signoff run --early` at both levels (the top's needs the routed slice's timing views), and the tests of the project's own scripts (`check-scripts`, `check-ir-script`, `check-read-path`). The mutant check is made by the whole runs of `make signoff` (runs/ci_time.rst) |
+| `make signoff` | rebuilds both levels to GDS from a clean checkout (ECO stages included), runs the whole `signoff run` at the slice and then at the top (the top's layout is built during the slice's run), and the project's own checks (`project-checks`); fails if any verdict is FAIL. `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` writes the runs' figures; sign-off refuses the two together |
 | `make split-equivalence` | proves the slice's unit modules equal to the single module they came from |
 | `make cells-by-unit` | synthesizes both levels with the cells grouped by module and tabulates them |
 | `make views` | the hand-off views of both levels in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC of each mode and corner, sign-off's timing and drop reports, and the power-virus activity (VCD and SAIF); then `check-views` reads the slice's LEF and Liberty back in a fresh session and each SDC against its netlist (doc/handoff_views.rst). `check-views-tests` feeds the read-back bad views |
 | `make netlist-sims` | the slice's March fault run with the routed slice's SDF at SS and FF, the top's production test, quarantine and threshold runs, and the scan shift of both levels, on the routed netlists (runs/netlist_sims.rst) |
 | `make project-checks` | chain lengths, scan shift, four-state reset, SLVT share and utilization of both routed netlists; clock-tree insertion and skew per level and corner; flat timing at SS and FF in both modes; the drop at each slice instance; the bump file |
-| `make check-scripts`, `check-timing-scripts`, `check-ir-script` | each project check fed bad inputs that it must fail on |
+| `make read-path` | the worst setup slack of the paths from the data macros' read ports, on sign-off's netlist and parasitics of the slice (`CORNER=SS` or `FF`) |
+| `make check-scripts`, `check-timing-scripts`, `check-ir-script`, `check-read-path` | each project check fed bad inputs that it must fail on |
 | `make model` | the two Murphi models (outside CI) |
 | `make all` | synthesis to placement of `l2_slice`, its views, then `l2_top` to placement |
 | `make pictures` | layout pictures into runs/ |
