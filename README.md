@@ -14,7 +14,7 @@ once and placed eight times.
 
 ## Status
 
-Release 1.0 is commit ef0a37a. From a new clone of that commit with an empty build
+Release 1.0 is commit ef0a37a (tag `release-1.0`). From a new clone of that commit with an empty build
 folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels from synthesis to
 their stream files, ECO stages included, and judged each with sign-off's release bars.
 Both levels end `SIGNOFF PASS` (slice 29 checks passed, top 30 checks passed), with
