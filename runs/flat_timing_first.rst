@@ -7,14 +7,14 @@ final slice layout (``--only electrical, slack``), for all eight instances (100%
 loaded nets annotated at each level). The constraints are the top's, one corner and
 mode a session.
 
-=========== ==================================== ====================================
-Mode, corner Setup                               Hold
-=========== ==================================== ====================================
-func, SS    -339.8 ps, TNS -192.5 ns, 1,356 ends +20.5 ps
-shift, SS   +141.1 ps                            -15.8 ps, 4 ends
-func, FF    +161.1 ps                            -18.0 ps, 90 ends
-shift, FF   +553.0 ps                            -18.0 ps, 92 ends
-=========== ==================================== ====================================
+============ ==================================== ====================================
+Mode, corner Setup                                Hold
+============ ==================================== ====================================
+func, SS     -339.8 ps, TNS -192.5 ns, 1,356 ends +20.5 ps
+shift, SS    +141.1 ps                            -15.8 ps, 4 ends
+func, FF     +161.1 ps                            -18.0 ps, 90 ends
+shift, FF    +553.0 ps                            -18.0 ps, 92 ends
+============ ==================================== ====================================
 
 Every setup miss runs from a slice's response queue to the top's response spine::
 
