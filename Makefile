@@ -22,7 +22,7 @@ TOP_SDC ?= constraints/l2_top.func.sdc
 SLICE := $(BUILD)/l2_slice
 TOP := $(BUILD)/l2_top
 
-.PHONY: read-path check-read-path ci-slice-rtl ci-top-rtl cells-by-unit split-equivalence all slice slice-views views handoff signoff signoff-slice signoff-top project-checks ir-by-instance check-ir-script top pictures ci ci-flow early check-floorplan check-bumps update-bumps clean-layout model FORCE
+.PHONY: read-path check-read-path ci-slice-rtl ci-top-rtl cells-by-unit split-equivalence all slice slice-views views handoff signoff signoff-slice signoff-top judge-levels project-checks ir-by-instance check-ir-script top pictures ci ci-flow early check-floorplan check-bumps update-bumps clean-layout model FORCE
 
 all: slice slice-views top
 
@@ -192,7 +192,7 @@ split-equivalence:
 # mutant check is left to the whole sign-off runs of 'make signoff', which run it
 # anyway, at about an hour a level.
 ci:
-	$(MAKE) -j 4 ci-slice-rtl ci-top-rtl ci-flow early check-scripts check-ir-script check-read-path
+	$(MAKE) -j 4 ci-slice-rtl ci-top-rtl ci-flow early check-scripts check-ir-script check-read-path check-judge
 
 # Each level's RTL checks get five jobs, the layout steps their own four threads.
 CI_JOBS ?= 5
@@ -345,17 +345,24 @@ views: $(call VIEW_FILES,$(SLICE),l2_slice) $(call VIEW_FILES,$(TOP),l2_top)
 SIGNOFF_FLAGS ?=
 
 # Whole sign-off, slice first: the top's check of levels needs the slice's run.
-# Each run's verdict is kept, so that the top and the project's own checks run
-# after a slice that fails; make fails at the end if any verdict is FAIL.
+# Each run's exit status is kept, so that the top and the project's own checks
+# run after a slice that fails; the verdicts are judged at the end.
 signoff-slice: $(SLICE)/final.gds $(SLICE)/eco.odb slice-views
 	@mkdir -p $(BUILD)/verdicts
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/l2_slice.toml > $(BUILD)/signoff.l2_slice.log 2>&1; \
-	  tail -1 $(BUILD)/signoff.l2_slice.log | tee $(BUILD)/verdicts/l2_slice
+	  echo $$? > $(BUILD)/verdicts/l2_slice.status; tail -1 $(BUILD)/signoff.l2_slice.log
 
 signoff-top: $(TOP)/final.gds $(TOP)/eco.odb
 	@mkdir -p $(BUILD)/verdicts
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/l2_top.toml > $(BUILD)/signoff.l2_top.log 2>&1; \
-	  tail -1 $(BUILD)/signoff.l2_top.log | tee $(BUILD)/verdicts/l2_top
+	  echo $$? > $(BUILD)/verdicts/l2_top.status; tail -1 $(BUILD)/signoff.l2_top.log
+
+# A level passes on SIGNOFF PASS, or SIGNOFF OPEN with its misses pending, and
+# exit 0; a killed run, PARTIAL, FAIL or ERROR fails.
+judge-levels:
+	@status=0; for level in l2_slice l2_top; do \
+	  $(PYTHON3) scripts/judge_signoff.py level --design $$level --log $(BUILD)/signoff.$$level.log \
+	    --status $(BUILD)/verdicts/$$level.status || status=1; done; exit $$status
 
 # The top's layout is built while the slice's run goes on: it reads only the
 # slice's views, and the slice's run reads nothing of the top.
@@ -369,8 +376,9 @@ signoff:
 	  test $$slice_status -eq 0
 	$(MAKE) signoff-top
 	$(MAKE) -k project-checks; echo "project checks: $$?" > $(BUILD)/verdicts/project
-	cat $(BUILD)/verdicts/*
-	! grep -qE "FAIL|ERROR|project checks: [1-9]" $(BUILD)/verdicts/*
+	cat $(BUILD)/verdicts/project
+	$(MAKE) --no-print-directory judge-levels
+	grep -qx "project checks: 0" $(BUILD)/verdicts/project
 
 runs/l2_top_route.png: $(TOP)/eco.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(abspath $(SLICE)/l2_slice.lef)" \
@@ -379,7 +387,7 @@ runs/l2_top_route.png: $(TOP)/eco.odb flow/picture.tcl
 	convert $@ -colors 32 $@
 
 # The project's own checks of the final layouts, each level and corner in turn.
-# Flat timing records negative slack without stopping; every other miss fails.
+# Flat timing passes a miss only where signoff/pending lists it with its figures.
 project-checks: $(SLICE)/l2_slice.spef $(TOP)/l2_top.spef
 	$(MAKE) check-netlist LEVEL=l2_slice NETLIST=$(SLICE)/eco.v DEF=$(SLICE)/eco.def
 	$(MAKE) check-netlist LEVEL=l2_top NETLIST=$(TOP)/eco.v DEF=$(TOP)/eco.def \
@@ -387,7 +395,7 @@ project-checks: $(SLICE)/l2_slice.spef $(TOP)/l2_top.spef
 	for level in l2_slice l2_top; do for corner in SS FF; do \
 	  $(MAKE) clock-tree LEVEL=$$level CORNER=$$corner CLOCK_DESIGN=$(BUILD)/$$level/eco.odb \
 	    CLOCK_SPEF=$(BUILD)/$$level/$$level.spef || exit 1; done; done
-	$(MAKE) flat-timing-all FLAT_REPORT_ONLY=1
+	$(MAKE) flat-timing-all FLAT_PENDING=signoff/pending
 	$(MAKE) ir-by-instance
 	$(MAKE) check-bumps
 

@@ -1,6 +1,6 @@
 # Project checks of one level's netlist and DEF (included by the Makefile after tools/tools.mk)
 
-.PHONY: check-netlist check-chains check-scan-shift check-reset check-slvt check-utilization check-scripts
+.PHONY: check-netlist check-chains check-scan-shift check-reset check-slvt check-utilization check-scripts check-judge
 
 LEVEL ?= l2_slice
 NETLIST ?= $(BUILD)/$(LEVEL)/place.v
@@ -144,6 +144,12 @@ check_reset_test = $(PYTHON3) scripts/reset_bench.py --level l2_slice --netlist 
   printf "%s\n" $(abspath $(CHECK_TEST_DIR)/$(1)_tb.sv $(2)) > $(CHECK_TEST_DIR)/$(1).f && \
   timeout 600 $(call simulate,$(CHECK_TEST_DIR)/$(1).f,$(check_libraries),reset_tb)
 
+judge_level_test = $(PYTHON3) scripts/judge_signoff.py level --design l2_slice --log $(check_test_inputs)/$(1) \
+  --status $(CHECK_TEST_DIR)/$(2)
+
+judge_flat_test = $(PYTHON3) scripts/judge_signoff.py flat --mode func --corner FF \
+  --summary $(check_test_inputs)/$(1) --status $(2) --pending $(check_test_inputs)/$(3)
+
 check_test_block = --block scan_block=$(check_test_inputs)/chains_good.v
 
 check-scripts: $(check_libraries)
@@ -193,3 +199,39 @@ check-scripts: $(check_libraries)
 	  --netlist $(check_test_inputs)/util_block.v --module util_block $(check_lef_options))
 	@test ! -e $(CHECK_TEST_DIR)/failed || { echo "FAIL: a test of the checks missed"; exit 1; }
 	@echo "tests of the checks: all as expected"
+
+# Tests of the verdict script of a whole sign-off, in a folder of their own so
+# that they can run beside check-scripts.
+check-judge: CHECK_TEST_DIR := $(BUILD)/checks/judge_tests
+check-judge:
+	@rm -rf $(CHECK_TEST_DIR) && mkdir -p $(CHECK_TEST_DIR)
+	@echo 0 > $(CHECK_TEST_DIR)/status0; echo 1 > $(CHECK_TEST_DIR)/status1
+	$(call check_expect,judge-pass,pass,^PASS l2_slice: SIGNOFF PASS,\
+	  $(call judge_level_test,judge_pass.log,status0))
+	$(call check_expect,judge-open,pass,^PASS l2_slice: SIGNOFF OPEN,\
+	  $(call judge_level_test,judge_open.log,status0))
+	$(call check_expect,judge-partial,fail,^FAIL l2_slice: sign-off exit 0$(comma) last line: SIGNOFF PARTIAL,\
+	  $(call judge_level_test,judge_partial.log,status0))
+	$(call check_expect,judge-killed,fail,^FAIL l2_slice: sign-off exit 0$(comma) last line: PASS  coverage,\
+	  $(call judge_level_test,judge_killed.log,status0))
+	$(call check_expect,judge-exit,fail,^FAIL l2_slice: sign-off exit 1,\
+	  $(call judge_level_test,judge_pass.log,status1))
+	$(call check_expect,judge-no-status,fail,^FAIL l2_slice: exit status not read,\
+	  $(call judge_level_test,judge_pass.log,absent))
+	$(call check_expect,judge-other-level,fail,^FAIL l2_top: sign-off exit 0,\
+	  $(PYTHON3) scripts/judge_signoff.py level --design l2_top --log $(check_test_inputs)/judge_pass.log \
+	  --status $(CHECK_TEST_DIR)/status0)
+	$(call check_expect,judge-flat-met,pass,^PASS project:flat_timing:func.FF: met,\
+	  $(call judge_flat_test,judge_flat_pass.rpt,0,judge_pending_empty))
+	$(call check_expect,judge-flat-stale,fail,^FAIL project:flat_timing:func.FF: timing is met,\
+	  $(call judge_flat_test,judge_flat_pass.rpt,0,judge_pending_listed))
+	$(call check_expect,judge-flat-miss,fail,signoff/pending has no row for it,\
+	  $(call judge_flat_test,judge_flat_miss.rpt,3,judge_pending_empty))
+	$(call check_expect,judge-flat-listed,pass,^OPEN project:flat_timing:func.FF: hold -3.0 ps,\
+	  $(call judge_flat_test,judge_flat_miss.rpt,3,judge_pending_listed))
+	$(call check_expect,judge-flat-no-figure,fail,the pending row does not give hold -3.0 ps,\
+	  $(call judge_flat_test,judge_flat_miss.rpt,3,judge_pending_no_figure))
+	$(call check_expect,judge-flat-crash,fail,^FAIL project:flat_timing:func.FF: not judged \(exit 2\),\
+	  $(call judge_flat_test,judge_flat_pass.rpt,2,judge_pending_empty))
+	@test ! -e $(CHECK_TEST_DIR)/failed || { echo "FAIL: a test of the verdict script missed"; exit 1; }
+	@echo "tests of the verdict script: all as expected"

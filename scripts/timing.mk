@@ -12,8 +12,8 @@ MODE ?= func
 
 # Flat timing reads sign-off's final netlists and parasitics by default.
 # FLAT_TOP_SPEF=none or FLAT_SLICE_SPEF=none leaves that level's wires ideal.
-# With FLAT_REPORT_ONLY=1 negative slack is recorded and printed but does not
-# stop make; a run that can't be judged always does.
+# With FLAT_PENDING set to a pending list, negative slack passes only where
+# that list names the miss with its figures; a run that can't be judged fails.
 FLAT_TIMER ?= $(TIMER)
 FLAT_SDC ?= constraints/l2_top.$(MODE).sdc
 FLAT_TOP_NETLIST ?= $(BUILD)/signoff/l2_top/layout/final.v
@@ -22,7 +22,7 @@ FLAT_TOP_SPEF ?= $(BUILD)/signoff/l2_top/parasitics/$(CORNER).spef
 FLAT_SLICE_SPEF ?= $(BUILD)/signoff/l2_slice/parasitics/$(CORNER).spef
 FLAT_PATHS ?= 10
 FLAT_MIN_ANNOTATED ?= 0.95
-FLAT_REPORT_ONLY ?= 0
+FLAT_PENDING ?=
 FLAT_DIR = $(TIMING_OUT)/flat/$(MODE).$(CORNER)
 
 flat-timing:
@@ -35,8 +35,10 @@ flat-timing:
 	  $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT_DIR)/flat.log 2>&1; \
 	status=$$?; \
 	grep -hE "^(setup|hold):|^(PASS|FAIL)" $(FLAT_DIR)/summary.rpt 2>/dev/null; \
-	if [ $$status -eq 0 ] && tail -1 $(FLAT_DIR)/summary.rpt | grep -q "^PASS"; then exit 0; fi; \
-	if [ $$status -eq 3 ] && [ "$(FLAT_REPORT_ONLY)" = 1 ]; then echo "misses recorded in $(FLAT_DIR)"; exit 0; fi; \
+	if [ -n "$(FLAT_PENDING)" ]; then \
+	  $(PYTHON3) scripts/judge_signoff.py flat --mode $(MODE) --corner $(CORNER) --summary $(FLAT_DIR)/summary.rpt \
+	    --status $$status --pending $(FLAT_PENDING) && exit 0; \
+	elif [ $$status -eq 0 ] && tail -1 $(FLAT_DIR)/summary.rpt | grep -q "^PASS"; then exit 0; fi; \
 	grep -hE "^Error|ERROR" $(FLAT_DIR)/flat.log | tail -5; \
 	echo "flat timing $(MODE) $(CORNER) failed (exit $$status), see $(FLAT_DIR)"; exit 1
 

@@ -116,15 +116,15 @@ protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, both levels side by side: `signoff run --only lock,design,bench,coverage` at each level, the slice flow through placement with its checks and equivalence, the floorplan and scan check, `signoff run --early` at both levels (the top's needs the routed slice's timing views), and the tests of the project's own scripts (`check-scripts`, `check-ir-script`, `check-read-path`). The mutant check is made by the whole runs of `make signoff` (runs/ci_time.rst) |
-| `make signoff` | rebuilds both levels to GDS from a clean checkout (ECO stages included), runs the whole `signoff run` at the slice and then at the top (the top's layout is built during the slice's run), and the project's own checks (`project-checks`); fails if any verdict is FAIL. `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` writes the runs' figures; sign-off refuses the two together |
+| `make ci` | the test command, both levels side by side: `signoff run --only lock,design,bench,coverage` at each level, the slice flow through placement with its checks and equivalence, the floorplan and scan check, `signoff run --early` at both levels (the top's needs the routed slice's timing views), and the tests of the project's own scripts (`check-scripts`, `check-ir-script`, `check-read-path`, `check-judge`). The mutant check is made by the whole runs of `make signoff` (runs/ci_time.rst) |
+| `make signoff` | rebuilds both levels to GDS from a clean checkout (ECO stages included), runs the whole `signoff run` at the slice and then at the top (the top's layout is built during the slice's run), and the project's own checks (`project-checks`); fails unless each level ends SIGNOFF PASS, or SIGNOFF OPEN with its misses in signoff/pending, and every project check passes, flat timing included (a flat-timing miss passes only with a `project:flat_timing:MODE.CORNER` row in signoff/pending that gives its figures). `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` writes the runs' figures; sign-off refuses the two together |
 | `make split-equivalence` | proves the slice's unit modules equal to the single module they came from |
 | `make cells-by-unit` | synthesizes both levels with the cells grouped by module and tabulates them |
 | `make views` | the hand-off views of both levels in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC of each mode and corner, sign-off's timing and drop reports, and the power-virus activity (VCD and SAIF); then `check-views` reads the slice's LEF and Liberty back in a fresh session and each SDC against its netlist (doc/handoff_views.rst). `check-views-tests` feeds the read-back bad views |
 | `make netlist-sims` | the slice's March fault run with the routed slice's SDF at SS and FF, the top's production test, quarantine and threshold runs, and the scan shift of both levels, on the routed netlists (runs/netlist_sims.rst) |
 | `make project-checks` | chain lengths, scan shift, four-state reset, SLVT share and utilization of both routed netlists; clock-tree insertion and skew per level and corner; flat timing at SS and FF in both modes; the drop at each slice instance; the bump file |
 | `make read-path` | the worst setup slack of the paths from the data macros' read ports, on sign-off's netlist and parasitics of the slice (`CORNER=SS` or `FF`) |
-| `make check-scripts`, `check-timing-scripts`, `check-ir-script`, `check-read-path` | each project check fed bad inputs that it must fail on |
+| `make check-scripts`, `check-timing-scripts`, `check-ir-script`, `check-read-path`, `check-judge` | each project check fed bad inputs that it must fail on |
 | `make model` | the two Murphi models (outside CI) |
 | `make all` | synthesis to placement of `l2_slice`, its views, then `l2_top` to placement |
 | `make pictures` | layout pictures into runs/ |
