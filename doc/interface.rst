@@ -67,7 +67,8 @@ behaves as follows.
   transfer before that edge, as for any slave behind a reset synchronizer. The first
   transfer can start in the cycle that follows it. Core-domain registers keep their values
   and the cache keeps running. A write that had already crossed into the core domain
-  takes effect; one that had not is dropped.
+  takes effect; one that had not is dropped. A read that had already crossed takes
+  effect too, so an ``ERR_EVENT`` entry that it removed is lost.
 
 After every core reset each slice walks its 64 sets and writes each state row as
 Invalid with good parity and each tag row as eight valid codewords of tag 0. The walk
@@ -95,7 +96,8 @@ Port             Dir   Width   Description
 ================ ===== ======= ======================================================
 cl_req_valid     in    1       request valid
 cl_req_ready     out   1       request accepted on this edge if valid
-cl_req_id        in    6       request ID, returned with each response beat
+cl_req_id        in    6       request ID, returned with each response beat. An ID is
+                               not reused while a read with it is outstanding
 cl_req_write     in    1       1 write of one beat, 0 read of a whole line
 cl_req_line      in    31      line number ``{tag, set}``
 cl_req_beat      in    1       beat written (writes only; ignored for reads)
@@ -126,7 +128,8 @@ Port                 Dir   Width   Description
 ==================== ===== ======= ===================================================
 cl_snp_req_valid     in    1       snoop valid
 cl_snp_req_ready     out   1       snoop accepted
-cl_snp_req_id        in    4       snoop ID, returned with the response
+cl_snp_req_id        in    4       snoop ID, returned with the response. A snoop ID is
+                                     not reused until its response
 cl_snp_req_line      in    31      line number ``{tag, set}``
 cl_snp_req_inv       in    1       1 invalidate, 0 clean
 cl_snp_rsp_valid     out   1       snoop response valid
@@ -217,10 +220,11 @@ scan_in, scan_out  both  192     20 chains of each slice (slice s on bits
 
 The top accepts one request a cycle on the cluster request channel, and one snoop a
 cycle on the snoop channel, for any mix of slices while each slice takes its items as
-they arrive. A stream of posted writes to one slice, or to the four slices of one half,
-is accepted at 1,000 per 1,000 cycles. A slice that stops taking items fills the four
-entries of its half, and the channel then accepts nothing, for either half, until one
-of those entries empties. An accepted item is offered at its slice's port two cycles
+they arrive. A slice takes at most one snoop every second cycle. A stream of posted
+writes to one line of a slice, or to lines with free buffers, is accepted at 1,000 per
+1,000 cycles, in one slice or in the four slices of one half. A slice that stops taking
+items fills the four entries of its half, and the channel then accepts nothing, for
+either half, until one of those entries empties. An accepted item is offered at its slice's port two cycles
 after the edge that accepted it.
 
 The top has no ``ctl_`` ports. It has the AHB-Lite slave port on ``hclk``.
@@ -254,7 +258,8 @@ A read is accepted only when both of its response cycles are free. A stream of r
 hits is therefore accepted at one read every two cycles and returns one beat every
 cycle. The hit latency at the slice ports is counted from the edge that accepts the
 read to the edge that transfers its last beat, with ``cl_rsp_ready`` high. It is 7
-edges, or 8 when the read waits one cycle behind a March slot.
+edges, or 8 when the read waits one cycle behind a March slot, a tag write or the
+response of the slot before.
 
 A hit returns the line corrected by SEC-DED. A 64-bit word with a single-bit error is
 returned corrected and the slice reports a corrected data error. A word with two or
@@ -281,8 +286,8 @@ over the fill, and installs the line as Dirty. A write with no strobe set is acc
 and has no effect.
 
 A write to a set that cannot be allocated (locked, under test, or with every way
-quarantined) is merged over the line fetched from memory and written back whole; it
-is not installed.
+quarantined) is merged over the line fetched from memory (not fetched when all 64 bytes
+were written) and written back whole; it is not installed.
 
 Replacement
 -----------
@@ -402,8 +407,9 @@ Memory channels
 
 The slice starts with no credits after reset. Each ``mem_rd_credit`` pulse gives one
 read credit, and each ``mem_rd_valid`` uses one. Each ``mem_wb_credit`` pulse gives
-one write-back credit, and each line written back uses one. The two beats of a
-write-back are sent on consecutive cycles, beat 0 first. Fill beats for one buffer may
+one write-back credit, and each line written back uses one. At most 31 read and 31
+write-back credits may be unused at a slice at once, and at most 255 of each at the
+top. The two beats of a write-back are sent on consecutive cycles, beat 0 first. Fill beats for one buffer may
 come in either order and interleaved with beats for other buffers, each beat exactly
 once. A fill is always taken. A fill beat whose ID names no buffer that waits for a
 fill is dropped and reported as a dropped fill.
@@ -430,7 +436,9 @@ is sent after ``mem_wb_ack`` for that write-back. An invalidating snoop then lea
 the line Invalid, a cleaning one leaves it Clean. A snoop to a line in a busy buffer
 waits in that buffer's queue and takes effect after the buffer's work, so a posted
 write is committed and then written back by the snoop. A snoop to a set under test
-finds the line Invalid, because the drain has written it back and invalidated it.
+finds the line Invalid, because the drain has written it back and invalidated it. A
+snoop of a line that a buffer holds for a set under test waits for the buffer's
+write-back, and its hit and dirty bits are then free.
 Snoop responses may come in any order between IDs.
 
 =================== ============== ============== =================
@@ -455,7 +463,8 @@ Code   Command      Action
 0      LOCK         the range's sets are no longer allocated
 1      DRAIN        each way of each set in the range is read, written back if Dirty
                     and invalidated in one operation; a set is under test once the
-                    drain has passed it
+                    drain has passed it. DRAIN has no time bound: posted writes to
+                    the range that never pause hold it
 2      MARCH        March C- over the range (8 tag and state rows, 32 rows of every data
                     and check macro), then reinitialization of its 8 sets;
                     ``ctl_march_fail`` gives the failing ways with ``ctl_done``
@@ -486,7 +495,10 @@ pseudo-LRU field mark no way), a bit of a data or check macro marks the way whos
 it is. PRODTEST is only for production test: every line is lost, and cluster requests
 must be held off. During PRODTEST each slice presents March read data on its response
 port with ``cl_rsp_test`` high, one beat a cycle, and does not wait for
-``cl_rsp_ready``.
+``cl_rsp_ready``. At the top, test beats that the cluster has not taken wait in the
+response spine, so up to six can still leave the port with ``cl_rsp_test`` high after
+``cl_req_ready`` rises, one a cycle once ``cl_rsp_ready`` is high. With ``cl_rsp_ready``
+high through the reinitialization that ends the test, none follows.
 
 Error events
 ------------
@@ -530,12 +542,15 @@ Offset     Register           Access Fields
 ========== ================== ====== ================================================================
 0x000      ID                 RO     0x4C320001
 0x004      CTRL               RW     [0] scheduler enable, [1] start production test (reads 0),
-                                     [2] clear the error log (reads 0)
-0x008      STATUS             RO     [0] scheduler busy, [3:1] slice, [6:4] range, [7] production
-                                     test busy, [8] production test done, [9] init walk done
-0x00C      SCHED_GAP          RW     idle cycles between two ranges, reset 256
+                                     [2] clear the error log (reads 0), reset 0
+0x008      STATUS             RO     [0] scheduler busy, from the LOCK of a range to its RELEASE
+                                     (0 during ``SCHED_GAP``), [3:1] slice, [6:4] range: the range
+                                     under test, between ranges the next one, [7] production test
+                                     busy, [8] production test done, [9] init walk done
+0x00C      SCHED_GAP          RW     [31:0] idle cycles between two ranges, reset 256
 0x010      ERR_THRESHOLD      RW     [7:0] events per way that quarantine it, reset 16, 0 disables
 0x014      QUARANTINE_LO      RW1S   slices 0 to 3, bit 8s+w; a written 1 quarantines that way
+                                     and evacuates it with EVACUATE
 0x018      QUARANTINE_HI      RW1S   slices 4 to 7
 0x01C      MARCH_FAIL_LO      RO     slices 0 to 3, sticky March failures, bit 8s+w
 0x020      MARCH_FAIL_HI      RO     slices 4 to 7
@@ -548,7 +563,8 @@ Offset     Register           Access Fields
 ========== ================== ====== ================================================================
 
 The scheduler, when enabled, tests every range of every slice in turn: LOCK, DRAIN,
-MARCH and RELEASE on one range, then ``SCHED_GAP`` idle cycles, then the next range.
+MARCH and RELEASE on one range, then ``SCHED_GAP`` idle cycles, then the next range
+(slice 0 ranges 0 to 7, then slice 1, and so on to slice 7, then slice 0 again).
 Only one range in the whole cache is under test at a time. A way whose March fails, or
 whose error count reaches ``ERR_THRESHOLD``, is set in the quarantine table, taken out
 of allocation through ``ctl_qmask`` at once, and evacuated with EVACUATE. A quarantine
@@ -557,7 +573,9 @@ slices at once, holds ``cl_req_ready`` low until every slice has finished, and s
 the quarantine and March failure bits of the failing ways.
 
 The error log counts events of kinds 0 to 4 for each way of each slice, and keeps the
-last eight events of every kind in a queue that ``ERR_EVENT`` reads. When the queue is
+last eight events, of all kinds together, in one queue that ``ERR_EVENT`` reads. The
+order of events of different slices that arise within three cycles of each other is
+free, since a slice's own queue can hold an event back three cycles. When the queue is
 full, the oldest event is overwritten. An entry of kind 7 holds in its way and set
 fields ([10:8] and [5:0]) the number of events that its slice lost. Writing CTRL bit 2
-clears the counts per way and both halves of ``DROPPED``.
+clears the counts per way, both halves of ``DROPPED`` and the ``ERR_EVENT`` queue.

@@ -232,7 +232,9 @@ it is raised for the next cycle when all of these hold after the edge:
   two more reads,
 * no install or corrected-tag write-back issues on this edge, so that the slot in
   which a new read would issue carries no tag write behind a slot with a response,
-* no PRODTEST command is active or being taken.
+* no PRODTEST command is active or taken on this edge, so a request can still be
+  accepted on the edge after the command's transfer, and it is served before the test
+  starts.
 
 That a held request will issue on the next edge is predicted from the state before the
 edge, with every condition of *Arbitration* taken at least as strictly as the arbiter
