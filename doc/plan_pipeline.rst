@@ -164,11 +164,14 @@ read, new or from the queue
   * Room in the wait queue, for a new read.
 
 posted write
-  * A free buffer other than the reserved one, or a posted write to the same line in
-    the slot before that holds a buffer, which it then merges into. A posted write holds
-    a buffer when it has a strobe set, or when it issued on this rule itself. A write
-    with no strobe set in a burst to one line thus hands the buffer on to the next
-    write, and the burst goes on at one write a cycle.
+  * A free buffer other than the reserved one, a buffer of its line in GATHER, FETCH,
+    READY or MERGE with no install of it at compare, or a posted write to the same line
+    in one of the two slots before that holds a buffer, which it then merges into. A
+    posted write holds a buffer when it has a strobe set, or when it issued on one of
+    the last two rules itself. A write with no strobe set in a burst to one line thus
+    hands the buffer on to the next write, and once a write of a burst holds its line's
+    buffer the burst goes on at one write a cycle, with no free buffer needed. Both
+    beats of a whole line land in one buffer, so the line is not fetched.
   * No older read or snoop of its line in the wait queue, at the compare stage, as a
     buffer's owner read, or in the snoop accept register. All but the compare stage
     are checked one edge ahead for the request held after that edge, and a read or
@@ -357,14 +360,17 @@ matches another buffer in a write-back state is issued again later, which keeps 
 fetch behind the write-back of the same line.
 
 A wait-queue entry becomes eligible when its buffer is FREE or holds another line (or,
-for a read that waits for any buffer, when one is free), and no older entry for the same
-line waits. Both conditions are registered, so an entry becomes eligible one cycle after
+for a read that waits for any buffer, when one is free), no older entry for the same
+line waits, and it is not marked behind a snoop. Both conditions are registered, so an entry becomes eligible one cycle after
 they hold. It then issues again as a new operation but keeps its place, so younger
 entries of its line stay blocked. Its compare either gives it a new buffer to wait for or
 marks it gone, and a gone entry leaves on the next edge. The rules above that send a new
 read or snoop behind the queue's entries of its line do not apply to an entry issued
 again, which is the oldest of its line in the queue, so it never goes back behind
-younger requests to its line.
+younger requests to its line. A snoop that goes into the wait queue marks the entries of
+its line that were accepted after it. A marked entry waits until a snoop of its line
+further back leaves, and a marked read issued again that misses goes back into the
+queue, so a read never allocates its line ahead of an older snoop.
 
 A buffer in WB_ACK is freed by ``mem_wb_ack``. A snoop's response is queued on that
 edge, with hit and dirty set.

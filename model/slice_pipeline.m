@@ -133,6 +133,7 @@ type
     waits : boolean;
     buf : buf_t;
     before : boolean;
+    behind : boolean;
     issued : boolean;
     gone : boolean;
     released : boolean;
@@ -563,12 +564,23 @@ begin
   return true;
 end;
 
+-- An entry marked behind is younger than the snoop of its line further back, and
+-- waits for it.
 function eligible(i : index_t) : boolean;
 begin
-  if queue[i].issued | queue[i].gone | !queue[i].released then
+  if queue[i].issued | queue[i].gone | !queue[i].released | queue[i].behind then
     return false;
   end;
-  return !exists j : index_t do j < i & queue[j].line = queue[i].line end;
+  return !exists j : index_t do
+    j < i & queue[j].line = queue[i].line & !(queue[j].behind & queue[i].kind = K_SNOOP)
+  end;
+end;
+
+function again_behind() : boolean;
+begin
+  return exists i : index_t do
+    i < queue_count & queue[i].issued & !queue[i].gone & queue[i].behind
+  end;
 end;
 
 function first_eligible() : slot_t;
@@ -614,6 +626,16 @@ begin
     return;
   end;
   assert queue_count < WAIT_ENTRIES "wait queue overflow";
+  -- entries accepted after this snoop wait for it
+  if o.kind = K_SNOOP then
+    for i : index_t do
+      if i < queue_count then
+        if queue[i].line = o.line & !queue[i].before then
+          queue[i].behind := true;
+        end;
+      end;
+    end;
+  end;
   undefine e;
   e.kind := o.kind;
   e.line := o.line;
@@ -625,6 +647,7 @@ begin
     e.buf := b;
   end;
   e.before := o.before;
+  e.behind := false;
   e.issued := false;
   e.gone := false;
   e.released := false;
@@ -647,6 +670,13 @@ end;
 
 procedure remove_entry(g : index_t);
 begin
+  if queue[g].kind = K_SNOOP then
+    for j : index_t do
+      if j < g & queue[j].line = queue[g].line then
+        queue[j].behind := false;
+      end;
+    end;
+  end;
   for j : index_t do
     if j >= g & j + 1 < queue_count then
       queue[j] := queue[j + 1];
@@ -698,9 +728,17 @@ begin
        | (snp_valid & snoop_first & snp.line = l);
 end;
 
+-- a buffer of the line that takes writes, and that no install at compare takes away
+function write_buffered(l : line_t) : boolean;
+begin
+  return exists b : buf_t do
+    mergeable(mode_of(b)) & line_of(b) = l & !(v1 & s1.kind = K_INSTALL & s1.buf = b)
+  end;
+end;
+
 function can_issue_write(l : line_t) : boolean;
 begin
-  return (free_buffer(true) < BUFFERS | write_follows(l)) & !write_blocked(l);
+  return (free_buffer(true) < BUFFERS | write_follows(l) | write_buffered(l)) & !write_blocked(l);
 end;
 
 function can_issue_snoop() : boolean;
@@ -913,9 +951,11 @@ begin
     return;
   end;
   w := (forced_miss(o.set) ? WAYS : way_of(o.tag, o.state, o.line));
-  -- An entry issued again is the oldest of its line, so only new reads go behind
-  -- the queue. A miss also goes behind an older snoop of its line.
-  if w = WAYS & ((!o.from_queue & line_waits(o.line)) | (snp_valid & snp.line = o.line & !o.before)) then
+  -- An entry issued again is the oldest of its line, so it goes behind the queue
+  -- only while it waits for a snoop further back. A miss also goes behind an older
+  -- snoop of its line.
+  if w = WAYS & ((!o.from_queue & line_waits(o.line)) | (snp_valid & snp.line = o.line & !o.before)
+                 | (o.from_queue & again_behind())) then
     enqueue(o, false, false, 0);
     return;
   end;

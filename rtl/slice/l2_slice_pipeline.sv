@@ -298,6 +298,7 @@ module l2_slice_pipeline
   logic [LINE_BUFFERS-1:0] buffer_can_issue;
   logic [LINE_BUFFERS-1:0] write_lands;
   logic [LINE_BUFFERS-1:0] lands_line;
+  logic [LINE_BUFFERS-1:0] buffer_installing;
   logic                    buffer_pick_valid;
 
   for (genvar b = 0; b < LINE_BUFFERS; b++) begin : g_buffer_request
@@ -317,6 +318,9 @@ module l2_slice_pipeline
     assign buffer_can_issue[b] = buffer_wants[b] && !tag_blocked && !write_lands[b]
                                  && (!buffer_installs[b]
                                      || (!last_tag_writer && claim_any_ok && (!owner_valid[b] || response_ok)));
+
+    // install at compare, which may free the buffer
+    assign buffer_installing[b] = s1_valid && s1_kind == OP_INSTALL && s1_buffer == index_t'(b);
   end
 
   always_comb begin
@@ -376,6 +380,12 @@ module l2_slice_pipeline
 
   logic request_can_issue;
   logic write_follows;
+  logic write_buffered;
+  logic write_chain;
+  logic write_two_ahead;
+  logic write_two_ahead_next;
+  logic [LINE_BUFFERS-1:0] line_buffered;
+  logic [LINE_BUFFERS-1:0] line_next_match;
   logic snoop_can_issue;
   logic fix_can_issue;
   logic write_held;
@@ -395,10 +405,14 @@ module l2_slice_pipeline
   // the accept register, with the line it holds now.
   always_ff @(posedge clk) begin
     request_same_line <= request_line == request_line_next;
+    write_two_ahead   <= write_two_ahead_next;
     for (int b = 0; b < LINE_BUFFERS; b++) begin
-      lands_line[b] <= line_view[b] == request_line;
+      lands_line[b]    <= line_view[b] == request_line;
+      line_buffered[b] <= buffer_mergeable[b] && line_next_match[b];
     end
   end
+
+  assign write_two_ahead_next = s1_valid && s1_kind == OP_WRITE && s1_chain && s1_line == request_line_next;
 
   always_ff @(posedge clk) begin
     held_queue <= wait_probe_hit;
@@ -417,8 +431,17 @@ module l2_slice_pipeline
   // inside a burst does not make the writes after it wait for a free buffer.
   assign write_follows = s1_valid && s1_kind == OP_WRITE && s1_chain && request_same_line;
 
+  // A write also needs no free buffer when its line's buffer takes writes, or when
+  // the write two slots ahead holds one of its line, as long as that buffer cannot
+  // leave the writable states before this write's compare. A buffer stays in them
+  // while it keeps the line, except through an install at compare. The line match
+  // is registered, so a buffer claimed on the last edge is only found through the
+  // write two slots ahead.
+  assign write_buffered = write_two_ahead || |(line_buffered & buffer_mergeable & ~buffer_installing);
+  assign write_chain    = |request_wstrb || write_follows || write_buffered;
+
   assign request_can_issue = request_valid
-                             && (request_write ? (claim_fill_ok || write_follows) && !write_held
+                             && (request_write ? (claim_fill_ok || write_follows || write_buffered) && !write_held
                                                : !tag_blocked && response_ok && wait_ok_new);
   assign snoop_can_issue   = snoop_valid && !snoop_held && !tag_blocked && snoop_wait_ok && snoop_ok;
   assign fix_can_issue     = fix_valid && !tag_blocked && !last_tag_writer;
@@ -569,6 +592,8 @@ module l2_slice_pipeline
   logic [LINE_BUFFERS-1:0] claim_now;
   logic                    fill_free_next;
   logic                    write_ahead_next;
+  logic                    buffered_next;
+  logic [LINE_BUFFERS-1:0] buffer_issuing;
   logic                    lookup_ahead;
   logic [3:0]              wait_upper;
 
@@ -579,15 +604,21 @@ module l2_slice_pipeline
     end
     owner_match_next = 1'b0;
     for (int b = 0; b < LINE_BUFFERS; b++) begin
-      if (buffer_busy[b] && owner_view[b] && line_view[b] == request_line_next) begin
+      line_next_match[b] = line_view[b] == request_line_next;
+      buffer_issuing[b]  = source == SRC_BUFFER && buffer_pick == index_t'(b);
+      if (buffer_busy[b] && owner_view[b] && line_next_match[b]) begin
         owner_match_next = 1'b1;
       end
     end
   end
 
   assign fill_free_next   = |(free_fill & ~claim_now);
-  assign write_ahead_next = source == SRC_REQUEST && request_write && (|request_wstrb || write_follows)
+  assign write_ahead_next = source == SRC_REQUEST && request_write && write_chain
                             && request_line == request_line_next;
+
+  // A buffer of the line that no install at compare or issued now takes away is
+  // still writable on the next edge.
+  assign buffered_next    = |(buffer_mergeable & line_next_match & ~buffer_installing & ~buffer_issuing);
   assign lookup_ahead     = (s1_valid && (s1_kind == OP_READ || s1_kind == OP_SNOOP))
                             || issue_kind == OP_READ || issue_kind == OP_SNOOP;
   assign wait_upper       = 4'(wait_count) + 4'(s1_valid && s1_wait && !s1_again)
@@ -597,7 +628,8 @@ module l2_slice_pipeline
                     && !(cmd_active && cmd_op == CMD_PRODTEST);
   assign go_read  = !(s2.valid && s2.tag_we) && !issue_response && rsp_count <= 4'(RSP_BEATS - 2)
                     && 32'(wait_upper) < READ_WAITS;
-  assign go_write = (fill_free_next || write_ahead_next) && wait_count == '0 && !lookup_ahead
+  assign go_write = (fill_free_next || write_ahead_next || write_two_ahead_next || buffered_next)
+                    && wait_count == '0 && !lookup_ahead
                     && !owner_match_next && !snoop_valid_next;
 
   assign request_go_next = request_valid_next && go_slot && (request_write_next ? go_write : go_read);
@@ -631,7 +663,7 @@ module l2_slice_pipeline
       s1_beat  <= request_beat;
       s1_wdata <= request_wdata;
       s1_wstrb <= request_wstrb;
-      s1_chain <= |request_wstrb || write_follows;
+      s1_chain <= write_chain;
     end
   end
 
@@ -868,6 +900,7 @@ module l2_slice_pipeline
   logic          write_way;
   logic          evict;
   logic          wait_behind_hit;
+  logic          wait_again_behind;
   logic          wait_behind_older_hit;
   logic          lru_repair;
 
@@ -926,7 +959,8 @@ module l2_slice_pipeline
             urgent_set = 1'b1;
           end
           else if (!hit_any && ((wait_behind_hit && !s1_again)
-                                || (snoop_valid && snoop_line == s1_line && !s1_before_snoop))) begin
+                                || (snoop_valid && snoop_line == s1_line && !s1_before_snoop)
+                                || (s1_again && wait_again_behind))) begin
             // A miss must not allocate the line ahead of a snoop of it that may be older.
             // A hit goes ahead, since it changes nothing that the snoop sees.
             wait_push        = 1'b1;
@@ -1219,6 +1253,7 @@ module l2_slice_pipeline
     .issue_index      (wait_pick_index),
     .again_wait       (s1_valid && s1_again && wait_push),
     .again_done       (s1_valid && s1_again && !wait_push),
+    .again_behind     (wait_again_behind),
     .buffer_busy      (buffer_busy),
     .buffer_line      (buffer_line_flat),
     .fill_buffer_free (claim_fill_ok),

@@ -4,7 +4,8 @@
 // is either updated to wait again or marked gone by its compare. A gone entry is
 // taken out on the next edge, and a new entry is written into the free slot after
 // the last one on every edge and only counted when it is pushed. So the compare
-// stage's late decisions drive a few flags and never the wide entry muxes.
+// stage's late decisions drive a few flags and never the wide entry muxes. A snoop
+// that joins behind younger entries of its line marks them, and they wait for it.
 
 module l2_slice_wait_queue #(
   parameter int LINE_BUFFERS = 2,
@@ -24,6 +25,7 @@ module l2_slice_wait_queue #(
   input  logic [$clog2(DEPTH)-1:0]    issue_index,
   input  logic                        again_wait,
   input  logic                        again_done,
+  output logic                        again_behind,
   input  logic                        snoop_accept,
   input  logic [LINE_BUFFERS-1:0]     buffer_busy,
   input  logic [31*LINE_BUFFERS-1:0]  buffer_line,
@@ -64,6 +66,11 @@ module l2_slice_wait_queue #(
   logic [DEPTH-1:0]   released_next;
   logic [DEPTH-1:0]   older_q;
   logic [DEPTH-1:0]   older_next;
+  logic [DEPTH-1:0]   behind;
+  logic [DEPTH-1:0]   behind_next;
+  logic [DEPTH-1:0]   behind_moved;
+  logic [DEPTH-1:0]   marked_moved;
+  logic [DEPTH-1:0]   push_match;
   logic [DEPTH-1:0]   eligible;
   logic [DEPTH-1:0]   in_flight;
   logic               shift;
@@ -112,7 +119,7 @@ module l2_slice_wait_queue #(
           end
         end
       end
-      eligible[i] = occupied[i] & ~issued[i] & ~gone[i] & released_q[i] & ~older_q[i];
+      eligible[i] = occupied[i] & ~issued[i] & ~gone[i] & released_q[i] & ~older_q[i] & ~behind[i];
     end
   end
 
@@ -150,6 +157,7 @@ module l2_slice_wait_queue #(
     behind_hit       = 1'b0;
     behind_older_hit = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
+      push_match[i] = occupied[i] && entry[i][35:5] == push_line;
       if (occupied[i] && entry[i][35:5] == probe_line) begin
         probe_hit = 1'b1;
       end
@@ -160,6 +168,26 @@ module l2_slice_wait_queue #(
     end
   end
 
+  // An entry marked behind a snoop is younger than that snoop, which sits further
+  // back in the queue. The mark is cleared when a snoop of the line behind the entry
+  // leaves, and no other snoop of the line can leave before that one.
+  logic [DEPTH-1:0] behind_kept;
+  logic [DEPTH-1:0] marked;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      behind_kept[i] = behind[i];
+      if (shift && entry[shift_index][42] && i < int'(shift_index)
+          && entry[i][35:5] == entry[shift_index][35:5]) begin
+        behind_kept[i] = 1'b0;
+      end
+      // every entry without the before bit was accepted after the snoop pushed now
+      marked[i] = push && push_snoop && push_match[i] && !entry[i][43];
+    end
+  end
+
+  assign again_behind = |(in_flight & behind);
+
   // close the gap of the gone entry, then write the free slot after the last one
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -168,6 +196,8 @@ module l2_slice_wait_queue #(
         occupied_next[i] = occupied[(i + 1) % DEPTH];
         issued_next[i]   = issued[(i + 1) % DEPTH];
         released_next[i] = released[(i + 1) % DEPTH];
+        behind_moved[i]  = behind_kept[(i + 1) % DEPTH];
+        marked_moved[i]  = marked[(i + 1) % DEPTH];
         gone_next[i]     = 1'b0;
       end
       else if (shift && i == DEPTH - 1) begin
@@ -175,6 +205,8 @@ module l2_slice_wait_queue #(
         occupied_next[i] = 1'b0;
         issued_next[i]   = 1'b0;
         released_next[i] = 1'b0;
+        behind_moved[i]  = 1'b0;
+        marked_moved[i]  = 1'b0;
         gone_next[i]     = 1'b0;
       end
       else begin
@@ -182,6 +214,8 @@ module l2_slice_wait_queue #(
         occupied_next[i] = occupied[i];
         issued_next[i]   = issued[i];
         released_next[i] = released[i];
+        behind_moved[i]  = behind_kept[i];
+        marked_moved[i]  = marked[i];
         gone_next[i]     = 1'b0;
       end
     end
@@ -227,15 +261,22 @@ module l2_slice_wait_queue #(
       occupied_next[kept[INDEX_W-1:0]] = push;
       issued_next[kept[INDEX_W-1:0]]   = 1'b0;
       released_next[kept[INDEX_W-1:0]] = 1'b0;
+      behind_moved[kept[INDEX_W-1:0]]  = 1'b0;
+      marked_moved[kept[INDEX_W-1:0]]  = 1'b0;
     end
   end
 
-  // an entry is blocked by any older entry of its line, in flight or gone included
+  assign behind_next = behind_moved | marked_moved;
+
+  // An entry is blocked by any older entry of its line, in flight or gone included.
+  // An entry marked behind is younger than every snoop of its line further back.
+  // The marks made on this edge are left out to keep the push off this path. They
+  // only concern the snoop pushed now, which is not released before the next edge.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       older_next[i] = 1'b0;
       for (int j = 0; j < i; j++) begin
-        if (entry_next[j][35:5] == entry_next[i][35:5]) begin
+        if (entry_next[j][35:5] == entry_next[i][35:5] && !(behind_moved[j] && entry_next[i][42])) begin
           older_next[i] = 1'b1;
         end
       end
@@ -257,11 +298,13 @@ module l2_slice_wait_queue #(
       occupied <= '0;
       issued   <= '0;
       gone     <= '0;
+      behind   <= '0;
     end
     else begin
       occupied <= occupied_next;
       issued   <= issued_next;
       gone     <= gone_next;
+      behind   <= behind_next;
     end
   end
 
