@@ -192,7 +192,7 @@ split-equivalence:
 # mutant check is left to the whole sign-off runs of 'make signoff', which run it
 # anyway, at about an hour a level.
 ci:
-	$(MAKE) -j 4 ci-slice-rtl ci-top-rtl ci-flow early check-scripts check-ir-script check-read-path check-judge
+	$(MAKE) -j 4 ci-slice-rtl ci-top-rtl ci-flow early check-scripts check-ir-script check-read-path check-judge check-crossing
 
 # Each level's RTL checks get five jobs, the layout steps their own four threads.
 CI_JOBS ?= 5

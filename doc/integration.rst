@@ -273,9 +273,10 @@ Reset and synchronizer  Resets                             Released
                         slices
 ``rst_n`` at the        every slice register; the arrays   synchronous, timed as a north
 slice, none             are rewritten by the init walk     input (295 ps)
-the core reset on the   the AHB side's view of the core,   on the second ``hclk`` edge after
-AHB side, ``u_core_up`` so that AHB transfers end with     the core reset ends
-on ``hclk``             ERROR while the core is in reset
+the core reset on the   the AHB side's view of the core,   once the AHB side has seen the
+AHB side, ``u_core_up`` so that AHB transfers end with     reset and withdrawn its request,
+on ``hclk``             ERROR while the core is in reset   at most 20 ns after ``rst_n``
+                                                           rises
 ``hresetn``,            the AHB slave only                 on the second ``hclk`` edge after
 ``u_ahb_reset`` on                                         the pin rises
 ``hclk``
@@ -297,7 +298,7 @@ flight end, is given in *Monchiquite-L2 interfaces*, section Clocks and resets.
 registers keep their values. The AHB master must start no transfer before the second
 rising edge of ``hclk`` after ``hresetn`` rises.
 
-**test_mode.** With ``test_mode`` high each of the three synchronizers passes its pin
+**test_mode.** With ``test_mode`` high each of the two reset synchronizers passes its pin
 straight to its output, so the tester controls both resets directly. The select is made
 of kit cells (an inverter and an AO22) so that synthesis cannot fold the raw pin into
 the functional reset path. The slice has no synchronizer and does not use its

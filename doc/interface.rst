@@ -60,14 +60,16 @@ behaves as follows.
   Fills and write-back acknowledgements that arrive during reset are ignored. An AHB
   transfer to a register while the core domain is in reset, or one that is pending in
   the crossing when the core reset arrives, ends with an ERROR response; a write has no
-  effect and a read returns zero.
+  effect and a read returns zero. This holds for a core reset of any width. Transfers
+  end with ERROR until the AHB side has seen the reset and the register file serves
+  again, at most 20 ns (eight ``hclk`` cycles) after ``rst_n`` rises.
 * AHB reset alone (``hresetn`` low, ``rst_n`` high). The AHB port returns to idle with
   ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY. The reset ends inside the top on the
   second rising edge of ``hclk`` after ``hresetn`` rises, and the master must start no
   transfer before that edge, as for any slave behind a reset synchronizer. The first
   transfer can start in the cycle that follows it. Core-domain registers keep their values
   and the cache keeps running. A write that had already crossed into the core domain
-  takes effect; one that had not is dropped. A read that had already crossed takes
+  takes effect whole, with its own address and data; one that had not is dropped. A read that had already crossed takes
   effect too, so an ``ERR_EVENT`` entry that it removed is lost.
 
 After every core reset each slice walks its 64 sets and writes each state row as

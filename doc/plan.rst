@@ -314,8 +314,11 @@ be written. Insertion, skew and hold buffers before and after are recorded in
 runs/clock_trees.rst.
 
 Every flop that can be scanned has a synchronous reset, since the ASAP7 scan flop has no
-reset pin. Only the reset and crossing synchronizers use asynchronous flops, and they
-stay out of the chains. Chains hold at most 500 flops, one clock domain each, and are
+reset pin. Only the reset and crossing synchronizers and the flops that hold the AHB
+crossing's handshake (the AHB slave's state, request and settle count, the register
+file's acknowledge and ready) use asynchronous flops, and they stay out of the chains.
+The handshake flops take their own domain's reset asynchronously, so that none of them
+samples a reset edge as data. Chains hold at most 500 flops, one clock domain each, and are
 stitched by location after the first global placement.
 
 Power

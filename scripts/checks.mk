@@ -1,6 +1,7 @@
 # Project checks of one level's netlist and DEF (included by the Makefile after tools/tools.mk)
 
-.PHONY: check-netlist check-chains check-scan-shift check-reset check-slvt check-utilization check-scripts check-judge
+.PHONY: check-netlist check-chains check-scan-shift check-reset check-slvt check-utilization check-scripts check-judge \
+  check-crossing
 
 LEVEL ?= l2_slice
 NETLIST ?= $(BUILD)/$(LEVEL)/place.v
@@ -235,3 +236,21 @@ check-judge:
 	  $(call judge_flat_test,judge_flat_pass.rpt,2,judge_pending_empty))
 	@test ! -e $(CHECK_TEST_DIR)/failed || { echo "FAIL: a test of the verdict script missed"; exit 1; }
 	@echo "tests of the verdict script: all as expected"
+
+# Unit testbench of the AHB-to-core register crossing, on the RTL alone, since its
+# wire delays and forced flops have no meaning in a netlist.
+CROSSING_DIR = $(BUILD)/checks/crossing
+CROSSING_TIMEOUT ?= 120
+crossing_files = tb/top/l2_ahb_crossing_tb.sv rtl/common/l2_reset_sync.sv rtl/common/l2_sync.sv \
+  rtl/top/l2_ahb_slave.sv rtl/top/l2_reg_file.sv
+
+check-crossing: $(check_libraries)
+	@rm -rf $(CROSSING_DIR) && mkdir -p $(CROSSING_DIR)
+	@printf "%s\n" $(abspath $(crossing_files)) > $(CROSSING_DIR)/crossing.f
+	timeout $(CROSSING_TIMEOUT) $(call simulate,$(CROSSING_DIR)/crossing.f,$(check_libraries),l2_ahb_crossing_tb) \
+	  > $(CROSSING_DIR)/crossing.log 2>&1; echo $$? > $(CROSSING_DIR)/crossing.status
+	@grep -E "CASE .* (PASS|FAIL)" $(CROSSING_DIR)/crossing.log || true
+	@grep -q "^BENCH PASS" $(CROSSING_DIR)/crossing.log && ! grep -q "BENCH FAIL" $(CROSSING_DIR)/crossing.log \
+	  && test "$$(cat $(CROSSING_DIR)/crossing.status)" = 0 \
+	  || { tail -20 $(CROSSING_DIR)/crossing.log; echo "FAIL: crossing testbench"; exit 1; }
+	@echo "crossing testbench PASS"

@@ -88,12 +88,6 @@ modes = ["func"]
 reason = "both resets are asynchronous pins, asserted at once and released through a two-flop synchronizer in their own clock domain"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset*second"]
-modes = ["func"]
-reason = "the synchronized core reset enters the AHB domain only through the reset synchronizer u_core_up, so the AHB side sees the core in reset at once"
-
-[[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
@@ -103,22 +97,33 @@ reason = "test_mode passes the core reset pin around its synchronizers to every 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_slave*access_request"]
-reason = "the request is a level held until the acknowledge returns, synchronized by two flops in the core domain"
+reason = "the request is a level held until the acknowledge returns or either reset drops it, synchronized by two flops in the core domain"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_file*access_ack"]
 reason = "the acknowledge is a level held until the request falls, synchronized by two flops in the AHB domain"
 
+# core reset seen from the AHB side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file*core_ready"]
+reason = "the core domain's readiness falls with the core reset and rises only after the AHB side has seen it low and withdrawn its request; a level, synchronized by two flops in the AHB domain (u_core_up)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_up*q"]
+reason = "the AHB side's view of the core's readiness returns to the core domain through two flops (u_up_sync), so that the register file serves again only once the AHB side has seen the reset"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave*access_index", "u_ahb_slave*access_write", "u_ahb_slave*access_wdata"]
-reason = "address, direction and write data are loaded before the request rises and held until the acknowledge, and the core side uses them only once the synchronized request is seen"
+reason = "address, direction and write data are loaded on the edge that raises the request and take no reset, so they hold until the next request, which waits for the acknowledge to fall; the core side uses them only once the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_file*access_rdata"]
-reason = "read data are loaded before the acknowledge rises and held until the request falls, and the AHB side takes them only once the synchronized acknowledge is seen"
+reason = "read data are loaded on the edge that raises the acknowledge and take no reset, so they hold until the next access; the AHB side takes them only once the synchronized acknowledge is seen"
 
 # Power on the power virus, which is the production test window of the workload run, with the slices simulated
 # as RTL. The SRAMs lie inside the slices, so their added power comes with the slice's own figure: 81.5 mW from

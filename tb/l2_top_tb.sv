@@ -31,6 +31,7 @@ module l2_top_tb;
   // clocks and resets
   real  clk_period_ns  = 0.938;
   real  hclk_period_ns = 2.5;
+  real  hclk_shift_ns  = 0.0;
   logic clk     = 1'b0;
   logic hclk    = 1'b0;
   logic rst_n   = 1'b0;
@@ -142,7 +143,10 @@ module l2_top_tb;
       begin
         #(hclk_phase_ns);
         forever begin
-          #(hclk_period_ns / 2.0);
+          real stretch;
+          stretch = hclk_shift_ns;
+          hclk_shift_ns = 0.0;
+          #(hclk_period_ns / 2.0 + stretch);
           hclk = ~hclk;
         end
       end
@@ -150,9 +154,29 @@ module l2_top_tb;
   end
 
   int unsigned cycle = 0;
+  longint      clk_rise_ps = 0;
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    clk_rise_ps = longint'($realtime * 1000.0);
   end
+
+  // Stretches one low phase of hclk so that its next rising edge comes phase_ps after
+  // a rising edge of clk, and returns on that edge. The phase is made odd in ps, and
+  // both periods are even, so no later hclk edge meets a clk edge either.
+  task automatic align_hclk(input int phase_ps);
+    longint clk_ps;
+    longint next_ps;
+    longint phase;
+    longint shift_ps;
+    @(posedge hclk);
+    next_ps = longint'($realtime * 1000.0) + longint'(hclk_period_ns * 1000.0);
+    clk_ps = longint'(clk_period_ns * 1000.0);
+    phase = (next_ps - clk_rise_ps) % clk_ps;
+    shift_ps = ((longint'(phase_ps) % clk_ps | 64'd1) - phase + 2 * clk_ps) % clk_ps;
+    #0.05;
+    hclk_shift_ns = real'(shift_ps) / 1000.0;
+    @(posedge hclk);
+  endtask
 
   // request and snoop queues
 
@@ -215,6 +239,8 @@ module l2_top_tb;
   int unsigned write_stream_last = 0;
   bit          prodtest_window = 1'b0;
   int unsigned last_request_accept = 0;
+  bit          accept_log_on = 1'b0;
+  int unsigned accept_log[$];
 
   // addresses
 
@@ -249,6 +275,9 @@ module l2_top_tb;
     line_t line;
     line = request.addr[39:6];
     last_request_accept = cycle;
+    if (accept_log_on) begin
+      accept_log.push_back(cycle);
+    end
     if (request.write) begin
       if (write_stream_on) begin
         if (write_stream_count == 0) begin
@@ -318,9 +347,20 @@ module l2_top_tb;
     beat1_due = 1'b0;
   endfunction
 
+  // A reset pulse that no clock edge samples still resets the core domain, so the edge
+  // after it counts as a reset edge.
+  bit reset_pulsed = 1'b0;
+  bit short_reset = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_pulsed = 1'b1;
+  end
+
   always @(posedge clk) begin
     // reset of the core domain
-    if (!rst_n) begin
+    short_reset = rst_n && !reset_pulsed && reset_low_edges == 1;
+    if (!rst_n || reset_pulsed) begin
+      reset_pulsed = 1'b0;
       reset_low_edges++;
       reset_high_edges = 0;
       ready_seen = 1'b0;
@@ -421,7 +461,7 @@ module l2_top_tb;
     end
 
     // The model forgets the core domain once it can no longer answer.
-    if (reset_low_edges == 2) begin
+    if (reset_low_edges == 2 || short_reset) begin
       model.core_reset();
       forget_outstanding();
     end
@@ -1360,6 +1400,130 @@ module l2_top_tb;
     end
     wait_quiet();
     expect_empty_log();
+    case_end();
+
+    check_write_bursts();
+  endtask
+
+  // Bit 31 is clear, so that no beat and no line is written whole.
+  function automatic logic [31:0] partial_strobes();
+    return (random32() | 32'h0000_0001) & 32'h7FFF_FFFF;
+  endfunction
+
+  function automatic int unsigned accept_span(int first, int last);
+    if (last >= accept_log.size()) begin
+      return 32'hFFFF_FFFF;
+    end
+    return accept_log[last] - accept_log[first] + 1;
+  endfunction
+
+  // With two line buffers a single one takes posted writes. The first write to a new
+  // line waits for the commit of the line before it: its gather timeout of 4 cycles
+  // from the last write's bytes (E+2), the read slot, the merge at E+5 and E+6, the
+  // write slot and the free buffer seen after that slot's compare. That is at most 17
+  // cycles from the last write's issue to the waiting write's issue, and the write
+  // behind it is accepted on that edge. Every other write of a burst merges into its
+  // line's buffer and is accepted one a cycle.
+  localparam int BURST_SPAN = 48 + 2 * 17;
+
+  // One whole line takes two writes, and its full commit frees the buffer for the next
+  // line's first beat at most 7 cycles after that line's first beat issued.
+  localparam int WHOLE_LINES_SPAN = 8 * 7 + 1;
+
+  // Slice 5 takes a read every second cycle and slice 0 a write every second cycle, so
+  // 400 alternating requests take 400 cycles. The bound leaves 10% for the spine.
+  localparam int MIXED_SPAN = 440;
+
+  task automatic check_write_bursts();
+    line_t       lines[$];
+    line_t       written;
+    line_t       hit;
+    int unsigned reads_before;
+    int unsigned waits;
+
+    case_begin("bursts of 16 partial writes to three present lines of slice 0");
+    for (int index = 0; index < 3; index++) begin
+      lines.push_back(line_of(0, 40 + index, 25'h0E40 + index));
+      read_request(lines[index]);
+    end
+    wait_quiet();
+    accept_log.delete();
+    accept_log_on = 1'b1;
+    requests_paused = 1'b1;
+    for (int index = 0; index < 48; index++) begin
+      write_request(lines[index / 16], index[0], random256(), partial_strobes());
+    end
+    requests_paused = 1'b0;
+    wait_quiet();
+    accept_log_on = 1'b0;
+    waits = 0;
+    for (int index = 1; index < accept_log.size(); index++) begin
+      waits += accept_log[index] - accept_log[index - 1] > 1;
+    end
+    $display("48 writes accepted in %0d cycles, %0d of them after a wait", accept_span(0, 47), waits);
+    if (accept_span(0, 47) > BURST_SPAN) begin
+      fail($sformatf("48 partial writes to three lines took %0d cycles, more than %0d", accept_span(0, 47),
+                     BURST_SPAN));
+    end
+    foreach (lines[index]) begin
+      read_request(lines[index]);
+    end
+    wait_quiet();
+    case_end();
+
+    case_begin("whole lines written to eight absent lines of slice 0");
+    lines.delete();
+    reads_before = mem_reads;
+    accept_log.delete();
+    accept_log_on = 1'b1;
+    requests_paused = 1'b1;
+    for (int index = 0; index < 8; index++) begin
+      lines.push_back(line_of(0, 48 + index, 25'h0E48 + index));
+      write_full_line(lines[index], {random256(), random256()});
+    end
+    requests_paused = 1'b0;
+    wait_quiet();
+    accept_log_on = 1'b0;
+    $display("16 writes of whole lines accepted in %0d cycles, %0d lines read from memory", accept_span(0, 15),
+             mem_reads - reads_before);
+    if (accept_span(0, 15) > WHOLE_LINES_SPAN) begin
+      fail($sformatf("16 writes of eight whole lines took %0d cycles, more than %0d", accept_span(0, 15),
+                     WHOLE_LINES_SPAN));
+    end
+    foreach (lines[index]) begin
+      read_request(lines[index]);
+    end
+    wait_quiet();
+    if (mem_reads != reads_before) begin
+      fail($sformatf("%0d lines written whole were read from memory", mem_reads - reads_before));
+    end
+    case_end();
+
+    case_begin("200 partial writes to a line of slice 0 between 200 read hits in slice 5");
+    written = line_of(0, 43, 25'h0E43);
+    hit = line_of(5, 43, 25'h0E44);
+    read_request(written);
+    read_request(hit);
+    wait_quiet();
+    reads_before = mem_reads;
+    accept_log.delete();
+    accept_log_on = 1'b1;
+    for (int index = 0; index < 200; index++) begin
+      write_request(written, index[0], random256(), partial_strobes());
+      read_request(hit);
+    end
+    wait_quiet();
+    accept_log_on = 1'b0;
+    $display("400 requests accepted in %0d cycles", accept_span(0, 399));
+    if (accept_span(0, 399) > MIXED_SPAN) begin
+      fail($sformatf("400 alternating writes and read hits took %0d cycles, more than %0d", accept_span(0, 399),
+                     MIXED_SPAN));
+    end
+    if (mem_reads != reads_before) begin
+      fail($sformatf("%0d lines read from memory for hits and writes to present lines", mem_reads - reads_before));
+    end
+    read_request(written);
+    wait_quiet();
     case_end();
   endtask
 
@@ -2576,6 +2740,62 @@ module l2_top_tb;
                      most_reads_in_flight, read_credits));
     end
     case_end();
+
+    check_core_reset_in_wait();
+  endtask
+
+  // A core reset alone while a write of 1 to ERR_THRESHOLD waits in the crossing, at
+  // eight phases of hclk against clk: rst_n falling 600 ps before the second data-phase
+  // edge and held for ten cycles, or a 300 ps pulse 50 or 150 ps after the first one,
+  // on which the request rises. The pulse ends before the AHB side can see it, and the
+  // core domain leaves reset while the request may still be up.
+  task automatic check_core_reset_in_wait();
+    logic [31:0] value;
+    bit          error;
+    bit          cut;
+    int          clk_ps;
+
+    clk_ps = int'(clk_period_ns * 1000.0);
+    case_begin("core reset alone while a write of ERR_THRESHOLD waits in the crossing");
+    for (int trial = 0; trial < 24; trial++) begin
+      align_hclk((2 * (trial / 3) + 1) * clk_ps / 16);
+      fork
+        ahb_transfer(1'b1, REG_THRESHOLD, 3'd2, 32'd1, value, error, cut);
+        begin
+          @(ahb_address_taken);
+          #(hclk_period_ns / 2.0);
+          if (trial % 3 == 0) begin
+            #(hclk_period_ns - 0.6);
+            rst_n = 1'b0;
+            wait_cycles(10);
+            #(clk_period_ns * 0.3);
+            rst_n = 1'b1;
+          end
+          else begin
+            #(trial % 3 == 1 ? 0.05 : 0.15);
+            rst_n = 1'b0;
+            #0.3;
+            rst_n = 1'b1;
+          end
+        end
+      join
+      if (!error || cut) begin
+        fail($sformatf("trial %0d: the write pending at core reset ended with error %0b, cut %0b", trial, error, cut));
+      end
+
+      // the next transfer ends, with ERROR while the core domain is still in reset
+      ahb_transfer(1'b0, REG_THRESHOLD, 3'd2, '0, value, error, cut);
+      if (cut || (error ? value !== '0 : value[7:0] !== 8'd16)) begin
+        fail($sformatf("trial %0d: the next read of ERR_THRESHOLD gave %08h with error %0b", trial, value, error));
+      end
+      check_first_accept();
+      wait_quiet(2000);
+      ahb_read(REG_THRESHOLD, value);
+      if (value[7:0] != 8'd16) begin
+        fail($sformatf("trial %0d: ERR_THRESHOLD reads %0d after a write of 1 that ended with ERROR", trial, value[7:0]));
+      end
+    end
+    case_end();
   endtask
 
   task automatic run_ahb_reset();
@@ -2712,6 +2932,168 @@ module l2_top_tb;
     if (beats_in_reset == 0) begin
       fail("no responses while the AHB domain was in reset");
     end
+    case_end();
+
+    check_event_read_race();
+    check_ahb_reset_sweep();
+  endtask
+
+  // A fill beat for buffer 1 of a slice, which only write-backs take, finds no buffer
+  // waiting for it and is logged as a dropped fill.
+  task automatic send_dropped_fill(input int slice);
+    @(negedge clk);
+    stray_fill_ids.push_back({slice[2:0], 3'd1});
+  endtask
+
+  function automatic logic [31:0] dropped_fill_event(int slice);
+    return 32'h8005_0000 | (32'(slice) << 12);
+  endfunction
+
+  // A read of ERR_EVENT whose address phase starts on the falling hclk edge after one
+  // aligned to phase_ps, with a dropped fill sent offset clk cycles after that edge.
+  task automatic read_event_racing(input int phase_ps, input int offset, input int slice, output logic [31:0] value);
+    bit error;
+    bit cut;
+    align_hclk(phase_ps);
+    fork
+      ahb_transfer(1'b0, REG_ERR_EVENT, 3'd2, '0, value, error, cut);
+      begin
+        @(negedge hclk);
+        repeat (offset) @(posedge clk);
+        send_dropped_fill(slice);
+      end
+    join
+    if (error || cut) begin
+      fail($sformatf("read of ERR_EVENT ended with error %0b, cut %0b", error, cut));
+    end
+    wait_cycles(30);
+  endtask
+
+  // The event of a dropped fill enters the log while a read of ERR_EVENT is taken in the
+  // core domain. The offsets place its arrival before, on and after the edge that takes
+  // the read, at 14 phases of hclk, and every event must be returned by exactly one read.
+  // With the log full, the read returns E1 if it comes first or E2 if the ninth event
+  // overwrites E1 first, and only an overwritten event may be missing.
+  task automatic check_event_read_race();
+    logic [31:0] value;
+    logic [31:0] events[$];
+    logic [31:0] expected[$];
+    int          clk_ps;
+    int          slice;
+    int unsigned lost;
+    int unsigned first;
+    bit          match;
+
+    clk_ps = int'(clk_period_ns * 1000.0);
+    case_begin("ERR_EVENT read while a dropped fill enters the empty log");
+    ahb_write(REG_CTRL, 32'h4);
+    drain_events(events);
+    if (events.size() != 0) begin
+      fail($sformatf("%0d events logged before the case", events.size()));
+    end
+    lost = 0;
+    for (int phase = 0; phase < 14; phase++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        slice = (phase + offset) % 8;
+        read_event_racing((2 * phase + 1) * clk_ps / 28, offset, slice, value);
+        drain_events(events);
+        if (value[31]) begin
+          events.push_front(value);
+        end
+        if (events.size() != 1 || events[0] != dropped_fill_event(slice)) begin
+          fail($sformatf("phase %0d offset %0d: the read returned %08h and %0d more events followed, expected one event %08h in all",
+                         phase, offset, value, events.size() - value[31], dropped_fill_event(slice)));
+          lost += events.size() == 0;
+        end
+      end
+    end
+    $display("84 reads of ERR_EVENT raced a dropped fill, %0d events lost", lost);
+    expect_register(REG_DROPPED, 32'd84, 32'hFFFF);
+    case_end();
+
+    case_begin("ERR_EVENT read of a full log while a ninth event enters it");
+    for (int slice = 0; slice < 8; slice++) begin
+      expected.push_back(dropped_fill_event(slice));
+    end
+    expected.push_back(dropped_fill_event(3));
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        // Six cycles apart, since the order of events of different slices is free within three.
+        for (int slice = 0; slice < 8; slice++) begin
+          send_dropped_fill(slice);
+          wait_cycles(5);
+        end
+        wait_cycles(20);
+        read_event_racing((2 * phase + 1) * clk_ps / 8, offset, 3, value);
+        drain_events(events);
+        if (value[31]) begin
+          events.push_front(value);
+        end
+        first = 9 - events.size();
+        match = first <= 1 && events.size() > 0 && events[0] == expected[first];
+        foreach (events[index]) begin
+          match &= first + index < 9 && events[index] == expected[first + index];
+        end
+        if (!match) begin
+          fail($sformatf("phase %0d offset %0d: reads after a full log returned %p, expected E1 to E9 or E2 to E9 of %p",
+                         phase, offset, events, expected));
+        end
+      end
+    end
+    case_end();
+  endtask
+
+  // The AHB reset alone falls 0.1 to 2.4 ns after the hclk edge that raises the request
+  // of a write of 0x2 to QUARANTINE_LO (index 5), at a different clk phase each time.
+  // The write must take effect whole or not at all. Written to index 1 (CTRL) it would
+  // start production test.
+  task automatic check_ahb_reset_sweep();
+    logic [31:0] value;
+    bit          error;
+    bit          cut;
+    int          clk_ps;
+    int unsigned taken;
+
+    clk_ps = int'(clk_period_ns * 1000.0);
+    case_begin("AHB reset alone as a write of QUARANTINE_LO crosses, fall swept over an hclk period");
+    restart_core();
+    taken = 0;
+    for (int step = 1; step < 25; step++) begin
+      align_hclk(step * 367 % clk_ps);
+      fork
+        ahb_transfer(1'b1, REG_QUAR_LO, 3'd2, 32'h2, value, error, cut);
+        begin
+          // the first data-phase edge, on which the request rises, is half a period away
+          @(ahb_address_taken);
+          #(hclk_period_ns / 2.0 + 0.1 * step);
+          hresetn = 1'b0;
+        end
+      join
+      if (!cut) begin
+        fail($sformatf("fall %0d00 ps after the request: the write ended before the AHB reset (error %0b)", step, error));
+      end
+      repeat (3) @(posedge hclk);
+      #(hclk_period_ns * 0.45);
+      hresetn = 1'b1;
+      @(posedge hclk);
+      @(posedge hclk);
+
+      ahb_read(REG_QUAR_LO, value);
+      if (value != 32'h0 && value != 32'h2) begin
+        fail($sformatf("fall %0d00 ps after the request: QUARANTINE_LO reads %08h after a write of 2", step, value));
+      end
+      taken += value == 32'h2;
+      expect_register(REG_CTRL, '0, 32'h7);
+      expect_register(REG_STATUS, 32'h200, 32'h381);
+      expect_register(REG_QUAR_HI, '0);
+      expect_register(REG_THRESHOLD, 32'd16, 32'hFF);
+      expect_register(REG_SCHED_GAP, 32'd256);
+      expect_register(REG_FAIL_LO, '0);
+      if (value == 32'h2) begin
+        restart_core();
+      end
+    end
+    $display("%0d of 24 writes cut by the AHB reset took effect", taken);
     case_end();
   endtask
 

@@ -3,9 +3,9 @@
 // The AHB side raises access_request with address, direction and write data held
 // stable, and an access runs once when the synchronized request rises. The access is
 // answered with access_ack and the read data, and access_ack falls after the request
-// falls. After a core reset a request is served only once it has been seen low, so a
-// request that was pending when the reset came is never run late (the AHB side ends
-// it with ERROR).
+// falls. Requests are served only while core_ready is high. After a core reset
+// core_ready rises only once the AHB side has seen it low (core_up) and has withdrawn
+// its request, so a request that was pending across the reset is never run.
 module l2_reg_file (
   input  logic         clk,
   input  logic         rst_n,
@@ -17,6 +17,8 @@ module l2_reg_file (
   input  logic [31:0]  access_wdata,
   output logic         access_ack,
   output logic [31:0]  access_rdata,
+  output logic         core_ready,
+  input  logic         core_up,
 
   // controls
   output logic         sched_enable,
@@ -59,7 +61,10 @@ module l2_reg_file (
   localparam logic [9:0] REG_DROPPED    = 10'd10;
 
   logic        request_seen;
-  logic        armed;
+  logic        up_seen;
+  logic [1:0]  settled;
+  logic [1:0]  down_seen;
+  logic        ahb_down;
   logic        access;
   logic        write_access;
   logic        count_access;
@@ -72,24 +77,54 @@ module l2_reg_file (
     .q     (request_seen)
   );
 
-  assign access       = request_seen && !access_ack && armed;
+  l2_sync u_up_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_up),
+    .q     (up_seen)
+  );
+
+  assign access       = request_seen && !access_ack && core_ready;
   assign write_access = access && access_write;
   assign count_access = access_index[9:6] == 4'd1;
   assign count_index  = access_index[5:0];
 
   // handshake
+
+  // Both synchronizers read low for two edges after a core reset whatever their input
+  // is, so nothing is decided on them until settled[1]. A request raised on the hclk
+  // edge at which core_up falls can reach request_seen two edges after up_seen shows
+  // the fall (one edge of skew between the two crossings and one of synchronizer
+  // resolution), so the fall is acted on two edges late.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      settled   <= 2'b00;
+      down_seen <= 2'b00;
+    end
+    else begin
+      settled   <= {settled[0], 1'b1};
+      down_seen <= {down_seen[0], settled[1] && !up_seen};
+    end
+  end
+
+  assign ahb_down = down_seen[1];
+
+  // These two cross into hclk, so they take the core reset asynchronously and never
+  // sample its edge as data.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       access_ack <= 1'b0;
-      armed      <= 1'b0;
+      core_ready <= 1'b0;
     end
     else begin
       if (!request_seen) begin
         access_ack <= 1'b0;
-        armed      <= 1'b1;
       end
       else if (access) begin
         access_ack <= 1'b1;
+      end
+      if (ahb_down && !request_seen) begin
+        core_ready <= 1'b1;
       end
     end
   end
@@ -118,11 +153,9 @@ module l2_reg_file (
     end
   end
 
+  // no reset, so a core reset never changes what the AHB side may be taking
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      access_rdata <= 32'd0;
-    end
-    else if (access) begin
+    if (access) begin
       access_rdata <= access_write ? 32'd0 : read_value;
     end
   end
@@ -147,13 +180,16 @@ module l2_reg_file (
     end
   end
 
+  // The log pops on the edge that captures its head, so an event entering on that
+  // edge cannot change which entry is removed.
+  assign event_pop = access && !access_write && access_index == REG_ERR_EVENT;
+
   // one-cycle strobes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prod_start       <= 1'b0;
       log_clear        <= 1'b0;
       quarantine_write <= 64'd0;
-      event_pop        <= 1'b0;
     end
     else begin
       prod_start       <= write_access && access_index == REG_CTRL && access_wdata[1];
@@ -165,7 +201,6 @@ module l2_reg_file (
       if (write_access && access_index == REG_QUAR_HI) begin
         quarantine_write[63:32] <= access_wdata;
       end
-      event_pop <= access && !access_write && access_index == REG_ERR_EVENT;
     end
   end
 

@@ -97,7 +97,6 @@ module l2_top (
 
   logic core_rst_n;
   logic hrst_n;
-  logic core_up;
 
   l2_reset_sync u_core_reset (
     .clk         (clk),
@@ -111,14 +110,6 @@ module l2_top (
     .rst_n_async (hresetn),
     .test_mode   (test_mode),
     .rst_n_sync  (hrst_n)
-  );
-
-  // The AHB side sees the core domain in reset from the moment it is asserted.
-  l2_reset_sync u_core_up (
-    .clk         (hclk),
-    .rst_n_async (core_rst_n),
-    .test_mode   (test_mode),
-    .rst_n_sync  (core_up)
   );
 
   // The slices take the core reset through one register a quarter of the row, so a
@@ -918,6 +909,17 @@ module l2_top (
   logic [31:0] access_wdata;
   logic        access_ack;
   logic [31:0] access_rdata;
+  logic        core_ready;
+  logic        core_up;
+
+  // The core reset reaches the AHB side only as core_ready, which the register file
+  // keeps low until the AHB side has seen it low here, so a short reset is never missed.
+  l2_sync u_core_up (
+    .clk   (hclk),
+    .rst_n (hrst_n),
+    .d     (core_ready),
+    .q     (core_up)
+  );
 
   l2_reg_file u_reg_file (
     .clk              (clk),
@@ -928,6 +930,8 @@ module l2_top (
     .access_wdata     (access_wdata),
     .access_ack       (access_ack),
     .access_rdata     (access_rdata),
+    .core_ready       (core_ready),
+    .core_up          (core_up),
     .sched_enable     (sched_enable),
     .sched_gap        (sched_gap),
     .err_threshold    (err_threshold),

@@ -4,7 +4,9 @@
 // with other reads, with the data that memory held when the read arrived. A
 // write-back is committed when its second beat arrives and acknowledged later.
 // After a core reset we keep serving what came before it, and grant credits again
-// only once that traffic has finished, as the controller on the chip does.
+// only once that traffic has finished, as the controller on the chip does. A test
+// can also send single fill beats with an ID of its choice (stray_fill_ids), ahead
+// of any read's beats.
 module l2_top_tb_memory (
   input  logic         clk,
   input  logic         rst_n,
@@ -182,6 +184,13 @@ module l2_top_tb_memory (
     ack_entry.stale = 1'b1;
   endfunction
 
+  // A reset pulse that no clock edge samples still resets the design, so the edge after it counts as a reset edge.
+  bit reset_pulsed = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_pulsed = 1'b1;
+  end
+
   always @(posedge clk) begin
     int          ready[$];
     int          pick;
@@ -229,7 +238,8 @@ module l2_top_tb_memory (
     end
 
     // reset of the core domain
-    if (!rst_n) begin
+    if (!rst_n || reset_pulsed) begin
+      reset_pulsed = 1'b0;
       low_edges++;
       high_edges = 0;
       reset_applied |= low_edges >= 3;
@@ -256,7 +266,13 @@ module l2_top_tb_memory (
         ready.push_back(index);
       end
     end
-    if (ready.size() > 0) begin
+    if (stray_fill_ids.size() > 0) begin
+      mem_fill_valid <= #(DRIVE_DELAY_NS) 1'b1;
+      mem_fill_id    <= #(DRIVE_DELAY_NS) stray_fill_ids.pop_front();
+      mem_fill_beat  <= #(DRIVE_DELAY_NS) 1'b0;
+      mem_fill_data  <= #(DRIVE_DELAY_NS) random256();
+    end
+    else if (ready.size() > 0) begin
       pick = ready[random_range(0, ready.size() - 1)];
       if (reads[pick].left == 2'b11) begin
         beat = random32() % 2;

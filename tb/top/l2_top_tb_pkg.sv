@@ -27,6 +27,7 @@ package l2_top_tb_pkg;
   int unsigned credit_grants = 0;
   int unsigned most_reads_in_flight = 0;
   int unsigned reads_of [line_t];
+  logic [5:0]  stray_fill_ids[$];
   int unsigned acks_of [line_t];
   line_t       written_back[$];
 

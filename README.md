@@ -116,7 +116,7 @@ protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, both levels side by side: `signoff run --only lock,design,bench,coverage` at each level, the slice flow through placement with its checks and equivalence, the floorplan and scan check, `signoff run --early` at both levels (the top's needs the routed slice's timing views), and the tests of the project's own scripts (`check-scripts`, `check-ir-script`, `check-read-path`, `check-judge`). The mutant check is made by the whole runs of `make signoff` (runs/ci_time.rst) |
+| `make ci` | the test command, both levels side by side: `signoff run --only lock,design,bench,coverage` at each level, the slice flow through placement with its checks and equivalence, the floorplan and scan check, `signoff run --early` at both levels (the top's needs the routed slice's timing views), the unit testbench of the AHB-to-core register crossing (`check-crossing`, RTL with wire delays and forced samples), and the tests of the project's own scripts (`check-scripts`, `check-ir-script`, `check-read-path`, `check-judge`). The mutant check is made by the whole runs of `make signoff` (runs/ci_time.rst) |
 | `make signoff` | rebuilds both levels to GDS from a clean checkout (ECO stages included), runs the whole `signoff run` at the slice and then at the top (the top's layout is built during the slice's run), and the project's own checks (`project-checks`); fails unless each level ends SIGNOFF PASS, or SIGNOFF OPEN with its misses in signoff/pending, and every project check passes, flat timing included (a flat-timing miss passes only with a `project:flat_timing:MODE.CORNER` row in signoff/pending that gives its figures). `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` writes the runs' figures; sign-off refuses the two together |
 | `make split-equivalence` | proves the slice's unit modules equal to the single module they came from |
 | `make cells-by-unit` | synthesizes both levels with the cells grouped by module and tabulates them |
