@@ -59,9 +59,10 @@ First check of the plan
        328 cycles and the in-order request spine stalls the other seven slices. With
        snoops above March, one snoop a cycle keeps March from ending.
      - high
-     - March owns every second slot while a range is under test, so a range takes at
-       most 656 cycles and a hit waits at most one slot (interfaces, *Scheduler
-       commands*).
+     - March owns every second slot while a range is under test, and installs in other
+       sets can hold a tag and state step for at most 51 March slots with two line
+       buffers, so a range takes at most 764 cycles and a hit waits at most one slot
+       (interfaces, *Scheduler commands*).
      - ``slice:march`` (a range under test during 1,000 hits, and with a snoop in every
        free slot), ``top:schedule``, ``top:stream`` (``march_range_cycles``)
    * - 5

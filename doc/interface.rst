@@ -482,8 +482,12 @@ Code   Command      Action
 
 An operation on a set under test is a forced miss: no array read, no ECC or parity
 check, no error event and no tag write, and it is served without allocation. While a
-range is under test, March owns every second pipeline slot, so MARCH takes at most
-656 cycles plus the pipeline's depth whatever the traffic. March slots take the cycles
+range is under test, March owns every second pipeline slot. A March step that uses the
+tag and state macros (88 of the 328) waits one more March slot for each install in
+another set whose tag write falls on its slot, and installs can take at most 51 such
+slots with two line buffers, 152 with four and 265 with six. MARCH therefore takes 662
+cycles from its transfer to ``ctl_done`` without installs, and at most 764 with two line
+buffers (966 with four, 1,192 with six) whatever the traffic. March slots take the cycles
 that a stream of read hits leaves between its reads, also when MARCH starts in the
 middle of the stream, so the stream keeps its rate of one beat a cycle.
 

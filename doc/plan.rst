@@ -130,15 +130,20 @@ March C- drives the tag, state, data and check macros through the same ports as 
 pipeline. A range of 8 sets is 8 rows of the tag and state macros and 32 rows of each
 data and check macro, and all data and check macros are tested in parallel. With 10
 operations a row, March C- needs 320 steps and reinitialization 8 more. March owns every
-second slot while a range is under test, so a range takes at most
+second slot while a range is under test, so a range without installs in other sets
+takes
 
 .. math::
 
    2 \times (320 + 8) = 656 \text{ cycles}
 
-plus the pipeline's depth, against the bound of 1,000 cycles after the drain. The tag
-and state macros take part in the steps whose data row has way bits 00, so each of
-their rows sees every March element exactly once.
+plus 6 cycles of pipeline. The tag and state macros take part in the 88 steps whose
+data row has way bits 00, so each of their rows sees every March element exactly once.
+An install in another set writes its tag row on a March slot, and a tag and state step
+that meets it waits one March slot more. With two line buffers installs can take at
+most 51 of those slots, so a range takes at most 764 cycles, against the bound of 1,000
+cycles after the drain. With four buffers the bound is 966 cycles and with six 1,192,
+which is over the requirement (runs/march_bound.rst).
 
 Units of the slice
 ~~~~~~~~~~~~~~~~~~
@@ -352,7 +357,7 @@ Slice cells                       37,400 (26,000 first planned)  52,000 (limits)
 Top cells, own logic              41,300 (16,000 first planned)  32,000 (limits)
 Hit latency at the slice ports    7 edges, 8 behind a March slot 8
 Streaming read hits of one slice  one beat per cycle             1,000 per 1,000
-Test of one range after its drain at most about 656 cycles       1,000
+Test of one range after its drain at most 770 cycles, 2 buffers   1,000
 SLVT cells                        only where repair needs them   35%
 Static drop, slice and top        1.0% and 1.4% at virus power   same
 ================================= ============================== ==================

@@ -92,6 +92,10 @@ signoff/pending is empty. What runs in CI is `make ci` (below).
   run, and three of them rest on the pipeline's timing (runs/mutants_top_fourth.rst).
 - The slice's mutant survivors 5, 10 and 28 are argued unobservable at two line buffers
   (runs/signoff_third.rst).
+- A slice built with six line buffers, which the requirements allow, can take up to
+  1,192 cycles for MARCH under install traffic in other sets (1,112 measured by a probe),
+  over the 1,000 cycles after the drain. The hardened slice has two, with a bound of 764
+  cycles; four give 966 (runs/march_bound.rst).
 
 ## Documents
 
