@@ -9,6 +9,14 @@ module l2_slice_tb;
 
   // Run settings
 
+  // The configurations with more line buffers set the slice's default through this define,
+  // so the bench takes the count from the same place.
+`ifdef L2_SLICE_LINE_BUFFERS
+  localparam int LINE_BUFFERS = `L2_SLICE_LINE_BUFFERS;
+`else
+  localparam int LINE_BUFFERS = 2;
+`endif
+
   string       test_name;
   int          seed;
   real         period_ns;
@@ -228,6 +236,7 @@ module l2_slice_tb;
   int           read_accept_last;
   bit           recording_writes;
   int           write_accepts[$];
+  bit           recording_snoops;
 
   bit           read_busy[64];
   int           read_accept_cycle[64];
@@ -253,6 +262,18 @@ module l2_slice_tb;
   int           snoop_accept_last;
   int           snoop_hits;
   int           snoop_dirty;
+
+  typedef struct {
+    logic [30:0]  line;
+    bit           invalidate;
+    int           accept_cycle;
+    int           response_cycle;
+    bit           hit;
+    bit           dirty;
+  } snoop_record_t;
+
+  snoop_record_t snoop_of_id[16];
+  snoop_record_t snoop_log[$];
 
   // Responses
 
@@ -322,6 +343,8 @@ module l2_slice_tb;
   int           fill_mode;
   int           fill_latency_low;
   int           fill_latency_high;
+  int           fill_latency_of_line[logic [30:0]];
+  int           fill_start_cycle[logic [30:0]];
   int           ack_latency_low;
   int           ack_latency_high;
   int           read_slots;
@@ -790,6 +813,9 @@ module l2_slice_tb;
       trace(snoop_now.line, $sformatf("snoop accepted, ID %0d invalidate %0b", cl_snp_req_id, snoop_now.invalidate));
       ref_model.snoop_request(full_line(snoop_now.line), cl_snp_req_id, snoop_now.invalidate);
       snoop_accept_cycle[int'(cl_snp_req_id)] = cycle;
+      snoop_of_id[int'(cl_snp_req_id)].line = snoop_now.line;
+      snoop_of_id[int'(cl_snp_req_id)].invalidate = snoop_now.invalidate;
+      snoop_of_id[int'(cl_snp_req_id)].accept_cycle = cycle;
       snoop_accept_last = cycle;
       snoop_busy = 1'b0;
       snoops_accepted++;
@@ -813,6 +839,12 @@ module l2_slice_tb;
         $display("TRACE cycle %0d: snoop response ID %0d hit %0b dirty %0b", cycle, id, cl_snp_rsp_hit, cl_snp_rsp_dirty);
       end
       ref_model.snoop_response(cl_snp_rsp_id, cl_snp_rsp_hit, cl_snp_rsp_dirty);
+      snoop_of_id[id].response_cycle = cycle;
+      snoop_of_id[id].hit = cl_snp_rsp_hit;
+      snoop_of_id[id].dirty = cl_snp_rsp_dirty;
+      if (recording_snoops) begin
+        snoop_log.push_back(snoop_of_id[id]);
+      end
       snoop_id_busy[id] = 1'b0;
       snoop_hits += int'(cl_snp_rsp_hit);
       snoop_dirty += int'(cl_snp_rsp_dirty);
@@ -832,6 +864,9 @@ module l2_slice_tb;
         end
       end
       if (index >= 0) begin
+        if (fills[index].sent == 2'b00) begin
+          fill_start_cycle[fills[index].line] = cycle;
+        end
         fills[index].sent[mem_fill_beat] = 1'b1;
         if (fills[index].stale && rst_n) begin
           stale_fill_beats_after_reset++;
@@ -908,6 +943,9 @@ module l2_slice_tb;
       fill.line = mem_rd_line;
       fill.data = ref_model.memory_line(full_line(mem_rd_line));
       fill.due = cycle + random_range(fill_latency_low, fill_latency_high);
+      if (fill_latency_of_line.exists(mem_rd_line)) begin
+        fill.due = cycle + fill_latency_of_line[mem_rd_line];
+      end
       fill.sent = 2'b00;
       fill.stale = 1'b0;
       fill.serial = fill_serial;
@@ -2358,6 +2396,8 @@ module l2_slice_tb;
     read_and_snoop_together();
     $display("cycle %0d: races: a snoop behind a slow fill beside a hit stream", cycle);
     snoop_behind_fill_beside_stream();
+    $display("cycle %0d: races: a snoop and a read around a fill", cycle);
+    snoop_and_read_around_fill();
     $display("cycle %0d: races: traffic under back-pressure", cycle);
 
     // responses and IDs under back-pressure
@@ -2426,6 +2466,156 @@ module l2_slice_tb;
     wait_quiet();
     fill_latency_low = 20;
     fill_latency_high = 40;
+  endtask
+
+  // Returns at least a quarter cycle after a rising edge, from which inputs are
+  // sampled on edge target at the earliest.
+  task automatic wait_edge(int target);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    while (cycle < target) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
+  endtask
+
+  task automatic present_read_at(logic [30:0] line, int target, output int accepted_at);
+    int accepted;
+    if (cycle < target) begin
+      wait_edge(target);
+    end
+    accepted = requests_accepted;
+    read(line);
+    while (requests_accepted == accepted) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
+    accepted_at = read_accept_last;
+  endtask
+
+  // A read miss R0 of an absent line, and two invalidating snoops of the line that wait
+  // behind R0's buffer. Around R0's fill (edge F for beat 0, F+1 for beat 1), a cleaning
+  // or invalidating snoop S1 and a read R1 of the line are accepted, S1 at F-2 to F+12
+  // and R1 on the same edge or one or two edges later. The first snoop must hit the line
+  // that R0 installed and the second must miss. An S1 accepted before R1 must miss too,
+  // because the line cannot be present at its turn. With R1 on the same edge, R1 goes
+  // first, but a read that hits may pass the snoops waiting for its line, so S1 may then
+  // answer either way. A read hit of another line right behind R1 must still take at
+  // most 8 edges.
+  task automatic snoop_and_read_around_fill();
+    logic [30:0]   line;
+    logic [30:0]   hit_line;
+    snoop_record_t records[$];
+    int            index;
+    int            snoops_before;
+    int            hits_before;
+    int            due;
+    int            fill_edge;
+    int            snoop_edge;
+    int            read_edge;
+    bit            read_first;
+    int            placed;
+    int            report_placement[2];
+    int            late_hits;
+    hit_line = make_line(25'h4400, 20);
+    read(hit_line);
+    wait_quiet();
+    index = 0;
+    placed = 0;
+    late_hits = 0;
+    report_placement = '{0, 0};
+    hits_before = hits_measured;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int lead = 0; lead <= 2; lead++) begin
+        for (int offset = -2; offset <= 12; offset++) begin
+          line = make_line(25'h4410 + index, 21 + index % 8);
+          index++;
+          fill_latency_of_line[line] = 40;
+          snoop_log.delete();
+          recording_snoops = 1'b1;
+          read(line);
+          wait_accepts(1);
+          snoops_before = snoops_accepted;
+          snoop(line, 1'b1);
+          snoop(line, 1'b1);
+          wait_snoop_accepts(snoops_before + 2);
+          while (!reads_of_line.exists(line)) begin
+            @(negedge clk);
+          end
+          due = -1;
+          foreach (fills[candidate]) begin
+            if (fills[candidate].line == line) begin
+              due = fills[candidate].due;
+            end
+          end
+          fill_start_cycle.delete(line);
+
+          // S1 and R1 in the order of the sweep
+          if (lead < 0) begin
+            present_read_at(line, due + offset + lead, read_edge);
+            if (cycle < due + offset) begin
+              wait_edge(due + offset);
+            end
+            snoop(line, kind == 1);
+          end else if (lead == 0) begin
+            wait_edge(due + offset);
+            snoop(line, kind == 1);
+            present_read_at(line, due + offset, read_edge);
+          end else begin
+            wait_edge(due + offset);
+            snoop(line, kind == 1);
+            present_read_at(line, due + offset + lead, read_edge);
+          end
+          read(hit_line, 1'b1);
+          while (!fill_start_cycle.exists(line)) begin
+            @(negedge clk);
+          end
+          fill_edge = fill_start_cycle[line];
+          wait_quiet();
+          recording_snoops = 1'b0;
+
+          records.delete();
+          foreach (snoop_log[entry]) begin
+            if (snoop_log[entry].line == line) begin
+              records.push_back(snoop_log[entry]);
+            end
+          end
+          records.sort() with (item.accept_cycle);
+          if (records.size() != 3) begin
+            error($sformatf("around a fill: %0d snoop responses for %s, expected 3", records.size(),
+                            ref_model.line_text(full_line(line))));
+            continue;
+          end
+          snoop_edge = records[2].accept_cycle;
+          read_first = read_edge <= snoop_edge;
+          placed += int'(snoop_edge - fill_edge == offset && read_edge - snoop_edge == lead);
+          if (snoop_edge - fill_edge == 6 && read_edge - fill_edge == 7) begin
+            report_placement[kind]++;
+          end
+          if (records[0].hit !== 1'b1 || records[1].hit !== 1'b0) begin
+            error($sformatf("around a fill: the invalidating snoops behind the first read of %s gave hit %0b and %0b, expected 1 and 0",
+                            ref_model.line_text(full_line(line)), records[0].hit, records[1].hit));
+          end
+          if (!read_first && records[2].hit !== 1'b0 || records[2].dirty !== 1'b0) begin
+            error($sformatf("around a fill: %s snoop of %s accepted %0d edges after the fill, with a read at %0d, gave hit %0b dirty %0b, expected %s",
+                            kind == 1 ? "an invalidating" : "a cleaning", ref_model.line_text(full_line(line)),
+                            snoop_edge - fill_edge, read_edge - fill_edge, records[2].hit, records[2].dirty,
+                            read_first ? "dirty 0" : "hit 0 dirty 0"));
+          end
+          late_hits += int'(read_first && records[2].hit === 1'b0);
+        end
+      end
+    end
+    $display("cycle %0d: snoop and read around a fill: %0d of %0d placements as intended, the read at F+7 behind a snoop at F+6 %0d times with a cleaning snoop and %0d with an invalidating one, %0d hits measured",
+             cycle, placed, index, report_placement[0], report_placement[1], hits_measured - hits_before);
+    $display("cycle %0d: snoop and read around a fill: %0d snoops missed behind a read of their line on the same edge",
+             cycle, late_hits);
+    if (report_placement[0] == 0 || report_placement[1] == 0) begin
+      error("around a fill: no snoop was accepted at F+6 with the read at F+7 for both snoop kinds");
+    end
+    if (hits_measured - hits_before < index) begin
+      error($sformatf("around a fill: only %0d of %0d read hits were measured", hits_measured - hits_before, index));
+    end
   endtask
 
   // Cases that the protocol models found
@@ -2871,6 +3061,260 @@ module l2_slice_tb;
     end
   endtask
 
+  // Writes to several lines, one line after another, presented on consecutive cycles.
+  // Partial writes never complete a line, while whole ones write both beats of it. The
+  // first write of a line may wait for a buffer, but once it holds one, every later
+  // write of the line must be accepted on the cycle after the one before. The second
+  // write of a line must come within wait_limit cycles of the last write of the line
+  // before, or of the first write for the first line (no limit when negative).
+  task automatic line_bursts(logic [30:0] lines[$], int per_line, bit whole, int first_limit, int wait_limit,
+                             string label);
+    logic [31:0] strobes;
+    int base;
+    int start;
+    int late;
+    int waited;
+    write_accepts.delete();
+    recording_writes = 1'b1;
+    foreach (lines[line_index]) begin
+      for (int index = 0; index < per_line; index++) begin
+        strobes = random32() | 32'h0000_0001;
+        if (index % 2 == 1) begin
+          strobes[31] = 1'b0;
+        end
+        if (whole) begin
+          strobes = '1;
+        end
+        write(lines[line_index], index % 2 == 1, random256(), strobes);
+      end
+    end
+    while (write_accepts.size() < lines.size() * per_line) begin
+      @(negedge clk);
+    end
+    recording_writes = 1'b0;
+
+    late = 0;
+    foreach (lines[line_index]) begin
+      base = line_index * per_line;
+      start = line_index == 0 ? write_accepts[0] : write_accepts[base - 1];
+      waited = write_accepts[base + 1] - start;
+      if (line_index == 0 ? first_limit >= 0 && waited > first_limit : waited > wait_limit) begin
+        error($sformatf("%s: the second write to %s was accepted %0d cycles after the %s, more than %0d", label,
+                        ref_model.line_text(full_line(lines[line_index])), waited,
+                        line_index == 0 ? "first" : "last write to the line before",
+                        line_index == 0 ? first_limit : wait_limit));
+      end
+      for (int index = 2; index < per_line; index++) begin
+        if (write_accepts[base + index] != write_accepts[base + index - 1] + 1) begin
+          late++;
+          if (late <= 3) begin
+            error($sformatf("%s: write %0d of %0d to %s was accepted %0d cycles after the one before", label, index + 1,
+                            per_line,
+                            ref_model.line_text(full_line(lines[line_index])),
+                            write_accepts[base + index] - write_accepts[base + index - 1]));
+          end
+        end
+      end
+    end
+    $display("cycle %0d: %s: %0d writes to %0d lines accepted over %0d cycles, %0d of them late", cycle, label,
+             write_accepts.size(), lines.size(), write_accepts[$] - write_accepts[0] + 1, late);
+  endtask
+
+  // Bursts of 16 partial writes to three present lines. With a single buffer for posted
+  // writes, the second burst waits for the first line's commit: 3 edges until the last
+  // write's bytes are in the buffer, 4 of gather time, a read slot and a write slot 8
+  // edges apart, the buffer free one edge after the write slot's compare, and a slot
+  // each for the next line's first write and the acceptance of its second. That is 17
+  // edges, and the check allows 24.
+  task automatic bursts_to_present_lines();
+    logic [30:0] lines[$];
+    for (int index = 0; index < 3; index++) begin
+      lines.push_back(make_line(25'h4000 + index, 50 + index));
+      read(lines[index]);
+    end
+    wait_quiet();
+    line_bursts(lines, 16, 1'b0, 1, 24, "bursts to three present lines");
+    wait_quiet();
+    foreach (lines[index]) begin
+      read(lines[index]);
+    end
+    wait_quiet();
+  endtask
+
+  // Eight absent lines written whole, each beat 1 right behind its beat 0. Every line
+  // lands in one buffer with a full mask and is committed without a memory read. The
+  // full commit can issue 4 edges after the second beat's acceptance and frees the
+  // buffer one edge after its compare, so the next line's second beat should come about
+  // 7 cycles after this one's. The check allows 12.
+  task automatic whole_lines_back_to_back();
+    logic [30:0] lines[$];
+    for (int index = 0; index < 8; index++) begin
+      lines.push_back(make_line(25'h4010 + index, 50 + index));
+    end
+    line_bursts(lines, 2, 1'b1, 1, 12, "eight whole absent lines");
+    wait_quiet();
+    foreach (lines[index]) begin
+      if (reads_of_line.exists(lines[index])) begin
+        error($sformatf("%s, written whole with both beats back to back, was read from memory",
+                        ref_model.line_text(full_line(lines[index]))));
+      end
+      read(lines[index]);
+    end
+    wait_quiet();
+  endtask
+
+  // Every buffer that takes writes but one is held by a write miss whose fill takes 600
+  // cycles, and the last one by a write miss whose fill takes 60. A burst of 16 partial
+  // writes to a present line waits for that last buffer and then goes on at one write a
+  // cycle. Its second write must come within 16 cycles of the freeing fill's first beat,
+  // which leaves room for the install and the first write's issue.
+  task automatic burst_behind_held_buffers();
+    logic [30:0] present_line;
+    logic [30:0] fast_line;
+    logic [30:0] held[$];
+    logic [30:0] lines[$];
+    int limit;
+
+    // one read credit for each buffer that takes fills
+    if (read_slots < LINE_BUFFERS - 1) begin
+      read_credits_owed += LINE_BUFFERS - 1 - read_slots;
+      read_slots = LINE_BUFFERS - 1;
+    end
+
+    present_line = make_line(25'h4020, 58);
+    read(present_line);
+    wait_quiet();
+    for (int index = 0; index < LINE_BUFFERS - 2; index++) begin
+      held.push_back(make_line(25'h4021 + index, 59 + index));
+      fill_latency_of_line[held[index]] = 600;
+      write(held[index], index % 2 == 1, random256(), 32'h00F0_0F00);
+    end
+    fast_line = make_line(25'h4028, 58);
+    fill_latency_of_line[fast_line] = 60;
+    write(fast_line, 1'b0, random256(), 32'h0FF0_0000);
+    wait_accepts(LINE_BUFFERS - 1);
+
+    lines.push_back(present_line);
+    line_bursts(lines, 16, 1'b0, -1, 0, $sformatf("a burst behind %0d held buffers", LINE_BUFFERS - 1));
+    if (!fill_start_cycle.exists(fast_line)) begin
+      error("the burst behind held buffers went ahead with no buffer freed");
+    end else begin
+      limit = fill_start_cycle[fast_line] + 16;
+      $display("cycle %0d: the freeing fill started at cycle %0d, the burst's writes were accepted at cycles %0d, %0d and %0d",
+               cycle, fill_start_cycle[fast_line], write_accepts[0], write_accepts[1], write_accepts[15]);
+      if (write_accepts[1] > limit) begin
+        error($sformatf("the second write of a burst behind held buffers was accepted %0d cycles after the freeing fill",
+                        write_accepts[1] - fill_start_cycle[fast_line]));
+      end
+    end
+    wait_quiet();
+    read(present_line);
+    read(fast_line);
+    foreach (held[index]) begin
+      read(held[index]);
+    end
+    wait_quiet();
+  endtask
+
+  // A present line written whole, beat after beat, so that its buffer installs in one
+  // slot, then a partial write of the line presented 1 to 7 edges after the second beat.
+  // The install issues 4 edges after the second beat's acceptance, so a partial write
+  // accepted on that edge comes to issue while the install, which frees the line's
+  // buffer, is at compare. The write must then wait for a free buffer. Every other
+  // buffer that takes writes is held by a write miss with a long fill, so that no free
+  // buffer hides a write that issues too early. Each line is read back at once.
+  task automatic write_behind_install();
+    logic [30:0] lines[$];
+    logic [30:0] held[$];
+    logic [31:0] strobes;
+    int          offsets[int];
+    string       placements;
+    int          accepted;
+    int          second_beat;
+    int          target;
+    int          index;
+
+    // one read credit for each held buffer
+    if (read_slots < LINE_BUFFERS - 1) begin
+      read_credits_owed += LINE_BUFFERS - 1 - read_slots;
+      read_slots = LINE_BUFFERS - 1;
+    end
+
+    for (int line_index = 0; line_index < 14; line_index++) begin
+      lines.push_back(make_line(25'h4030 + line_index, 30 + line_index));
+      read(lines[line_index]);
+    end
+    wait_quiet();
+
+    // hold the other buffers
+    for (int buffer = 0; buffer < LINE_BUFFERS - 2; buffer++) begin
+      held.push_back(make_line(25'h4040 + buffer, 44 + buffer));
+      fill_latency_of_line[held[buffer]] = 1000;
+      write(held[buffer], buffer % 2 == 1, random256(), 32'h0F0F_00F0);
+    end
+    foreach (held[buffer]) begin
+      while (!reads_of_line.exists(held[buffer])) begin
+        @(negedge clk);
+      end
+    end
+
+    index = 0;
+    for (int first_beat = 0; first_beat < 2; first_beat++) begin
+      for (int gap = 0; gap <= 6; gap++) begin
+        accepted = requests_accepted;
+        write(lines[index], first_beat, random256(), '1);
+        write(lines[index], !first_beat, random256(), '1);
+        while (requests_accepted < accepted + 2) begin
+          @(posedge clk);
+          #(period_ns / 4.0);
+        end
+        second_beat = write_accept_cycle;
+
+        // partial write, gap idle edges after the second beat
+        target = second_beat + 1 + gap;
+        if (cycle < target) begin
+          wait_edge(target);
+        end
+        strobes = random32() | 32'h0000_0001;
+        strobes[31] = 1'b0;
+        write(lines[index], gap % 2 == 1, random256(), strobes);
+        while (requests_accepted < accepted + 3) begin
+          @(posedge clk);
+          #(period_ns / 4.0);
+        end
+        offsets[write_accept_cycle - second_beat]++;
+
+        read(lines[index]);
+        while (requests_accepted < accepted + 4 || ref_model.reads_outstanding() > 0) begin
+          @(negedge clk);
+        end
+        cycles(8);
+        index++;
+      end
+    end
+    placements = "";
+    foreach (offsets[offset]) begin
+      placements = {placements, $sformatf(" %0d (%0d)", offset, offsets[offset])};
+    end
+    $display("cycle %0d: a write behind an install: partial writes accepted at edges after the second beat:%s", cycle,
+             placements);
+    if (!offsets.exists(4)) begin
+      error("a write behind an install: no partial write was accepted on the install's issue edge");
+    end
+    foreach (held[buffer]) begin
+      if (fill_start_cycle.exists(held[buffer])) begin
+        error($sformatf("a write behind an install: the fill of %s came before the sweep ended",
+                        ref_model.line_text(full_line(held[buffer]))));
+      end
+    end
+
+    wait_quiet();
+    foreach (held[buffer]) begin
+      read(held[buffer]);
+    end
+    wait_quiet();
+  endtask
+
   task automatic run_writes();
     logic [30:0] line;
     logic [30:0] other;
@@ -2984,6 +3428,15 @@ module l2_slice_tb;
       read(make_line(25'h2110, set));
     end
     wait_quiet();
+
+    $display("cycle %0d: writes: bursts to three present lines", cycle);
+    bursts_to_present_lines();
+    $display("cycle %0d: writes: eight whole lines back to back", cycle);
+    whole_lines_back_to_back();
+    $display("cycle %0d: writes: a burst behind held buffers", cycle);
+    burst_behind_held_buffers();
+    $display("cycle %0d: writes: a write behind an install", cycle);
+    write_behind_install();
     flush_and_read_back();
   endtask
 
@@ -3743,6 +4196,7 @@ module l2_slice_tb;
     read_accept_last = -1;
     snoop_accept_last = -1;
     recording_writes = 1'b0;
+    recording_snoops = 1'b0;
     write_bursts = 0;
     script_stall = 0;
     script_bypassed = 0;
