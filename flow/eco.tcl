@@ -68,11 +68,16 @@ proc meets_margins {figures} {
     && [dict get $figures limits] == 0}
 }
 
-# A round that ends with less slack than it found is not kept.
+# A round is kept when it brings the slack furthest under its margin closer to
+# it and leaves no more pins over a limit. Judged on each slack alone, a round
+# that mended hold and long nets but took setup from just over its margin to
+# just under it was thrown away, with the hold and the nets it had mended.
+proc shortfall {figures} {
+  expr {max($::setup_margin - [dict get $figures setup], $::hold_margin - [dict get $figures hold])}
+}
+
 proc lost_slack {before after} {
-  expr {[dict get $after setup] < min([dict get $before setup], $::setup_margin)
-    || [dict get $after hold] < min([dict get $before hold], $::hold_margin)
-    || [dict get $after limits] > [dict get $before limits]}
+  expr {[shortfall $after] > [shortfall $before] || [dict get $after limits] > [dict get $before limits]}
 }
 
 proc net_signature {net} {
