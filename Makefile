@@ -272,7 +272,7 @@ $(TOP)/place.odb: $(TOP)/place.key
 	$(call layout,$(TOP),flow/l2_top/place.tcl,$(TOP_SDC),place)
 
 $(TOP)/cts.key: $(TOP)/place.odb $(TOP_SDC) flow/common.tcl flow/l2_top/setup.tcl flow/cts.tcl \
-		flow/l2_top/clock.tcl $(wildcard tools/hooks/cts_*.tcl) FORCE
+		flow/l2_top/clock.tcl flow/l2_top/clock_gates.tcl $(wildcard tools/hooks/cts_*.tcl) FORCE
 	$(call key)
 
 $(TOP)/cts.odb: $(TOP)/cts.key
