@@ -116,3 +116,15 @@ release_1.0 (commit ef0a37a; clean clone),l2_slice,eco,5.7,0.0,12.5,,0,35909.3
 release_1.0 (commit ef0a37a; clean clone),l2_top,groute,-0.7,-0.7,10.2,,,312116.0
 release_1.0 (commit ef0a37a; clean clone),l2_top,route,-23.2,-288.0,3.3,,0,453991.0
 release_1.0 (commit ef0a37a; clean clone),l2_top,eco,9.6,0.0,10.0,,0,453991.0
+signoff_fifth (RTL repairs: posted-write merge, snoop order, AHB crossing, ERR_EVENT pop; ECO round rule; clock gates per clock),l2_slice,floorplan,-110.5,-338.3,-7.1,,,20471.9
+signoff_fifth (RTL repairs: posted-write merge, snoop order, AHB crossing, ERR_EVENT pop; ECO round rule; clock gates per clock),l2_slice,place,28.8,0.0,14.5,,,21227.3
+signoff_fifth (RTL repairs: posted-write merge, snoop order, AHB crossing, ERR_EVENT pop; ECO round rule; clock gates per clock),l2_slice,cts,17.7,0.0,10.0,,,21546.2
+signoff_fifth (RTL repairs: posted-write merge, snoop order, AHB crossing, ERR_EVENT pop; ECO round rule; clock gates per clock),l2_slice,groute,12.8,0.0,10.5,,,21768.0
+signoff_fifth (RTL repairs: posted-write merge, snoop order, AHB crossing, ERR_EVENT pop; ECO round rule; clock gates per clock),l2_slice,route,25.3,0.0,9.9,,0,35909.3
+signoff_fifth (RTL repairs: posted-write merge, snoop order, AHB crossing, ERR_EVENT pop; ECO round rule; clock gates per clock),l2_slice,eco,21.2,0.0,12.4,,0,35909.3
+signoff_fifth (RTL repairs: posted-write merge, snoop order, AHB crossing, ERR_EVENT pop; ECO round rule; clock gates per clock),l2_top,floorplan,-15.3,-64.8,-7.1,,,307797.0
+signoff_fifth (RTL repairs: posted-write merge, snoop order, AHB crossing, ERR_EVENT pop; ECO round rule; clock gates per clock),l2_top,place,-91.2,-391.9,8.5,,,312231.9
+signoff_fifth (RTL repairs: posted-write merge, snoop order, AHB crossing, ERR_EVENT pop; ECO round rule; clock gates per clock),l2_top,cts,17.5,0.0,10.0,,,311264.3
+signoff_fifth (RTL repairs: posted-write merge, snoop order, AHB crossing, ERR_EVENT pop; ECO round rule; clock gates per clock),l2_top,groute,-0.4,-0.4,10.2,,,312118.3
+signoff_fifth (RTL repairs: posted-write merge, snoop order, AHB crossing, ERR_EVENT pop; ECO round rule; clock gates per clock),l2_top,route,38.7,0.0,-1.2,,0,453991.0
+signoff_fifth (RTL repairs: posted-write merge, snoop order, AHB crossing, ERR_EVENT pop; ECO round rule; clock gates per clock),l2_top,eco,24.8,0.0,10.0,,0,453991.0
