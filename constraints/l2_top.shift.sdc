@@ -79,9 +79,3 @@ set_max_delay -ignore_clock_latency 938 -from [get_clocks hclk] -to [get_clocks 
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 938 -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-
-# With test_mode high the core reset pin also reaches the AHB domain directly, through the reset of the
-# register file's acknowledge and ready flops into their synchronizers, and the tester holds it for whole
-# scan cycles. That path gets the scan clock's
-# cycle rather than the crossing bound between the two clocks.
-set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n] -to [get_clocks hclk]
