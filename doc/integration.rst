@@ -22,6 +22,11 @@ fourth build's, and sign-off passed both levels with its release bars (*Release 
 in the run records), so every figure here named for the fourth build holds for the
 release.
 
+The fifth build (*Fifth whole sign-off: RTL repairs and one new layout of both levels*,
+in the run records) laid both levels out again after five repairs of the RTL. Its
+outlines, pins and power grid are those of the release, and its timing, drop and clock
+figures are in that record and the README. The figures below are the release's.
+
 Outlines and placement
 ----------------------
 
@@ -254,7 +259,8 @@ slice clock pins in top   280.3 to 293.9 ps   176.6 to 184.8 ps  same
 
 The top's registers spread over 55.0 ps at SS, against the project's 60 ps. The top's
 tree is the builder's, with each clock gate's registers then brought to the mean
-arrival of all the top's registers by delay buffers ahead of the gate or a faster gate
+arrival of the registers of its own clock by delay buffers ahead of the gate or a
+faster gate
 (*Clock trees of the slice and the top*, section The top's clock gates).
 
 Resets

@@ -214,6 +214,25 @@ The slice clock pins
 stay about 315 ps ahead of the registers' mean (286.5 against 600.4 ps at SS),
 which the slice's own insertion takes up.
 
+Gates of the AHB domain
+-----------------------
+
+The fifth build (runs/signoff_fifth.rst) failed the project's check at SS with
+the core clock's registers over 103.8 ps and the ``hclk`` registers over 167.4 ps.
+Synthesis had put two clock gates on the AHB slave's new address registers, and
+the script evened every gate out against the mean of all the top's registers,
+which the core clock sets, so it hung four delay buffers on each::
+
+    clock gate clockgate$_26: 6 registers at 136.3 ps, 225.2 ps behind 4 delay buffers (target 652.0)
+
+Each gate is now evened out against the registers of its own clock
+(``flow/l2_top/clock_gates.tcl``, commit 4bd6d11). Rebuilt from the tree, the
+routed core-clock registers spread over 55.5 ps at SS (557.6 to 613.1 ps) and
+38.7 ps at FF, and the ``hclk`` registers over 1.5 ps at both. Evening the gates
+again on the routed and extracted tree in each ECO round was tried and dropped:
+the spread stayed near 90 ps by that session's own extraction, and the second
+round left 40 nets open.
+
 Not done
 --------
 
