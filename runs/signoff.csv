@@ -3,20 +3,20 @@ l2_slice,bench_hit_beats_per_kcycle,1000
 l2_slice,bench_hit_latency_cycles,7
 l2_slice,bench_march_range_cycles,671
 l2_slice,bench_posted_writes_per_kcycle,1000
-l2_slice,bench_prodtest_end_ns,30837
-l2_slice,bench_prodtest_start_ns,28368
-l2_slice,cell_area_um2,7183.55
+l2_slice,bench_prodtest_end_ns,31769
+l2_slice,bench_prodtest_start_ns,29299
+l2_slice,cell_area_um2,7261.26
 l2_slice,core_area_um2,37132.5
 l2_slice,die_area_um2,37337
 l2_slice,excepted_endpoints,0
 l2_slice,exceptions,4
-l2_slice,hold_slack_ns,0.011973
+l2_slice,hold_slack_ns,0.01215
 l2_slice,period_ns,0.938
-l2_slice,power_mw,81.4903
-l2_slice,setup_slack_ns,0.007735
-l2_slice,synth_cells,37358
-l2_slice,timed_endpoints,36351
-l2_slice,wire_length_um,795714
+l2_slice,power_mw,81.4358
+l2_slice,setup_slack_ns,0.022245
+l2_slice,synth_cells,37600
+l2_slice,timed_endpoints,36373
+l2_slice,wire_length_um,787885
 l2_top,bench_half_writes_per_kcycle,1000
 l2_top,bench_hit_beats_per_kcycle,1000
 l2_top,bench_march_range_cycles,901

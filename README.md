@@ -14,23 +14,25 @@ once and placed eight times.
 
 ## Status
 
-Release 1.0 is commit ef0a37a (tag `release-1.0`). From a new clone of that commit with an empty build
-folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels from synthesis to
-their stream files, ECO stages included, and judged each with sign-off's release bars.
-Both levels end `SIGNOFF PASS` (slice 29 checks passed, top 30 checks passed), with
-`"release": true` in each report, and `make project-checks` passes on the same build
-(runs/release_1.0.rst). Both layouts came out file for file as the fourth build's
-(runs/signoff_fourth.rst), so the figures below hold for the release. The commits after
-ef0a37a add records, the read-path timing script and the top bench's checks for its
-mutant survivors (runs/mutants_top_fourth.rst), and change no input of a layout.
-Sign-off has judged the new bench only with `--only bench,coverage,gatesim`.
+Five faults of the RTL were mended after release 1.0 (posted-write bursts that stopped
+being accepted back to back, a read that could allocate its line ahead of an older
+snoop, a read of `ERR_EVENT` that lost an event, and the AHB crossing under a core or
+AHB reset alone), and both levels were laid out again from synthesis: the fifth build
+(runs/signoff_fifth.rst). `make signoff` now fails unless each level ends `SIGNOFF PASS`,
+or `SIGNOFF OPEN` with its misses in signoff/pending, and flat timing passes or is
+pending with its figures. On the fifth build the slice's whole run ends `SIGNOFF PASS`
+(28 checks passed, commit 44b4f3a). The top's whole run on the rebuilt top (commit 02f7d0e) had not ended when this was written, and the rows below that name the fourth build are release 1.0's.
 
-The top's clock gates are evened out against the mean arrival of its registers, so its
-routed register spread is 55.0 ps at SS and the project's clock-tree check passes at
-both levels. The top's ECO aims at 10 ps of setup with 25 ps of port margin, since
-sign-off's port reference register is clocked 24 ps later than the ECO's. Figures below
-name their run: "fourth build" is runs/signoff_fourth.rst, whose layouts the release
-rebuilt.
+Release 1.0 is commit ef0a37a (tag `release-1.0`): a clean clone's `make signoff
+SIGNOFF_FLAGS=--release` gave `SIGNOFF PASS` at both levels with the release bars and
+`make project-checks` passed (runs/release_1.0.rst). The fifth build is not a release.
+
+The top's clock gates are evened out against the mean arrival of the registers of
+their own clock. The top's ECO aims at 10 ps of setup with 25 ps of port margin, since
+sign-off's port reference register is clocked 24 ps later than the ECO's, and keeps a
+round when it brings the slack furthest under its margin closer. Figures below name
+their run: "fifth build" is runs/signoff_fifth.rst, "fourth build" the layouts of
+release 1.0 (runs/signoff_fourth.rst).
 
 **RTL freeze.** The RTL was frozen at commit 2e7702b. Changes since, each with its
 reason in its commit:
@@ -43,6 +45,8 @@ reason in its commit:
 | 2b33c46 | March slots start in the phase that a read stream leaves free | design review finding 26 (999.5 beats per 1,000 cycles) |
 | 6845948 | install rechecks the quarantine mask; LRU tree repaired at its parity event; lost events counted in DROPPED | design review findings 25 and 27 |
 | b1e464c | the slice's `LINE_BUFFERS` default taken from a define | review finding 7 (bench runs at 4 and 6 buffers); the netlist is unchanged |
+| f90d615 | posted writes merge into their line's buffer without a free one; a read marked behind an older snoop of its line waits for it | a burst of posted writes stopped being accepted back to back once one had waited (400 mixed requests in 3,127 cycles), and a read could allocate its line ahead of an older snoop |
+| 848b9eb | `ERR_EVENT` pops on its capture edge; the AHB crossing's handshake flops take their resets asynchronously, and the register file serves again only after the AHB side has seen a core reset | a read of `ERR_EVENT` lost an event entering as it was taken; a core reset alone could hang the AHB port or run a write answered ERROR; an AHB reset alone could turn a write into one of another register |
 
 An RTL change needs a reason from a report, a review or a failing test, and the outline
 is part of the limits: slice 94.716 x 394.200 um (core 37,132 um2), top 837.756 x
@@ -50,23 +54,23 @@ is part of the limits: slice 94.716 x 394.200 um (core 37,132 um2), top 837.756 
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| Slice cells | about 26,000 first planned (sign-off's cell figure 52,000) | 37,358 at synthesis with `LINE_BUFFERS` at 2, off the first plan by 44% (plan now 37,400, table by unit in the plan); 52,010 placed, without taps and fill | fourth build |
+| Slice cells | about 26,000 first planned (sign-off's cell figure 52,000) | 37,600 at synthesis with `LINE_BUFFERS` at 2, off the first plan by 45% (plan now 37,400, table by unit in the plan); 52,513 placed, without taps and fill | fifth build |
 | Top cells, own logic | about 16,000 first planned (sign-off's cell figure 32,000) | 41,259 at synthesis (four-entry spines), 2.6 times the first plan; 84,582 routed; 500,662 routed cells in all against the estimate of 224,000 | fourth build |
-| Setup and hold, slice, sign-off | no negative slack, every mode and corner | setup +7.7 ps (func SS), hold +12.0 ps (func FF), 36 of 36 items | release run of the slice (fourth build's layout) |
+| Setup and hold, slice, sign-off | no negative slack, every mode and corner | setup +22.2 ps (func SS), hold +12.2 ps (func FF), 36 of 36 items | slice whole run, fifth build |
 | Setup and hold, top, sign-off | no negative slack | setup +18.1 ps (func SS, `cl_req_wdata[72]`), hold +8.6 ps (func FF), 48 of 48 items | release run of the top (fourth build's layout) |
 | Flat timing across the slices | no negative slack | met in both modes at SS and FF: func SS setup +21.2 ps, hold +22.9 ps; func FF hold +8.6 ps; shift SS setup +87.7 ps | fourth build (`make flat-timing-all`) |
 | Hit latency at the slice ports | at most 8 cycles | 7, 8 during a March range | slice bench, all runs |
 | Streaming read hits | at least 1,000 beats per 1,000 cycles | 1,000, also while a range is under test (slice `march`: 2,000 beats in 2,000 cycles; top `stream`: seven phases of a March start) | slice and top benches |
-| One range tested after its drain | at most 1,000 cycles | at most 683 (slice), 901 (top) | slice bench `march`; top bench `schedule`, CI run of runs/ci_time.rst |
-| Posted writes | one request per cycle | 1,000 per 1,000 cycles: bursts to one line of a slice, to one slice through the top and to the four slices of one half | slice bench `writes`; top bench `stream` |
+| One range tested after its drain | at most 1,000 cycles | bound 764 cycles for MARCH with two line buffers (runs/march_bound.rst); measured at most 685 (slice), 882 (top, an upper bound that includes lock and drain) | slice bench `march` in the slice whole run, fifth build; top bench `schedule` on the fifth build's RTL |
+| Posted writes | one request per cycle | 1,000 per 1,000 cycles: bursts to one line of a slice, to one slice through the top and to the four slices of one half; after a write has waited, the burst goes on at one a cycle (48 partial writes to three lines in 80 cycles, 16 whole-line writes to eight absent lines in 41 with none fetched, 400 writes and hits alternating over two slices in 400) | slice bench `writes`; top bench `stream`, fifth build's RTL |
 | SLVT share | at most 35% | slice 20.89%, top 20.08% (routed) | `make check-slvt`, fourth build |
 | Utilization | slice 53% at the start | slice 55.0% at the floorplan (synthesized cells with scan flops and macros over the core), 58.6% routed; the macro columns and the SRAM channel set the outline (37,337 um2, goal at most 38,740); top 67.47% routed with the slices | fourth build |
 | Static IR drop, power virus | 1.0% slice, 1.4% top | slice 0.480% at 81.5 mW; top VDD 1.164% and VSS 1.140% at 669.4 mW (own cells and slice pins), 0.67% to 1.14% at the slices' pins; with the slice's own drop the worst slice sees 1.62% (2.03% at 1.25 times the power, against 3%) | slice and top whole runs, fourth build; `make ir-by-instance` |
 | Scan | chains of at most 500, one domain each | slice 20 chains of 375 to 380; top 192 chains of 79 to 466; shift passes through all | `make check-chains`, `check-scan-shift`, fourth build |
 | Four-state reset | no control output unknown | none at either level, RTL and netlist | `make check-reset`, fourth build |
 | Clock trees (SS) | ports within 30 ps of the mean; registers within 60 ps (project) | slice registers 296.0 to 340.8 ps (44.8 ps), SRAM clock pins 257.8 to 281.5 ps, port skew 28.1 ps (sign-off); FF 39.9 ps; top registers 572.4 to 627.4 ps (55.0 ps), FF 30.6 ps, slice clock pins 280.3 to 293.9 ps | `make clock-tree`, fourth build |
-| Equivalence of the placed slice with the RTL | proved | EQUIVALENT; the split into units EQUIVALENT to the single module | `make ci-flow`, `make split-equivalence` |
-| Protocol models | pass in under 5 minutes | line protocol 7.2 M states in 203 s; slice pipeline in four configurations, 1.31 M states in 54 s (2 threads) | `make model`; runs/model_pipeline.rst |
+| Equivalence of the placed slice with the RTL | proved | sign-off's equivalence of both levels passes; the split into units EQUIVALENT to the single module | slice and top whole runs, fifth build; `make split-equivalence` (earlier RTL) |
+| Protocol models | pass in under 5 minutes | line protocol 7.2 M states in 111 s (4 threads); slice pipeline in four configurations, 1.39 M states in 27 s (4 threads) | `make model` on the fifth build's RTL; runs/model_pipeline.rst |
 | Coverage | 90% of lines and branches | slice 99.44% and 99.13% (the slice bench alone, as a release counts), top 98.95% and 98.29% (98.43% of branches with the checks added after the release) | slice and top whole runs, fourth build |
 | Mutants caught | 85% of all, 70% in control | slice 27 of 30 and 17 of 20 (the slice bench alone, as a release counts); top 26 of 30 and 16 of 20. Of the top's eight survivors, six are caught by checks added after the release, on that draw's mutated netlist, and two are argued unobservable (runs/mutants_top_fourth.rst) | slice and top release runs |
 | Netlist simulations | March, quarantine, production test and scan on the final netlists | all seven runs pass (slice with SDF at SS and FF, top at zero delay) | `make netlist-sims`, runs/netlist_sims.rst |
