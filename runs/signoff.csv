@@ -24,16 +24,16 @@ l2_top,bench_posted_writes_per_kcycle,1000
 l2_top,bench_test_beats_per_kcycle,1000
 l2_top,bench_virus_end_ns,2668
 l2_top,bench_virus_start_ns,160
-l2_top,cell_area_um2,12465.8
+l2_top,cell_area_um2,12443
 l2_top,core_area_um2,462793
 l2_top,die_area_um2,464603
-l2_top,excepted_endpoints,759
-l2_top,exceptions,17
-l2_top,hold_slack_ns,0.008602
-l2_top,max_delays_ns,13.438
+l2_top,excepted_endpoints,740
+l2_top,exceptions,16
+l2_top,hold_slack_ns,0.000709
+l2_top,max_delays_ns,3.438
 l2_top,period_ns,0.938
-l2_top,power_mw,669.426
-l2_top,setup_slack_ns,0.018106
-l2_top,synth_cells,41259
-l2_top,timed_endpoints,70736
-l2_top,wire_length_um,2.47068e+06
+l2_top,power_mw,669.431
+l2_top,setup_slack_ns,0.018372
+l2_top,synth_cells,41300
+l2_top,timed_endpoints,70812
+l2_top,wire_length_um,2.40277e+06

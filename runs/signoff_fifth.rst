@@ -128,8 +128,23 @@ AHB side sees the core reset only through the synchronizer of ``core_ready``, so
 10 ns bound from ``rst_n`` to ``hclk`` in shift mode bound nothing and was removed
 (commit 02f7d0e). The bound matched no path, so the layout was not rebuilt.
 
-The second, the same command on commit 02f7d0e, had not ended when this record was
-first written; its result follows below when it has.
+The second, the same command on commit 02f7d0e, took 69 minutes::
+
+  PASS  slack        48 of 48 items passed, 637 s
+  PASS  mutants      2 of 2 items passed, 1642 s
+          note: survivor 19 (all): rtl/top/l2_spine_merge.sv:41: u_snp_rsp_spine.g_half[1].u_stage.u_merge.out_ready stuck at 1 in 'out_valid && out_ready', in the logic of u_snp_rsp_spine.g_half[1].u_stage.u_merge.u_arbiter.take
+  PASS  exceptions   3 of 3 items passed, 1701 s
+  PASS  ir           2 of 2 items passed, 2523 s
+  PASS  drc          3 of 3 items passed, 4134 s
+          note: the deck ran on 941 of the die's 4704 windows; --seed draws others
+  SIGNOFF PASS l2_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +18.4 ps (func SS), hold +0.7 ps (func FF), drop 1.140% at 669.4 mW, coverage
+98.66% of lines and 97.88% of branches, mutants 29 of 30 and 20 of 20, 83,446 placed
+cells of its own. The worst hold path runs from the input ``mem_fill_data[88]`` to
+``u_mem_spine.fill_mid_data[88]``, and the next have +5.5 and +9.7 ps; the ECO had
+left +10.0 ps. Why sign-off reads this port path 9 ps tighter was not looked into.
+``make judge-levels`` then passed both levels.
 
 
 Netlist simulations
@@ -149,11 +164,16 @@ Netlist simulations
 Project checks
 --------------
 
-The slice's part of ``make project-checks`` passed on the slice's layout: 20 chains
-of 364 to 381 flops and the scan shift through them, no unknown control output after
-reset in RTL or netlist, SLVT share 20.28%, utilization 58.79%, registers spread over
-26.3 ps at SS and 22.6 ps at FF. The top's part reads the top's whole run (flat timing
-takes its netlist and parasitics), so it runs after it.
+``make -k project-checks`` on both levels after the top's run passed (exit 0, 4
+minutes): chains of 364 to 381 flops at the slice and 86 to 466 at the top (192
+chains) with the scan shift through all, no unknown control output after reset at
+either level, SLVT share 20.28% and 20.33%, utilization 58.79% and 67.47%, and::
+
+  flat timing func SS: setup WNS 32.6 ps, hold 18.8 ps
+  flat timing func FF: hold 9.6 ps
+  flat timing shift SS: setup WNS 132.7 ps
+  clock trees, registers: slice 26.3 ps (SS), 22.6 ps (FF); top clk 55.5 / 38.7 ps, hclk 1.5 ps
+  IR by instance: worst slice pins VSS u_slice5 1.140%, VDD u_slice7 1.113%
 
 Before and after
 ----------------
@@ -171,15 +191,19 @@ slice mutants, all / control        27 of 30, 17 of 20   27 of 30, 17 of 20
 slice registers spread, SS          44.8 ps              26.3 ps
 top cells at synthesis              41,259               41,308
 top ECO, setup / hold (flow)        +9.6 / +10.0 ps      +24.8 / +10.0 ps
+top setup / hold, sign-off          +18.1 / +8.6 ps      +18.4 / +0.7 ps
+top drop, power                     1.164%, 669.4 mW     1.140%, 669.4 mW
+top mutants, all / control          26 of 30, 16 of 20   29 of 30, 20 of 20
+flat func SS setup / FF hold        +21.2 / +8.6 ps      +32.6 / +9.6 ps
 top core-clock registers, SS        55.0 ps              55.5 ps
 =================================== ==================== ====================
 
 What was not run or stays open
 ------------------------------
 
-* The top's whole run on 02f7d0e and the top's part of the project checks had not
-  ended when this was first written.
-* The top's mutant draw (with ``--only mutants`` on the first top build) catches 29
+* The top's hold at FF is +0.7 ps at sign-off on an input port path, where the ECO
+  left +10.0 ps; the cause was not looked into.
+* The top's mutant draw catches 29
   of 30 and 20 of 20. Survivor 19, ``out_ready`` stuck at 1 in ``take`` of the snoop
   response merge of half 1, only lets the round-robin grant move on while the stage
   below is full. Snoop responses are one beat (no hold), nothing is taken or lost while
@@ -192,4 +216,5 @@ What was not run or stays open
   slice at its default of 2, so the mutant figures at those counts are not measured.
 * A slice built with six line buffers can take up to 1,192 cycles for MARCH under
   install traffic (runs/march_bound.rst), over the 1,000 cycles after the drain.
-* DRC is judged on sign-off's sample of 80 of the slice's 400 windows.
+* DRC is judged on sign-off's sample of windows: 80 of 400 at the slice, 941 of 4,704
+  at the top.

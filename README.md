@@ -21,7 +21,10 @@ AHB reset alone), and both levels were laid out again from synthesis: the fifth 
 (runs/signoff_fifth.rst). `make signoff` now fails unless each level ends `SIGNOFF PASS`,
 or `SIGNOFF OPEN` with its misses in signoff/pending, and flat timing passes or is
 pending with its figures. On the fifth build the slice's whole run ends `SIGNOFF PASS`
-(28 checks passed, commit 44b4f3a). The top's whole run on the rebuilt top (commit 02f7d0e) had not ended when this was written, and the rows below that name the fourth build are release 1.0's.
+(28 checks passed, commit 44b4f3a). The top's whole run on commit 02f7d0e ends `SIGNOFF PASS`
+(29 checks passed), and `make project-checks` passes on the same build (flat timing
+met in both modes at SS and FF). All rows below come from the fifth build unless they
+name another run.
 
 Release 1.0 is commit ef0a37a (tag `release-1.0`): a clean clone's `make signoff
 SIGNOFF_FLAGS=--release` gave `SIGNOFF PASS` at both levels with the release bars and
@@ -55,45 +58,47 @@ is part of the limits: slice 94.716 x 394.200 um (core 37,132 um2), top 837.756 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
 | Slice cells | about 26,000 first planned (sign-off's cell figure 52,000) | 37,600 at synthesis with `LINE_BUFFERS` at 2, off the first plan by 45% (plan now 37,400, table by unit in the plan); 52,513 placed, without taps and fill | fifth build |
-| Top cells, own logic | about 16,000 first planned (sign-off's cell figure 32,000) | 41,259 at synthesis (four-entry spines), 2.6 times the first plan; 84,582 routed; 500,662 routed cells in all against the estimate of 224,000 | fourth build |
+| Top cells, own logic | about 16,000 first planned (sign-off's cell figure 32,000) | 41,300 at synthesis (four-entry spines), 2.6 times the first plan; 83,446 placed, 341,890 cells in all with the slices routed | fifth build |
 | Setup and hold, slice, sign-off | no negative slack, every mode and corner | setup +22.2 ps (func SS), hold +12.2 ps (func FF), 36 of 36 items | slice whole run, fifth build |
-| Setup and hold, top, sign-off | no negative slack | setup +18.1 ps (func SS, `cl_req_wdata[72]`), hold +8.6 ps (func FF), 48 of 48 items | release run of the top (fourth build's layout) |
-| Flat timing across the slices | no negative slack | met in both modes at SS and FF: func SS setup +21.2 ps, hold +22.9 ps; func FF hold +8.6 ps; shift SS setup +87.7 ps | fourth build (`make flat-timing-all`) |
+| Setup and hold, top, sign-off | no negative slack | setup +18.4 ps (func SS), hold +0.7 ps (input `mem_fill_data[88]` into the memory spine) (func FF), 48 of 48 items | top whole run, fifth build |
+| Flat timing across the slices | no negative slack | met in both modes at SS and FF: func SS setup +32.6 ps, hold +18.8 ps; func FF hold +9.6 ps; shift SS setup +132.7 ps | fifth build (`make flat-timing-all`) |
 | Hit latency at the slice ports | at most 8 cycles | 7, 8 during a March range | slice bench, all runs |
 | Streaming read hits | at least 1,000 beats per 1,000 cycles | 1,000, also while a range is under test (slice `march`: 2,000 beats in 2,000 cycles; top `stream`: seven phases of a March start) | slice and top benches |
 | One range tested after its drain | at most 1,000 cycles | bound 764 cycles for MARCH with two line buffers (runs/march_bound.rst); measured at most 685 (slice), 882 (top, an upper bound that includes lock and drain) | slice bench `march` in the slice whole run, fifth build; top bench `schedule` on the fifth build's RTL |
 | Posted writes | one request per cycle | 1,000 per 1,000 cycles: bursts to one line of a slice, to one slice through the top and to the four slices of one half; after a write has waited, the burst goes on at one a cycle (48 partial writes to three lines in 80 cycles, 16 whole-line writes to eight absent lines in 41 with none fetched, 400 writes and hits alternating over two slices in 400) | slice bench `writes`; top bench `stream`, fifth build's RTL |
-| SLVT share | at most 35% | slice 20.89%, top 20.08% (routed) | `make check-slvt`, fourth build |
-| Utilization | slice 53% at the start | slice 55.0% at the floorplan (synthesized cells with scan flops and macros over the core), 58.6% routed; the macro columns and the SRAM channel set the outline (37,337 um2, goal at most 38,740); top 67.47% routed with the slices | fourth build |
-| Static IR drop, power virus | 1.0% slice, 1.4% top | slice 0.480% at 81.5 mW; top VDD 1.164% and VSS 1.140% at 669.4 mW (own cells and slice pins), 0.67% to 1.14% at the slices' pins; with the slice's own drop the worst slice sees 1.62% (2.03% at 1.25 times the power, against 3%) | slice and top whole runs, fourth build; `make ir-by-instance` |
-| Scan | chains of at most 500, one domain each | slice 20 chains of 375 to 380; top 192 chains of 79 to 466; shift passes through all | `make check-chains`, `check-scan-shift`, fourth build |
-| Four-state reset | no control output unknown | none at either level, RTL and netlist | `make check-reset`, fourth build |
-| Clock trees (SS) | ports within 30 ps of the mean; registers within 60 ps (project) | slice registers 296.0 to 340.8 ps (44.8 ps), SRAM clock pins 257.8 to 281.5 ps, port skew 28.1 ps (sign-off); FF 39.9 ps; top registers 572.4 to 627.4 ps (55.0 ps), FF 30.6 ps, slice clock pins 280.3 to 293.9 ps | `make clock-tree`, fourth build |
+| SLVT share | at most 35% | slice 20.28%, top 20.33% (routed) | `make check-slvt`, fifth build |
+| Utilization | slice 53% at the start | slice 58.79% routed; the macro columns and the SRAM channel set the outline (37,337 um2, goal at most 38,740); top 67.47% routed with the slices | fifth build |
+| Static IR drop, power virus | 1.0% slice, 1.4% top | slice 0.480% at 81.4 mW; top 1.140% (worst rail) at 669.4 mW (own cells and slice pins), 0.67% to 1.14% at the slices' pins; with the slice's own drop the worst slice sees 1.62% against 3% | slice and top whole runs, fifth build; `make ir-by-instance` |
+| Scan | chains of at most 500, one domain each | slice 20 chains of 364 to 381; top 192 chains of 86 to 466; shift passes through all | `make check-chains`, `check-scan-shift`, fifth build |
+| Four-state reset | no control output unknown | none at either level, RTL and netlist | `make check-reset`, fifth build |
+| Clock trees (SS) | ports within 30 ps of the mean; registers within 60 ps (project) | slice registers 336.5 to 362.8 ps (26.3 ps), SRAM clock pins 293.5 to 326.3 ps, port skew 18.0 ps (sign-off); FF 22.6 ps; top core-clock registers 557.6 to 613.1 ps (55.5 ps), FF 38.7 ps, `hclk` registers 1.5 ps; top port registers within 30.8 ps (sign-off) | `make clock-tree`, fifth build |
 | Equivalence of the placed slice with the RTL | proved | sign-off's equivalence of both levels passes; the split into units EQUIVALENT to the single module | slice and top whole runs, fifth build; `make split-equivalence` (earlier RTL) |
-| Protocol models | pass in under 5 minutes | line protocol 7.2 M states in 111 s (4 threads); slice pipeline in four configurations, 1.39 M states in 27 s (4 threads) | `make model` on the fifth build's RTL; runs/model_pipeline.rst |
-| Coverage | 90% of lines and branches | slice 99.44% and 99.13% (the slice bench alone, as a release counts), top 98.95% and 98.29% (98.43% of branches with the checks added after the release) | slice and top whole runs, fourth build |
-| Mutants caught | 85% of all, 70% in control | slice 27 of 30 and 17 of 20 (the slice bench alone, as a release counts); top 26 of 30 and 16 of 20. Of the top's eight survivors, six are caught by checks added after the release, on that draw's mutated netlist, and two are argued unobservable (runs/mutants_top_fourth.rst) | slice and top release runs |
-| Netlist simulations | March, quarantine, production test and scan on the final netlists | all seven runs pass (slice with SDF at SS and FF, top at zero delay) | `make netlist-sims`, runs/netlist_sims.rst |
+| Protocol models | pass in under 5 minutes | line protocol 7.2 M states in 111 s; slice pipeline in four configurations, 1.39 M states in 27 s | `make model` on the fifth build's RTL; runs/model_pipeline.rst |
+| Coverage | 90% of lines and branches | slice 99.45% and 99.13% (the slice bench alone, as a release counts), top 98.66% and 97.88% | slice and top whole runs, fifth build |
+| Mutants caught | 85% of all, 70% in control | slice 27 of 30 and 17 of 20 (the slice bench alone, as a release counts); top 29 of 30 and 20 of 20; survivor 19 argued unobservable (runs/signoff_fifth.rst) | slice and top whole runs, fifth build |
+| Netlist simulations | March, quarantine, production test and scan on the final netlists | all seven runs pass (slice with SDF at SS and FF, top at zero delay) | `make netlist-sims`, fifth build (runs/signoff_fifth.rst) |
 
 signoff/pending is empty. What runs in CI is `make ci` (below).
 
 **Open.** None of these fails a bar, and each is described in the record named:
 
-- The top's hold at FF is +8.6 ps at sign-off, below the flow's own 10 ps aim, on a
-  register path of the memory spine (runs/signoff_fourth.rst).
+- The top's hold at FF is +0.7 ps at sign-off, where the ECO left +10.0 ps, on the path
+  from the input `mem_fill_data[88]` to the memory spine's fill register; the next
+  paths have +5.5 and +9.7 ps (runs/signoff_fifth.rst). The cause was not looked into.
 - The ECO picks its port reference register before the routed wires are extracted; the
   top's 25 ps port margin stands in for a fix at that cause, which would change the ECO
   script that the slice shares and so rebuild the slice.
-- CI takes about 56 minutes against its 20-minute aim, mostly the slice bench's builds
-  (runs/ci_time.rst).
-- The top's worst VDD drop (1.164%) is in two clock buffers and a repeater at the west
-  end of the last rows of the channel between `u_slice4` and `u_slice5`, whose rows
-  have one via column to the M5 strap. Left as it is, since it meets its limit
-  (runs/ir_power_virus.rst).
+- CI took 1,781 s on its last run against its 20-minute aim, mostly the slice bench's
+  builds (runs/ci_time.rst).
+- The top's worst drop is 1.140% on the fifth build. On the fourth (1.164%) it lay in
+  rows with one via column to the M5 strap (runs/ir_power_virus.rst); where it lies on
+  the fifth build was not looked at. It meets its limit.
 - DRC is judged on sign-off's sample of windows: 80 of 400 at the slice, 941 of 4,704 at
   the top.
-- The top bench's new checks are judged by sign-off's mutant check only in the next whole
-  run, and three of them rest on the pipeline's timing (runs/mutants_top_fourth.rst).
+- The top's mutant survivor 19 and the slice's control survivors 95 and 107 are argued
+  unobservable, and the slice's survivor 90 was not analysed (runs/signoff_fifth.rst).
+- Sign-off's mutant check runs the slice's extra benches at 4 and 6 line buffers against
+  the slice at its default of 2, so mutants at those counts are not measured.
 - The slice's mutant survivors 5, 10 and 28 are argued unobservable at two line buffers
   (runs/signoff_third.rst).
 - A slice built with six line buffers, which the requirements allow, can take up to
