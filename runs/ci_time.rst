@@ -37,3 +37,10 @@ A clean clone of commit 3336353 (after release 1.0), run by ``.ci/run`` with an 
 few minutes. The slice's ``bench`` check took 3,199 s and ``coverage`` ended at
 3,286 s, against 365 s and 1,307 s for the top's. So the slice bench's builds are the
 CI time even on an idle machine, and the 20-minute aim is still missed by them alone.
+
+A clean clone of commit 8079b13 (after the fifth build), run by ``make ci`` with an
+empty ``HOME`` on a replaced machine, passed (exit 0) in 39 min 46 s wall, beside the
+first 40 minutes of a ``make signoff`` on another clone (runs/signoff_fifth.rst). The
+top's bench and coverage ended after 232 s, both ``--early`` runs within 5 minutes, and
+the slice's bench at 2,322 s and coverage at 2,384 s, so the slice bench's builds are
+still the CI time. ``.ci/run`` itself, with its package install, is run on landing.

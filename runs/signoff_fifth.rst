@@ -108,7 +108,13 @@ those argued unobservable at two line buffers in runs/signoff_third.rst. Of the
 control survivors, 95 (``from_request`` of buffer 1 stuck at 0) and 107
 (``fill_index`` compared for buffer 1) concern the buffer kept for write-backs, which
 at two buffers takes no request and no fill, so nothing at the ports can show them.
-Survivor 90 (``s2.tag_we`` stuck at 0 in the logic of ``fix_set``) was not analysed.
+Survivor 90 (``u_datapath.s2[367]`` stuck at 0 in ``s2.valid && s2.tag_we``, in the
+logic of ``fix_set``, so that the term is 0 there) is equivalent to the design:
+``fix_set`` is read only while ``fix_valid`` is 1 (the issue address and the forced
+flag of ``SRC_FIX``), the mutant adds only loads of ``fix_set`` on edges where
+``fix_valid`` stays 0, and on every edge at which ``fix_valid`` rises both load
+``fix_set`` with the same ``s2.set`` (argued from ``l2_slice_pipeline``; no test can
+catch it).
 
 
 Top whole runs
@@ -143,8 +149,39 @@ Setup +18.4 ps (func SS), hold +0.7 ps (func FF), drop 1.140% at 669.4 mW, cover
 98.66% of lines and 97.88% of branches, mutants 29 of 30 and 20 of 20, 83,446 placed
 cells of its own. The worst hold path runs from the input ``mem_fill_data[88]`` to
 ``u_mem_spine.fill_mid_data[88]``, and the next have +5.5 and +9.7 ps; the ECO had
-left +10.0 ps. Why sign-off reads this port path 9 ps tighter was not looked into.
-``make judge-levels`` then passed both levels.
+left +10.0 ps. ``make judge-levels`` then passed both levels.
+
+Why sign-off reads this path 9 ps tighter than the ECO was traced on the clean
+rebuild below (the same layout): sign-off's hold report at func FF (``signoff run --only
+slack``) against the ECO's own reading of the routed database (its two corners,
+its constraints with the 25 ps port margin, its extraction), both printed with
+the clock path expanded:
+
+=========================================== ============ ============
+At func FF                                  ECO (ps)     Sign-off (ps)
+=========================================== ============ ============
+port reference register (early clock)       356.9        355.2
+data from the port to the D pin             61.5         60.0
+capture register clock, late                388.7        400.1
+hold slack                                  +15.3        +0.7
+=========================================== ============ ============
+
+The two readings name different reference registers (the ECO picks one for
+both corners, ``u_req_spine.g_half[0].g_entry[0].data_q[0]``, sign-off one at
+each corner, ``u_mem_spine.g_queue[5].g_beat[0].beat_q[78]``), but their clocks
+differ by 1.7 ps, and the data path by 1.5 ps. The cause is the capture
+register's late clock arrival, 11.4 ps later at sign-off. Nearly all of it lies
+on the clock trunk that the capture shares with half the core-clock registers:
+``clkbuf_3_2_0_clk`` +5.0 ps, ``clkbuf_4_4_0_clk`` +2.6 ps, the clock port and
+``clkbuf_0_clk`` together +1.5 ps, and four leaf stages about +4 ps. Sign-off's
+extraction at FF gives two of those trunk nets more capacitance than the flow's
+extraction of the routed stage (``clknet_2_2_0_clk`` 12.3 against 10.9 fF,
+``clknet_3_2_0_clk`` 11.7 against 10.9 fF; ``clknet_4_4_0_clk`` 5.7 against 6.0 fF;
+resistance within 1%), read from the two SPEF files. The ECO's 10 ps hold margin is thus about the
+size of the extraction difference on a late clock path of 400 ps, and an input
+whose capture register sits at the late end of the tree keeps only what is left.
+No change was made for it: the path meets sign-off, and a larger hold margin
+for the top's port paths would rebuild the top.
 
 
 Netlist simulations
@@ -175,6 +212,64 @@ either level, SLVT share 20.28% and 20.33%, utilization 58.79% and 67.47%, and::
   clock trees, registers: slice 26.3 ps (SS), 22.6 ps (FF); top clk 55.5 / 38.7 ps, hclk 1.5 ps
   IR by instance: worst slice pins VSS u_slice5 1.140%, VDD u_slice7 1.113%
 
+One clean make signoff
+----------------------
+
+The whole runs above were made in parts. On a replaced machine with an empty build
+folder, a new clone of commit 8079b13 (the design and flow of the runs above, with
+records added) was judged in one run::
+
+  git clone <repository> clean && cd clean           # at commit 8079b13
+  ln -s /var/cache/monchiquite/clean_build build     # an empty folder
+  rsync -rl --exclude pending <locked files>/ .      # changed no file
+  make signoff SIGNOFF_JOBS=8
+
+It exited 0 after 3 h 14 min (``/usr/bin/time``: 505% of a core on average, 23.7 GB
+at most), from 20:43 to 23:58 UTC on 22 December 2026, with ``make ci`` of another
+clone beside it for its first 40 minutes and a ``signoff run --only slack`` of the
+top (four jobs, its own output folder) from 21:08 to 21:24.
+
+========================================= ============ ============
+Step                                      Started      Took
+========================================= ============ ============
+slice, synthesis to stream file and views 20:43:25     4 min 12 s
+top, synthesis to stream file             20:47:40     16 min
+slice whole sign-off                      20:47:40     107 min
+top whole sign-off                        22:34:56     79 min
+``make project-checks``, levels judged    23:54:13     3 min 20 s
+========================================= ============ ============
+
+Every stage figure of the layout table above came out again to the tenth of a ps, and
+sign-off read the same figures: slice setup +22.2 ps, hold +12.2 ps, drop 0.480% at
+81.44 mW, 99.45% of lines and 99.13% of branches, mutants 27 of 30 and 17 of 20 with
+the same survivors; top setup +18.4 ps, hold +0.7 ps, drop 1.140% at 669.4 mW, 98.66%
+and 97.88%, mutants 29 of 30 and 20 of 20 (survivor 19 again), port skew 30.8 ps. The
+layout pictures drawn from this build (``make pictures``) equal the committed ones
+pixel for pixel (ImageMagick's ``compare -metric AE``: 0), so those stay. The verdict
+lines::
+
+  SIGNOFF PASS l2_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS l2_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  PASS project:flat_timing:func.SS: met      (setup WNS 32.6 ps, hold 18.8 ps)
+  PASS project:flat_timing:func.FF: met      (hold 9.6 ps)
+  PASS project:flat_timing:shift.SS: met     (setup WNS 132.7 ps)
+  PASS project:flat_timing:shift.FF: met     (hold 9.6 ps)
+  project checks: 0
+
+Sign-off's lock check found no locked files beside a clone outside the project's own
+folder and reports "not applicable"; the clone's copy of them was checked against
+the locked files before the run (rsync listed no change), and the runs above, made in
+the project's folder, passed it.
+
+The worst drop of the top, looked for in this run's maps (``ir/VDD.voltage.csv``,
+``ir/VSS.voltage.csv``), lies at the slices' supply pins of the east half: VSS at
+``u_slice5`` 1.140%, ``u_slice6`` 1.133%, VDD at ``u_slice7`` 1.113%, rising from
+0.67% at ``u_slice0`` to the east (``make ir-by-instance``). In the top's own cells it
+is at most 0.915% (VDD, fill in the row at y 282.7 um on the die's east edge) and
+0.913% (VSS, ``clkbuf_3_2_0_clk`` at 415.6, 382.9 um), so the fourth build's hot spot
+in the top's cells between ``u_slice4`` and ``u_slice5`` (1.164%) is gone from this
+layout.
+
 Before and after
 ----------------
 
@@ -202,7 +297,8 @@ What was not run or stays open
 ------------------------------
 
 * The top's hold at FF is +0.7 ps at sign-off on an input port path, where the ECO
-  left +10.0 ps; the cause was not looked into.
+  left +10.0 ps: sign-off's extraction puts the capture register's late clock 11.4 ps
+  later than the ECO's (above). The ECO's hold margin was not raised.
 * The top's mutant draw catches 29
   of 30 and 20 of 20. Survivor 19, ``out_ready`` stuck at 1 in ``take`` of the snoop
   response merge of half 1, only lets the round-robin grant move on while the stage
@@ -210,8 +306,8 @@ What was not run or stays open
   the output waits, and the grant still visits every waiting input, so only the order
   of responses of different slices changes, which the interface leaves free. It is
   argued unobservable and has no test.
-* Slice control survivor 90 was not analysed, and 95 and 107 are argued unobservable
-  at two line buffers (above).
+* Slice control survivor 90 is argued equivalent to the design, and 95 and 107
+  unobservable at two line buffers (above).
 * In sign-off's mutant check the extra benches at 4 and 6 line buffers run against the
   slice at its default of 2, so the mutant figures at those counts are not measured.
 * A slice built with six line buffers can take up to 1,192 cycles for MARCH under

@@ -20,10 +20,12 @@ snoop, a read of `ERR_EVENT` that lost an event, and the AHB crossing under a co
 AHB reset alone), and both levels were laid out again from synthesis: the fifth build
 (runs/signoff_fifth.rst). `make signoff` now fails unless each level ends `SIGNOFF PASS`,
 or `SIGNOFF OPEN` with its misses in signoff/pending, and flat timing passes or is
-pending with its figures. On the fifth build the slice's whole run ends `SIGNOFF PASS`
-(28 checks passed, commit 44b4f3a). The top's whole run on commit 02f7d0e ends `SIGNOFF PASS`
-(29 checks passed), and `make project-checks` passes on the same build (flat timing
-met in both modes at SS and FF). All rows below come from the fifth build unless they
+pending with its figures. A clean clone of commit 8079b13 on an empty build folder
+passed `make signoff` in one run of 3 h 14 min: the slice's whole run ends
+`SIGNOFF PASS` (28 checks passed), the top's `SIGNOFF PASS` (29 checks passed), and
+`make project-checks` passes (flat timing met in both modes at SS and FF). It gave the
+layouts and figures of the fifth build's earlier whole runs, made in parts (slice on
+commit 44b4f3a, top on 02f7d0e). All rows below come from the fifth build unless they
 name another run.
 
 Release 1.0 is commit ef0a37a (tag `release-1.0`): a clean clone's `make signoff
@@ -84,19 +86,26 @@ signoff/pending is empty. What runs in CI is `make ci` (below).
 
 - The top's hold at FF is +0.7 ps at sign-off, where the ECO left +10.0 ps, on the path
   from the input `mem_fill_data[88]` to the memory spine's fill register; the next
-  paths have +5.5 and +9.7 ps (runs/signoff_fifth.rst). The cause was not looked into.
+  paths have +5.5 and +9.7 ps. Sign-off's extraction puts that register's late clock
+  11.4 ps later than the ECO's, mostly on two trunk stages of the core clock whose nets
+  it reads with up to 13% more capacitance, so the ECO's 10 ps hold margin is about the
+  size of the difference (runs/signoff_fifth.rst). The margin was not raised, which
+  would rebuild the top.
 - The ECO picks its port reference register before the routed wires are extracted; the
   top's 25 ps port margin stands in for a fix at that cause, which would change the ECO
   script that the slice shares and so rebuild the slice.
-- CI took 1,781 s on its last run against its 20-minute aim, mostly the slice bench's
-  builds (runs/ci_time.rst).
-- The top's worst drop is 1.140% on the fifth build. On the fourth (1.164%) it lay in
-  rows with one via column to the M5 strap (runs/ir_power_virus.rst); where it lies on
-  the fifth build was not looked at. It meets its limit.
+- CI took 1,781 s on its last landing's run, and a clean clone's `make ci` 2,386 s
+  beside a `make signoff`, against its 20-minute aim, mostly the slice bench's builds
+  (runs/ci_time.rst).
+- The top's worst drop, 1.140% on the fifth build, lies at the slices' supply pins in
+  the east half (VSS at `u_slice5`); in the top's own cells it is at most 0.915%, and
+  the fourth build's hot spot there (1.164%) is gone (runs/signoff_fifth.rst). It
+  meets its limit, and its cause along the grid was not traced.
 - DRC is judged on sign-off's sample of windows: 80 of 400 at the slice, 941 of 4,704 at
   the top.
 - The top's mutant survivor 19 and the slice's control survivors 95 and 107 are argued
-  unobservable, and the slice's survivor 90 was not analysed (runs/signoff_fifth.rst).
+  unobservable, and the slice's survivor 90 is argued equivalent to the design
+  (runs/signoff_fifth.rst).
 - Sign-off's mutant check runs the slice's extra benches at 4 and 6 line buffers against
   the slice at its default of 2, so mutants at those counts are not measured.
 - The slice's mutant survivors 5, 10 and 28 are argued unobservable at two line buffers
