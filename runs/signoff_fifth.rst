@@ -256,6 +256,10 @@ lines::
   PASS project:flat_timing:shift.FF: met     (hold 9.6 ps)
   project checks: 0
 
+``make netlist-sims`` on this build afterwards passed all seven runs (slice March
+faults with SDF at SS 99 s and FF 79 s, the top's workload, quarantine and threshold,
+and the scan shift of both levels).
+
 Sign-off's lock check found no locked files beside a clone outside the project's own
 folder and reports "not applicable"; the clone's copy of them was checked against
 the locked files before the run (rsync listed no change), and the runs above, made in
