@@ -223,8 +223,9 @@ scan_in, scan_out  both  192     20 chains of each slice (slice s on bits
 The top accepts one request a cycle on the cluster request channel, and one snoop a
 cycle on the snoop channel, for any mix of slices while each slice takes its items as
 they arrive. A slice takes at most one snoop every second cycle. A stream of posted
-writes to one line of a slice, or to lines with free buffers, is accepted at 1,000 per
-1,000 cycles, in one slice or in the four slices of one half. A slice that stops taking
+writes with a strobe set, to one line of a slice or to lines with free buffers, is
+accepted at 1,000 per 1,000 cycles, in one slice or in the four slices of one half;
+writes with no strobe set can cost a few cycles. A slice that stops taking
 items fills the four entries of its half, and the channel then accepts nothing, for
 either half, until one of those entries empties. An accepted item is offered at its slice's port two cycles
 after the edge that accepted it.

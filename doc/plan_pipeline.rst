@@ -245,8 +245,9 @@ takes it one edge later (an assertion in the RTL checks that it does). A read is
 predicted to issue right after another response, so after a read is accepted
 ``cl_req_ready`` is low for one cycle and reads are accepted at most every second cycle,
 which still fills both response cycles. Posted writes to one line, or to lines with
-free buffers, are accepted back to back. A read accepted while ``cl_req_ready`` is high
-issues on the edge after its acceptance, or one edge later behind a March slot, a tag
+free buffers, are accepted back to back. A write with no strobe set that opens a burst
+holds no buffer, so with no other free buffer the write after it waits a cycle. A read
+accepted while ``cl_req_ready`` is high issues on the edge after its acceptance, or one edge later behind a March slot, a tag
 write or the response of the slot before, so while ``cl_rsp_ready`` stays high a hit's
 first beat leaves at most eight edges after its acceptance. ``cl_req_ready``, ``cl_snp_req_ready`` and
 ``ctl_cmd_ready`` are low during reset and the init walk.

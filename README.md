@@ -67,7 +67,7 @@ is part of the limits: slice 94.716 x 394.200 um (core 37,132 um2), top 837.756 
 | Hit latency at the slice ports | at most 8 cycles | 7, 8 during a March range | slice bench, all runs |
 | Streaming read hits | at least 1,000 beats per 1,000 cycles | 1,000, also while a range is under test (slice `march`: 2,000 beats in 2,000 cycles; top `stream`: seven phases of a March start) | slice and top benches |
 | One range tested after its drain | at most 1,000 cycles | bound 764 cycles for MARCH with two line buffers (runs/march_bound.rst); measured at most 685 (slice), 882 (top, an upper bound that includes lock and drain) | slice bench `march` in the slice whole run, fifth build; top bench `schedule` on the fifth build's RTL |
-| Posted writes | one request per cycle | 1,000 per 1,000 cycles: bursts to one line of a slice, to one slice through the top and to the four slices of one half; after a write has waited, the burst goes on at one a cycle (48 partial writes to three lines in 80 cycles, 16 whole-line writes to eight absent lines in 41 with none fetched, 400 writes and hits alternating over two slices in 400) | slice bench `writes`; top bench `stream`, fifth build's RTL |
+| Posted writes | one request per cycle | 1,000 per 1,000 cycles with a strobe set in every write: bursts to one line of a slice, to one slice through the top and to the four slices of one half; after a write has waited, the burst goes on at one a cycle (48 partial writes to three lines in 80 cycles, 16 whole-line writes to eight absent lines in 41 with none fetched, 400 writes and hits alternating over two slices in 400) | slice bench `writes`; top bench `stream`, fifth build's RTL |
 | SLVT share | at most 35% | slice 20.28%, top 20.33% (routed) | `make check-slvt`, fifth build |
 | Utilization | slice 53% at the start | slice 58.79% routed; the macro columns and the SRAM channel set the outline (37,337 um2, goal at most 38,740); top 67.47% routed with the slices | fifth build |
 | Static IR drop, power virus | 1.0% slice, 1.4% top | slice 0.480% at 81.4 mW; top 1.140% (worst rail) at 669.4 mW (own cells and slice pins), 0.67% to 1.14% at the slices' pins; with the slice's own drop the worst slice sees 1.62% against 3% | slice and top whole runs, fifth build; `make ir-by-instance` |
